@@ -1,0 +1,62 @@
+# Heaven-ESS top level: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 64000                  # ceiling: twice the estimate of 32,000
+
+[limits]
+ir_drop_pct = 1.9             # 3% at 1.25 times peak is 2.4% at the workload, 0.5% of it in the lanes
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.5
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shaped", "bypass"]
+period_ns = 0.6779
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["shaped", "bypass"]
+period_ns = 5.0
+
+[[timing.clock]]
+name = "tck"
+modes = ["shaped", "bypass", "shift"]
+period_ns = 10.0
+
+[[timing.port]]
+name = "west_*"
+modes = ["shaped", "bypass"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "east_*"
+modes = ["shaped", "bypass"]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shaped", "bypass"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[goal]]
+figure = "bench_labels_per_cycle"
+min = 192
+
+[[goal]]
+figure = "bench_max_shaped_latency_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_max_bypass_latency_cycles"
+max = 6
