@@ -1,0 +1,385 @@
+Heaven-ESS interface
+====================
+
+Heaven-ESS (``ess_top``) takes one 576-bit word from the FEC encoder on its
+west edge every ``clk_core`` cycle and gives one 576-bit word of 192 8-ASK
+labels on its east edge. This page gives what is seen at the ports and in the
+registers, fully enough to write a testbench from. The shaping function and the
+units behind the ports are described in the Heaven-ESS specification.
+
+A cycle is one ``clk_core`` period. "Cycle n" is the period that ends with the
+rising edge that samples the inputs presented in it. A latency of L cycles
+means that a value sampled at the end of cycle n is driven on the outputs
+during cycle n + L.
+
+Ports of ess_top
+----------------
+
+Every output is driven by a register, apart from ``tdo``, whose register sits
+on the falling edge of ``tck``, and ``scan_out``, which comes from the last
+scan flop or lockup latch of its chain.
+
+============================  =====  =========  ===============================================
+Port                          Dir    Clock      Function
+============================  =====  =========  ===============================================
+``clk_core``                  in     --         datapath clock, 677.9 ps
+``rst_n``                     in     async      core reset, active low
+``cfg_clk``                   in     --         register port clock, 5 ns
+``cfg_rst_n``                 in     async      register port reset, active low
+``reg_req``                   in     cfg_clk    access request (four-phase)
+``reg_we``                    in     cfg_clk    1 write, 0 read
+``reg_addr[7:0]``             in     cfg_clk    word address
+``reg_wdata[31:0]``           in     cfg_clk    write data
+``reg_ack``                   out    cfg_clk    access complete (four-phase)
+``reg_rdata[31:0]``           out    cfg_clk    read data, valid while ``reg_ack`` is high
+``reg_err``                   out    cfg_clk    access refused, valid while ``reg_ack`` is high
+``pwr_vdds_en``               out    clk_core   enable of the VDD_S regulator
+``pwr_vdds_good``             in     async      VDD_S is up
+``west_data[575:0]``          in     clk_core   input word
+``west_valid``                in     clk_core   input beat is valid
+``west_frame``                in     clk_core   input beat is beat 0 of a frame
+``east_data[575:0]``          out    clk_core   output word
+``east_valid``                out    clk_core   output beat is valid
+``east_frame``                out    clk_core   output beat is beat 0 of a frame
+``tck``                       in     --         test clock, 10 ns
+``tms``, ``tdi``              in     tck        TAP inputs
+``tdo``                       out    tck        TAP output, changes on the falling edge
+``trst_n``                    in     async      TAP reset, active low
+``test_mode``                 in     static     1 in scan test
+``scan_en``                   in     tck        1 shifts the scan chains
+``scan_in[15:0]``             in     tck        chain inputs
+``scan_out[15:0]``            out    tck        chain outputs
+============================  =====  =========  ===============================================
+
+Outside scan test, ``test_mode`` and ``scan_en`` must be 0 and ``tck`` may run
+or stop.
+
+Frames
+------
+
+A frame is five beats in consecutive cycles, beat 0 marked by ``west_frame``,
+every beat qualified by ``west_valid``.
+
+===================  ==========================================  =======================
+West bits            Beats 0 to 3 (beat k)                       Beat 4
+===================  ==========================================  =======================
+``[191:0]``          sign bits 192k to 192k+191 of the frame      sign bits 768 to 959
+``[192+48e +: 48]``  shaping index of lane k, engine e (0 to 7)  ignored
+===================  ==========================================  =======================
+
+East beat m (0 to 4) of a shaped frame carries segment m of all 32 engines.
+Label n (0 to 191) is ``east_data[3n+2:3n]`` = {sign, amplitude code}, where
+n = 48 lane + 6 engine + position. The amplitude code 0, 1, 2 or 3 stands for
+amplitude 1, 3, 5 or 7. The sign of label n in east beat m is
+``west_data[n]`` of west beat m of the same frame.
+
+Whenever ``east_valid`` is 0, ``east_data`` and ``east_frame`` are 0.
+
+Frame grid
+~~~~~~~~~~
+
+The frame distributor keeps a five-cycle grid. After a core reset the grid is
+unlocked. A beat with ``west_valid`` and ``west_frame`` is accepted as beat 0
+when the grid is unlocked, or when it falls on the grid and no frame is in
+progress. Beats 1 to 4 of an accepted frame follow in the next four cycles.
+The grid is kept in both modes, and a mode change does not unlock it. A beat
+with ``west_valid`` and without ``west_frame`` outside a frame is ignored. On
+the grid, a cycle without ``west_valid`` or without ``west_frame`` in beat-0
+position is idle, and the grid stays locked.
+
+A framing error is any of:
+
+* a beat without ``west_valid`` in beats 1 to 4 of an accepted frame;
+* a beat with ``west_valid`` and ``west_frame`` in beats 1 to 4, or off the
+  grid while no frame is in progress.
+
+On a framing error, STATUS.framing is set and the grid is unlocked. In shaped
+mode the frame in progress is dropped: none of its east beats has
+``east_valid``. Frames accepted complete before the error leave in full. A
+marker is accepted as beat 0 again only when at least 15 cycles have passed
+since the last accepted beat 0, because earlier jobs still occupy the engine
+rings. The marker that caused the error is never accepted, and a marker refused in
+the hold-off is ignored without a further framing error. In bypass mode a
+framing error only sets STATUS.framing, and the beats still pass.
+
+Shaped mode
+~~~~~~~~~~~
+
+Each accepted complete frame leaves as five east beats in consecutive cycles,
+``east_frame`` with beat 0 and ``east_valid`` with all five. East beat 0 leaves
+30 cycles after west beat 0. The latency from the west beat that carries the
+index of lane k to the east beat that carries its segment m is 30 + m - k
+cycles, at most 34 (lane 0, segment 4). The latency is fixed.
+
+When an engine flags a table error on a block (bound or parity, see
+Errors), the frame still leaves with ``east_valid`` and the labels of that
+engine in that frame are unspecified. The other 31 engines' labels are exact.
+
+Bypass mode
+~~~~~~~~~~~
+
+Every west beat leaves 5 cycles later: ``east_data`` equals ``west_data``,
+``east_valid`` equals ``west_valid`` and ``east_frame`` equals ``west_frame``,
+beat by beat. A beat without ``west_valid`` leaves as zeros. The lanes play no
+part and may be powered off.
+
+Mode changes
+~~~~~~~~~~~~
+
+MODE.shaped requests a mode. The distributor takes a new request at a frame
+boundary: at once when no frame is in progress, else after beat 4 of the frame
+in progress. MODE.active shows the mode in force at the west port.
+
+Shaped to bypass. Let beat 0 of the last shaped frame be sampled in cycle t.
+Every west beat sampled in cycles t+1 to t+29 that is not part of that frame is
+dropped (no ``east_valid``), because its east beat would leave before the last
+shaped beat. Each dropped beat with ``west_valid`` and ``west_frame`` adds one
+to DROPS. West beats from cycle t+30 on pass, so east beats never overlap and
+never leave out of order. MODE.draining is 1 from the change until cycle t+34,
+when the last shaped beat has left.
+
+Bypass to shaped. Frames accepted from the change on are shaped. The last
+bypass beat leaves before the first shaped beat, and ``east_valid`` is 0 in
+the gap. No frame is dropped.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The master
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The
+block raises ``reg_ack``, with ``reg_err`` and ``reg_rdata`` valid while
+``reg_ack`` is high. The master then lowers ``reg_req``, and the block lowers
+``reg_ack``. The master raises ``reg_req`` again only after it has seen
+``reg_ack`` low. ``reg_rdata`` is 0 for a write and for a refused access, and
+0 whenever ``reg_ack`` is low.
+
+An access crosses to ``clk_core``, where every register lives, and takes about
+six ``cfg_clk`` cycles. A refused access changes nothing and ends with
+``reg_err`` = 1. Reads of an unlisted address are refused.
+
+Registers
+~~~~~~~~~
+
+Bits not listed read as 0 and are ignored on write. W1C bits clear where 1 is
+written. Reset values apply after ``rst_n``.
+
+=======  ============  ======  ==================================================================
+Addr     Name          Access  Fields
+=======  ============  ======  ==================================================================
+0x00     ID            RO      [31:0] 0x4553_5301
+0x01     MODE          RW      [0] shaped: requested mode (0 bypass, 1 shaped), reset 0.
+                               RO: [1] active: mode in force at the west port.
+                               [2] draining: shaped frames still in flight.
+0x02     POWER         RW      [0] on: requested state of the lanes, reset 0.
+                               RO: [7:4] sequencer state (see Power).
+                               [8] lanes_on: the lanes are powered, out of reset and out of
+                               isolation.
+0x03     STATUS        W1C     [0] framing: a framing error was seen.
+                               [1] bist_refused: a BIST start was refused.
+0x04     DROPS         RO      [15:0] frames dropped at mode changes, saturating.
+                               Any write clears it.
+0x05     BOUND_ERR     W1C     [8k+e] engine e of lane k flagged a bound error.
+0x06     PARITY_ERR    W1C     [8k+e] engine e of lane k read a table word with bad parity.
+0x08     BIST_CTRL     RW      Write: [3:0] lane mask, [4] sign buffer. A write starts BIST.
+                               Read: [0] busy, [1] owned by the register port,
+                               [2] owned by the TAP.
+0x09     BIST_SIGN     RO      [2:0] done, [10:8] fail, for sign-buffer macros 0 to 2.
+0x0C+k   BIST_LANEk    RO      [15:0] done, [31:16] fail, for lane k's macros 0 to 15.
+0x10     TBL_CTRL      RW      [0] open: the table window is open, reset 0.
+0x11     TBL_ADDR      RW      [7:0] word, [8] table (0 count, 1 subsequence), [11:9] engine,
+                               [12] all engines, [14:13] lane, [15] all lanes,
+                               [16] auto: commit on the last slice and step the word.
+0x12     TBL_CMD       W       1 commit: write the staged word. 2 fetch: read the word into
+                               the staging register.
+0x18+i   TBL_DATAi     RW      Slice i (0 to 7) of the staging register, bits [32i+31:32i].
+=======  ============  ======  ==================================================================
+
+Rules that refuse an access (``reg_err``):
+
+* MODE: any write while BIST runs; writing shaped = 1 unless POWER.lanes_on
+  is 1 and TBL_CTRL.open is 0.
+* POWER: any write while BIST runs or while TBL_CTRL.open is 1; writing on = 0
+  while MODE.shaped, MODE.active or MODE.draining is 1.
+* BIST_CTRL: a start that the BIST arbiter refuses (see Test). STATUS.bist_refused
+  is set as well.
+* TBL_CTRL: writing open = 1 unless MODE.shaped, MODE.active and MODE.draining
+  are 0, POWER.lanes_on is 1 and no BIST runs.
+* TBL_CMD and TBL_DATAi: any access while TBL_CTRL.open is 0 or
+  POWER.lanes_on is 0; a count-table word above 63; an engine number at or
+  above the engines fitted.
+* Any access while the core is in reset (see Resets).
+
+Table window
+~~~~~~~~~~~~
+
+Each lane has one 256-bit staging register. A write to TBL_DATAi stores slice
+i in the staging register of the addressed lane, or of every lane when
+TBL_ADDR[15] is set. A read of TBL_DATAi returns slice i of the lane that
+TBL_ADDR[14:13] names. Commit writes the staging register to word TBL_ADDR[7:0]
+of the chosen table in the addressed engine, or in every engine when
+TBL_ADDR[12] is set, in the addressed lanes. A count-table word takes all 256
+bits and a subsequence word bits [63:0]. Fetch reads that word of engine
+TBL_ADDR[11:9] of lane TBL_ADDR[14:13] into that lane's staging register
+(upper slices 0 for a subsequence word).
+
+With TBL_ADDR.auto set, a write to slice 7 (count table) or slice 1
+(subsequence table) commits the staging register and then adds 1 to
+TBL_ADDR[7:0]. The tables hold what software writes, parity bits included.
+Their content is lost when the lanes power down.
+
+Power
+-----
+
+The four lanes share VDD_S and are powered together. POWER.on sets the
+target, and the sequencer moves through its states one step at a time.
+
+=====  ===========  ====================================================================
+State  Name         Outputs and exit
+=====  ===========  ====================================================================
+0      OFF          ``pwr_vdds_en`` 0, isolation on, lane reset on, lane clocks off.
+                    Leaves for 1 when POWER.on is 1.
+1      RAMP         ``pwr_vdds_en`` 1. Leaves for 2 when the synchronized
+                    ``pwr_vdds_good`` is 1.
+2      SETTLE       waits 64 cycles.
+3      CLOCK        lane clocks on, lane reset still on, 16 cycles.
+4      RELEASE      lane reset off, 8 cycles.
+5      ON           isolation off. Leaves for 6 when POWER.on is 0.
+6      ISOLATE      isolation on, 4 cycles.
+7      RESET        lane reset on, clocks running, 16 cycles.
+8      STOP         lane clocks off, 4 cycles.
+9      DISCHARGE    ``pwr_vdds_en`` 0. Leaves for 0 when the synchronized
+                    ``pwr_vdds_good`` is 0.
+=====  ===========  ====================================================================
+
+A core reset puts the sequencer in state 9 with ``pwr_vdds_en`` 0, so a
+power-up never accepts a ``pwr_vdds_good`` from before the last power-down.
+In test mode ``pwr_vdds_en`` is held at 1 and isolation follows
+``pwr_vdds_good`` (on while it is 0).
+
+Isolation forces every lane output to 0 on the always-on side. After power-up
+the tables hold no valid data, so software loads them (and may run BIST first)
+before it selects shaped mode.
+
+Test
+----
+
+Memory BIST
+~~~~~~~~~~~
+
+Each lane has a March C- controller for its 16 macros (0 to 7 the count
+tables of engines 0 to 7, 8 to 15 their subsequence tables), and the top has
+one for the three sign-buffer macros. A done bit and a fail bit per macro are
+cleared by a start and by ``rst_n`` and hold their value until then. BIST
+overwrites the tables.
+
+One arbiter takes starts from BIST_CTRL and from the TAP. A start is accepted
+only when no BIST runs, MODE.shaped, MODE.active and MODE.draining are 0,
+TBL_CTRL.open is 0, the mask is not empty, and POWER.lanes_on is 1 if any
+lane is in the mask. The starter owns BIST until every controller in its mask
+is done. When both ports start in the same cycle, the register port wins and
+the TAP's start is refused. A refused start sets STATUS.bist_refused, which
+both ports can read.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary-scan register. After ``trst_n`` or Test-Logic-Reset, IDCODE is
+selected.
+
+==========  ======  =======  ==========================================================
+IR          Name    DR bits  Data register
+==========  ======  =======  ==========================================================
+0b0001      IDCODE  32       0x1E55_0001
+0b1000      MBIST   8        Update: [3:0] lane mask, [4] sign buffer, [5] start.
+                             Capture: [0] busy, [1] owned by the TAP, [2]
+                             STATUS.bist_refused, [3] any fail, [4] all masked done.
+0b1111      BYPASS  1        captures 0
+others      BYPASS  1        captures 0
+==========  ======  =======  ==========================================================
+
+The IR captures 0b0001.
+
+Scan
+~~~~
+
+``test_mode`` = 1 routes ``tck`` to the ``clk_core`` and ``cfg_clk`` trees,
+replaces each reset synchronizer's output by its reset pin, holds
+``pwr_vdds_en`` at 1 and ties isolation to ``pwr_vdds_good``. Test entry
+requires VDD_S to be up. With ``scan_en`` = 1 every flop outside the TAP shifts,
+one bit a ``tck`` cycle, from ``scan_in[i]`` to ``scan_out[i]``. Chain lengths
+are listed in the specification.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer.
+
+``rst_n`` alone: every core register returns to its reset value, the grid
+unlocks, ``east_valid`` is 0 from the first cycle of the reset, the sequencer
+goes to state 9 (lanes isolated, reset and unclocked, ``pwr_vdds_en`` 0), BIST
+stops with its done bits clear, and the table window closes. Table contents are
+lost with the power. An access in progress on the register port ends with
+``reg_err``, however short the reset, and a request raised while the core is in
+reset ends with ``reg_err``. A write that was in progress may or may not have
+taken effect before the reset cleared it. After the reset, the core starts an
+access only on a request that has gone low and risen again.
+
+``cfg_rst_n`` alone: ``reg_ack`` and ``reg_err`` go to 0, and a request is
+not taken until the reset has been released. An access in progress may or may
+not take effect and gets no acknowledge. The core, the traffic and the TAP are
+not disturbed. A request held high across the release is taken as a new access
+once the reset is released, after the core has finished any earlier access.
+
+``trst_n`` alone: the TAP goes to Test-Logic-Reset with IDCODE selected. A BIST
+started by the TAP runs to its end.
+
+Lane ports
+----------
+
+``ess_lane`` is hardened once and placed four times. All its ports are on the
+``clk_core`` it receives, which the top gates for it.
+
+===========================  =====  =========================================================
+Port                         Dir    Function
+===========================  =====  =========================================================
+``clk_core``                 in     the lane's gated clock
+``lane_rst_n``               in     lane reset, active low, asynchronous
+``test_mode``, ``scan_en``   in     as at the top
+``idx_valid``                in     ``idx_data`` carries a frame's indexes this cycle
+``idx_data[383:0]``          in     index of engine e at ``[48e +: 48]``
+``idx_run``                  in     the lane is in shaped service
+``amp_data[95:0]``           out    amplitude code of engine e, position p at ``[2(6e+p) +: 2]``
+``tbl_req``                  in     table operation, one cycle
+``tbl_op[1:0]``              in     0 stage write, 1 stage read, 2 commit, 3 fetch
+``tbl_slice[2:0]``           in     slice of the staging register
+``tbl_table``                in     0 count, 1 subsequence
+``tbl_engine[2:0]``          in     engine
+``tbl_all``                  in     every engine (commit only)
+``tbl_addr[7:0]``            in     table word
+``tbl_wdata[31:0]``          in     slice to stage
+``tbl_ack``                  out    one cycle, operation done
+``tbl_err``                  out    with ``tbl_ack``: operation refused
+``tbl_rdata[31:0]``          out    with ``tbl_ack``: staged slice
+``tbl_bound_err[7:0]``       out    one-cycle event per engine
+``tbl_parity_err[7:0]``      out    one-cycle event per engine
+``bist_start``               in     one cycle, starts March C- on all 16 macros
+``bist_busy``                out    BIST runs
+``bist_done[15:0]``          out    per macro
+``bist_fail[15:0]``          out    per macro
+``scan_in[7:0]``             in     chain inputs
+``scan_out[7:0]``            out    chain outputs, each behind a lockup latch
+===========================  =====  =========================================================
+
+The lane refuses a table operation while ``idx_run`` is 1, while a job is in
+its engines, or while BIST runs.
+
+Lane timing
+~~~~~~~~~~~
+
+If ``idx_valid`` is 1 in cycle c, ``amp_data`` carries segment m of those
+indexes in cycle c + 21 + m, for m = 0 to 4. The top raises ``idx_valid`` for
+one cycle per accepted shaped frame (beat k for lane k), so pulses are a
+multiple of 5 cycles apart, or at least 15 cycles apart after a framing error.
+Engines beyond the number fitted give amplitude code 0. In cycles that carry no
+segment, ``amp_data`` is unspecified, and the top does not use it.
