@@ -15,9 +15,10 @@ during cycle n + L.
 Ports of ess_top
 ----------------
 
-Every output is driven by a register, apart from ``tdo``, whose register sits
-on the falling edge of ``tck``, and ``scan_out``, which comes from the last
-scan flop or lockup latch of its chain.
+Every output is driven by a register, with three exceptions. ``tdo`` is
+driven by a register on the falling edge of ``tck``, ``scan_out`` comes from
+the last lockup latch of its chain, and ``pwr_vdds_en`` passes the gate that
+holds it at 1 in test mode.
 
 ============================  =====  =========  ===============================================
 Port                          Dir    Clock      Function
@@ -204,9 +205,9 @@ Rules that refuse an access (``reg_err``):
   is set as well.
 * TBL_CTRL: writing open = 1 unless MODE.shaped, MODE.active and MODE.draining
   are 0, POWER.lanes_on is 1 and no BIST runs.
-* TBL_CMD and TBL_DATAi: any access while TBL_CTRL.open is 0 or
+* TBL_CMD and TBL_DATAi: any access while BIST runs, TBL_CTRL.open is 0 or
   POWER.lanes_on is 0; a count-table word above 63; an engine number at or
-  above the engines fitted.
+  above the engines fitted, unless TBL_ADDR[12] is set.
 * Any access while the core is in reset (see Resets).
 
 Table window
@@ -251,7 +252,8 @@ State  Name         Outputs and exit
                     ``pwr_vdds_good`` is 0.
 =====  ===========  ====================================================================
 
-A core reset puts the sequencer in state 9 with ``pwr_vdds_en`` 0, so a
+A change of POWER.on during states 1 to 4 or 6 to 9 takes effect once the
+sequencer reaches state 5 or 0. A core reset puts the sequencer in state 9 with ``pwr_vdds_en`` 0, so a
 power-up never accepts a ``pwr_vdds_good`` from before the last power-down.
 In test mode ``pwr_vdds_en`` is held at 1 and isolation follows
 ``pwr_vdds_good`` (on while it is 0).
@@ -306,9 +308,10 @@ Scan
 ``test_mode`` = 1 routes ``tck`` to the ``clk_core`` and ``cfg_clk`` trees,
 replaces each reset synchronizer's output by its reset pin, holds
 ``pwr_vdds_en`` at 1 and ties isolation to ``pwr_vdds_good``. Test entry
-requires VDD_S to be up. With ``scan_en`` = 1 every flop outside the TAP shifts,
-one bit a ``tck`` cycle, from ``scan_in[i]`` to ``scan_out[i]``. Chain lengths
-are listed in the specification.
+requires VDD_S to be up. The lane resets follow ``rst_n`` in test mode. With
+``scan_en`` = 1 every flop outside the TAP shifts, one bit a ``tck`` cycle,
+from ``scan_in[i]`` to ``scan_out[i]``. The scan run of the testbench prints
+the chain lengths.
 
 Resets
 ------

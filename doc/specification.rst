@@ -1,0 +1,717 @@
+Heaven-ESS specification
+========================
+
+Heaven-ESS is the enumerative sphere shaper in the coherent DSP of a
+1.6T-class transponder. It takes the FEC encoder's output, turns each 48-bit
+shaping index into a block of 30 8-ASK amplitudes, joins the amplitudes to the
+sign bits and gives 192 labels every ``clk_core`` cycle. Two labels form one
+64-QAM symbol, and 192 labels a cycle at 1.475 GHz carry 141.6 GBd. The DSP
+contains two of these blocks, one for each polarization.
+
+The block (``ess_top``) contains four identical lanes (``ess_lane``) with
+eight engines each, two lanes above and two below a central spine. An engine
+shapes one index per five-cycle frame. The spine holds everything that must
+stay powered when the lanes are off: the ports, the frame distributor, the sign
+buffer, the label merge, the bypass, the register port, the power sequencer and
+the test logic. The lanes sit on their own supply, VDD_S, which the board
+removes in bypass mode.
+
+What is seen at the ports and in the registers is given in the Heaven-ESS
+interface, which you need beside this document. This specification describes
+the function and the units behind the ports, and derives the main sizes,
+budgets and margins.
+
+Shaping function
+----------------
+
+Segments and shells
+~~~~~~~~~~~~~~~~~~~
+
+A segment is six amplitudes a_0 to a_5, each 1, 3, 5 or 7 (code 0 to 3). Its
+energy is the sum of the squared amplitudes. The 1,280 segments with the least
+energy are ranked 0 to 1,279 by energy, and segments of equal energy are ranked
+in lexicographic order of (a_0, ..., a_5) with a_0 most significant. The tie
+order matters because the cut at 1,280 falls inside the energy level 102,
+whose 230 segments are only partly used (the first 122 of them).
+
+The ranks are split into five shells of 256. Shell h (0 to 4) holds ranks
+256h to 256h + 255. A block is five segments, and it is allowed when the sum of
+its shell numbers is at most the budget E_max.
+
+Block counts and the budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+W(k, b) is the number of allowed blocks of k segments with budget b. It follows
+from W(0, b) = 1 for b >= 0, W(k, b) = 0 for b < 0, and::
+
+    W(k, b) = 256 (W(k-1, b) + W(k-1, b-1) + ... + W(k-1, b-4))
+
+With E_max = 6, W(5, 6) = 1.6875 * 2^48 covers all 48-bit indexes.
+W(5, 5) = 0xF700_0000_0000 is below 2^48, and a budget of 5 would leave 3.5% of
+random indexes without a block. E_max = 6 is therefore the smallest budget that
+serves, and a larger one would only give away shaping gain. E_max is a constant
+of the design and no register changes it.
+
+Count table
+~~~~~~~~~~~
+
+Each engine has one count table in a fakeram7_64x256 macro. Word {s[1:0],
+b[3:0]} serves segment s (0 to 3) with budget b. It holds the prefix counts
+P(1) to P(4) and the total W(5-s, b), where P(c) is the number of remainders
+that go to shells below c::
+
+    P(c) = 256 (W(4-s, b) + W(4-s, b-1) + ... + W(4-s, b-c+1))
+
+All counts are below 2^49 (the largest is W(5, 6)). A word therefore holds
+five 49-bit fields and 11 parity bits.
+
+=================  ======================================================
+Bits               Content
+=================  ======================================================
+[49f+48:49f]       P(f+1), for f = 0 to 3
+[244:196]          W(5-s, b)
+[255:245]          Parity. Bit 245+k is the XOR of the data bits j
+                   (0 to 244) with j mod 11 = k.
+=================  ======================================================
+
+Only budgets 0 to 6 are ever addressed, and rows with b above 6 are unused. The
+reference model writes them as zeros, parity included. Segment 4 needs no
+read, because its prefix counts are 256c and its total is 256 min(b+1, 5).
+
+Subsequence table
+~~~~~~~~~~~~~~~~~
+
+Each engine has one subsequence table in a fakeram_256x64 macro. Word q holds,
+for every shell, the segment of rank 256h + q.
+
+=================  ======================================================
+Bits               Content
+=================  ======================================================
+[12h+11:12h]       segment of rank 256h + q, for shell h = 0 to 4
+[2p+1:2p]          within a field, the code of amplitude a_p (p = 0 to 5)
+[63:60]            Parity. Bit 60+k is the XOR of the data bits j
+                   (0 to 59) with j mod 4 = k.
+=================  ======================================================
+
+A good word of either table therefore has an even number of ones in each
+parity group, its parity bit included. The tables hold what software writes,
+and you load them through the table window after every power-up.
+
+Unranking
+~~~~~~~~~
+
+An index i is unranked from r = i and b = 6, one segment s = 0 to 4 at a time:
+
+#. Take P(1) to P(4) and W from count word {s, b} (for s = 4, from the
+   formulas above).
+#. The shell c is the number of prefix counts P(1) to P(4) that are at most r.
+#. A bound error is flagged when r >= W or c > b.
+#. With P(0) = 0, d = r - P(c). The rank within the shell is q = d mod 256,
+   the next remainder is d shifted right by 8 bits, and the next budget is
+   b - c.
+#. Segment s is field c of subsequence word q.
+
+The step needs no division and no multiplication, only compares, one subtract
+and a shift. Ranking inverts it, and the reference model checks that ranking
+an unranked block returns the index.
+
+Engine
+------
+
+Ring and schedule
+~~~~~~~~~~~~~~~~~
+
+The unranker, the energy accountant and the count table form a three-stage
+ring.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+R      Count table read at {s, b}. The macro registers its output.
+C      Compares of r against P(1) to P(4) and W. Gives c and the r >= W flag.
+A      Accountant step b - c with the bound check, the next count-table
+       address {s+1, b-c}, and the subtract d = r - P(c).
+=====  =====================================================================
+
+A decision reaches the next count-table address in three cycles. This
+budget loop is the tightest timing in the design. The accountant's step
+(budgeted as a 10-bit subtract with its bound check) and the address
+multiplexer must settle in A, in front of the edge at which the macro captures
+the next address. The 49-bit subtract is not in the loop, because its result
+is needed only at the next C stage, so it may spread over A and the following
+R cycle.
+
+Job j starts in cycle 5j of the engine's slot counter, and segment s enters R
+in cycle 5j + 3s.
+
+=======================  ======  =======  =======  =======  ========
+Segment s                0       1        2        3        4
+=======================  ======  =======  =======  =======  ========
+Enters R in cycle        5j      5j + 3   5j + 6   5j + 9   5j + 12
+Slot (cycle mod 5)       0       3        1        4        2
+=======================  ======  =======  =======  =======  ========
+
+Because the slots differ, exactly one segment enters R in each cycle and the
+ring never stalls. A job stays in the ring for 15 cycles, which puts three jobs
+in flight. Segment 4 takes its R slot without a read. The slot counter starts
+on ``idx_valid``, and the engine needs no frame marker. After a framing error
+the top holds the next frame back until 15 cycles after the last accepted beat
+0, which is the time the last job needs to leave the ring.
+
+Table reader
+~~~~~~~~~~~~
+
+The table reader follows A by two cycles. It sends q to the subsequence
+macro, selects field c of the word, checks the word's parity and registers the
+segment. A parity error in either table or a bound error gives a one-cycle
+event for that engine (``tbl_parity_err[e]``, ``tbl_bound_err[e]``). The
+labels of that block are then unspecified, and the engine keeps its schedule.
+
+Sequence assembler
+~~~~~~~~~~~~~~~~~~
+
+Segments come out of an engine in the order 0 to 4, but spread over 12 cycles.
+The sequence assembler holds them so that segment m of all the lane's engines
+leaves together and the five segments leave in consecutive cycles. Segment 0
+waits longest. The lane output register then drives 8 engines times 6
+amplitudes, 96 bits a cycle, on ``amp_data``, with the fixed latency of the
+Heaven-ESS interface (section Lane timing).
+
+Lane
+----
+
+Apart from its engines, a lane contains a table port, a BIST controller and
+its port registers, all in a strip along its spine edge.
+
+The table port has one 256-bit staging register. It stages 32-bit slices,
+reads them back, commits the staged word to one engine's table or to every
+engine's, and fetches a word into the staging register. Each macro has a
+multiplexer in front of it shared by the engine, the table port and BIST. Only
+one of them can use the macro at a time, because the table port refuses an
+operation while ``idx_run`` is 1, while a job is in the engines, or while BIST
+runs. It also refuses a count-table word above 63 and an engine number at or
+above the engines fitted.
+
+The BIST controller runs March C- at ``clk_core`` speed on all 16 macros of
+the lane in parallel, with all-zero and all-one backgrounds, and keeps a done
+bit and a fail bit for each macro. Its 256-bit compares are pipelined so that
+they close at the full clock rate.
+
+The engines' bound and parity events leave the lane as one-cycle pulses. The
+top collects them in the sticky BOUND_ERR and PARITY_ERR registers.
+
+Top
+---
+
+=========================  ===================================================
+Unit                       Function
+=========================  ===================================================
+West port                  Registers ``west_data``, ``west_valid`` and
+                           ``west_frame`` at the west edge.
+Frame distributor          Trunk stage 1. Keeps the five-cycle grid, applies
+                           the framing rules and the 15-cycle hold-off, takes
+                           mode changes at a frame boundary, runs the drain
+                           window and sends ``idx_valid`` to lane k in beat k.
+Trunk stage 2              Second register of the 576-bit bus. Drives
+                           ``idx_data`` to the four lanes and feeds the sign
+                           buffer and the bypass.
+Sign buffer                Three fakeregfile_64x64 macros side by side, 192
+                           bits wide, written and read every cycle at a fixed
+                           distance. Delays the sign bits to the merge.
+Isolation clamps           AND gates on VDD on each lane output. A lane that
+                           is off gives 0.
+Spine stage                Registers each lane's clamped ``amp_data``.
+Realignment                Delays lane k by 3 - k cycles to bring segment m
+                           of all four lanes together.
+Merge                      Joins 192 sign bits and 192 amplitude codes into
+                           the 576-bit word of labels.
+Bypass and mode mux        Registers the shaped or the bypass word, as the
+                           mode in force selects.
+East port                  Registers ``east_data``, ``east_valid`` and
+                           ``east_frame`` at the east edge, all 0 when not
+                           valid.
+Register port              Four-phase handshake on ``cfg_clk`` and the
+                           crossing to ``clk_core``.
+Register file              The registers, the refusal rules, the sticky status
+                           and the table window towards the lanes' table
+                           ports.
+Power sequencer            VDD_S enable, isolation, lane resets and lane
+                           clock enables.
+BIST arbiter               Takes BIST starts from the register port and the
+                           TAP, and starts the lane controllers and the sign
+                           buffer's March C- controller.
+TAP                        IEEE 1149.1 controller with IDCODE, BYPASS and
+                           MBIST.
+Clock muxes                Select ``tck`` at the ``clk_core`` and ``cfg_clk``
+                           roots in test mode.
+Lane clock gates           One kit ICG cell per lane, enabled by the
+                           sequencer, with its test enable on ``scan_en``.
+Reset synchronizers        One for each reset, replaced by the reset pin in
+                           test mode.
+=========================  ===================================================
+
+The datapath runs west to east. Lanes tap the index field of trunk stage 2,
+the sign buffer taps the sign field, and the bypass takes the whole word. The
+east port's ``east_valid`` and ``east_frame`` for shaped frames come from a
+control pipeline in the spine that follows each accepted complete frame, never
+from the lanes. A lane that is off or in error can therefore corrupt labels
+but never the framing.
+
+On a framing error only the frame in progress is dropped. Frames accepted
+complete before it leave in full, because their jobs are already in the lanes
+and their valid bits already in the control pipeline.
+
+Every SRAM, clock gate, clock mux, synchronizer, isolation clamp and lockup
+latch sits behind a small wrapper module that instantiates the kit cell or
+macro by name.
+
+Register port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port keeps the four-phase handshake across the crossing. The
+request and the acknowledge each pass a two-flop synchronizer, and address,
+write data and read data are held stable by the handshake while they are
+sampled on the other side. An access takes about six ``cfg_clk`` cycles.
+
+Two hazards shape the crossing. The core side comes out of reset as if it had
+already seen the current request, so only a request that has gone low and
+risen again starts an access. A core reset also sets a flag in the
+``cfg_clk`` domain asynchronously, however short the reset is, and that flag
+ends the pending access with ``reg_err``. Without both, a request held high
+across a short core reset would be replayed after it.
+
+Clocks and resets
+-----------------
+
+============  ====================  ===========  ==========================================
+Clock         Period                Enters at    Drives
+============  ====================  ===========  ==========================================
+``clk_core``  677.9 ps, 1.475 GHz   north edge   datapath, spine control, BIST, and the
+                                                 lanes through their clock gates
+``cfg_clk``   5 ns, 200 MHz         north edge   cfg side of the register port
+``tck``       10 ns, 100 MHz        south edge   TAP, and every scan flop in test mode
+============  ====================  ===========  ==========================================
+
+The three clocks are asynchronous to each other. Every crossing goes through a
+synchronizer or a handshake whose data is held stable, and the constraints
+bound each crossing with a maximum delay instead of cutting it. In test mode
+the clock muxes at the ``clk_core`` and ``cfg_clk`` roots select ``tck``.
+
+Each reset is asserted asynchronously and released through a synchronizer on
+its own clock. Only control flops have a reset, and datapath flops have none.
+
+===============  ==============================================  =========================
+Reset            Resets                                          Leaves alone
+===============  ==============================================  =========================
+``rst_n``        every ``clk_core`` control flop (registers,     the rest of the
+                 grid, BIST, table window, the core side of      ``cfg_clk`` side, TAP
+                 the register port), and the sequencer to
+                 DISCHARGE, so the lanes lose power and their
+                 tables. It also sets the ``cfg_clk`` flag
+                 that ends a pending access with ``reg_err``.
+``cfg_rst_n``    the ``cfg_clk`` side of the register port       core, traffic, TAP
+``trst_n``       the TAP (Test-Logic-Reset, IDCODE)              core, a BIST that the TAP
+                                                                 started
+Lane reset       the lane's control flops                        tables
+===============  ==============================================  =========================
+
+The outcomes at the ports are those of the Heaven-ESS interface (section
+Resets). The sequencer drives one reset and one clock enable for each lane,
+and all four move together. In test mode each synchronizer's output is replaced
+by its reset pin and the lane resets follow ``rst_n``. A shifted pattern
+then cannot fire a reset.
+
+Modes
+-----
+
+========  ==========================  ===================  ==========================
+Mode      ``test_mode``, ``scan_en``  Supplies             What runs
+========  ==========================  ===================  ==========================
+shaped    0, 0                        VDD and VDD_S on     everything
+bypass    0, 0                        VDD_S off            the spine, lanes isolated
+shift     1, 1                        VDD and VDD_S on     ``tck`` on every scan flop
+========  ==========================  ===================  ==========================
+
+Sign-off times ``ess_top`` in all three modes and ``ess_lane`` in shaped and
+shift mode. In bypass the lanes are not timed.
+
+The distributor takes a mode request at a frame boundary. When shaped mode
+ends, bypass beats that would leave before the last shaped beat are dropped
+and counted, so east beats never overlap or leave out of order. The drain
+window and the drop count are given in the Heaven-ESS interface (section Mode
+changes). The lanes keep their clocks until the last shaped frame has left
+them, because a POWER write with on = 0 is refused while MODE.draining is 1.
+
+To bring the block into shaped mode:
+
+#. Write POWER.on = 1 and wait for POWER.lanes_on.
+#. Run BIST if you want it.
+#. Open the table window, load both tables of every engine and close the
+   window.
+#. Write MODE.shaped = 1.
+
+The broadcast bits of TBL_ADDR and the auto commit load every engine of every
+lane at once. To power the lanes down, you write MODE.shaped = 0, wait until
+MODE.active and MODE.draining are 0, and then write POWER.on = 0.
+
+Power
+-----
+
+Sequence
+~~~~~~~~
+
+The sequencer's states and counts are given in the Heaven-ESS interface
+(section Power). Power-down isolates the lanes first, to keep the outputs of a
+lane that is going down away from the spine. It then asserts the lane reset
+while the lane clocks still run, stops the clocks and drops ``pwr_vdds_en``.
+Power-up reverses the order and releases isolation last, after the lane reset
+has been released on a running clock.
+
+The sequencer leaves DISCHARGE only when it has seen the synchronized
+``pwr_vdds_good`` low, and a core reset puts it there with ``pwr_vdds_en`` at
+0. A power-up therefore never accepts a ``pwr_vdds_good`` that was left high
+by the previous power-down, and never releases isolation onto a lane whose
+supply has not ramped.
+
+Power intent
+~~~~~~~~~~~~
+
+The UPF describes two domains and three supplies.
+
+==========  ====================================  ==============  ===========
+Domain      Elements                              Supply          In bypass
+==========  ====================================  ==============  ===========
+PD_TOP      the top level, spine included         VDD, VSS        on
+PD_LANE     the four ``ess_lane`` instances       VDD_S, VSS      off
+==========  ====================================  ==============  ===========
+
+The isolation strategy covers all outputs of PD_LANE, clamps it to 0 on the
+PD_TOP side under the sequencer's isolation enable, and names the clamps that
+the RTL already contains, so the implementation inserts no isolation cells of
+its own. Both supplies are 0.7 V, so no level shifters are needed. There is no
+retention, because you reload the tables after every power-up, and no power
+switch, because the board's regulator removes VDD_S on ``pwr_vdds_en``.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is written in the RTL. Each flop, apart from those of the TAP, has a scan
+multiplexer at its D input. Control flops keep their asynchronous reset with
+the multiplexer written in front of them, because the kit's scan flops have no
+reset. Memories built from flops shift as well, and the SRAM macros are not in
+the chains.
+
+Each lane has 8 chains. The top has 16, and top chain i runs through top
+flops, then through chain i mod 8 of lanes 0 and 1 (for i < 8) or of lanes 2
+and 3 (for i >= 8). A lockup latch, clocked by the launching flop's clock,
+sits wherever a chain leaves one clock tree for another. Every lane chain ends
+in one, and the top puts one where its chain leaves the ``clk_core`` tree for
+the ``cfg_clk`` tree and again before the first lane. The clock gates are kit
+ICG cells whose test enable is ``scan_en``, which keeps the lane clocks
+running during shift.
+
+Test mode routes ``tck`` to both functional trees, replaces each reset
+synchronizer's output by its pin, holds ``pwr_vdds_en`` at 1 and keeps
+isolation on while ``pwr_vdds_good`` is 0. Test entry requires VDD_S to be up.
+The length of each chain comes from the RTL. The scan run of the testbench
+prints them, and the run records under runs/ list them.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) crosses clock trees on one
+``tck`` edge. A capture timing mode is planned for the sign-off configuration
+to time those paths.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- covers all 67 macros: 16 in each lane and the three sign-buffer
+macros in the spine. The lane controllers and the spine's controller run at
+``clk_core`` speed and report a done bit and a fail bit for each macro. The
+arbitration and the refusal rules are given in the Heaven-ESS interface
+(section Memory BIST). BIST overwrites the tables.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and has no
+boundary-scan register because the block sits inside the DSP. An MBIST start
+from the TAP crosses from ``tck`` to ``clk_core`` through a synchronizer, and
+the captured status crosses back the same way.
+
+Latency
+-------
+
+The index of lane k arrives in west beat k and leaves as segment m in east beat
+m. Each row below is one or more register stages, and the latency is the number
+of stages from the west port register to the east port register.
+
+==================================================  ===========  ==============
+Stage                                               Segment m    Worst case
+                                                    of lane k    (k = 0, m = 4)
+==================================================  ===========  ==============
+West port register                                  1            1
+Trunk stage 1 (distributor)                         1            1
+Trunk stage 2                                       1            1
+Lane input register                                 1            1
+Ring, entry to the decision of segment m (stage A)  3m + 3       15
+Table read and select                               2            2
+Assembler and lane output register                  15 - 2m      7
+Spine stage                                         1            1
+Realignment                                         3 - k        3
+Merge                                               1            1
+East port register                                  1            1
+Total                                               30 + m - k   34
+==================================================  ===========  ==============
+
+East beat 0 therefore leaves 30 cycles after west beat 0, and the
+index-to-label latency is 30 + m - k. The worst case, lane 0 and segment 4, is
+34 cycles against the specification's limit of 40. The lane's part is 21 + m
+cycles from ``idx_valid`` to ``amp_data``, and only that total is fixed. The
+split between its three rows follows the planned schedule and may move inside
+the lane.
+
+Count the edge that samples west beat 0 into the west port register as edge
+0. The sign bits of west beat m are in trunk stage 2 after edge m + 2 and must
+be in the merge register at edge m + 28. The sign buffer and the registers
+around it provide that delay. The RTL sets the buffer's read-to-write
+distance, and the run records under runs/ give it.
+
+Bypass takes the west port register, the two trunk stages, the mode mux
+register and the east port register, 5 cycles against the limit of 6. Both
+latencies are fixed.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The first estimate for a lane is 65,000 instances of about 0.1 um² each
+(6,500 um²), 8 count macros of 1,556 um² (fakeram7_64x256, 33.25 x 46.8 um)
+and 8 subsequence macros of 702 um² (fakeram_256x64, 16.72 x 42 um). That is
+24,600 um², which at 62% utilization needs a core of about 40,000 um².
+Utilization counts cells, taps and macros over the lane's core, as the sign-off
+command does.
+
+The die holds two lanes side by side with a channel between them, and two
+rows of lanes with the spine between them. For a lane of w x h, a 12 um channel
+and a 50 um spine, the aspect of 3:2 asks for 2w + 12 = 1.5 (2h + 50). With
+wh = 40,000 um² that gives h = 153 um and w = 261 um.
+
+=====================================  ============================================
+Item                                   Size (first estimate)
+=====================================  ============================================
+Lane                                   261 x 153 um
+Spine                                  full width x 50 um
+Channel between west and east lanes    12 um at most, routing and repeaters only
+Die                                    534 x 356 um (2 x 261 + 12 by 2 x 153 + 50),
+                                       3:2, long side west to east
+=====================================  ============================================
+
+Synthesis gives the real lane size, and the outline follows from it at 62%.
+The README's table of targets and results records the final outline.
+
+Lanes
+~~~~~
+
+Lanes 0 and 1 lie above the spine (west and east), lanes 2 and 3 below. The
+lower lanes are the upper lane mirrored about x (MX). All pins of a lane are
+on the edge that faces the spine.
+
+Inside a lane the macros stand in columns with their pin edges (the macro's
+left edge, on M4) facing an engine channel. From west to east the lane has a
+subsequence column (MY), channel 1, a count column, a count column (MY),
+channel 2, a subsequence column, a subsequence column (MY), channel 3 and a
+count column. The channels serve 3, 3 and 2 engines, and each channel holds
+the logic of the engines whose macros face it. The macro columns take about
+150 um of the lane's 261 um width, which leaves about 37 um for each channel.
+A column of three count macros is 140.4 um tall, which leaves about 12 um of
+the lane's 153 um height for a strip along the spine edge. That strip holds the
+lane's port registers, table port and BIST controller.
+
+Pins
+~~~~
+
+=========  ====================================================================
+Edge       Ports
+=========  ====================================================================
+West       ``west_data``, ``west_valid``, ``west_frame``
+East       ``east_data``, ``east_valid``, ``east_frame``
+North      ``clk_core``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
+           ``pwr_vdds_en``, ``pwr_vdds_good``, in the channel between lanes 0
+           and 1
+South      ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+           ``scan_en``, ``scan_in``, ``scan_out``, in the channel between
+           lanes 2 and 3
+=========  ====================================================================
+
+Layers and bumps
+~~~~~~~~~~~~~~~~
+
+Lanes route on M1 to M6 and the top on M1 to M7, so the top crosses a lane
+only north to south on M7. M8 and M9 carry power and no signals, so they can
+be dense meshes fed over a bump's full width. The bumps are at a 50 um pitch,
+with VDD_S and VSS over the lanes and VDD and VSS over the spine. VDD_S bumps
+lie over the lanes only. Each lane has its own VDD_S grid on M1 to M6, with its
+pins on M6 where the top lands its vias, and the top joins the four lanes to
+one VDD_S net.
+
+Clock tree
+----------
+
+The clock enters in the north channel and is driven from the die centre to the
+spine registers and to each lane's clock gate and clock pin. The top's
+branches are balanced against the insertion delay inside the lanes, which
+keeps the skew small on paths between spine and lane registers.
+
+The east port registers are the exception. From the ``clk_core`` port an east
+output has 677.9 - 270 - 20 = 388 ps for clock insertion, clock-to-Q and the
+output buffer. A register balanced to the lane clock leaves would spend most of
+that on insertion. The east port registers therefore sit on an early branch
+whose insertion delay must stay below 200 ps. With about 70 ps of clock-to-Q
+for an LVT flop at SS and about 60 ps for the output buffer and its wire, the
+late path is (200 + 70 + 60) x 1.05 = 347 ps, about 40 ps inside the 388 ps.
+The merge-to-east-port paths lose the difference between the two branches, so
+the logic in front of the east port registers is kept to the mode mux.
+
+The west port registers need no such branch, because their input budget grows
+with their insertion delay.
+
+Power grid and IR drop
+----------------------
+
+The specification allows a static drop of 3% at 1.25 times shaped-mode peak
+power. Static drop is linear in current, so that is 2.4% at the workload's
+power. The split is 0.5% in a lane, counted from its M6 pins, and 1.9% in the
+top, which covers the path from the bumps to the lane pins.
+
+=================  ========  ================================================
+Level              Drop      Why
+=================  ========  ================================================
+``ess_lane``       0.5%      The lane's own grid from its M6 pins is short.
+``ess_top``        1.9%      The bump-to-pin path carries the lanes' current.
+=================  ========  ================================================
+
+The lane's macros alone draw 8 x 5 mW + 8 x 3 mW = 64 mW over about
+40,000 um², which is 1.6 W/mm². The IR run uses the macro power estimates of
+the targets table. The workload for power and IR is sustained shaped traffic
+with random indexes. The table load before it is not part of the window,
+because near-idle logic would understate the peak. A grid-only static IR run
+at the estimated power density decides the mesh before the floorplan is
+frozen, and its record is under runs/.
+
+Sizing and cells
+----------------
+
+The sizing parameter ENGINES is the number of engines per lane, 8 as planned
+and 4 to 8 accepted. It is set after the first synthesis to the value that
+brings a lane nearest 65,000 placed instances, and lower if a lane synthesizes
+to more than about 110,000 cells, the most that sign-off can run in one level
+on the sign-off machine. With fewer than 8 engines, the unused index fields are
+ignored, their label positions carry amplitude code 0 and the port widths stay
+the same. The first synthesis's cell count and the chosen value are recorded
+under runs/.
+
+The cell ceilings are twice each level's estimate (130,000 for the lane and
+64,000 for the top), because synthesis settings alone move the count by half.
+SLVT cells may make up at most 32% of the instances of each level.
+
+Targets
+-------
+
+=====================  ==========================================================
+Target                 Value
+=====================  ==========================================================
+Corner                 SS, 0.63 V, 100 C, with 5% OCV. Hold also at FF.
+Clocks                 ``clk_core`` 677.9 ps (1.475 GHz), ``cfg_clk`` 5 ns,
+                       ``tck`` 10 ns, all asynchronous
+Uncertainty            20 ps setup, 8 ps hold
+I/O                    input delay 300 ps on ``west_*``, output delay 270 ps on
+                       ``east_*``, 2.5 ns both ways on ``reg_*``
+SRAM timing            typical view with a 10% derate at every corner
+Modes                  shaped, bypass with VDD_S off, shift
+Latency                shaped at most 40 cycles (planned 34), bypass at most 6
+                       (planned 5), both fixed
+Throughput             192 labels a cycle
+Outline                about 3:2, long side west to east, two lanes above and
+                       two below the spine, lanes at 62%, channels at most 12 um
+Layers                 lanes M1 to M6, top M1 to M7, power M8 and M9
+Vt mix                 SLVT at most 32% of instances
+IR drop                3% on VDD, VDD_S and VSS at 1.25 times peak power, 0.5% in
+                       the lane and 1.9% in the top at the workload's power
+Bumps                  50 um pitch, VDD_S over the lanes only
+Macro power for IR     3 mW per 256x64, 5 mW per 64x256, 2.5 mW per 64x64
+Cells                  lane 130,000, top 64,000 at most
+=====================  ==========================================================
+
+The SRAM macros have a typical timing view only. Figures on SRAM paths are
+therefore estimates.
+
+Verification
+------------
+
+The reference model (model/ess_model.py) builds both tables from the
+definitions above, unranks and ranks blocks from the table words themselves,
+and predicts the east beats for a list of west beats in shaped and bypass
+mode. Its self-test (``python3 model/ess_model.py --self-test``) ranks the
+unranked block for random indexes, for 0 and 2^48 - 1 and for the indexes at
+shell boundaries, checks the parity of all words, and must catch a table with
+one flipped bit. model/gen_cases.py writes the tables and the stimulus and
+expected files under tests/cases/.
+
+The self-checking testbench is written from this specification and the
+Heaven-ESS interface. Each run compares the east port cycle by cycle with the
+expected files or with its own rules, and passes when it ends with
+``BENCH PASS``. The workload run prints ``FIGURE labels_per_cycle``,
+``FIGURE shaped_latency_cycles`` and ``FIGURE power_start_ns`` and
+``FIGURE power_end_ns`` around the sustained traffic, and the bypass run prints
+``FIGURE bypass_latency_cycles``. The goals of the sign-off configuration take
+these figures.
+
+============  ===================================================================
+Run           What it checks
+============  ===================================================================
+workload      Table load, then sustained shaped traffic with exact compare. Prints
+              the labels per cycle, the worst shaped latency and the power
+              window.
+bypass        Bypass with the lanes never powered, exact compare, latency, no
+              unknown output after reset.
+modes         Mode changes both ways in mid-traffic, order, gaps and DROPS.
+framing       Framing errors in shaped and bypass mode, relock after the
+              hold-off, earlier frames leave in full.
+resets        Each reset alone in mid-traffic and in mid-access, and an access
+              in the first cycle after each reset.
+extreme       Indexes 0, 2^48 - 1 and shell boundaries.
+tables        Table load, readback, refusals, and a bad parity bit seen by
+              traffic.
+bist          BIST from both ports, same-cycle starts and every refusal, then
+              traffic again.
+power         Power sequence with a regulator model, including a power-up
+              right after a power-down.
+scan          Shift through all 16 chains, chain lengths, no reset or supply
+              output toggling.
+tap           IDCODE, BYPASS and the instruction register's capture value.
+============  ===================================================================
+
+The sign-off command ``signoff`` judges each level (``ess_lane`` and
+``ess_top``) against the specification's limits. It runs the bench on the RTL
+and the netlists, coverage and mutants, equivalence, clock-domain crossings,
+setup and hold in every mode at the slow and fast corners with extracted
+parasitics, port budgets, electrical rules, placement, routing, the power grid,
+power and static IR drop, DRC and LVS, and the goals on the bench's figures.
+``make signoff`` rebuilds every level from a clean checkout and runs it.
+
+The project's own scripts cover what the command does not measure:
+
+* A scan shift simulation through every chain, on the RTL and on the final
+  netlist.
+* A four-state simulation with the lanes off, in which every east output is
+  known, the bypass labels are correct and no control output is unknown after
+  reset.
+* A final-netlist run of isolate, off, on, reset, table reload and BIST.
+* Flat timing across the hierarchy.
+* A floorplan check (``make check-floorplan``) that holds the placed design to
+  the utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers above.
