@@ -156,7 +156,9 @@ block raises ``reg_ack``, with ``reg_err`` and ``reg_rdata`` valid while
 
 An access crosses to ``clk_core``, where every register lives, and takes about
 six ``cfg_clk`` cycles. A refused access changes nothing and ends with
-``reg_err`` = 1. Reads of an unlisted address are refused.
+``reg_err`` = 1. Reads of an unlisted address are refused. Writes to an
+unlisted or read-only address are acknowledged and ignored. TBL_CMD values
+other than 1 and 2 are refused.
 
 Registers
 ~~~~~~~~~
@@ -374,8 +376,9 @@ Port                         Dir    Function
 ``scan_out[7:0]``            out    chain outputs, each behind a lockup latch
 ===========================  =====  =========================================================
 
-The lane refuses a table operation while ``idx_run`` is 1, while a job is in
-its engines, or while BIST runs.
+The lane takes one table operation at a time, and a request before the
+previous ``tbl_ack`` is ignored. It refuses a table operation while
+``idx_run`` is 1, while a job is in its engines, or while BIST runs.
 
 Lane timing
 ~~~~~~~~~~~
