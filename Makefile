@@ -1,0 +1,176 @@
+# Heaven-ESS build
+
+THREADS ?= 8
+NICE    ?= nice -n 10
+BUILD   := build
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-lane floorplan-lane pdn-lane place-lane picture-lane views-lane \
+        synth-top check-floorplan check-floorplan-test clean FORCE
+
+all: place-lane
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_FLAVOURS  := RVT LVT SLVT
+CELL_GROUPS  := AO INVBUF OA SEQ SIMPLE
+CELL_LIBS    := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF*
+SYNTH_SETTINGS = $(DONT_USE) $(SYNTH_OPTIONS) $(TOOL_VERSIONS)
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+LANE_MACROS  := fakeram7_64x256 fakeram_256x64
+TOP_MACROS   := fakeregfile_64x64
+macro_libs    = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+macro_lefs    = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+file_list     = $(shell sed -e 's/\#.*//' -e 's://.*::' $(1) 2>/dev/null)
+stamp         = flow/stamp.sh
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS THREADS SIGNOFF_SDC_DIR
+
+# ---------------------------------------------------------------- lane
+LANE_DIR       := $(BUILD)/ess_lane
+LANE_FILE_LIST ?= rtl/lane.f
+LANE_SDC       := constraints/ess_lane.sdc
+LANE_NETLIST   := $(LANE_DIR)/synth.v
+LANE_FLOW      := flow/lane/settings.tcl flow/lane/libraries.tcl
+LANE_LOGS      := $(LANE_DIR)/logs
+LANE_KEEP      := ess_engine
+LANE_ENV        = LANE_DIR=$(LANE_DIR) LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) \
+                  MACRO_LIBS="$(call macro_libs,$(LANE_MACROS))" MACRO_LEFS="$(call macro_lefs,$(LANE_MACROS))"
+PNR_SETTINGS    = $(THREADS) $(TOOL_VERSIONS)
+
+# synthesis
+$(LANE_DIR)/synth.key: FORCE
+	@$(stamp) $@ $(LANE_FILE_LIST) $(call file_list,$(LANE_FILE_LIST)) $(LANE_SDC) $(SYNTH_SCRIPT) \
+	    $(CELL_LIBS) $(call macro_libs,$(LANE_MACROS)) -- $(SYNTH_SETTINGS) keep $(LANE_KEEP)
+
+$(LANE_NETLIST): $(LANE_DIR)/synth.key
+	@mkdir -p $(LANE_LOGS)
+	@echo "synth-lane: $(LANE_FILE_LIST) -> $@ (log $(LANE_LOGS)/synth.log)"
+	@SYNTH_TOP=ess_lane SYNTH_KEEP="$(LANE_KEEP)" SYNTH_FILE_LIST=$(LANE_FILE_LIST) SYNTH_SDC=$(LANE_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_REPORT_DIR=$(LANE_DIR)/synth SYNTH_CELL_LIBS="$(CELL_LIBS)" \
+	  SYNTH_MACRO_LIBS="$(call macro_libs,$(LANE_MACROS))" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_ENV) \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+	  $(SYNTH_RUN) > $(LANE_LOGS)/synth.log 2>&1 || { tail -30 $(LANE_LOGS)/synth.log; exit 1; }
+	@grep -h "^synth:" $(LANE_LOGS)/synth.log
+
+synth-lane: $(LANE_NETLIST)
+
+# floorplan, power grid, placement
+$(LANE_DIR)/floorplan.key: $(LANE_NETLIST) FORCE
+	@$(stamp) $@ $(LANE_NETLIST) $(LANE_SDC) $(LANE_FLOW) flow/lane/floorplan.tcl -- $(PNR_SETTINGS)
+
+$(LANE_DIR)/pdn.key: $(LANE_DIR)/floorplan.odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/lane/pdn.tcl -- $(PNR_SETTINGS)
+
+$(LANE_DIR)/place.key: $(LANE_DIR)/pdn.odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/place.tcl -- $(PNR_SETTINGS)
+
+$(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
+	@mkdir -p $(LANE_LOGS)
+	@echo "$*-lane: $@ (log $(LANE_LOGS)/$*.log)"
+	@$(LANE_ENV) $(PNR_RUN) flow/lane/$*.tcl > $(LANE_LOGS)/$*.log 2>&1 || { tail -30 $(LANE_LOGS)/$*.log; exit 1; }
+	@grep -h "^$*:" $(LANE_LOGS)/$*.log
+
+$(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
+
+floorplan-lane: $(LANE_DIR)/floorplan.odb
+pdn-lane: $(LANE_DIR)/pdn.odb
+place-lane: $(LANE_DIR)/place.odb
+
+# abstract and timing view for the top, from the latest stage
+LANE_VIEWS_STAGE ?= place
+LANE_LEF := $(LANE_DIR)/ess_lane.lef
+LANE_LIB := $(LANE_DIR)/ess_lane.lib
+
+$(LANE_DIR)/views.key: $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl -- $(PNR_SETTINGS)
+
+$(LANE_LEF) $(LANE_LIB) &: $(LANE_DIR)/views.key
+	@mkdir -p $(LANE_LOGS)
+	@echo "views-lane: $(LANE_LEF) $(LANE_LIB) (log $(LANE_LOGS)/views.log)"
+	@VIEWS_STAGE=$(LANE_VIEWS_STAGE) $(LANE_ENV) $(PNR_RUN) flow/lane/views.tcl > $(LANE_LOGS)/views.log 2>&1 || { tail -30 $(LANE_LOGS)/views.log; exit 1; }
+
+views-lane: $(LANE_LEF) $(LANE_LIB)
+
+# picture of the placed lane
+runs/ess_lane_placed.png: $(LANE_DIR)/place.def flow/lane/picture.tcl
+	@mkdir -p $(LANE_LOGS)
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 $(LANE_ENV) \
+	  $(PICTURE_RUN) flow/lane/picture.tcl > $(LANE_LOGS)/picture.log 2>&1 || { tail -30 $(LANE_LOGS)/picture.log; exit 1; }
+	@echo "picture-lane: $@"
+
+picture-lane: runs/ess_lane_placed.png
+
+# ---------------------------------------------------------------- top
+TOP_DIR       := $(BUILD)/ess_top
+TOP_FILE_LIST ?= rtl/top.f
+TOP_SDC       ?= constraints/ess_top.sdc
+TOP_NETLIST   := $(TOP_DIR)/synth.v
+TOP_LOGS      := $(TOP_DIR)/logs
+TOP_SOURCES    = $(call file_list,$(TOP_FILE_LIST)) $(call file_list,$(LANE_FILE_LIST))
+
+# synthesis, with the lane as a black box
+$(TOP_DIR)/synth.list: $(TOP_FILE_LIST) $(LANE_FILE_LIST) Makefile
+	@mkdir -p $(TOP_DIR)
+	@cat $(TOP_FILE_LIST) $(LANE_FILE_LIST) | awk '!seen[$$0]++' > $@
+
+$(TOP_DIR)/synth.key: $(TOP_DIR)/synth.list FORCE
+	@$(stamp) $@ $(TOP_DIR)/synth.list $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(CELL_LIBS) \
+	    $(call macro_libs,$(TOP_MACROS)) -- $(SYNTH_SETTINGS)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth.key
+	@mkdir -p $(TOP_LOGS)
+	@echo "synth-top: $(TOP_FILE_LIST) -> $@ (log $(TOP_LOGS)/synth.log)"
+	@SYNTH_TOP=ess_top SYNTH_FILE_LIST=$(TOP_DIR)/synth.list SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_REPORT_DIR=$(TOP_DIR)/synth SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_BLACKBOX=ess_lane \
+	  SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP_MACROS))" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_ENV) \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS))" \
+	  $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -30 $(TOP_LOGS)/synth.log; exit 1; }
+	@grep -h "^synth:" $(TOP_LOGS)/synth.log
+
+synth-top: $(TOP_NETLIST)
+
+# The top's own stages. The fragment may use THREADS, NICE, PNR_RUN,
+# PICTURE_RUN, ODB_RUN, TOP_DIR, TOP_NETLIST, TOP_SDC, LANE_LEF and LANE_LIB.
+-include flow/top/rules.mk
+
+# ---------------------------------------------------------------- checks
+CHECK_FLOORPLAN := flow/check_floorplan.tcl
+CHECK_ENV        = MACRO_LEFS="$(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS))"
+TOP_PLACED_DEF  ?= $(TOP_DIR)/place.def
+
+check-floorplan: $(LANE_DIR)/place.def
+	@$(CHECK_ENV) CHECK_LEVEL=ess_lane CHECK_DEF=$< CHECK_SETTINGS=flow/lane/settings.tcl \
+	  $(ODB_RUN) $(CHECK_FLOORPLAN)
+	@if [ -f $(TOP_PLACED_DEF) ]; then \
+	  $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SETTINGS=flow/lane/settings.tcl \
+	  $(ODB_RUN) $(CHECK_FLOORPLAN); \
+	else echo "check-floorplan: no placed top yet"; fi
+
+# The check must reject a lane whose macros, pins, outline and layers are wrong.
+check-floorplan-test:
+	@echo "check-floorplan-test: tests/cases/lane_floorplan_bad.def must fail"
+	@mkdir -p $(BUILD)
+	@if $(CHECK_ENV) CHECK_LEVEL=ess_lane CHECK_DEF=tests/cases/lane_floorplan_bad.def \
+	    CHECK_SETTINGS=tests/cases/lane_settings_bad.tcl $(ODB_RUN) $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "check-floorplan-test: the bad lane passed"; exit 1; fi
+	@grep "^check:" $(BUILD)/check_floorplan_bad.log
+	@for item in utilization pins orientation layers; do \
+	  grep -q "^check: FAIL $$item" $(BUILD)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-test: no $$item failure"; exit 1; }; done
+	@echo "check-floorplan-test: the bad lane was rejected"
+
+clean:
+	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/check_floorplan_bad.log
+
+FORCE:

@@ -1,0 +1,13 @@
+# Layout picture from a DEF
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+# draw the cell density over the macros, without rails and straps
+save_image -width $::env(PICTURE_WIDTH) \
+    -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+    -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+    -display_option {{Heat Maps/Placement Density} true} \
+    $::env(PICTURE_PNG)
+puts "picture: $::env(PICTURE_PNG)"

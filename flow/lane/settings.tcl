@@ -1,0 +1,62 @@
+# Lane flow settings
+
+# outline
+set lane_utilization     0.62
+set lane_repair_growth   0.03
+set top_channel_width    12.0
+set top_spine_height     50.0
+set top_aspect_ratio     1.5
+set row_height           0.270
+set site_width           0.054
+
+# macro columns, west to east: kind, orientation, engines
+set macro_columns {
+    {subsequence MY {0 1 2}}
+    {channel 1}
+    {count R0 {0 1 2}}
+    {count MY {3 4 5}}
+    {channel 2}
+    {subsequence R0 {3 4 5}}
+    {subsequence MY {6 7}}
+    {channel 3}
+    {count R0 {6 7}}
+}
+set count_master       fakeram7_64x256
+set subsequence_master fakeram_256x64
+# A count macro has a pin on every second M4 track of its pin edge, and each
+# input needs hold buffers, so the halo leaves room for both.
+set macro_halo         2.16
+set macro_pair_gap     2.16
+set macro_stack_gap    2.16
+set min_channel_width  20.0
+set strip_min_height   10.0
+
+# routing and pins
+set min_routing_layer  M2
+set max_routing_layer  M6
+set pin_layer          M5
+set pin_edge           bottom
+set pin_spread         0.0
+
+# wells
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid, pins on M6 for the top's vias
+# The M6 straps run the lane's full width, VSS centred at the offset and VDD
+# one strap and spacing above it, repeating at the pitch.
+set grid_top_layer   M6
+set rail_width       0.018
+set m5_strap_width   0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.4
+set m5_strap_offset  0.300
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   5.4
+set m6_strap_offset  0.513
+
+# placement
+set place_density    0.60
+set place_setup_margin 0
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
