@@ -79,13 +79,13 @@ Whenever ``east_valid`` is 0, ``east_data`` and ``east_frame`` are 0.
 Frame grid
 ~~~~~~~~~~
 
-The frame distributor keeps a five-cycle grid. After a core reset the grid is
-unlocked. A beat with ``west_valid`` and ``west_frame`` is accepted as beat 0
-when the grid is unlocked, or when it falls on the grid and no frame is in
-progress. Beats 1 to 4 of an accepted frame follow in the next four cycles.
-The grid is kept in both modes, and a mode change does not unlock it. A beat
-with ``west_valid`` and without ``west_frame`` outside a frame is ignored. On
-the grid, a cycle without ``west_valid`` or without ``west_frame`` in beat-0
+The frame distributor keeps a five-cycle grid, in both modes. After a core
+reset, and when a mode change takes effect, the grid is unlocked. A beat with
+``west_valid`` and ``west_frame`` is accepted as beat 0 when the grid is
+unlocked, or when it falls on the grid and no frame is in progress. Beats 1 to
+4 of an accepted frame follow in the next four cycles. A beat with
+``west_valid`` and without ``west_frame`` outside a frame is ignored. On the
+grid, a cycle without ``west_valid`` or without ``west_frame`` in beat-0
 position is idle, and the grid stays locked.
 
 A framing error is any of:
@@ -97,11 +97,12 @@ A framing error is any of:
 On a framing error, STATUS.framing is set and the grid is unlocked. In shaped
 mode the frame in progress is dropped: none of its east beats has
 ``east_valid``. Frames accepted complete before the error leave in full. A
-marker is accepted as beat 0 again only when at least 15 cycles have passed
-since the last accepted beat 0, because earlier jobs still occupy the engine
-rings. The marker that caused the error is never accepted, and a marker refused in
-the hold-off is ignored without a further framing error. In bypass mode a
-framing error only sets STATUS.framing, and the beats still pass.
+shaped marker is accepted as beat 0 by an unlocked grid only when at least 15
+cycles have passed since the last accepted shaped beat 0, because earlier jobs
+still occupy the engine rings. The marker that caused the error is never
+accepted, and a marker refused in the hold-off is ignored without a further
+framing error. In bypass mode a framing error only sets STATUS.framing, and
+the beats still pass.
 
 Shaped mode
 ~~~~~~~~~~~
@@ -112,8 +113,8 @@ Each accepted complete frame leaves as five east beats in consecutive cycles,
 index of lane k to the east beat that carries its segment m is 30 + m - k
 cycles, at most 34 (lane 0, segment 4). The latency is fixed.
 
-When an engine flags a table error on a block (bound or parity, see
-Errors), the frame still leaves with ``east_valid`` and the labels of that
+When an engine flags a table error on a block (BOUND_ERR or PARITY_ERR),
+the frame still leaves with ``east_valid`` and the labels of that
 engine in that frame are unspecified. The other 31 engines' labels are exact.
 
 Bypass mode
@@ -132,12 +133,13 @@ boundary: at once when no frame is in progress, else after beat 4 of the frame
 in progress. MODE.active shows the mode in force at the west port.
 
 Shaped to bypass. Let beat 0 of the last shaped frame be sampled in cycle t.
-Every west beat sampled in cycles t+1 to t+29 that is not part of that frame is
-dropped (no ``east_valid``), because its east beat would leave before the last
-shaped beat. Each dropped beat with ``west_valid`` and ``west_frame`` adds one
-to DROPS. West beats from cycle t+30 on pass, so east beats never overlap and
-never leave out of order. MODE.draining is 1 from the change until cycle t+34,
-when the last shaped beat has left.
+Every west beat sampled in cycles t+1 to t+29 that is not part of that frame
+is dropped (no ``east_valid``), because its east beat would leave before the
+last shaped beat. Shaped frames accepted after a return to shaped mode within
+that window are not dropped. Each dropped beat with ``west_valid`` and
+``west_frame`` adds one to DROPS. West beats from cycle t+30 on pass, so east
+beats never overlap and never leave out of order. MODE.draining is 1 from the
+change until cycle t+34, when the last shaped beat has left.
 
 Bypass to shaped. Frames accepted from the change on are shaped. The last
 bypass beat leaves before the first shaped beat, and ``east_valid`` is 0 in
