@@ -11,6 +11,7 @@ BUILD   := build
 all: place-lane
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -174,3 +175,6 @@ clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/check_floorplan_bad.log
 
 FORCE:
+
+# project simulations
+include tests/sim/rules.mk
