@@ -1,0 +1,60 @@
+# Top floorplan
+
+set from_stage ""
+source [file dirname [info script]]/common.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design ess_top
+read_sdc $::env(TOP_SDC)
+
+# Make the die and the rows
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+  -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: die %.3f x %.3f um, lanes %.3f x %.3f um, channel %.3f um, spine %.3f um from y = %.3f" \
+  $die_width $die_height $lane_width $lane_height $channel_width $spine_height $spine_bottom]
+
+# Place the lanes: upper ones as drawn, lower ones mirrored so that every pin edge faces the spine.
+# setLocation takes the lower left corner of the mirrored outline.
+set lanes [instances_of ess_lane]
+if {[llength $lanes] != 4} { error "expected four lane instances, found [llength $lanes]" }
+set lane_sites [list \
+  [list 0 $spine_top R0] [list $east_x $spine_top R0] \
+  [list 0 0 MX] [list $east_x 0 MX]]
+foreach inst $lanes site $lane_sites {
+  lassign $site x y orient
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts "[$inst getName] at ($x, $y) $orient"
+}
+
+# Place the sign buffer in the east half of the spine, pins facing the incoming sign bits
+set sign_macros [instances_of $sign_macro]
+set sign_master [[ord::get_db] findMaster $sign_macro]
+set sign_height [microns [$sign_master getHeight]]
+set sign_pitch 16.2
+set sign_x [expr {round(($east_x + 0.45 * $lane_width) / $site_width) * $site_width}]
+set sign_y [expr {$spine_bottom + round(($spine_height - $sign_height) / 2 / $row_height) * $row_height}]
+foreach inst $sign_macros {
+  $inst setOrient R0
+  $inst setLocation [dbu $sign_x] [dbu $sign_y]
+  $inst setPlacementStatus FIRM
+  puts "[$inst getName] at ($sign_x, $sign_y) R0"
+  set sign_x [expr {$sign_x + $sign_pitch}]
+}
+
+# Keep the logic out of the channels between the lanes; repair and the clock
+# tree may still put repeaters there, since the blockages are soft
+set block [ord::get_db_block]
+foreach {low high} [list 0 $lane_height $spine_top $die_height] {
+  set channel [odb::dbBlockage_create $block [dbu $lane_width] [dbu $low] [dbu $east_x] [dbu $high]]
+  $channel setSoft
+}
+
+# Cut the rows around the macros and add taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+write_db $results/floorplan.odb
+puts "floorplan: done"

@@ -1,0 +1,62 @@
+# Top placement
+
+set from_stage pdn
+source [file dirname [info script]]/common.tcl
+set reports $results/reports
+file mkdir $reports
+
+set ::env(SIGNOFF_MODE) shaped
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_routing_layers -signal M2-M7
+
+# Tie the ports to their edges: the data flow west to east along the spine,
+# the clock and register port into the north channel, test into the south one
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  return $names
+}
+set spine_range [format "%.3f-%.3f" [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}]]
+set channel_range [format "%.3f-%.3f" [expr {$lane_width + 0.5}] [expr {$east_x - 0.5}]]
+set_io_pin_constraint -region left:$spine_range -pin_names [ports_matching {west_*}]
+set_io_pin_constraint -region right:$spine_range -pin_names [ports_matching {east_*}]
+set_io_pin_constraint -region top:$channel_range \
+  -pin_names [ports_matching {clk_core rst_n cfg_clk cfg_rst_n reg_* pwr_vdds_*}]
+set_io_pin_constraint -region bottom:$channel_range \
+  -pin_names [ports_matching {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]
+
+# Place the cells once without the pins, then the pins, then the cells again
+global_placement -skip_io -density 0.6
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density 0.6
+
+# Buffer long and heavy nets, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# Size and buffer the late paths, then legalize again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_worst_slack -max -digits 1 > $reports/place_worst_slack.txt
+
+write_db $results/place.odb
+write_def $results/place.def
+puts "place: done"
