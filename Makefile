@@ -178,3 +178,45 @@ FORCE:
 
 # project simulations
 include tests/sim/rules.mk
+
+# ---------------------------------------------------------------- integration checks
+SIGNOFF        ?= signoff
+PENDING        := signoff/pending
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci check-model check-cases check-slack check-slack-test \
+        signoff-function signoff-early-lane signoff-early-top
+
+check-model:
+	python3 model/ess_model.py --self-test
+
+# The committed cases must be what the generator writes.
+check-cases:
+	@mkdir -p $(BUILD)
+	python3 model/gen_cases.py > $(BUILD)/gen_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+signoff-function:
+	$(SIGNOFF) run signoff/ess_lane.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/ess_top.toml --only $(FUNCTION_CHECKS)
+
+signoff-early-lane: $(LANE_DIR)/place.def
+	$(SIGNOFF) run signoff/ess_lane.toml --early $<
+
+signoff-early-top: $(TOP_DIR)/place.def
+	$(SIGNOFF) run signoff/ess_top.toml --early $<
+
+check-slack: $(LANE_DIR)/place.def $(TOP_DIR)/place.def
+	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
+
+# The slack check must reject a negative slack that the pending list omits.
+check-slack-test:
+	@if sh flow/check_slack.sh ess_lane place tests/cases/slack_bad.txt /dev/null; then \
+	  echo "check-slack-test: a negative slack passed"; exit 1; fi
+	@echo "check-slack-test: the negative slack was rejected"
+
+# Everything that continuous integration runs, cheapest first
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test \
+    signoff-function place-lane signoff-early-lane place-top signoff-early-top check-floorplan check-slack
+	@echo "ci: PASS"

@@ -35,6 +35,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area > $reports/place_area.txt
+report_worst_slack -max -digits 1 > $reports/place_worst_slack.txt
 
 write_db $out/place.odb
 write_def $out/place.def

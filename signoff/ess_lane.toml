@@ -1,0 +1,49 @@
+include = "signoff/ess_lane.limits.toml"
+design = "designs/ess_lane.json"
+
+[files]
+synth = "build/ess_lane/synth.v"
+def = "build/ess_lane/place.def"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "shaped"
+sdc = ["constraints/ess_lane.sdc"]
+vars = { SIGNOFF_MODE = "shaped" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ess_lane.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Port budgets of the lane: the top drives every input from a register at the
+# lane's edge and captures every output in its spine stage. The lane reset
+# reaches every control flop, so it keeps most of the cycle inside the lane.
+[[timing.port]]
+name = "lane_rst_n"
+modes = ["shaped"]
+input_ns = [0.02, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shaped"]
+input_ns = [0.02, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

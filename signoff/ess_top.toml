@@ -1,0 +1,73 @@
+include = "signoff/ess_top.limits.toml"
+design = "designs/ess_top.json"
+
+# Port drivers and loads, and budgets for the ports that the specification's
+# limits leave out: the test ports run on tck, and pwr_vdds_en goes to the
+# board's regulator through the east-edge budget.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "t*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shaped", "bypass"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "pwr_vdds_en"
+modes = ["shaped", "bypass"]
+output_ns = [0.0, 0.27]
+
+[files]
+synth = "build/ess_top/synth.v"
+def = "build/ess_top/place.def"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "shaped"
+sdc = ["constraints/ess_top.sdc"]
+vars = { SIGNOFF_MODE = "shaped" }
+
+[[mode]]
+name = "bypass"
+sdc = ["constraints/ess_top.sdc"]
+vars = { SIGNOFF_MODE = "bypass" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ess_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# The lane, hardened once and placed four times. Its views come from its own
+# placed database until it is routed.
+[[macro]]
+name = "ess_lane"
+lef = "build/ess_lane/ess_lane.lef"
+lib = { slow = "build/ess_lane/ess_lane.lib", typical = "build/ess_lane/ess_lane.lib", fast = "build/ess_lane/ess_lane.lib" }
