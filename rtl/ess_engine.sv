@@ -24,7 +24,8 @@ module ess_engine
   input  logic [SUBSEQ_ADDR_BITS-1:0] ext_addr,
   input  logic [COUNT_WORD_BITS-1:0]  ext_wdata,
   input  logic                        ext_fetch_subseq,
-  output logic [COUNT_WORD_BITS-1:0]  word,
+  input  logic                        ext_gather,
+  output logic [SLICE_BITS-1:0]       fetch_slice,
   output logic                        count_zero,
   output logic                        count_one,
   output logic                        subseq_zero,
@@ -59,8 +60,10 @@ module ess_engine
   logic [SUBSEQ_ADDR_BITS-1:0] subseq_macro_addr;
   logic [SUBSEQ_WORD_BITS-1:0] subseq_data;
   logic [COUNT_WORD_BITS-1:0]  word_in;
+  logic [COUNT_WORD_BITS-1:0]  word;
+  logic [7:0]                  slice_select;
 
-  logic [3:0] chain;
+  logic [4:0] chain;
 
   // ring
   ess_accountant u_accountant (
@@ -165,13 +168,35 @@ module ess_engine
   );
 
   // A fetch from the subsequence table passes through the count read register.
+  // The port holds ext_fetch_subseq while it gathers the slices, and no macro
+  // reads in that time, so the read register keeps the fetched word.
   assign word_in = {count_data[COUNT_WORD_BITS-1:SUBSEQ_WORD_BITS],
                     ext_fetch_subseq ? subseq_data : count_data[SUBSEQ_WORD_BITS-1:0]};
+
+  // Step a one-hot slice select from the port's gather pulse. One-hot keeps
+  // the select off the path to the port, which crosses the lane.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slice_select <= 8'd0;
+    else if (scan_en)
+      slice_select <= {slice_select[6:0], chain[3]};
+    else
+      slice_select <= {slice_select[6:0], ext_gather};
+
+  assign chain[4] = slice_select[7];
+
+  // drive one slice to the port, 0 unless this engine is being fetched
+  always_comb begin
+    fetch_slice = '0;
+    for (int k = 0; k < 8; k++)
+      if (slice_select[k])
+        fetch_slice = fetch_slice | word[SLICE_BITS*k +: SLICE_BITS];
+  end
 
   // BIST compares, one stage after each read register
   always_ff @(posedge clk)
     if (scan_en)
-      {count_zero, count_one, subseq_zero, subseq_one} <= {count_one, subseq_zero, subseq_one, chain[3]};
+      {count_zero, count_one, subseq_zero, subseq_one} <= {count_one, subseq_zero, subseq_one, chain[4]};
     else begin
       count_zero <= ~|word;
       count_one <= &word;

@@ -61,7 +61,7 @@ module ess_lane
   logic [ENGINES-1:0]                     engine_bound_err;
   logic [ENGINES-1:0]                     engine_count_parity_err;
   logic [ENGINES-1:0]                     engine_subseq_parity_err;
-  logic [ENGINES-1:0][COUNT_WORD_BITS-1:0] engine_word;
+  logic [ENGINES-1:0][SLICE_BITS-1:0]     engine_slice;
   logic [ENGINES-1:0]                     count_zero;
   logic [ENGINES-1:0]                     count_one;
   logic [ENGINES-1:0]                     subseq_zero;
@@ -73,6 +73,7 @@ module ess_lane
   logic                                   port_we;
   logic [SUBSEQ_ADDR_BITS-1:0]            port_addr;
   logic                                   port_fetch_subseq;
+  logic [ENGINES-1:0]                     port_gather;
   logic [COUNT_WORD_BITS-1:0]             staging;
   logic                                   bist_count_ce;
   logic                                   bist_subseq_ce;
@@ -114,12 +115,13 @@ module ess_lane
     .tbl_err      (tbl_err),
     .tbl_rdata    (tbl_rdata),
     .blocked      (blocked),
-    .words        (engine_word),
+    .slices       (engine_slice),
     .count_ce     (port_count_ce),
     .subseq_ce    (port_subseq_ce),
     .we           (port_we),
     .addr         (port_addr),
     .fetch_subseq (port_fetch_subseq),
+    .gather       (port_gather),
     .staging      (staging)
   );
 
@@ -172,7 +174,8 @@ module ess_lane
       .ext_addr          (shared_addr),
       .ext_wdata         (shared_wdata),
       .ext_fetch_subseq  (port_fetch_subseq),
-      .word              (engine_word[e]),
+      .ext_gather        (port_gather[e]),
+      .fetch_slice       (engine_slice[e]),
       .count_zero        (count_zero[e]),
       .count_one         (count_one[e]),
       .subseq_zero       (subseq_zero[e]),

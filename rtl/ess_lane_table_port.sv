@@ -26,12 +26,13 @@ module ess_lane_table_port
   input  logic                                     blocked,
 
   // macro access
-  input  logic [ENGINES-1:0][COUNT_WORD_BITS-1:0]  words,
+  input  logic [ENGINES-1:0][SLICE_BITS-1:0]       slices,
   output logic [ENGINES-1:0]                       count_ce,
   output logic [ENGINES-1:0]                       subseq_ce,
   output logic                                     we,
   output logic [SUBSEQ_ADDR_BITS-1:0]              addr,
   output logic                                     fetch_subseq,
+  output logic [ENGINES-1:0]                       gather,
   output logic [COUNT_WORD_BITS-1:0]               staging
 );
 
@@ -39,11 +40,12 @@ module ess_lane_table_port
   localparam logic [1:0] OP_STAGE_READ = 2'd1;
   localparam logic [1:0] OP_COMMIT = 2'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ACCESS,
     CAPTURE,
-    LOAD
+    SELECT,
+    GATHER
   } state_t;
 
   state_t                     state;
@@ -54,10 +56,11 @@ module ess_lane_table_port
   logic [2:0]                 engine;
   logic                       all_engines;
   logic [SLICE_BITS-1:0]      wdata;
+  logic [SLICE_BITS-1:0]      collected;
 
   logic                       refused;
   logic [ENGINES-1:0]         selected;
-  logic [COUNT_WORD_BITS-1:0] fetched;
+  logic [SLICE_BITS-1:0]      gathered;
 
   // refuse while traffic or BIST may use the macros, or for a word or engine
   // that does not exist
@@ -73,28 +76,30 @@ module ess_lane_table_port
   assign count_ce = (state == ACCESS && !table_subseq) ? selected : '0;
   assign subseq_ce = (state == ACCESS && table_subseq) ? selected : '0;
   assign we = state == ACCESS && op == OP_COMMIT;
-  assign fetch_subseq = state == CAPTURE && table_subseq;
+  assign fetch_subseq = (state == CAPTURE || state == SELECT || state == GATHER) && table_subseq;
 
-  // Fetch reads the engine's count read register, where a subsequence word
-  // lands in the low 64 bits.
+  // Fetch slices the addressed engine's count read register, where a
+  // subsequence word lands in the low 64 bits. The gather pulse starts the
+  // engine's own slice select, and the other engines drive 0. The slices
+  // cross the lane, so they are registered here before the staging register,
+  // one cycle behind the engine.
+  assign gather = (state == CAPTURE) ? selected : '0;
+
   always_comb begin
-    fetched = '0;
+    gathered = '0;
     for (int e = 0; e < ENGINES; e++)
-      if (engine == 3'(e))
-        fetched = words[e];
-    if (table_subseq)
-      fetched[COUNT_WORD_BITS-1:SUBSEQ_WORD_BITS] = '0;
+      gathered = gathered | slices[e];
   end
 
   // scan order, interleaved over the lane chains
-  localparam int DATA_BITS = COUNT_WORD_BITS + 2 + 3 + 1 + 3 + 1 + 8 + 2 * SLICE_BITS;
-  localparam int CONTROL_BITS = 5;
+  localparam int DATA_BITS = COUNT_WORD_BITS + 2 + 3 + 1 + 3 + 1 + 8 + 3 * SLICE_BITS;
+  localparam int CONTROL_BITS = 6;
 
   logic [DATA_BITS-1:0]    data_chain;
   logic [CONTROL_BITS-1:0] control_chain;
   logic [LANE_CHAINS-1:0]  middle;
 
-  assign data_chain = {staging, op, slice, table_subseq, engine, all_engines, addr, wdata, tbl_rdata};
+  assign data_chain = {staging, op, slice, table_subseq, engine, all_engines, addr, wdata, collected, tbl_rdata};
   assign control_chain = {pending, state, tbl_ack, tbl_err};
 
   always_comb
@@ -106,7 +111,7 @@ module ess_lane_table_port
   // request, staging register and read data
   always_ff @(posedge clk)
     if (scan_en)
-      {staging, op, slice, table_subseq, engine, all_engines, addr, wdata, tbl_rdata}
+      {staging, op, slice, table_subseq, engine, all_engines, addr, wdata, collected, tbl_rdata}
         <= {data_chain[DATA_BITS-LANE_CHAINS-1:0], scan_in};
     else begin
       if (tbl_req && state == IDLE && !pending) begin
@@ -120,8 +125,16 @@ module ess_lane_table_port
       end
       if (pending && !refused && op == OP_STAGE_WRITE)
         staging[SLICE_BITS*slice +: SLICE_BITS] <= wdata;
-      if (state == LOAD)
-        staging <= fetched;
+      collected <= gathered;
+      if (state == SELECT)
+        slice <= 3'd0;
+      if (state == GATHER) begin
+        if (table_subseq && slice >= 3'(SUBSEQ_WORD_BITS / SLICE_BITS))
+          staging[SLICE_BITS*slice +: SLICE_BITS] <= '0;
+        else
+          staging[SLICE_BITS*slice +: SLICE_BITS] <= collected;
+        slice <= slice + 3'd1;
+      end
       if (pending && !refused && op == OP_STAGE_READ)
         tbl_rdata <= staging[SLICE_BITS*slice +: SLICE_BITS];
     end
@@ -157,11 +170,16 @@ module ess_lane_table_port
           end else
             state <= CAPTURE;
         CAPTURE:
-          state <= LOAD;
-        default: begin
-          tbl_ack <= 1'b1;
+          state <= SELECT;
+        SELECT:
+          state <= GATHER;
+        GATHER:
+          if (slice == 3'd7) begin
+            tbl_ack <= 1'b1;
+            state <= IDLE;
+          end
+        default:
           state <= IDLE;
-        end
       endcase
     end
 
