@@ -155,14 +155,6 @@ set async_bound [expr {$mode eq "shift" ? $tck_period / 2 : $core_period}]
 set_max_delay -ignore_clock_latency -from $async_inputs $async_bound
 set_false_path -hold -from $async_inputs
 
-# A lane's reset pin follows rst_n only in test mode. Synthesis folds that
-# multiplexer into gates that case analysis does not cut, so the functional
-# modes would time rst_n into the lanes' reset pins as a one-period path that
-# never carries a transition there; shift mode times it.
-if {$mode ne "shift"} {
-    set_false_path -from [get_ports rst_n] -through [get_pins {u_lane0/lane_rst_n u_lane1/lane_rst_n u_lane2/lane_rst_n u_lane3/lane_rst_n}]
-}
-
 # Clock crossings
 # clk_core, cfg_clk and tck are asynchronous. Every crossing passes a
 # synchronizer or a handshake whose data is held stable while it is sampled,

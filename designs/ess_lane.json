@@ -43,6 +43,7 @@
       "rtl/ess_reset_sync.sv",
       "rtl/ess_clock_gate.sv",
       "rtl/ess_clock_mux.sv",
+      "rtl/ess_test_mux.sv",
       "rtl/ess_clamp.sv",
       "rtl/ess_power_seq.sv",
       "rtl/ess_bist_arbiter.sv",

@@ -117,7 +117,16 @@ module ess_power_seq (
   // Hold the supply on and isolate by the supply pin in test mode
   assign pwr_vdds_en = test_mode | enable_reg;
   assign isolate = test_mode ? !pwr_vdds_good : isolate_reg;
-  assign lane_rst_n = test_mode ? {4{test_rst_n}} : ~lane_reset_reg;
+
+  // Lane resets follow rst_n in test mode
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    ess_test_mux u_reset_select (
+      .functional (~lane_reset_reg[lane]),
+      .test       (test_rst_n),
+      .test_mode  (test_mode),
+      .selected   (lane_rst_n[lane])
+    );
+  end
   assign lane_clock_en = lane_clock_reg;
 
 endmodule
