@@ -101,7 +101,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ess_lane"
   ],
   "platform": "asap7",
   "flow": {

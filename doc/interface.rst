@@ -229,7 +229,8 @@ TBL_ADDR[11:9] of lane TBL_ADDR[14:13] into that lane's staging register
 
 With TBL_ADDR.auto set, a write to slice 7 (count table) or slice 1
 (subsequence table) commits the staging register and then adds 1 to
-TBL_ADDR[7:0]. The tables hold what software writes, parity bits included.
+TBL_ADDR[7:0], which wraps from 255 to 0 and leaves the other fields as they
+are. The tables hold what software writes, parity bits included.
 Their content is lost when the lanes power down.
 
 Power
