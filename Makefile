@@ -5,7 +5,7 @@ NICE    ?= nice -n 10
 BUILD   := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane pdn-lane place-lane picture-lane views-lane \
+.PHONY: all synth-lane floorplan-lane pdn-lane place-lane picture-lane views-lane ir-lane ir-lane-test \
         synth-top check-floorplan check-floorplan-test clean FORCE
 
 all: place-lane
@@ -70,7 +70,7 @@ $(LANE_DIR)/floorplan.key: $(LANE_NETLIST) FORCE
 	@$(stamp) $@ $(LANE_NETLIST) $(LANE_SDC) $(LANE_FLOW) flow/lane/floorplan.tcl -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/pdn.key: $(LANE_DIR)/floorplan.odb FORCE
-	@$(stamp) $@ $(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/lane/pdn.tcl -- $(PNR_SETTINGS)
+	@$(stamp) $@ $(LANE_DIR)/floorplan.odb $(LANE_FLOW) flow/lane/pdn.tcl flow/lane/grid.tcl -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/place.key: $(LANE_DIR)/pdn.odb FORCE
 	@$(stamp) $@ $(LANE_DIR)/pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/place.tcl -- $(PNR_SETTINGS)
@@ -101,6 +101,26 @@ $(LANE_LEF) $(LANE_LIB) &: $(LANE_DIR)/views.key
 	@VIEWS_STAGE=$(LANE_VIEWS_STAGE) $(LANE_ENV) $(PNR_RUN) flow/lane/views.tcl > $(LANE_LOGS)/views.log 2>&1 || { tail -30 $(LANE_LOGS)/views.log; exit 1; }
 
 views-lane: $(LANE_LEF) $(LANE_LIB)
+
+# static drop of the placed lane at the estimated power
+ir-lane: $(LANE_DIR)/place.odb
+	@mkdir -p $(LANE_LOGS)
+	@echo "ir-lane: $(LANE_DIR)/place.odb (log $(LANE_LOGS)/ir.log)"
+	@$(LANE_ENV) $(PNR_RUN) flow/lane/ir.tcl > $(LANE_LOGS)/ir.log 2>&1 || \
+	  { grep -h "^ir-lane:" $(LANE_LOGS)/ir.log || tail -30 $(LANE_LOGS)/ir.log; exit 1; }
+	@grep -h "^ir-lane:" $(LANE_LOGS)/ir.log
+
+# The check must reject the sparse grid of the first placement.
+ir-lane-test: $(LANE_DIR)/place.odb
+	@mkdir -p $(LANE_LOGS)
+	@echo "ir-lane-test: tests/cases/lane_grid_sparse.tcl must fail"
+	@if IR_GRID_SETTINGS=tests/cases/lane_grid_sparse.tcl $(LANE_ENV) $(PNR_RUN) flow/lane/ir.tcl \
+	    > $(LANE_LOGS)/ir_sparse.log 2>&1; then \
+	  grep -h "^ir-lane:" $(LANE_LOGS)/ir_sparse.log; echo "ir-lane-test: the sparse grid passed"; exit 1; fi
+	@grep -h "^ir-lane:" $(LANE_LOGS)/ir_sparse.log
+	@grep -q "^ir-lane: FAIL V[DS][DS] worst drop" $(LANE_LOGS)/ir_sparse.log || \
+	  { echo "ir-lane-test: the check stopped before judging a drop"; tail -30 $(LANE_LOGS)/ir_sparse.log; exit 1; }
+	@echo "ir-lane-test: the sparse grid was rejected"
 
 # picture of the placed lane
 runs/ess_lane_placed.png: $(LANE_DIR)/place.def flow/lane/picture.tcl

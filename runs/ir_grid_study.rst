@@ -81,13 +81,16 @@ Run  Outline                      Change                                 VDD   V
 6    from synthesis               channel M7 at 1.35 um                  1.14  0.45   0.84
 7    from synthesis               as run 6, the lane's abstract as       1.14  2.81   1.98
                                   written (whole M6 straps)
+8    from synthesis, 482 x 364    as run 6, the abstract now written     1.16  0.40   0.80
+                                  (M6 pins in 5.4 um ports) from the
+                                  lane placed on its denser M5 grid
 ===  ===========================  =====================================  ====  =====  ====
 
 Run 6 is the grid that the flow builds, with the lane's supply pins in
-pieces. ``make ir-grid-top`` on the lane's abstract as it is written today
-gives run 7. In run 6 the worst VDD drop is at the far ends of the channels,
-the worst VSS drop at the sign-buffer macros and the worst VDD_S drop at a
-lane's pins::
+pieces, and run 8 is ``make ir-grid-top`` on the abstract that the lane's
+views step now writes in that form. In run 6 the worst VDD drop is at the far
+ends of the channels, the worst VSS drop at the sign-buffer macros and the
+worst VDD_S drop at a lane's pins::
 
   VDD worst drop 8.01 mV (1.14 %) at PHY_EDGE_ROW_1346_2_Left_2695
   VDD_S worst drop 3.17 mV (0.45 %) at u_lane3

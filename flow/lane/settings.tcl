@@ -44,13 +44,17 @@ set tap_distance 25
 
 # power grid, pins on M6 for the top's vias
 # The M6 straps run the lane's full width, VSS centred at the offset and VDD
-# one strap and spacing above it, repeating at the pitch.
+# one strap and spacing above it, repeating at the pitch. The abstract gives
+# them as pieces no longer than the M6 pitch, because the top draws a block's
+# current from the middle of each pin shape.
 set grid_top_layer   M6
 set rail_width       0.018
 set m5_strap_width   0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch   5.4
+set m5_strap_pitch   2.16
 set m5_strap_offset  0.300
+set m5_edge_straps   1
+set m5_edge_gap      0.1
 set m6_strap_width   0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch   5.4

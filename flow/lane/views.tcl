@@ -13,6 +13,47 @@ read_lane_constraints shaped
 rename set_driving_cell {}
 rename lane_set_driving_cell set_driving_cell
 
+# Cut the M6 supply pins into ports no longer than the strap pitch. The top's
+# drop analysis draws a block's current from the middle of each pin shape, and
+# a whole-width strap would count the lane's own strap drop once more.
+set block [ord::get_db_block]
+set piece [expr {round($m6_strap_pitch * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach name {VDD VSS} {
+    set term [$block findBTerm $name]
+    set shapes {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+    }
+    set ports 0
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set covered 0
+        foreach other $shapes {
+            lassign $other other_layer ox0 oy0 ox1 oy1
+            if {$other ne $shape && $other_layer eq $layer && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} { set covered 1 }
+        }
+        if {$covered} continue
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set low [expr {$horizontal ? $x0 : $y0}]
+        set high [expr {$horizontal ? $x1 : $y1}]
+        for {set start $low} {$start < $high} {incr start $piece} {
+            set end [expr {min($start + $piece, $high)}]
+            set pin [odb::dbBPin_create $term]
+            if {$horizontal} {
+                odb::dbBox_create $pin $layer $start $y0 $end $y1
+            } else {
+                odb::dbBox_create $pin $layer $x0 $start $x1 $end
+            }
+            $pin setPlacementStatus FIRM
+            incr ports
+        }
+    }
+    puts "views: $name pin in $ports ports"
+}
+
 estimate_parasitics -placement
 write_abstract_lef -bloat_occupied_layers $out/ess_lane.lef
 write_timing_model -library_name ess_lane_ss -cell_name ess_lane $out/ess_lane.lib
