@@ -39,6 +39,7 @@ module ess_lane_table_port
   localparam logic [1:0] OP_STAGE_WRITE = 2'd0;
   localparam logic [1:0] OP_STAGE_READ = 2'd1;
   localparam logic [1:0] OP_COMMIT = 2'd2;
+  localparam int SLICES = COUNT_WORD_BITS / SLICE_BITS;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -123,20 +124,26 @@ module ess_lane_table_port
         addr <= tbl_addr;
         wdata <= tbl_wdata;
       end
-      if (pending && !refused && op == OP_STAGE_WRITE)
-        staging[SLICE_BITS*slice +: SLICE_BITS] <= wdata;
       collected <= gathered;
       if (state == SELECT)
         slice <= 3'd0;
-      if (state == GATHER) begin
-        if (table_subseq && slice >= 3'(SUBSEQ_WORD_BITS / SLICE_BITS))
-          staging[SLICE_BITS*slice +: SLICE_BITS] <= '0;
-        else
-          staging[SLICE_BITS*slice +: SLICE_BITS] <= collected;
+      if (state == GATHER)
         slice <= slice + 3'd1;
-      end
-      if (pending && !refused && op == OP_STAGE_READ)
-        tbl_rdata <= staging[SLICE_BITS*slice +: SLICE_BITS];
+
+      // Address the slices by constant selects. A part-select at a variable
+      // offset becomes a shift in the netlist, and its bits beyond the word
+      // read as unknown in simulation.
+      for (int s = 0; s < SLICES; s++)
+        if (slice == 3'(s)) begin
+          if (pending && !refused && op == OP_STAGE_WRITE)
+            staging[SLICE_BITS*s +: SLICE_BITS] <= wdata;
+          if (state == GATHER && table_subseq && s >= SUBSEQ_WORD_BITS / SLICE_BITS)
+            staging[SLICE_BITS*s +: SLICE_BITS] <= '0;
+          else if (state == GATHER)
+            staging[SLICE_BITS*s +: SLICE_BITS] <= collected;
+          if (pending && !refused && op == OP_STAGE_READ)
+            tbl_rdata <= staging[SLICE_BITS*s +: SLICE_BITS];
+        end
     end
 
   // Take one operation at a time. A request that comes while one is in
