@@ -12,10 +12,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 # idx_*, tbl_* and bist_start, and its spine stage registers capture amp_data,
 # tbl_* and bist_* outputs, so every port is a single-cycle path shared between
 # the two levels. The lane keeps about 40% of the period at its edge, where
-# only the port registers stand. The lane reset reaches every control flop of
-# the lane, so its register in the top sits at the lane's pin and leaves the
-# lane most of the period for the reset tree.
-set shaped_reset_max  150
+# only the port registers stand. The lane reset enters the lane's own reset
+# synchronizer, whose second stage drives the reset tree, so it takes the
+# same budget as the data inputs.
+set shaped_reset_max  400
 set shaped_reset_min  20
 set shaped_input_max  400
 set shaped_input_min  20

@@ -3,6 +3,7 @@
   "files": [
     "rtl/ess_pkg.sv",
     "rtl/ess_lockup_latch.sv",
+    "rtl/ess_reset_sync.sv",
     "rtl/ess_count_ram.sv",
     "rtl/ess_subseq_ram.sv",
     "rtl/ess_accountant.sv",
@@ -40,7 +41,6 @@
       "rtl/ess_east_port.sv",
       "rtl/ess_datapath.sv",
       "rtl/ess_sync.sv",
-      "rtl/ess_reset_sync.sv",
       "rtl/ess_clock_gate.sv",
       "rtl/ess_clock_mux.sv",
       "rtl/ess_test_mux.sv",

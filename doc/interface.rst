@@ -352,7 +352,7 @@ Lane ports
 Port                         Dir    Function
 ===========================  =====  =========================================================
 ``clk_core``                 in     the lane's gated clock
-``lane_rst_n``               in     lane reset, active low, asynchronous
+``lane_rst_n``               in     lane reset, active low, released by a synchronizer
 ``test_mode``, ``scan_en``   in     as at the top
 ``idx_valid``                in     ``idx_data`` carries a frame's indexes this cycle
 ``idx_data[383:0]``          in     index of engine e at ``[48e +: 48]``
@@ -378,6 +378,10 @@ Port                         Dir    Function
 ``scan_in[7:0]``             in     chain inputs
 ``scan_out[7:0]``            out    chain outputs, each behind a lockup latch
 ===========================  =====  =========================================================
+
+The lane asserts its reset at once and releases it two cycles after
+``lane_rst_n`` rises, through its own synchronizer, whose second stage drives
+the lane's reset tree. In test mode ``lane_rst_n`` drives the tree directly.
 
 The lane takes one table operation at a time, and a request before the
 previous ``tbl_ack`` is ignored. It refuses a table operation while

@@ -42,13 +42,11 @@ module ess_lane
   output logic [LANE_CHAINS-1:0]            scan_out
 );
 
-  // The top replaces lane_rst_n by its reset pin in test mode, so test_mode
-  // has no use inside the lane.
-  logic unused_test_mode;
-  assign unused_test_mode = test_mode;
-
   localparam int JOB_COUNT_BITS = $clog2(JOB_CYCLES + 1);
 
+  logic                                   lane_reset_n;
+  logic                                   reset_scan_out;
+  logic [LANE_CHAINS-1:0]                 chain_in;
   logic                                   start;
   logic                                   running;
   logic [JOB_COUNT_BITS-1:0]              job_count;
@@ -99,7 +97,7 @@ module ess_lane
     .ENGINES (ENGINES)
   ) u_table_port (
     .clk          (clk_core),
-    .rst_n        (lane_rst_n),
+    .rst_n        (lane_reset_n),
     .scan_en      (scan_en),
     .scan_in      (port_scan_in),
     .scan_out     (bist_scan_in),
@@ -130,7 +128,7 @@ module ess_lane
     .ENGINES (ENGINES)
   ) u_bist (
     .clk         (clk_core),
-    .rst_n       (lane_rst_n),
+    .rst_n       (lane_reset_n),
     .scan_en     (scan_en),
     .scan_in     (bist_scan_in),
     .scan_out    (bist_scan_out),
@@ -158,7 +156,7 @@ module ess_lane
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     ess_engine u_engine (
       .clk               (clk_core),
-      .rst_n             (lane_rst_n),
+      .rst_n             (lane_reset_n),
       .scan_en           (scan_en),
       .scan_in           (bist_scan_out[e]),
       .scan_out          (tail_in[e]),
@@ -186,15 +184,32 @@ module ess_lane
   end
 
   for (genvar c = ENGINES; c < LANE_CHAINS; c++) begin : g_spare_chain
-    assign port_scan_in[c] = scan_in[c];
+    assign port_scan_in[c] = chain_in[c];
     assign tail_in[c] = bist_scan_out[c];
+  end
+
+  // Release the lane reset on the lane's own clock
+  ess_reset_sync u_reset_sync (
+    .clk        (clk_core),
+    .rst_n      (lane_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[0]),
+    .scan_out   (reset_scan_out),
+    .rst_sync_n (lane_reset_n)
+  );
+
+  // Chain 0 starts with the reset synchronizer
+  always_comb begin
+    chain_in = scan_in;
+    chain_in[0] = reset_scan_out;
   end
 
   // input register, index fields and output register
   always_ff @(posedge clk_core)
     if (scan_en)
       for (int e = 0; e < ENGINES; e++) begin
-        index[e] <= {index[e][INDEX_BITS-2:0], scan_in[e]};
+        index[e] <= {index[e][INDEX_BITS-2:0], chain_in[e]};
         amp[e] <= {amp[e][SEGMENT_BITS-2:0], tail_in[e]};
       end
     else begin
@@ -210,8 +225,8 @@ module ess_lane
   end
 
   // table error events
-  always_ff @(posedge clk_core or negedge lane_rst_n)
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk_core or negedge lane_reset_n)
+    if (!lane_reset_n) begin
       bound_err <= '0;
       parity_err <= '0;
     end else if (scan_en)
@@ -242,8 +257,8 @@ module ess_lane
 
   // Job tracking: a job holds the engines from idx_valid until its segment 4
   // leaves the output register.
-  always_ff @(posedge clk_core or negedge lane_rst_n)
-    if (!lane_rst_n) begin
+  always_ff @(posedge clk_core or negedge lane_reset_n)
+    if (!lane_reset_n) begin
       start <= 1'b0;
       running <= 1'b0;
       job_count <= '0;

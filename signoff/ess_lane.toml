@@ -23,15 +23,9 @@ name = "shift"
 sdc = ["constraints/ess_lane.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Port budgets of the lane: the top drives every input from a register at the
-# lane's edge and captures every output in its spine stage. The lane reset
-# reaches every control flop, so it keeps most of the cycle inside the lane.
-[[timing.port]]
-name = "lane_rst_n"
-modes = ["shaped"]
-input_ns = [0.02, 0.15]
-driver = "BUFx4_ASAP7_75t_R"
-
+# Port budgets of the lane: the top drives every input from a register and
+# captures every output in its spine stage, so each port shares one cycle
+# between the two levels.
 [[timing.port]]
 name = "*"
 modes = ["shaped"]
