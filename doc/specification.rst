@@ -570,11 +570,12 @@ The east port registers are the exception. From the ``clk_core`` port an east
 output has 677.9 - 270 - 20 = 388 ps for clock insertion, clock-to-Q and the
 output buffer. A register balanced to the lane clock leaves would spend most of
 that on insertion. The east port registers therefore sit on an early branch
-whose insertion delay must stay below 200 ps. With about 70 ps of clock-to-Q
-for an LVT flop at SS and about 60 ps for the output buffer and its wire, the
-late path is (200 + 70 + 60) x 1.05 = 347 ps, about 40 ps inside the 388 ps.
-The merge-to-east-port paths lose the difference between the two branches, so
-the logic in front of the east port registers is kept to the mode mux.
+whose insertion delay must stay below 100 ps. The placed top spends 285 ps of
+the 388 ps after the clock edge on clock-to-Q (103 ps for the resettable flop
+that holds the output at zero), an inverter and the output buffers, which
+leaves about 100 ps for insertion. The merge-to-east-port paths lose the
+difference between the two branches, so the logic in front of the east port
+registers is kept to the mode mux. The clock-tree stage checks this figure.
 
 The west port registers need no such branch, because their input budget grows
 with their insertion delay.
