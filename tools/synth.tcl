@@ -55,7 +55,10 @@ set ::env(SIGNOFF_MODE) shaped
 set_thread_count $threads
 read_sdc -read_dir $sdc_dir $sdc
 
-synthesize
+# Write the inner stages for the equivalence check. They guide its search and
+# leave the netlist as it is.
+file delete -force $report_dir/stages
+synthesize -stages $report_dir/stages
 report_results > $report_dir/results.txt
 report_cell_usage -flat > $report_dir/cells.txt
 report_checks -path_count 20 > $report_dir/paths.txt
