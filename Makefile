@@ -5,13 +5,15 @@ NICE    ?= nice -n 10
 BUILD   := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane pdn-lane place-lane picture-lane views-lane ir-lane ir-lane-test \
+.PHONY: all synth-lane floorplan-lane pdn-lane place-lane groute-lane picture-lane views-lane ir-lane ir-lane-test \
+        picture-groute-lane \
         synth-top check-floorplan check-floorplan-test clean FORCE
 
 all: place-lane
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 # Kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -75,6 +77,9 @@ $(LANE_DIR)/pdn.key: $(LANE_DIR)/floorplan.odb FORCE
 $(LANE_DIR)/place.key: $(LANE_DIR)/pdn.odb FORCE
 	@$(stamp) $@ $(LANE_DIR)/pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/place.tcl -- $(PNR_SETTINGS)
 
+$(LANE_DIR)/groute.key: $(LANE_DIR)/place.odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/groute.tcl flow/gcells.tcl -- $(PNR_SETTINGS)
+
 $(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
 	@mkdir -p $(LANE_LOGS)
 	@echo "$*-lane: $@ (log $(LANE_LOGS)/$*.log)"
@@ -82,10 +87,12 @@ $(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
 	@grep -h "^$*:" $(LANE_LOGS)/$*.log
 
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
+$(LANE_DIR)/groute.def $(LANE_DIR)/groute.guide $(LANE_DIR)/groute_gcells.txt: $(LANE_DIR)/groute.odb
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 pdn-lane: $(LANE_DIR)/pdn.odb
 place-lane: $(LANE_DIR)/place.odb
+groute-lane: $(LANE_DIR)/groute.odb
 
 # abstract and timing view for the top, from the latest stage
 LANE_VIEWS_STAGE ?= place
@@ -131,6 +138,14 @@ runs/ess_lane_placed.png: $(LANE_DIR)/place.def flow/lane/picture.tcl
 
 picture-lane: runs/ess_lane_placed.png
 
+# congestion picture of the globally routed lane
+runs/ess_lane_groute.png: $(LANE_DIR)/groute_gcells.txt flow/congestion_picture.py
+	@mkdir -p $(LANE_LOGS)
+	@$(NICE) python3 flow/congestion_picture.py --width 700 $< $@ > $(LANE_LOGS)/congestion.log || { cat $(LANE_LOGS)/congestion.log; exit 1; }
+	@cat $(LANE_LOGS)/congestion.log
+
+picture-groute-lane: runs/ess_lane_groute.png
+
 # ---------------------------------------------------------------- top
 TOP_DIR       := $(BUILD)/ess_top
 TOP_FILE_LIST ?= rtl/top.f
@@ -163,6 +178,37 @@ synth-top: $(TOP_NETLIST)
 # The top's own stages. The fragment may use THREADS, NICE, PNR_RUN,
 # PICTURE_RUN, ODB_RUN, TOP_DIR, TOP_NETLIST, TOP_SDC, LANE_LEF and LANE_LIB.
 -include flow/top/rules.mk
+
+# ---------------------------------------------------------------- equivalence
+.PHONY: equiv-lane equiv-top equiv-test
+
+# Swap one gate in a copy of the lane netlist, so the check must find a difference.
+EQUIV_BAD_CELL     := AND2x2_ASAP7_75t_R
+EQUIV_BAD_SWAP     := OR2x2_ASAP7_75t_R
+EQUIV_BAD_NETLIST  := $(LANE_DIR)/synth_bad.v
+
+equiv-lane: $(LANE_NETLIST)
+	@mkdir -p $(LANE_LOGS)
+	@$(call EQUIV_PROVE,ess_lane,$(LANE_DIR),$(LANE_FILE_LIST),$(CELL_LIBS) $(call macro_libs,$(LANE_MACROS))) \
+	  > $(LANE_LOGS)/equiv.log 2>&1 || { tail -20 $(LANE_LOGS)/equiv.log; exit 1; }
+	@grep -h "^equiv:" $(LANE_LOGS)/equiv.log
+
+equiv-top: $(TOP_NETLIST) $(TOP_DIR)/synth.list
+	@mkdir -p $(TOP_LOGS)
+	@$(call EQUIV_PROVE,ess_top,$(TOP_DIR),$(TOP_DIR)/synth.list,$(CELL_LIBS) $(call macro_libs,$(TOP_MACROS)),ess_lane) \
+	  > $(TOP_LOGS)/equiv.log 2>&1 || { tail -20 $(TOP_LOGS)/equiv.log; exit 1; }
+	@grep -h "^equiv:" $(TOP_LOGS)/equiv.log
+
+equiv-test: $(LANE_NETLIST)
+	@mkdir -p $(LANE_LOGS)
+	@echo "equiv-test: $(EQUIV_BAD_NETLIST) with its first $(EQUIV_BAD_CELL) made $(EQUIV_BAD_SWAP) must fail"
+	@sed '0,/^  $(EQUIV_BAD_CELL) /s//  $(EQUIV_BAD_SWAP) /' $(LANE_NETLIST) > $(EQUIV_BAD_NETLIST)
+	@diff $(LANE_NETLIST) $(EQUIV_BAD_NETLIST) | grep -c "^>" | grep -qx 1 || \
+	  { echo "equiv-test: the patch did not change exactly one line"; exit 1; }
+	@$(call EQUIV_REFUTE,ess_lane,$(LANE_DIR),$(LANE_FILE_LIST),$(CELL_LIBS) $(call macro_libs,$(LANE_MACROS)),,$(EQUIV_BAD_NETLIST)) \
+	  > $(LANE_LOGS)/equiv_bad.log 2>&1 || { tail -20 $(LANE_LOGS)/equiv_bad.log; exit 1; }
+	@grep -h "^equiv:" $(LANE_LOGS)/equiv_bad.log
+	@echo "equiv-test: the patched netlist was rejected"
 
 # ---------------------------------------------------------------- checks
 CHECK_FLOORPLAN := flow/check_floorplan.tcl
@@ -226,9 +272,11 @@ signoff-early-lane: $(LANE_DIR)/place.def
 signoff-early-top: $(TOP_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_top.toml --early $<
 
-check-slack: $(LANE_DIR)/place.def $(TOP_DIR)/place.def
+check-slack: $(LANE_DIR)/groute.odb $(TOP_DIR)/groute.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_top groute $(TOP_DIR)/reports/groute_worst_slack.txt $(PENDING)
 
 # The slack check must reject a negative slack that the pending list omits.
 check-slack-test:
@@ -238,5 +286,6 @@ check-slack-test:
 
 # Everything that continuous integration runs, cheapest first
 ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test \
-    signoff-function place-lane signoff-early-lane place-top signoff-early-top check-floorplan check-slack
+    signoff-function place-lane signoff-early-lane groute-lane place-top signoff-early-top groute-top \
+    check-floorplan check-slack equiv-test equiv-lane equiv-top
 	@echo "ci: PASS"

@@ -33,7 +33,10 @@ foreach inst $lanes site $lane_sites {
 set sign_macros [instances_of $sign_macro]
 set sign_master [[ord::get_db] findMaster $sign_macro]
 set sign_height [microns [$sign_master getHeight]]
-set sign_pitch 16.2
+# Space the macros well apart. Each has its 210 pins on its west edge, and at a
+# 16.2 um pitch their wires and the spine's through traffic overflowed M2, M4
+# and M6 beside them at global route.
+set sign_pitch 40.5
 set sign_x [expr {round(($east_x + 0.45 * $lane_width) / $site_width) * $site_width}]
 set sign_y [expr {$spine_bottom + round(($spine_height - $sign_height) / 2 / $row_height) * $row_height}]
 foreach inst $sign_macros {
