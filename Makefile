@@ -220,6 +220,7 @@ check-floorplan: $(LANE_DIR)/place.def
 	  $(ODB_RUN) $(CHECK_FLOORPLAN)
 	@if [ -f $(TOP_PLACED_DEF) ]; then \
 	  $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SETTINGS=flow/lane/settings.tcl \
+	  CHECK_PENDING=$(PENDING) \
 	  $(ODB_RUN) $(CHECK_FLOORPLAN); \
 	else echo "check-floorplan: no placed top yet"; fi
 
@@ -237,6 +238,16 @@ check-floorplan-test:
 	    { echo "check-floorplan-test: no $$item failure"; exit 1; }; done
 	@echo "check-floorplan-test: the bad lane was rejected"
 
+# Without the pending list, the placed top must fail its outline.
+check-outline-test: $(TOP_PLACED_DEF)
+	@if $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) \
+	    CHECK_SETTINGS=flow/lane/settings.tcl CHECK_PENDING=/dev/null $(ODB_RUN) $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/check_outline.log 2>&1; then \
+	  echo "check-outline-test: the top passed with no pending list"; exit 1; fi
+	@grep "^check: FAIL outline" $(BUILD)/check_outline.log || \
+	  { echo "check-outline-test: no outline failure"; tail -5 $(BUILD)/check_outline.log; exit 1; }
+	@echo "check-outline-test: the 1.32:1 outline fails without its pending row"
+
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/check_floorplan_bad.log
 
@@ -250,7 +261,7 @@ SIGNOFF        ?= signoff
 PENDING        := signoff/pending
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci check-model check-cases check-slack check-slack-test \
+.PHONY: ci check-model check-cases check-slack check-slack-test check-outline-test \
         signoff-function signoff-early-lane signoff-early-top
 
 check-model:
@@ -287,5 +298,5 @@ check-slack-test:
 # Everything that continuous integration runs, cheapest first
 ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test \
     signoff-function place-lane signoff-early-lane groute-lane place-top signoff-early-top groute-top \
-    check-floorplan check-slack equiv-test equiv-lane equiv-top
+    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-top
 	@echo "ci: PASS"

@@ -27,15 +27,20 @@ set shift_input_max   4000
 set shift_input_min   0
 set shift_output_max  4000
 set shift_output_min  0
+# Capture takes the shift budgets
+foreach name {reset_max reset_min input_max input_min output_max output_min} {
+    set capture_$name [set shift_$name]
+}
 
 # clk_core
-# In shift mode the top's clock muxes send tck down the lane's clock pin.
+# In the test modes the top's clock muxes send tck down the lane's clock pin.
 switch -- $mode {
     shaped {
         create_clock -name clk_core -period 677.9 [get_ports clk_core]
         set clock clk_core
     }
-    shift {
+    shift -
+    capture {
         create_clock -name tck -period 10000 [get_ports clk_core]
         set clock tck
     }
@@ -57,6 +62,12 @@ switch -- $mode {
         # Scan shift: every flop loads its scan neighbour on tck.
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: one tck edge clocks the lane through its functional
+        # logic.
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
     }
 }
 

@@ -7,9 +7,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode shaped
 }
-if {$mode ni {shaped bypass shift}} {
+if {$mode ni {shaped bypass shift capture}} {
     error "ess_top.sdc: no mode $mode"
 }
+set test_clocks [expr {$mode in {shift capture}}]
 
 # Port groups
 set west_inputs   [get_ports {west_data* west_valid west_frame}]
@@ -22,12 +23,12 @@ set scan_outputs  [get_ports scan_out*]
 set async_inputs  [get_ports {rst_n cfg_rst_n trst_n pwr_vdds_good}]
 
 # Clocks
-# In shift mode the clock muxes send tck down the clk_core and cfg_clk trees,
-# so tck is the only clock.
+# In the test modes the clock muxes send tck down the clk_core and cfg_clk
+# trees, so tck is the only clock.
 set core_period 677.9
 set cfg_period  5000
 set tck_period  10000
-if {$mode ne "shift"} {
+if {!$test_clocks} {
     create_clock -name clk_core -period $core_period [get_ports clk_core]
     create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
 }
@@ -48,6 +49,13 @@ switch -- $mode {
         # Scan shift: every flop loads its scan neighbour on tck.
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: one tck edge clocks every domain through its
+        # functional logic, so paths between the clk_core, cfg_clk and lane
+        # trees are timed as paths of one clock, hold included.
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -94,7 +102,7 @@ set_load 4 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-if {$mode ne "shift"} {
+if {!$test_clocks} {
     set core [at_mean_arrival clk_core]
     set_input_delay  {*}$core -max 300 $west_inputs
     set_input_delay  {*}$core -min 0 $west_inputs
@@ -119,11 +127,11 @@ set_output_delay {*}$test -max 2500 [get_ports tdo]
 set_output_delay {*}$test -min 0 [get_ports tdo]
 set_output_delay {*}$test -max 2500 $scan_outputs
 set_output_delay {*}$test -min 0 $scan_outputs
-if {$mode eq "shift"} {
+if {$test_clocks} {
     set_input_delay  {*}$test -max 2500 $scan_inputs
     set_input_delay  {*}$test -min 0 $scan_inputs
 
-    # Every register is on tck in shift mode, so the functional ports are
+    # Every register is on tck in the test modes, so the functional ports are
     # timed against it too.
     set shifted_inputs [get_ports {west_data* west_valid west_frame reg_req reg_we reg_addr* reg_wdata*}]
     set shifted_outputs [get_ports {east_data* east_valid east_frame reg_ack reg_rdata* reg_err pwr_vdds_en}]
@@ -149,9 +157,9 @@ if {$mode eq "shift"} {
 # The resets are asserted at any time and released through synchronizers, and
 # pwr_vdds_good enters through a synchronizer, so each input is bounded from
 # its port rather than timed against a clock. The bound is one clk_core period
-# in the functional modes. In shift mode the reset pins reach every register
-# directly, so they get half a tck period.
-set async_bound [expr {$mode eq "shift" ? $tck_period / 2 : $core_period}]
+# in the functional modes. In the test modes the reset pins reach every
+# register directly, so they get half a tck period.
+set async_bound [expr {$test_clocks ? $tck_period / 2 : $core_period}]
 set_max_delay -ignore_clock_latency -from $async_inputs $async_bound
 set_false_path -hold -from $async_inputs
 
@@ -161,7 +169,7 @@ set_false_path -hold -from $async_inputs
 # so each path is bounded by the faster clock's period to keep the bits of a
 # word together, and its hold check, which has no meaning between unrelated
 # edges, is removed.
-if {$mode ne "shift"} {
+if {!$test_clocks} {
     foreach {from to bound} [list \
         clk_core cfg_clk $core_period  cfg_clk clk_core $core_period \
         clk_core tck $core_period      tck clk_core $core_period \

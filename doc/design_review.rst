@@ -147,8 +147,10 @@ interface, and the test or run that covers it.
    * - S4
      - Scan capture across clock domains is untimed.
      - medium
-     - Lockup latches between trees, and a capture timing mode in the plan.
-     - Capture mode planned for the sign-off configuration (not built yet)
+     - Lockup latches between trees, and a capture timing mode (test_mode 1,
+       scan_en 0, ``tck`` on every tree) at both levels.
+     - Capture mode in the constraints and sign-off configuration, passing the
+       early sign-off; its hold check needs the clock trees (not built yet)
    * - S5
      - A framing error truncates an earlier complete frame that is already
        leaving.

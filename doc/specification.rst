@@ -330,10 +330,15 @@ Mode      ``test_mode``, ``scan_en``  Supplies             What runs
 shaped    0, 0                        VDD and VDD_S on     everything
 bypass    0, 0                        VDD_S off            the spine, lanes isolated
 shift     1, 1                        VDD and VDD_S on     ``tck`` on every scan flop
+capture   1, 0                        VDD and VDD_S on     one ``tck`` edge through
+                                                           the functional logic
 ========  ==========================  ===================  ==========================
 
-Sign-off times ``ess_top`` in all three modes and ``ess_lane`` in shaped and
-shift mode. In bypass the lanes are not timed.
+Sign-off times ``ess_top`` in all four modes and ``ess_lane`` in shaped,
+shift and capture mode. In bypass the lanes are not timed. Capture mode is a
+timing mode of the sign-off only: in it one ``tck`` edge clocks the
+``clk_core``, ``cfg_clk`` and lane trees together, so paths that cross
+between them are timed as paths of one clock, hold included.
 
 The distributor takes a mode request at a frame boundary. When shaped mode
 ends, bypass beats that would leave before the last shaped beat are dropped

@@ -10,6 +10,15 @@ proc verdict {pass item text} {
     }
 }
 
+# A miss that the pending list names is reported, not counted
+proc listed {key} {
+    if {![info exists ::env(CHECK_PENDING)] || ![file exists $::env(CHECK_PENDING)]} { return 0 }
+    set stream [open $::env(CHECK_PENDING)]
+    set text [read $stream]
+    close $stream
+    return [regexp -line "^$key\\s" $text]
+}
+
 proc microns {value} { expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])} }
 
 proc layer_number {name} {
@@ -143,6 +152,16 @@ if {$level eq "ess_lane"} {
             if {[$east_box yMax] <= [$west_box yMin] || [$east_box yMin] >= [$west_box yMax]} continue
             set widest [expr {max($widest, [microns [expr {[$east_box xMin] - [$west_box xMax]}]])}]
         }
+    }
+    # outline: about 3:2, long side west to east
+    set die [$block getDieArea]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    set outline_ok [expr {$aspect >= 1.4 && $aspect <= 1.6}]
+    set outline_text [format "die %.1f x %.1f um, %.2f:1 (about 3:2)" [microns [$die dx]] [microns [$die dy]] $aspect]
+    if {!$outline_ok && [listed ess_top_outline_aspect]} {
+        puts "check: LISTED outline $outline_text"
+    } else {
+        verdict $outline_ok outline $outline_text
     }
     verdict [expr {[llength $lanes] == 4 && $widest <= 12.0}] channel [format "%d lanes, channel %.2f um (at most 12)" [llength $lanes] $widest]
     set power_layers {}

@@ -36,8 +36,20 @@ load_ff = 4
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Scan capture: one tck edge clocks every tree through the functional logic,
+# at the test clock's period as in shift.
+[[timing.clock]]
+name = "tck"
+modes = ["capture"]
+period_ns = 10.0
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ess_lane.sdc"]
+vars = { SIGNOFF_MODE = "capture" }

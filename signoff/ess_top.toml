@@ -11,7 +11,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
@@ -71,3 +71,9 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "ess_lane"
 lef = "build/ess_lane/ess_lane.lef"
 lib = { slow = "build/ess_lane/ess_lane.lib", typical = "build/ess_lane/ess_lane.lib", fast = "build/ess_lane/ess_lane.lib" }
+
+# Scan capture: one tck edge clocks every tree through the functional logic
+[[mode]]
+name = "capture"
+sdc = ["constraints/ess_top.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
