@@ -13,6 +13,11 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# The sign buffer's register file, which the top's testbench needs around the lane
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "shaped"
 sdc = ["constraints/ess_lane.sdc"]
