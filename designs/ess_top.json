@@ -3,6 +3,7 @@
   "files": [
     "rtl/ess_pkg.sv",
     "rtl/ess_lockup_latch.sv",
+    "rtl/ess_test_mux.sv",
     "rtl/ess_reset_sync.sv",
     "rtl/ess_count_ram.sv",
     "rtl/ess_subseq_ram.sv",
@@ -26,7 +27,6 @@
     "rtl/ess_sync.sv",
     "rtl/ess_clock_gate.sv",
     "rtl/ess_clock_mux.sv",
-    "rtl/ess_test_mux.sv",
     "rtl/ess_clamp.sv",
     "rtl/ess_power_seq.sv",
     "rtl/ess_bist_arbiter.sv",

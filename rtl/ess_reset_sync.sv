@@ -28,7 +28,12 @@ module ess_reset_sync (
     end
 
   // Hand the pin straight through in test mode, so a shifted pattern never fires a reset
-  assign rst_sync_n = test_mode ? rst_n : second;
+  ess_test_mux u_test_select (
+    .functional (second),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (rst_sync_n)
+  );
   assign scan_out = second;
 
 endmodule

@@ -1,5 +1,6 @@
 rtl/ess_pkg.sv
 rtl/ess_lockup_latch.sv
+rtl/ess_test_mux.sv
 rtl/ess_reset_sync.sv
 rtl/ess_count_ram.sv
 rtl/ess_subseq_ram.sv
