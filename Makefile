@@ -5,7 +5,7 @@ NICE    ?= nice -n 10
 BUILD   := build
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane floorplan-lane pdn-lane place-lane groute-lane picture-lane views-lane ir-lane ir-lane-test \
+.PHONY: all synth-lane floorplan-lane pdn-lane place-lane cts-lane groute-lane picture-lane views-lane ir-lane ir-lane-test \
         picture-groute-lane \
         synth-top check-floorplan check-floorplan-test clean FORCE
 
@@ -23,6 +23,8 @@ VT_FLAVOURS  := RVT LVT SLVT
 CELL_GROUPS  := AO INVBUF OA SEQ SIMPLE
 CELL_LIBS    := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
                   $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+FAST_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                  $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*))))
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF*
@@ -36,7 +38,7 @@ macro_lefs    = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
 file_list     = $(shell sed -e 's/\#.*//' -e 's://.*::' $(1) 2>/dev/null)
 stamp         = flow/stamp.sh
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS THREADS SIGNOFF_SDC_DIR
+export PLATFORM_DIR TECH_LEF CELL_LEFS CELL_LIBS FAST_CELL_LIBS THREADS SIGNOFF_SDC_DIR
 
 # ---------------------------------------------------------------- lane
 LANE_DIR       := $(BUILD)/ess_lane
@@ -77,8 +79,11 @@ $(LANE_DIR)/pdn.key: $(LANE_DIR)/floorplan.odb FORCE
 $(LANE_DIR)/place.key: $(LANE_DIR)/pdn.odb FORCE
 	@$(stamp) $@ $(LANE_DIR)/pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/place.tcl -- $(PNR_SETTINGS)
 
-$(LANE_DIR)/groute.key: $(LANE_DIR)/place.odb FORCE
-	@$(stamp) $@ $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/groute.tcl flow/gcells.tcl -- $(PNR_SETTINGS)
+$(LANE_DIR)/cts.key: $(LANE_DIR)/place.odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/cts.tcl $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
+
+$(LANE_DIR)/groute.key: $(LANE_DIR)/cts.odb FORCE
+	@$(stamp) $@ $(LANE_DIR)/cts.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/groute.tcl flow/gcells.tcl -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
 	@mkdir -p $(LANE_LOGS)
@@ -87,14 +92,17 @@ $(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
 	@grep -h "^$*:" $(LANE_LOGS)/$*.log
 
 $(LANE_DIR)/place.def: $(LANE_DIR)/place.odb
+$(LANE_DIR)/cts.def: $(LANE_DIR)/cts.odb
 $(LANE_DIR)/groute.def $(LANE_DIR)/groute.guide $(LANE_DIR)/groute_gcells.txt: $(LANE_DIR)/groute.odb
 
 floorplan-lane: $(LANE_DIR)/floorplan.odb
 pdn-lane: $(LANE_DIR)/pdn.odb
 place-lane: $(LANE_DIR)/place.odb
+cts-lane: $(LANE_DIR)/cts.odb
 groute-lane: $(LANE_DIR)/groute.odb
 
-# abstract and timing view for the top, from the latest stage
+# abstract and timing view for the top. The top is timed with ideal clocks
+# until it has its own tree, so it reads the lane's view from placement.
 LANE_VIEWS_STAGE ?= place
 LANE_LEF := $(LANE_DIR)/ess_lane.lef
 LANE_LIB := $(LANE_DIR)/ess_lane.lib
@@ -259,7 +267,8 @@ include tests/sim/rules.mk
 # ---------------------------------------------------------------- integration checks
 SIGNOFF        ?= signoff
 PENDING        := signoff/pending
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS    ?= $(THREADS)
 
 .PHONY: ci check-model check-cases check-slack check-slack-test check-outline-test \
         signoff-function signoff-early-lane signoff-early-top
@@ -274,8 +283,8 @@ check-cases:
 	git diff --exit-code --stat -- tests/cases
 
 signoff-function:
-	$(SIGNOFF) run signoff/ess_lane.toml --only $(FUNCTION_CHECKS)
-	$(SIGNOFF) run signoff/ess_top.toml --only $(FUNCTION_CHECKS)
+	$(SIGNOFF) run signoff/ess_lane.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ess_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS)
 
 signoff-early-lane: $(LANE_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_lane.toml --early $<
@@ -286,6 +295,7 @@ signoff-early-top: $(TOP_DIR)/place.def
 check-slack: $(LANE_DIR)/groute.odb $(TOP_DIR)/groute.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_lane cts $(LANE_DIR)/reports/cts_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top groute $(TOP_DIR)/reports/groute_worst_slack.txt $(PENDING)
 

@@ -4,8 +4,9 @@ source [file dirname [info script]]/settings.tcl
 set out $::env(LANE_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/place.odb
+read_db $out/cts.odb
 source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
 read_lane_constraints shaped
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -26,7 +27,7 @@ regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $
     resource demand usage max_h max_v overflow
 puts "groute: usage $usage%, overflow $overflow tracks"
 
-# time on the routes with ideal clocks
+# time on the routes with the clock tree
 proc report_stage {name} {
     upvar #0 reports reports
     estimate_parasitics -global_routing

@@ -64,3 +64,32 @@ set m6_strap_offset  0.513
 set place_density    0.60
 set place_setup_margin 0
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# clock tree
+# The tables are clocked from the register tree's leaves, not from a tree of
+# their own, which would run them ahead of the registers that feed them and
+# cost hold buffers at every table input.
+set table_clock_pin     clk
+set cts_table_buffer    BUFx4_ASAP7_75t_L
+# The skew bound keeps every register within 30 ps of the mean arrival, the
+# spread that the port budgets allow on this kit.
+set cts_max_skew        30
+# The clock-pin slew limit is 60 ps at the typical corner, which the slow
+# corner's 80 ps aim is meant to cover.
+set cts_max_slew        80
+# LVT buffers keep the insertion short, so less of it varies with the corner.
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer     BUFx16f_ASAP7_75t_L
+# A cluster spans at most the narrowest engine channel, so the leaves stay
+# inside their channel and do not reach across a macro column.
+set cts_cluster_size    24
+set cts_cluster_diameter 20
+# Trunks route on M4 to M6, where M5 has 19 ohm/um against the platform's
+# 51 ohm/um clock estimate.
+set clock_min_layer     M4
+set clock_max_layer     M6
+set clock_wire_layer    M5
+# The tables' Liberty asks 50 ps of hold at their inputs (55 ps with the
+# derate), which the hold repair meets at both corners. Other ends keep 5 ps.
+set cts_hold_margin     5
+set cts_setup_margin    0

@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 set out $::env(LANE_DIR)
 read_db $out/$::env(VIEWS_STAGE).odb
 source [file dirname [info script]]/libraries.tcl
+if {$::env(VIEWS_STAGE) ne "place"} { set ::clock_tree_built 1 }
 
 # Read the constraints without their input drivers, which the model would
 # otherwise count into every arc from a port once more at the top.
