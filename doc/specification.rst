@@ -690,14 +690,15 @@ framing       Framing errors in shaped and bypass mode, relock after the
 resets        Each reset alone in mid-traffic and in mid-access, and an access
               in the first cycle after each reset.
 extreme       Indexes 0, 2^48 - 1 and shell boundaries.
-tables        Table load, readback, refusals, and a bad parity bit seen by
-              traffic.
+tables        Table load, readback of every lane and engine, refusals, and a
+              bad parity bit seen by traffic.
 bist          BIST from both ports, same-cycle starts and every refusal, then
               traffic again.
 power         Power sequence with a regulator model, including a power-up
               right after a power-down.
-scan          Shift through all 16 chains, chain lengths, no reset or supply
-              output toggling.
+scan          Shift through all 16 chains with the functional inputs changing,
+              chain lengths, no reset or supply output toggling, and a capture
+              of a random west word that must reach the shifted-out pattern.
 tap           IDCODE, BYPASS and the instruction register's capture value.
 ============  ===================================================================
 

@@ -142,6 +142,7 @@ module ess_tb;
   // scan records
   bit           shift_in  [16][MAX_SHIFT];
   logic         shift_out [16][MAX_SHIFT];
+  logic         capture_out [2][16][MAX_SHIFT];
 
   // clocks
   initial begin
@@ -572,17 +573,43 @@ module ess_tb;
       reg_write(TBL_DATA_ADDR + i, value[32*i +: 32]);
   endtask
 
-  task automatic fetch_check(input int lane, input int engine, input bit table_sel, input int word);
-    logic [255:0] want;
+  task automatic fetch_compare(input int lane, input int engine, input bit table_sel, input int word,
+                               input logic [255:0] want, input int slices);
     logic [31:0] data;
-    want = table_sel ? {192'd0, subseq_words[word]} : count_words[word];
     reg_write(TBL_ADDR_ADDR, tbl_addr(word, table_sel, engine, 1'b0, lane, 1'b0, 1'b0));
     reg_write(TBL_CMD_ADDR, 32'h2);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < slices; i++) begin
       reg_read(TBL_DATA_ADDR + i, data);
       check_equal($sformatf("fetch lane %0d engine %0d %s word %0d slice %0d", lane, engine,
                             table_sel ? "subsequence" : "count", word, i), data, want[32*i +: 32]);
     end
+  endtask
+
+  task automatic fetch_check(input int lane, input int engine, input bit table_sel, input int word);
+    fetch_compare(lane, engine, table_sel, word, table_sel ? {192'd0, subseq_words[word]} : count_words[word], 8);
+  endtask
+
+  // Fetch a count word and its complement, and one subsequence word, from every engine of
+  // every lane. Count words 7 and 8 take the patterns because traffic never addresses them.
+  task automatic fetch_sweep();
+    logic [255:0] pattern;
+    int word;
+    note("tables: fetch from every engine of every lane");
+    cfg_half_ns = 1.0;
+    for (int i = 0; i < 8; i++) pattern[32*i +: 32] = $urandom;
+    for (int p = 0; p < 2; p++) begin
+      reg_write(TBL_ADDR_ADDR, tbl_addr(7 + p, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+      for (int i = 0; i < 8; i++)
+        reg_write(TBL_DATA_ADDR + i, p ? ~pattern[32*i +: 32] : pattern[32*i +: 32]);
+    end
+    for (int k = 0; k < 4; k++)
+      for (int e = 0; e < 8; e++) begin
+        fetch_compare(k, e, 1'b0, 7, pattern, 8);
+        fetch_compare(k, e, 1'b0, 8, ~pattern, 8);
+        word = (64 * k + 29 * e + 3) % 256;
+        fetch_compare(k, e, 1'b1, word, {192'd0, subseq_words[word]}, 2);
+      end
+    cfg_half_ns = 2.5;
   endtask
 
   // stream service: one process builds, plays and compares streams
@@ -1253,7 +1280,7 @@ module ess_tb;
     reg_refused(1'b1, TBL_DATA_ADDR + 3, 32'h1234, "window closed");
     reg_refused(1'b0, TBL_DATA_ADDR, 32'h0, "window closed");
     reg_refused(1'b1, TBL_CMD_ADDR, 32'h1, "window closed");
-    load_tables(1'b0);
+    load_tables(1'b1);
 
     // window open: mode and power writes refused
     reg_write(TBL_CTRL_ADDR, 32'h1);
@@ -1269,6 +1296,7 @@ module ess_tb;
     end
     fetch_check(2, 7, 1'b0, 0);
     fetch_check(1, 0, 1'b1, 255);
+    fetch_sweep();
 
     // commands other than commit and fetch
     reg_refused(1'b1, TBL_CMD_ADDR, 32'h0, "TBL_CMD 0");
@@ -1368,6 +1396,7 @@ module ess_tb;
     note("bist: starts from both ports, refusals, then traffic");
     tap_logic_reset();
     tap_shift_ir(4'b1000, ir_out);
+    reg_expect(BIST_SIGN_ADDR, 32'h0, '1, "BIST_SIGN after reset, before any start");
 
     // lanes off: a lane start is refused, a sign-buffer start runs
     reg_refused(1'b1, BIST_CTRL_ADDR, 32'h0000_0001, "BIST of lane 0 with the lanes off");
@@ -1389,6 +1418,8 @@ module ess_tb;
 
     // full BIST from the register port
     power_up();
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, 32'h0, '1, $sformatf("BIST_LANE%0d after power-up, before any start", k));
     reg_write(BIST_CTRL_ADDR, 32'h0000_001F);
     reg_read(BIST_CTRL_ADDR, data);
     check_equal("BIST_CTRL while the register port's BIST runs", data, 32'h3, 32'h7);
@@ -1469,6 +1500,12 @@ module ess_tb;
     set_mode(1'b1);
     run_case("shaped_extreme");
     reg_expect(PARITY_ADDR, 32'h0, '1, "PARITY_ERR after reload");
+
+    // BIST again on macros that traffic has filled
+    set_mode(1'b0);
+    reg_write(BIST_CTRL_ADDR, 32'h0000_001F);
+    bist_wait_reg("BIST after traffic");
+    bist_expect_pass(4'hF, 1'b1, "BIST after traffic");
   endtask
 
   // test: power sequence
@@ -1577,6 +1614,55 @@ module ess_tb;
       fail("power-down during power-up did not pass through state 5");
   endtask
 
+  // one write of TBL_ADDR raised by hand; cycles counts cfg_clk cycles up to reg_ack
+  task automatic raw_write_wait(output int cycles);
+    cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 400);
+    if (reg_ack !== 1'b1) fail("raw TBL_ADDR write never acknowledged");
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge cfg_clk);
+  endtask
+
+  // The cfg_clk side leaves reset two cycles after cfg_rst_n rises, through its
+  // synchronizer, so a request held across the release must take at least two cycles
+  // longer than the quickest request raised in the same phase of cfg_clk.
+  task automatic cfg_release_timing();
+    int quickest, cycles;
+    string held;
+    note("resets: request held across the cfg_rst_n release, against plain requests");
+    quickest = 1000;
+    for (int i = 0; i < 12; i++) begin
+      @(negedge cfg_clk);
+      reg_we = 1'b1;
+      reg_addr = TBL_ADDR_ADDR;
+      reg_wdata = 32'h100 + i;
+      reg_req = 1'b1;
+      raw_write_wait(cycles);
+      if (cycles < quickest) quickest = cycles;
+    end
+    held = "";
+    for (int i = 0; i < 12; i++) begin
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      reg_we = 1'b1;
+      reg_addr = TBL_ADDR_ADDR;
+      reg_wdata = 32'h200 + i;
+      reg_req = 1'b1;
+      repeat (2 + i % 3) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      raw_write_wait(cycles);
+      held = {held, $sformatf(" %0d", cycles)};
+      if (cycles < quickest + 2)
+        fail($sformatf("request held across cfg_rst_n acknowledged %0d cycles after the release, a plain one after %0d",
+                       cycles, quickest));
+    end
+    note($sformatf("resets: plain request at least %0d cycles, held across the release%s", quickest, held));
+    reg_expect(TBL_ADDR_ADDR, 32'h20B, '1, "last write held across cfg_rst_n");
+  endtask
+
   // test: each reset alone
   task automatic test_resets();
     logic [31:0] data;
@@ -1656,6 +1742,7 @@ module ess_tb;
     cfg_rst_n = 1'b1;
     reg_write(TBL_ADDR_ADDR, 32'h0000_0321);
     reg_expect(TBL_ADDR_ADDR, 32'h0000_0321, '1, "write right after cfg_rst_n");
+    cfg_release_timing();
 
     // rst_n in mid-access: a short pulse
     note("resets: short core reset in mid-access");
@@ -1692,6 +1779,9 @@ module ess_tb;
     note("resets: core reset in mid bypass traffic");
     clear_stream(300);
     for (int f = 0; f < 50; f++) put_frame(5 * f, f + 10);
+
+    // one long frame body across the reset: no frame may be in progress after it
+    for (int j = 101; j < 115; j++) west_beats[j][576] = 1'b0;
     want_bypass(0, 300);
     play_start(300);
     repeat (100) @(negedge clk_core);
@@ -1702,6 +1792,7 @@ module ess_tb;
     play_finish();
     reset_window(100, 115, 300);
     check_stream("traffic around rst_n", 300, "traffic resumed after rst_n");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1, "STATUS.framing after a core reset in mid-frame");
 
     // trst_n in mid-traffic and in mid-access
     note("resets: TAP reset in mid-traffic and mid-access");
@@ -1747,10 +1838,53 @@ module ess_tb;
     tap_expect_idcode("IDCODE after the BIST");
   endtask
 
+  // functional inputs change at random during shift, and no register may take them
+  function automatic void scramble_west();
+    for (int w = 0; w < 18; w++) west_data[32*w +: 32] = $urandom;
+    west_valid = 1'($urandom_range(1));
+    west_frame = 1'($urandom_range(1));
+  endfunction
+
+  // Three capture edges carry a word from west_data through the west port register and
+  // trunk stage 1 into trunk stage 2. Two runs that differ only in that word, each
+  // started from the same shifted state, must then shift out at least 576 different
+  // bits. The second run's state is restored by shifting in the same bits again.
+  task automatic scan_capture(input int span, input int shifted);
+    logic [575:0] words [3];
+    int differ;
+    for (int n = 0; n < 3; n++)
+      for (int w = 0; w < 18; w++) words[n][32*w +: 32] = $urandom;
+    for (int run = 0; run < 2; run++) begin
+      for (int n = 0; n < 3; n++) begin
+        @(negedge tck);
+        scan_en = 1'b0;
+        west_data = (n == 0 && run == 1) ? ~words[0] : words[n];
+        west_valid = 1'b1;
+        west_frame = 1'b0;
+        @(posedge tck);
+      end
+      for (int c = 0; c < span; c++) begin
+        @(negedge tck);
+        scan_en = 1'b1;
+        scramble_west();
+        for (int i = 0; i < 16; i++) scan_in[i] = shift_in[i][shifted - span + c];
+        @(posedge tck);
+        for (int i = 0; i < 16; i++) capture_out[run][i][c] = scan_out[i];
+      end
+    end
+    differ = 0;
+    for (int i = 0; i < 16; i++)
+      for (int c = 0; c < span; c++)
+        if (capture_out[0][i][c] !== capture_out[1][i][c]) differ++;
+    note($sformatf("scan: a word captured into trunk stage 2 and its complement shift out %0d different bits", differ));
+    if (differ < 576)
+      fail($sformatf("scan: only %0d of the 576 bits captured into trunk stage 2 reached scan_out", differ));
+  endtask
+
   // test: scan shift
   task automatic test_scan();
     int length [16];
-    int done, shifted, target;
+    int done, shifted, target, longest;
     bit found;
     note("scan: shift through every chain in test mode");
     power_up();
@@ -1771,6 +1905,7 @@ module ess_tb;
     while (done < 16 && shifted < MAX_SHIFT) begin
       while (shifted < target) begin
         @(negedge tck);
+        scramble_west();
         for (int i = 0; i < 16; i++) begin
           shift_in[i][shifted] = 1'($urandom_range(1));
           scan_in[i] = shift_in[i][shifted];
@@ -1796,10 +1931,13 @@ module ess_tb;
       note($sformatf("scan: %0d shifts, %0d chains measured", shifted, done));
       target = target * 2 > MAX_SHIFT ? MAX_SHIFT : target * 2;
     end
+    longest = 0;
     for (int i = 0; i < 16; i++) begin
       if (length[i] < 0) fail($sformatf("scan chain %0d: no path from scan_in to scan_out in %0d shifts", i, shifted));
       else $display("scan chain %0d length %0d", i, length[i]);
+      if (length[i] > longest) longest = length[i];
     end
+    if (done == 16) scan_capture(longest + 1, shifted);
     scan_en = 1'b0;
     @(negedge tck);
     test_mode = 1'b0;
