@@ -84,10 +84,14 @@ Run  Outline                      Change                                 VDD   V
 8    from synthesis, 482 x 364    as run 6, the abstract now written     1.16  0.40   0.80
                                   (M6 pins in 5.4 um ports) from the
                                   lane placed on its denser M5 grid
+9    from synthesis, 482 x 364    as run 8, sign-buffer macros moved     1.16  0.40   0.83
+                                  east (x = 411.9 um, 28 um pitch)
+10   from synthesis, 482 x 364    as run 9, spine M6 pairs at 8.64 um    1.23  0.40   1.02
+                                  in place of 4.32 um
 ===  ===========================  =====================================  ====  =====  ====
 
-Run 6 is the grid that the flow builds, with the lane's supply pins in
-pieces, and run 8 is ``make ir-grid-top`` on the abstract that the lane's
+Run 6 was the grid that the flow built until run 10, with the lane's supply
+pins in pieces, and run 8 is ``make ir-grid-top`` on the abstract that the lane's
 views step now writes in that form. In run 6 the worst VDD drop is at the far
 ends of the channels, the worst VSS drop at the sign-buffer macros and the
 worst VDD_S drop at a lane's pins::
@@ -95,6 +99,15 @@ worst VDD_S drop at a lane's pins::
   VDD worst drop 8.01 mV (1.14 %) at PHY_EDGE_ROW_1346_2_Left_2695
   VDD_S worst drop 3.17 mV (0.45 %) at u_lane3
   VSS worst drop 5.88 mV (0.84 %) at u_datapath.u_sign_buffer.g_ram\[1\].u_ram.u_macro
+
+Run 10 is the grid that the flow now builds. Its M6 pitch gives the spine's
+signals more horizontal tracks over the sign-buffer macros (see "Top global
+routing", section "Fix"). The drop it adds is at the macros, which draw their
+current through the M5 straps and the M6 pairs above them::
+
+  VDD worst drop 8.61 mV (1.23 %) at u_datapath.u_sign_buffer.g_ram\[0\].u_ram.u_macro
+  VDD_S worst drop 2.82 mV (0.40 %) at u_lane3
+  VSS worst drop 7.13 mV (1.02 %) at u_datapath.u_sign_buffer.g_ram\[2\].u_ram.u_macro
 
 Causes and fixes
 ----------------

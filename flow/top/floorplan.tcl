@@ -29,16 +29,19 @@ foreach inst $lanes site $lane_sites {
   puts "[$inst getName] at ($x, $y) $orient"
 }
 
-# Place the sign buffer in the east half of the spine, pins facing the incoming sign bits
+# Place the sign buffer at the spine's east end, where the through traffic thins
+# out, with the pins facing west to the sign bits and the merge
 set sign_macros [instances_of $sign_macro]
 set sign_master [[ord::get_db] findMaster $sign_macro]
 set sign_height [microns [$sign_master getHeight]]
-# Space the macros well apart. Each has its 210 pins on its west edge, and at a
-# 16.2 um pitch their wires and the spine's through traffic overflowed M2, M4
-# and M6 beside them at global route.
-set sign_pitch 40.5
-set sign_x [expr {round(($east_x + 0.45 * $lane_width) / $site_width) * $site_width}]
-set sign_y [expr {$spine_bottom + round(($spine_height - $sign_height) / 2 / $row_height) * $row_height}]
+# Each macro blocks M2 to M4 over 28 um of the spine, so beside it the through
+# traffic has M6 and the strips above and below. At 0.45 of the lane width the
+# first macro stood where that traffic is heaviest and overflowed M2, M4 and M6.
+set sign_pitch 28.0
+set sign_x [expr {round(($east_x + 0.70 * $lane_width) / $site_width) * $site_width}]
+# Stand them 10 rows above the middle. The east port and the south lanes'
+# realignment fill the lower half there, and the strip below overflowed first.
+set sign_y [expr {$spine_bottom + (round(($spine_height - $sign_height) / 2 / $row_height) + 10) * $row_height}]
 foreach inst $sign_macros {
   $inst setOrient R0
   $inst setLocation [dbu $sign_x] [dbu $sign_y]

@@ -18,8 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Route and report the use of each layer
-tee -variable route_report [list global_route -allow_congestion -verbose \
-  -congestion_report_file $reports/groute_congestion.rpt]
+tee -variable route_report [list global_route -allow_congestion -verbose]
 set stream [open $reports/groute_layers.txt w]
 puts $stream $route_report
 close $stream
@@ -45,6 +44,30 @@ repair_timing -setup
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# Route again from the start. The incremental pass reroutes only the touched
+# nets and their neighbours, and left 204 tracks of overflow where a full
+# route of the same database leaves 32.
+global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
+
+# Sum the tracks over capacity in every gcell of each layer
+set grid [[ord::get_db_block] getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set overflow {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set sum 0
+  for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+      set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+      if {$excess > 0} { set sum [expr {$sum + $excess}] }
+    }
+  }
+  dict set overflow $name [expr {round($sum)}]
+}
+puts "groute: repaired overflow [tcl::mathop::+ {*}[dict values $overflow]] tracks\
+  ([join [lmap {name value} $overflow {string cat "$name $value"}] {, }])"
 report_stage repaired
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt

@@ -92,7 +92,10 @@ define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5 -nets {VDD VSS}
-add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VDD VSS}
+# M6 pairs at 8.64 um rather than 4.32 leave about 80 more horizontal
+# tracks across the spine, and over the sign-buffer macros M6 is the only
+# free horizontal layer
+add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504 -nets {VDD VSS}
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
