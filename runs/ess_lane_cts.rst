@@ -68,18 +68,61 @@ The global route that follows (now with the tree) overflows 3 tracks and
 reads -44.7 ps before and -53.4 ps after its setup repair, which times the
 shaped mode at SS only and takes out hold buffers.
 
+Test-mode hold and the global route
+-----------------------------------
+
+The reset synchronizer's test-mode select is now a kit cell, so case
+analysis on ``test_mode`` cuts ``lane_rst_n`` from the reset tree in the
+shaped mode. The port's recovery path into the synchronizer keeps 120 ps, and
+the worst path after the tree is a table read into ``u_reader.parity_err``
+(-24.4 ps), which setup repair mends. The shaped mode then ends at +6.5 ps on
+``idx_valid`` into the index register's enables.
+
+The shift mode missed hold from ``scan_in`` into the first flop of each chain
+(-57.2 ps at SS), and the capture mode from the data ports into their
+registers (379 ends, -11.0 ps at FF), because the test budgets give the ports
+no minimum delay. After the shaped mode's repair, ``cts-lane`` now pads each
+such end with an HB delay cell (``scan_hold*``, dont_touch). The pad goes on
+the input pin nearest the end that the shaped mode's case analysis cuts,
+which is the scan mux's scan data pin (``_5488_/C1`` for ``index[144]``). A
+port's capture path has no such pin, so it is padded on the pin of its path
+with the most shaped setup slack, and only where that slack is at least 10 ps
+more than the pad. Three rounds placed 397 pads and refused none.
+
+The global route now reads both corners, repairs hold at both after its setup
+repair, and reports every mode.
+
+=================  =======  ==================  ==================
+Stage              Mode     SS setup / hold     FF setup / hold
+=================  =======  ==================  ==================
+Tree, unrepaired   shaped   -24.4 / -61.1 ps    +92.6 / -27.0 ps
+Tree, before pads  shaped   +6.5 / +10.1 ps     +91.9 / +9.0 ps
+Tree, before pads  shift    +4761 / -57.2 ps    +4864 / -32.6 ps
+Tree, before pads  capture  +4761 / -9.9 ps     +4864 / -11.0 ps
+Tree, padded       shaped   +6.5 / +29.5 ps     +91.8 / +16.8 ps
+Tree, padded       shift    +4761 / +34.9 ps    +4864 / +9.8 ps
+Tree, padded       capture  +4761 / +9.5 ps     +4864 / +5.2 ps
+Global route, old  shaped   +2.3 / +8.3 ps      not timed
+Global route       shaped   +9.9 / +24.7 ps     +99.3 / +17.7 ps
+Global route       shift    +4759 / +17.7 ps    +4865 / +7.5 ps
+Global route       capture  +4759 / +4.7 ps     +4865 / -0.2 ps
+=================  =======  ==================  ==================
+
+Shaped TNS is 0 after each repair. The global route overflows 5 tracks
+(10 before) and reads -17.2 ps at SS before its repair. One capture end
+(``idx_data[364]`` into ``index[364]``, FF) misses by 0.2 ps after the global
+route, because that stage pads no test-mode ends.
+
 Open items
 ----------
 
-* The lane's test-mode reset select must be a kit cell, as at the top, so that
-  case analysis cuts ``lane_rst_n`` from the reset tree in the shaped mode.
-* Hold in the shift mode (scan inputs into the index register, -58.5 ps) and
-  the capture mode is unrepaired. Repairing it in each mode's own session put
-  the buffers behind the scan muxes, on the functional paths, and took shaped
-  setup to -118 ps. The buffers belong on the scan inputs ahead of the muxes.
+* The global-route stage should pad test-mode hold misses as the tree stage
+  does (one capture end at -0.2 ps), or the capture budgets should give the
+  data ports a minimum input delay (the shaped mode's 20 ps would remove
+  nearly all 379 capture pads).
 * The tables are late, and the three engines whose tables lie 34 to 40 um from
   the nearest leaf are the latest. Their buffers want placing nearer the leaf.
 * The clock-pin slew was not checked at the typical corner, and the shift and
   capture readings keep the shaped mode's false path to ``scan_out``.
-* The global-route stage needs hold repair at both corners after its setup
-  repair.
+* The removal check of ``lane_rst_n`` into the synchronizer in the test
+  modes was padded with the rest and was not read separately.

@@ -112,11 +112,104 @@ repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 
 # repair hold at both corners in the shaped mode
-# The test modes are only reported. Their hold repair padded the scan muxes'
-# outputs, which the functional paths share, and took the shaped mode from
-# -30 to -118 ps.
+# The test modes are padded below instead. Their own hold repair padded the
+# scan muxes' outputs, which the functional paths share, and took the shaped
+# mode from -30 to -118 ps.
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
+
+# pad test-mode hold ahead of the scan muxes
+# Each end that misses hold in shift or capture is padded on the input pin
+# nearest to it that the shaped mode's case analysis cuts, which is the scan
+# mux's scan data pin, so the functional paths keep their delay. A port's
+# capture path has no such pin: it is padded on the pin of its path with the
+# most shaped setup slack, and only where that slack covers the pad.
+proc test_hold_misses {margin} {
+    set misses {}
+    foreach corner $::lane_corners {
+        foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                         -group_path_count 5000 -endpoint_path_count 1] {
+            set slack [expr {[$end slack] * 1e12}]
+            set pins [lreverse [lmap pin [[$end path] pins] {get_full_name $pin}]]
+            set key [lindex $pins end]
+            if {![dict exists $misses $key] || $slack < [lindex [dict get $misses $key] 0]} {
+                dict set misses $key [list $slack $pins]
+            }
+        }
+    }
+    return $misses
+}
+
+proc shaped_setup_slack {pin} {
+    set slack [get_property [get_pins $pin] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} { return inf }
+    return $slack
+}
+
+proc pad_test_hold {modes margin rounds} {
+    set delays [concat {*}$::cts_scan_hold_cells]
+    set count 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set misses {}
+        foreach mode $modes {
+            read_lane_constraints $mode
+            estimate_parasitics -placement
+            set misses [dict merge $misses [test_hold_misses $margin]]
+        }
+        if {![dict size $misses]} break
+
+        read_lane_constraints shaped
+        estimate_parasitics -placement
+        set pads {}
+        set refused 0
+        dict for {end miss} $misses {
+            lassign $miss slack pins
+            set need [expr {$margin - $slack}]
+            set cell [lindex $::cts_scan_hold_cells end 0]
+            foreach {candidate delay} $delays {
+                if {$delay >= $need} { set cell $candidate; break }
+            }
+            set delay [dict get $delays $cell]
+            set inputs {}
+            foreach pin [lrange $pins 1 end-1] {
+                if {[string first / $pin] < 0 || [string match scan_hold* $pin]} continue
+                if {[get_property [get_pins $pin] direction] eq "input"} { lappend inputs $pin }
+            }
+            set pad ""
+            foreach pin [lreverse $inputs] {
+                if {[shaped_setup_slack $pin] eq "inf"} { set pad $pin; break }
+            }
+            if {$pad eq ""} {
+                set best -1e9
+                foreach pin $inputs {
+                    set slack_there [shaped_setup_slack $pin]
+                    if {$slack_there > $best} { set best $slack_there; set widest $pin }
+                }
+                if {$best >= $delay + $::cts_scan_hold_guard} { set pad $widest }
+            }
+            if {$pad eq ""} {
+                incr refused
+                puts [format "cts: %s keeps %.1f ps of hold, no pin with setup to spare" $end $slack]
+                continue
+            }
+            dict set pads $pad $cell
+        }
+
+        dict for {pin cell} $pads {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $pin]] \
+                -buffer_name scan_hold -net_name scan_hold_net]
+            set_dont_touch $buffer
+            incr count
+        }
+        puts "cts: test-mode hold round $round, [dict size $misses] ends, [dict size $pads] pads, $refused refused"
+        if {![dict size $pads]} break
+    }
+    detailed_placement
+    return $count
+}
+
+set padded [pad_test_hold {shift capture} $cts_hold_margin $cts_scan_hold_rounds]
+puts "cts: $padded test-mode hold pads"
 check_placement -verbose
 
 # report every mode, the shaped mode last

@@ -5,6 +5,7 @@ set out $::env(LANE_DIR)
 set reports $out/reports
 file mkdir $reports
 read_db $out/cts.odb
+set lane_corners {ss ff}
 source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
 read_lane_constraints shaped
@@ -29,23 +30,34 @@ puts "groute: usage $usage%, overflow $overflow tracks"
 
 # time on the routes with the clock tree
 proc report_stage {name} {
-    upvar #0 reports reports
+    upvar #0 reports reports lane_corners lane_corners
     estimate_parasitics -global_routing
-    puts [format "groute: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name \
-        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    foreach corner $lane_corners {
+        puts [format "groute: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner]]
+    }
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/groute_${name}_setup.txt
-    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/groute_${name}_hold.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/groute_${name}_hold.txt
 }
 report_stage routed
 
-# repair slew and load, then setup once, on the routes; legalize and reroute what moved
+# repair slew and load, setup at SS, then hold at both corners; legalize and reroute what moved
+# Setup repair takes out hold buffers that it finds in its way, so hold is
+# repaired after it. The test modes' pads are dont_touch and stay.
 global_route -start_incremental
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
-report_stage repaired
+
+# report every mode, the shaped mode last
+foreach mode {shift capture shaped} {
+    read_lane_constraints $mode
+    report_stage ${mode}_repaired
+}
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
 report_design_area

@@ -93,3 +93,11 @@ set clock_wire_layer    M5
 # derate), which the hold repair meets at both corners. Other ends keep 5 ps.
 set cts_hold_margin     5
 set cts_setup_margin    0
+# Test-mode hold pads are delay cells, each with the least delay that it
+# adds at the corner where the end misses, smallest first. The shaped mode
+# must keep the guard on top of a pad that it times.
+set cts_scan_hold_cells {
+    {HB1xp67_ASAP7_75t_R 12} {HB2xp67_ASAP7_75t_R 20} {HB3xp67_ASAP7_75t_R 30} {HB4xp67_ASAP7_75t_R 40}
+}
+set cts_scan_hold_guard  10
+set cts_scan_hold_rounds 4
