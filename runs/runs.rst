@@ -2,11 +2,12 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, 20 ps of setup and 8 ps of hold
+0.63 V, 100 C), with ideal clocks except in the lane's clock-tree runs and
+the lane's global routes after them, with 20 ps of setup and 8 ps of hold
 uncertainty, 5% derates on cells and nets and the typical SRAM view with a
 10% derate, so SRAM-path figures are estimates. Hold is at the slow corner
-only; the fast corner follows with the clock trees. No run has reached
-detailed routing, so there are no router DRC counts yet.
+only until the lane's clock tree (run 12). No run has reached detailed
+routing, so there are no router DRC counts yet.
 
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 Run  Level     Change                                    Stage        WNS (ps)  TNS (ps)   Hold      Overflow         Util.      Record
@@ -22,6 +23,14 @@ Run  Level     Change                                    Stage        WNS (ps)  
 9    ess_lane  denser M5 grid, cut abstract pins         placement    +9.6      0          --        --               62.5%      ess_lane_grid.rst
 10   ess_lane  lane reset synchronizer                   placement    +4.3      0          +21.6     --               62.4%      --
 11   ess_top   lane reset synchronizer                   placement    +140.5    0          +108.5    --               --         --
+12   ess_lane  first clock tree                          clock tree   -18.4     -538.7     +13.3     --               --         ess_lane_cts.rst
+13   ess_top   global route, first spine                 global rt.   +55.9     0          +6.8      2,288 tracks     --         ess_top_groute.rst
+14   ess_top   sign buffer moved east, thinner M6        global rt.   +33.5     0          +6.8      32 tracks        --         ess_top_groute.rst
+15   ess_lane  integration run d0ed5df                   placement    +21.8     0          --        --               62.2%      --
+16   ess_lane  integration run d0ed5df                   clock tree   +6.5      0          +16.8     --               --         ess_lane_cts.rst
+17   ess_lane  integration run d0ed5df                   global rt.   +9.9      0          -0.2      5 tracks         --         ess_lane_cts.rst
+18   ess_top   integration run d0ed5df                   placement    +112.7    0          +94.6     --               --         --
+19   ess_top   integration run d0ed5df                   global rt.   +95.1     0          +6.5      16 tracks        --         ess_top_groute.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
@@ -38,6 +47,12 @@ cycle for its own reset tree. Runs 10 and 11 add a reset synchronizer inside
 the lane whose second stage drives the tree, so the port takes the ordinary
 400 ps budget; the top's worst path is now the ``rst_n`` recovery into the
 spine (+140.5 ps).
+
+Runs 15 to 19 are the integration run (``make ci``) of commit d0ed5df. In
+run 17 the hold figure is the worst over the modes and both corners: the
+capture mode misses by 0.2 ps at the fast corner, and the shaped mode has
++17.7 ps. From run 12 on, the lane's hold figures come from both corners with
+its clock tree; the top's are still at the slow corner with ideal clocks.
 
 Run 10 is the lane that the top of run 11 uses. Its worst path is inside an
 engine, from the registered count word to its parity flags (+4.3 ps).
