@@ -154,9 +154,10 @@ Slot (cycle mod 5)       0       3        1        4        2
 Because the slots differ, exactly one segment enters R in each cycle and the
 ring never stalls. A job stays in the ring for 15 cycles, which puts three jobs
 in flight. Segment 4 takes its R slot without a read. The slot counter starts
-on ``idx_valid``, and the engine needs no frame marker. After a framing error
-the top holds the next frame back until 15 cycles after the last accepted beat
-0, which is the time the last job needs to leave the ring.
+on ``idx_valid``, and the engine needs no frame marker. Once the grid is
+unlocked, by a framing error or a mode change, the top takes a shaped frame
+only 15 cycles after the last accepted shaped beat 0, which is the time the
+last job needs to leave the ring.
 
 Table reader
 ~~~~~~~~~~~~
@@ -185,12 +186,19 @@ its port registers, all in a strip along its spine edge.
 
 The table port has one 256-bit staging register. It stages 32-bit slices,
 reads them back, commits the staged word to one engine's table or to every
-engine's, and fetches a word into the staging register. Each macro has a
+engine's, and fetches a word into the staging register. A fetch gathers the
+word 32 bits a cycle over eight cycles, each engine driving its own slice, so
+only 256 wires run from the engines to the port strip. Each macro has a
 multiplexer in front of it shared by the engine, the table port and BIST. Only
 one of them can use the macro at a time, because the table port refuses an
 operation while ``idx_run`` is 1, while a job is in the engines, or while BIST
 runs. It also refuses a count-table word above 63 and an engine number at or
 above the engines fitted.
+
+The lane asserts its reset at once and releases it through its own
+synchronizer, two cycles after ``lane_rst_n`` rises. The synchronizer's second
+stage drives the lane's reset tree, so the port from the top is an ordinary
+single-cycle path.
 
 The BIST controller runs March C- at ``clk_core`` speed on all 16 macros of
 the lane in parallel, with all-zero and all-one backgrounds, and keeps a done
@@ -421,12 +429,14 @@ running during shift.
 Test mode routes ``tck`` to both functional trees, replaces each reset
 synchronizer's output by its pin, holds ``pwr_vdds_en`` at 1 and keeps
 isolation on while ``pwr_vdds_good`` is 0. Test entry requires VDD_S to be up.
-The length of each chain comes from the RTL. The scan run of the testbench
-prints them, and the run records under runs/ list them.
+The length of each chain comes from the RTL. A lane's eight chains hold about
+800 flops each (chain 0 also holds the lane's reset synchronizer), and the
+top's 16 chains hold 1,878 to 1,905 each, lanes included, as the scan runs of
+the testbench and of ``make sim-scan`` measure them.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) crosses clock trees on one
-``tck`` edge. A capture timing mode is planned for the sign-off configuration
-to time those paths.
+``tck`` edge. The capture timing mode of the constraints times those paths,
+hold included, at both levels.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -479,9 +489,10 @@ the lane.
 
 Count the edge that samples west beat 0 into the west port register as edge
 0. The sign bits of west beat m are in trunk stage 2 after edge m + 2 and must
-be in the merge register at edge m + 28. The sign buffer and the registers
-around it provide that delay. The RTL sets the buffer's read-to-write
-distance, and the run records under runs/ give it.
+be in the merge register at edge m + 28. The sign buffer writes them at edge
+m + 3 and reads them 24 edges later, at a read address 40 above the write
+address modulo 64, and the register after it brings them to the merge
+register.
 
 Bypass takes the west port register, the two trunk stages, the mode mux
 register and the east port register, 5 cycles against the limit of 6. Both
