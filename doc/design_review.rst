@@ -39,15 +39,16 @@ interface, and the test or run that covers it.
        ``scan_in`` and ``scan_out``.
      - medium
      - Scan multiplexers and chains are written in the RTL in floorplan order.
-     - Bench run scan, later the netlist scan shift and equivalence with the
-       scan paths
+     - Bench run scan and make sim-scan on the RTL; equivalence of both
+       synthesized netlists with scan_en free. The final-netlist scan
+       shift is not run yet
    * - R4
      - A lane of 120,000 cells passes the 130,000 ceiling but cannot be signed
        off in one level on a machine that runs about 110,000.
      - medium
      - ENGINES is set nearest 65,000 placed instances, lower above about
        110,000 cells. The ceiling stays at twice the estimate.
-     - First synthesis cell count in runs/
+     - First synthesis record in runs/ (31,427 cells a lane, ENGINES = 8)
    * - R5
      - In shift, a 0 shifted into the ``rst_n`` synchronizer, the lane reset
        or the ``pwr_vdds_en`` flop clears flops or removes VDD_S. Test mode
@@ -87,7 +88,7 @@ interface, and the test or run that covers it.
      - high
      - 0.5% in the lane and 1.9% in the top. Dense M8 and M9 meshes fed over
        the bump width, lane M6 pins under the top's vias.
-     - Grid-only IR study in runs/
+     - Grid-only IR study of the top and make ir-lane, both recorded in runs/
    * - R10
      - A workload with the table load (about 94 us near idle) and 20,000
        shaped cycles measures about 57% of peak drop, so 2.4% read would be
@@ -95,8 +96,8 @@ interface, and the test or run that covers it.
      - medium
      - The power window covers sustained shaped traffic with random indexes
        only, marked by FIGURE lines.
-     - Power window FIGURE lines of bench run workload, sign-off power and ir
-       checks
+     - Power window FIGURE lines of bench run workload; the sign-off power and
+       ir checks are not run yet
    * - R11
      - The flow timed derived SRAM views (318 ps, 36 ps hold) and sign-off the
        typical view with a 10% derate (240 ps, 50 ps hold), so 2,704 macro
@@ -113,7 +114,8 @@ interface, and the test or run that covers it.
      - Control flops keep an asynchronous reset with the scan multiplexer in
        front, datapath flops have none, lane reset is asserted with the clocks
        running.
-     - Scan shift run, later the final-netlist power sequence run
+     - Scan shift runs (bench run scan, make sim-scan); the final-netlist power
+       sequence run is not built yet
    * - R13
      - The latency table left out the realignment, so lane 0's last label
        came about 30 cycles after its index, not 24.

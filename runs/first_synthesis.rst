@@ -15,7 +15,9 @@ ess_top    15,501       4,472      3,036         4.0%      64,000
 
 The lane's area includes its 16 macros (18,064 um2), so its logic is about
 4,150 um2. The lane figures are from the netlist after the narrower fetch
-path; the first netlist had 30,868 instances and 6,360 registers.
+path; the first netlist had 30,868 instances and 6,360 registers. The
+integration run of commit d0ed5df, with the lane's reset synchronizer,
+synthesized 31,427 lane and 15,492 top instances.
 
 Decision
 --------
