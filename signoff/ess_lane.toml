@@ -1,9 +1,13 @@
 include = "signoff/ess_lane.limits.toml"
 design = "designs/ess_lane.json"
 
+# build folder, for runs on another one (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ess_lane/synth.v"
-def = "build/ess_lane/place.def"
+synth = "$build/ess_lane/synth.v"
+def = "$build/ess_lane/place.def"
 
 [[macro]]
 name = "fakeram7_64x256"

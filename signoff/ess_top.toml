@@ -1,6 +1,10 @@
 include = "signoff/ess_top.limits.toml"
 design = "designs/ess_top.json"
 
+# build folder, for runs on another one (-D build=...)
+[vars]
+build = "build"
+
 # Port drivers and loads, and budgets for the ports that the specification's
 # limits leave out: the test ports run on tck, and pwr_vdds_en goes to the
 # board's regulator through the east-edge budget.
@@ -35,8 +39,8 @@ modes = ["shaped", "bypass"]
 output_ns = [0.0, 0.27]
 
 [files]
-synth = "build/ess_top/synth.v"
-def = "build/ess_top/place.def"
+synth = "$build/ess_top/synth.v"
+def = "$build/ess_top/place.def"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -69,8 +73,8 @@ vars = { SIGNOFF_MODE = "shift" }
 # placed database until it is routed.
 [[macro]]
 name = "ess_lane"
-lef = "build/ess_lane/ess_lane.lef"
-lib = { slow = "build/ess_lane/ess_lane.lib", typical = "build/ess_lane/ess_lane.lib", fast = "build/ess_lane/ess_lane.lib" }
+lef = "$build/ess_lane/ess_lane.lef"
+lib = { slow = "$build/ess_lane/ess_lane.lib", typical = "$build/ess_lane/ess_lane.lib", fast = "$build/ess_lane/ess_lane.lib" }
 
 # Scan capture: one tck edge clocks every tree through the functional logic
 [[mode]]
