@@ -5,9 +5,10 @@ EQUIV_BUDGET_S  ?= 1800
 EQUIV_STAGES     = synth/stages
 EQUIV_ENV        = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S)
 
-# $(call EQUIV_PROVE,top,level folder,file list,libraries,black boxes)
+# $(call EQUIV_PROVE,top,level folder,file list,libraries,black boxes[,netlist[,work folder]])
+# The netlist defaults to the level's synthesized one.
 EQUIV_PROVE  = $(EQUIV_ENV) EQUIV_LIBS="$(4)" EQUIV_BLACKBOX="$(5)" \
-               $(NICE) sh $(EQUIV_SCRIPT) prove $(1) $(2)/synth.v $(2)/$(EQUIV_STAGES) $(3) $(2)/equiv
+               $(NICE) sh $(EQUIV_SCRIPT) prove $(1) $(or $(6),$(2)/synth.v) $(2)/$(EQUIV_STAGES) $(3) $(or $(7),$(2)/equiv)
 
 # The same with the patched netlist, which must be refuted:
 # $(call EQUIV_REFUTE,top,level folder,file list,libraries,black boxes,patched netlist)
