@@ -279,7 +279,9 @@ Register port crossing
 The register port keeps the four-phase handshake across the crossing. The
 request and the acknowledge each pass a two-flop synchronizer, and address,
 write data and read data are held stable by the handshake while they are
-sampled on the other side. An access takes about six ``cfg_clk`` cycles.
+sampled on the other side. The core side decodes the address and write data
+only once it sees the synchronized request, so every sample of them follows
+a synchronizer. An access takes about six ``cfg_clk`` cycles.
 
 Two hazards shape the crossing. The core side comes out of reset as if it had
 already seen the current request, so only a request that has gone low and
@@ -307,6 +309,9 @@ the clock muxes at the ``clk_core`` and ``cfg_clk`` roots select ``tck``.
 
 Each reset is asserted asynchronously and released through a synchronizer on
 its own clock. Only control flops have a reset, and datapath flops have none.
+The core reset also clears the TAP's MBIST start toggle and mask, which are
+clocked by ``tck``, so it passes a second synchronizer on ``tck`` before it
+releases them.
 
 ===============  ==============================================  =========================
 Reset            Resets                                          Leaves alone

@@ -277,6 +277,7 @@ module ess_control #(
     .tdi         (tdi),
     .tdo         (tdo),
     .core_rst_n  (rst_core_n),
+    .test_mode   (test_mode),
     .bist_status ({bist_all_done, bist_any_fail, bist_refused, bist_owner_tap, bist_busy}),
     .bist_toggle (tap_toggle),
     .bist_mask   (tap_mask)

@@ -141,7 +141,8 @@ module ess_reg_core #(
     .q        (req_sync)
   );
 
-  // Decode the address every cycle; it is stable long before the request arrives
+  // Decode the address once the synchronized request is seen, when address and data have
+  // been stable for at least one cycle
   always_ff @(posedge clk)
     if (scan_en)
       {sel_id, sel_mode, sel_power, sel_status, sel_drops, sel_bound, sel_parity, sel_bist_ctrl,
@@ -150,7 +151,7 @@ module ess_reg_core #(
         {sel_mode, sel_power, sel_status, sel_drops, sel_bound, sel_parity, sel_bist_ctrl,
          sel_bist_sign, sel_bist_lane, sel_tbl_ctrl, sel_tbl_addr, sel_tbl_cmd, sel_tbl_data,
          cmd_commit, cmd_fetch, write, scan_in[3]};
-    else begin
+    else if (state == IDLE && req_sync) begin
       sel_id <= addr == 8'h00;
       sel_mode <= addr == 8'h01;
       sel_power <= addr == 8'h02;

@@ -8,6 +8,7 @@ module ess_tap (
   output logic       tdo,
 
   input  logic       core_rst_n,
+  input  logic       test_mode,
   input  logic [4:0] bist_status,
   output logic       bist_toggle,
   output logic [4:0] bist_mask
@@ -43,6 +44,7 @@ module ess_tap (
   logic [31:0] dr_shift;
   logic [4:0]  status_sync;
   logic        serial_out;
+  logic        mbist_rst_n;
 
   // Synchronize the BIST status from clk_core; these flops stay out of the scan chains
   for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_status_sync
@@ -121,10 +123,22 @@ module ess_tap (
     else if (state == UPDATE_IR)
       ir <= ir_shift;
 
+  // Release the core reset on the rising tck edge, half a cycle ahead of the MBIST register.
+  // These two flops are the TAP's own and stay out of the scan chains.
+  ess_reset_sync u_core_rst_sync (
+    .clk        (tck),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (1'b0),
+    .scan_in    (1'b0),
+    .scan_out   (),
+    .rst_sync_n (mbist_rst_n)
+  );
+
   // Update the MBIST register on the falling edge. The start toggle and mask are reset with the
   // core, not by trst_n, so that a TAP reset never looks like a start on the clk_core side.
-  always_ff @(negedge tck or negedge core_rst_n)
-    if (!core_rst_n) begin
+  always_ff @(negedge tck or negedge mbist_rst_n)
+    if (!mbist_rst_n) begin
       bist_toggle <= 1'b0;
       bist_mask <= 5'd0;
     end

@@ -62,3 +62,9 @@ period_ns = 10.0
 name = "capture"
 sdc = ["constraints/ess_lane.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
+
+# Lockup latches end each scan chain where it leaves the lane's clock tree
+[[allow]]
+what = "latch"
+names = ["g_lockup*.u_lockup.u_latch"]
+reason = "lockup latches at the scan chains' ends, transparent while clk_core is low, so that the next tree's first flop takes the bit half a cycle later"

@@ -1,4 +1,5 @@
-include = "signoff/ess_top.limits.toml"
+# The crossings list stands in a file of its own.
+include = ["signoff/ess_top.limits.toml", "signoff/ess_top_crossings.toml"]
 design = "designs/ess_top.json"
 
 # build folder, for runs on another one (-D build=...)
@@ -81,3 +82,10 @@ lib = { slow = "$build/ess_lane/ess_lane.lib", typical = "$build/ess_lane/ess_la
 name = "capture"
 sdc = ["constraints/ess_top.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
+
+# Lockup latches sit where a scan chain leaves one clock tree for another and
+# at each chain's end ahead of the lanes
+[[allow]]
+what = "latch"
+names = ["u_control.g_chain_end*.u_lockup.u_latch", "u_control.u_lockup_*.u_latch"]
+reason = "lockup latches in the scan chains, each transparent while its launching clock is low, so that a chain can change clock tree without a hold race"
