@@ -8,6 +8,8 @@ module scan_tb;
   localparam int MAX_LENGTH = 30000;
   localparam int MARGIN = 64;
   localparam int MAX_CYCLES = 2 * MAX_LENGTH + MARGIN;
+  localparam int SHORTEST = 1878;
+  localparam int LONGEST = 1905;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b1;
@@ -42,6 +44,7 @@ module scan_tb;
 
   logic [CHAINS-1:0] pattern [MAX_CYCLES];
   int                length [CHAINS];
+  int                expected [CHAINS];
   int                errors = 0;
   int                cycle = 0;
   int                end_cycle = MAX_CYCLES;
@@ -50,10 +53,39 @@ module scan_tb;
   bit                shifting = 1'b0;
   bit                all_found;
   int                seed = 1;
+  string             list_file;
 
   // Lane resets as the lanes see them
   wire [3:0] lane_rst_n = {dut.u_lane3.lane_rst_n, dut.u_lane2.lane_rst_n,
                            dut.u_lane1.lane_rst_n, dut.u_lane0.lane_rst_n};
+
+  // Read the expected lengths of one level from the list, "level chain length" a line
+  task automatic read_lengths(string file_name, string level);
+    int    file;
+    int    chain;
+    int    value;
+    string line;
+    string name;
+
+    foreach (expected[chain_index])
+      expected[chain_index] = -1;
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      errors++;
+      $display("scan: ERROR cannot open %s", file_name);
+      return;
+    end
+    while ($fgets(line, file) > 0)
+      if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%s %d %d", name, chain, value) == 3 &&
+          name == level && chain >= 0 && chain < CHAINS)
+        expected[chain] = value;
+    $fclose(file);
+    foreach (expected[chain_index])
+      if (expected[chain_index] < 0) begin
+        errors++;
+        $display("scan: ERROR %s lists no length for %s chain %0d", file_name, level, chain_index);
+      end
+  endtask
 
   // Flag any supply or reset change while the chains shift
   always @(pwr_vdds_en)
@@ -78,6 +110,8 @@ module scan_tb;
       length[chain] = -1;
     for (int c = 0; c < MAX_CYCLES; c++)
       pattern[c] = CHAINS'($urandom());
+    if ($value$plusargs("lengths=%s", list_file))
+      read_lengths(list_file, "top");
 
     // Hold the supplies and resets steady before the first edge
     #20;
@@ -139,9 +173,20 @@ module scan_tb;
       $display("scan: chain %2d length %0d, %0d bits compared", chain, length[chain],
                length[chain] < 0 ? 0 : end_cycle - length[chain]);
       total += length[chain] < 0 ? 0 : length[chain];
+      if (list_file != "" && length[chain] != expected[chain]) begin
+        errors++;
+        $display("scan: ERROR chain %0d length %0d, listed %0d", chain, length[chain], expected[chain]);
+      end
+      if (length[chain] < SHORTEST || length[chain] > LONGEST) begin
+        errors++;
+        $display("scan: ERROR chain %0d length %0d outside %0d to %0d", chain, length[chain], SHORTEST,
+                 LONGEST);
+      end
     end
     $display("scan: %0d flops in %0d chains, longest %0d, %0d cycles", total, CHAINS, longest,
              end_cycle);
+    if (list_file != "" && errors == 0)
+      $display("scan: every length matches %s", list_file);
 
     if (errors == 0)
       $display("scan: PASS");
