@@ -207,6 +207,25 @@ equiv-top: $(TOP_NETLIST) $(TOP_DIR)/synth.list
 	  > $(TOP_LOGS)/equiv.log 2>&1 || { tail -20 $(TOP_LOGS)/equiv.log; exit 1; }
 	@grep -h "^equiv:" $(TOP_LOGS)/equiv.log
 
+# The routed netlists, proved without remaking them
+.PHONY: equiv-lane-final equiv-top-final
+LANE_FINAL_NETLIST ?= $(LANE_DIR)/final.v
+TOP_FINAL_NETLIST  ?= $(TOP_DIR)/final.v
+
+equiv-lane-final:
+	@test -f $(LANE_FINAL_NETLIST) || { echo "equiv: ess_lane FAIL, no netlist $(LANE_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(LANE_LOGS)
+	@$(call EQUIV_PROVE,ess_lane,$(LANE_DIR),$(LANE_FILE_LIST),$(CELL_LIBS) $(call macro_libs,$(LANE_MACROS)),,$(LANE_FINAL_NETLIST),$(LANE_DIR)/equiv_final) \
+	  > $(LANE_LOGS)/equiv_final.log 2>&1 || { tail -20 $(LANE_LOGS)/equiv_final.log; exit 1; }
+	@grep -h "^equiv:" $(LANE_LOGS)/equiv_final.log
+
+equiv-top-final: $(TOP_DIR)/synth.list
+	@test -f $(TOP_FINAL_NETLIST) || { echo "equiv: ess_top FAIL, no netlist $(TOP_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(TOP_LOGS)
+	@$(call EQUIV_PROVE,ess_top,$(TOP_DIR),$(TOP_DIR)/synth.list,$(CELL_LIBS) $(call macro_libs,$(TOP_MACROS)),ess_lane,$(TOP_FINAL_NETLIST),$(TOP_DIR)/equiv_final) \
+	  > $(TOP_LOGS)/equiv_final.log 2>&1 || { tail -20 $(TOP_LOGS)/equiv_final.log; exit 1; }
+	@grep -h "^equiv:" $(TOP_LOGS)/equiv_final.log
+
 equiv-test: $(LANE_NETLIST)
 	@mkdir -p $(LANE_LOGS)
 	@echo "equiv-test: $(EQUIV_BAD_NETLIST) with its first $(EQUIV_BAD_CELL) made $(EQUIV_BAD_SWAP) must fail"
@@ -267,7 +286,7 @@ include tests/sim/rules.mk
 # ---------------------------------------------------------------- integration checks
 SIGNOFF        ?= signoff
 PENDING        := signoff/pending
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS    ?= $(THREADS)
 
 .PHONY: ci check-model check-cases check-slack check-slack-test check-outline-test \

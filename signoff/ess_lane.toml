@@ -68,3 +68,9 @@ vars = { SIGNOFF_MODE = "capture" }
 what = "latch"
 names = ["g_lockup*.u_lockup.u_latch"]
 reason = "lockup latches at the scan chains' ends, transparent while clk_core is low, so that the next tree's first flop takes the bit half a cycle later"
+
+# Coverage
+[[coverage.exclude]]
+module = "ess_lane_table_port"
+text = ["default:"]
+reason = "the table port's state register has five codes, and the other three come only from a scan shift"

@@ -89,3 +89,19 @@ vars = { SIGNOFF_MODE = "capture" }
 what = "latch"
 names = ["u_control.g_chain_end*.u_lockup.u_latch", "u_control.u_lockup_*.u_latch"]
 reason = "lockup latches in the scan chains, each transparent while its launching clock is low, so that a chain can change clock tree without a hold race"
+
+# Coverage
+[[coverage.exclude]]
+module = "ess_lane_table_port"
+text = ["default:"]
+reason = "the table port's state register has five codes, and the other three come only from a scan shift"
+
+[[coverage.exclude]]
+module = "ess_reg_core"
+text = ["default:"]
+reason = "the access state register has six codes, and the other two come only from a scan shift"
+
+[[coverage.exclude]]
+module = "ess_reg_core"
+text = ["if (table_err)"]
+reason = "the register file refuses every table access that a lane would refuse (window closed, lanes off, BIST running, count word above 63), and the open window keeps the engines free of jobs, so no lane refusal reaches this branch"

@@ -296,6 +296,7 @@ module ess_tb;
   logic [31:0] reg_cmd_want = '0;
   logic [31:0] reg_cmd_mask = '0;
   string       reg_cmd_text = "";
+  int          reg_hold = 0;
 
   always begin
     int waited;
@@ -319,6 +320,13 @@ module ess_tb;
     end else begin
       reg_cmd_rdata = reg_rdata;
       reg_cmd_err = reg_err;
+
+      // a slow master keeps reg_req high after reg_ack, and the answer must stand meanwhile
+      for (int n = 0; n < reg_hold; n++) begin
+        @(negedge cfg_clk);
+        if (reg_ack !== 1'b1 || reg_err !== reg_cmd_err || reg_rdata !== reg_cmd_rdata)
+          fail($sformatf("answer to 0x%02h changed while reg_req was held high", reg_cmd_addr));
+      end
     end
     ack_ns = $realtime;
     ack_cycle = core_cycle;
@@ -414,6 +422,7 @@ module ess_tb;
   bit          tap_go = 1'b0;
   int          tap_cmd = 0;
   int          tap_cmd_bits = 0;
+  int          tap_cmd_pause = 0;
   logic [31:0] tap_cmd_in = '0;
   logic [31:0] tap_cmd_out = '0;
 
@@ -425,7 +434,9 @@ module ess_tb;
     tdo_bit = tdo;
   endtask
 
-  // commands: 0 idle cycles, 1 Test-Logic-Reset by TMS, 2 IR shift, 3 DR shift
+  // commands: 0 idle cycles, 1 Test-Logic-Reset by TMS, 2 IR shift, 3 DR shift.
+  // A shift with tap_cmd_pause > 0 leaves Shift after that many bits and after the last one,
+  // waits in Pause and comes back through Exit2. A shift of no bits goes from Capture to Exit1.
   always begin
     logic unused;
     wait (tap_go);
@@ -440,8 +451,20 @@ module ess_tb;
         tap_step(1'b1, 1'b0, unused);
         if (tap_cmd == 2) tap_step(1'b1, 1'b0, unused);
         tap_step(1'b0, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-        for (int i = 0; i < tap_cmd_bits; i++) tap_step(i == tap_cmd_bits - 1, tap_cmd_in[i], tap_cmd_out[i]);
+        if (tap_cmd_bits == 0) tap_step(1'b1, 1'b0, unused);
+        else tap_step(1'b0, 1'b0, unused);
+        for (int i = 0; i < tap_cmd_bits; i++) begin
+          tap_step(i == tap_cmd_bits - 1 || i == tap_cmd_pause - 1, tap_cmd_in[i], tap_cmd_out[i]);
+          if (i == tap_cmd_pause - 1 && i != tap_cmd_bits - 1) begin
+            repeat (3) tap_step(1'b0, 1'b0, unused);
+            tap_step(1'b1, 1'b0, unused);
+            tap_step(1'b0, 1'b0, unused);
+          end
+        end
+        if (tap_cmd_pause > 0 && tap_cmd_bits > 0) begin
+          repeat (2) tap_step(1'b0, 1'b0, unused);
+          tap_step(1'b1, 1'b0, unused);
+        end
         tap_step(1'b1, 1'b0, unused);
         tap_step(1'b0, 1'b0, unused);
       end
@@ -484,6 +507,22 @@ module ess_tb;
 
   task automatic tap_shift_dr(input int bits, input logic [31:0] dr_in, output logic [31:0] dr_out);
     tap_command(3, bits, dr_in, dr_out);
+  endtask
+
+  // shifts that wait in Pause after the first pause_at bits and after the last
+  task automatic tap_shift_ir_paused(input logic [3:0] ir_in, input int pause_at, output logic [3:0] ir_out);
+    logic [31:0] out;
+    tap_cmd_pause = pause_at;
+    tap_command(2, 4, {28'd0, ir_in}, out);
+    tap_cmd_pause = 0;
+    ir_out = out[3:0];
+  endtask
+
+  task automatic tap_shift_dr_paused(input int bits, input int pause_at, input logic [31:0] dr_in,
+                                     output logic [31:0] dr_out);
+    tap_cmd_pause = pause_at;
+    tap_command(3, bits, dr_in, dr_out);
+    tap_cmd_pause = 0;
   endtask
 
   task automatic tap_expect_idcode(input string text);
@@ -1262,6 +1301,9 @@ module ess_tb;
     reg_refused(1'b0, 8'h0A, 32'h0, "unlisted address");
     reg_refused(1'b0, 8'h13, 32'h0, "unlisted address");
     reg_refused(1'b0, 8'h20, 32'h0, "unlisted address");
+
+    // hold reg_req a few cycles past reg_ack for a refusal, writes and reads
+    reg_hold = 8;
     reg_refused(1'b0, 8'hFF, 32'h0, "unlisted address");
     reg_write(8'h07, 32'hFFFF_FFFF);
     reg_write(8'hFF, 32'hFFFF_FFFF);
@@ -1269,6 +1311,7 @@ module ess_tb;
     reg_write(BIST_SIGN_ADDR, 32'hFFFF_FFFF);
     reg_write(BIST_LANE_ADDR + 2, 32'hFFFF_FFFF);
     reg_expect(ID_ADDR, CHIP_ID, '1, "ID after a write");
+    reg_hold = 0;
     reg_expect(BIST_SIGN_ADDR, 32'h0, '1, "BIST_SIGN after a write");
     reg_expect(BIST_LANE_ADDR + 2, 32'h0, '1, "BIST_LANE2 after a write");
     reg_write(TBL_ADDR_ADDR, 32'hFFFF_FFFF);
@@ -1297,6 +1340,29 @@ module ess_tb;
     fetch_check(2, 7, 1'b0, 0);
     fetch_check(1, 0, 1'b1, 255);
     fetch_sweep();
+
+    // an auto commit whose request is held past reg_ack commits and steps once
+    word = ~count_words[6];
+    reg_write(TBL_ADDR_ADDR, tbl_addr(9, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+    for (int i = 0; i < 8; i++) begin
+      if (i == 7) reg_hold = 8;
+      reg_write(TBL_DATA_ADDR + i, word[32*i +: 32]);
+      reg_hold = 0;
+    end
+    reg_expect(TBL_ADDR_ADDR, tbl_addr(10, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1), 32'h0001_FFFF,
+               "TBL_ADDR after an auto commit held past reg_ack");
+    fetch_compare(2, 5, 1'b0, 9, word, 8);
+
+    // stage a word in one lane, read each slice twice, commit by TBL_CMD and fetch it back
+    for (int i = 0; i < 8; i++) word[32*i +: 32] = $urandom;
+    reg_write(TBL_ADDR_ADDR, tbl_addr(10, 1'b0, 4, 1'b0, 1, 1'b0, 1'b0));
+    for (int i = 0; i < 8; i++) reg_write(TBL_DATA_ADDR + i, word[32*i +: 32]);
+    for (int i = 0; i < 8; i++)
+      repeat (2) reg_expect(TBL_DATA_ADDR + i, word[32*i +: 32], '1, $sformatf("staged slice %0d read back", i));
+    reg_write(TBL_CMD_ADDR, 32'h1);
+    reg_expect(TBL_ADDR_ADDR, tbl_addr(10, 1'b0, 4, 1'b0, 1, 1'b0, 1'b0), 32'h0001_FFFF,
+               "TBL_ADDR after a commit by TBL_CMD");
+    fetch_compare(1, 4, 1'b0, 10, word, 8);
 
     // commands other than commit and fetch
     reg_refused(1'b1, TBL_CMD_ADDR, 32'h0, "TBL_CMD 0");
@@ -1764,6 +1830,12 @@ module ess_tb;
     rst_n = 1'b0;
     reg_access(1'b0, ID_ADDR, 32'h0, data, err);
     if (err !== 1'b1) fail("read during a core reset not refused");
+
+    // a request raised well into the reset is refused after its wait, never taken
+    reg_access(1'b1, TBL_ADDR_ADDR, 32'h0000_0055, data, err);
+    if (err !== 1'b1) fail("write raised well into a core reset not refused");
+    if (ack_ns - req_ns > 20 * 2.0 * cfg_half_ns)
+      fail($sformatf("write raised in a core reset refused only after %.1f ns", ack_ns - req_ns));
     repeat (4) @(negedge cfg_clk);
     @(posedge cfg_clk);
     #2.0;
@@ -1981,6 +2053,23 @@ module ess_tb;
     trst_n = 1'b1;
     tap_idle(2);
     tap_expect_idcode("IDCODE after a second trst_n");
+
+    // shifts broken by Pause-IR and Pause-DR must equal unbroken ones
+    note("tap: shifts through Pause-IR and Pause-DR, and a DR scan of no bits");
+    tap_shift_ir_paused(4'b1111, 2, ir_out);
+    if (ir_out !== 4'b0001) fail($sformatf("IR capture %b through Pause-IR, expected 0001", ir_out));
+    pattern = 32'h9E37_79B9;
+    tap_shift_dr_paused(32, 13, pattern, out);
+    if (out !== {pattern[30:0], 1'b0})
+      fail($sformatf("BYPASS through Pause-DR shifted 0x%08h, expected 0x%08h", out, {pattern[30:0], 1'b0}));
+    tap_shift_ir_paused(4'b0001, 1, ir_out);
+    if (ir_out !== 4'b0001) fail($sformatf("IR capture %b through Pause-IR, expected 0001", ir_out));
+    tap_shift_dr_paused(32, 20, $urandom, out);
+    if (out !== TAP_ID) fail($sformatf("IDCODE through Pause-DR 0x%08h, expected 0x%08h", out, TAP_ID));
+
+    // Capture-DR straight to Exit1-DR keeps the TAP in step
+    tap_shift_dr(0, '0, out);
+    tap_expect_idcode("IDCODE after a DR scan of no bits");
   endtask
 
   // watchdog
