@@ -283,6 +283,9 @@ FORCE:
 # project simulations
 include tests/sim/rules.mk
 
+# flat timing of the top with the lanes' netlists
+include flow/flat/rules.mk
+
 # ---------------------------------------------------------------- integration checks
 SIGNOFF        ?= signoff
 PENDING        := signoff/pending

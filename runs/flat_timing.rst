@@ -1,0 +1,196 @@
+Flat timing
+===========
+
+The top and its four lanes are timed together from their netlists, so that
+paths across the lane boundary are timed on the real clock trees of both
+levels, which the lane's timing views only approximate. ``make flat-timing``
+reads the top's and the lane's final netlists, links the lane netlist under
+``u_lane0`` to ``u_lane3``, reads the lane's SPEF once under each instance
+(``read_spef -path``) and the top's SPEF, and times each mode of
+``constraints/ess_top.sdc`` with propagated clocks. Every mode and corner
+gets a session of its own in the router's Tcl shell on one thread: SS cells
+for setup and FF cells for hold, with both checks reported at each corner.
+The script is ``flow/flat/timing.tcl`` and the make rules are in
+``flow/flat/rules.mk``.
+
+Running it
+----------
+
+The inputs default to the final files of the lane and top flows. Override
+them on the command line to time other files::
+
+  make flat-timing
+  make -j4 flat-timing BUILD=build/flat FLAT_LANE_NETLIST=... FLAT_TOP_SPEF_ss=...
+
+=======================  ====================================  ==========================================
+Variable                 Default                               Meaning
+=======================  ====================================  ==========================================
+``FLAT_LANE_NETLIST``    ``$(LANE_DIR)/final.v``               lane netlist, linked under every lane
+``FLAT_TOP_NETLIST``     ``$(TOP_DIR)/final.v``                top netlist
+``FLAT_LANE_SPEF_ss``    ``$(LANE_DIR)/final_ss.spef``         lane parasitics at SS (``_ff`` at FF)
+``FLAT_TOP_SPEF_ss``     ``$(TOP_DIR)/final_ss.spef``          top parasitics at SS (``_ff`` at FF)
+``FLAT_PARASITICS``      ``spef``                              ``none`` times every wire as ideal
+``FLAT_MODES``           shaped bypass shift capture           modes to time
+``FLAT_THREADS``         1                                     threads of each session
+=======================  ====================================  ==========================================
+
+Each session writes into ``$(BUILD)/flat/MODE_CORNER/``:
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+``figures.txt``     the session's row of the summary
+``setup.txt``       worst 10 setup paths, the worst 10 of each kind, then each
+                    kind's worst path and the worst 10 in full, clocks expanded
+``hold.txt``        the same for hold
+``annotation.txt``  drivers without parasitics
+``sdc.txt``         what reading the constraints printed
+``timing.log``      the session's log
+==================  ==========================================================
+
+``$(BUILD)/flat/summary.txt`` collects the rows. A path is of kind *top* when
+both its ends lie in the top (ports included), *top to lane* or *lane to
+top* when it crosses a lane's boundary, and *inside lane* when both ends lie
+in one lane. The *top* column is the top's own figure in the flat run.
+
+A session fails, and ``make flat-timing`` then exits with an error after the
+other sessions have run, when:
+
+* an input file is missing,
+* a netlist has a cell without a Liberty view (taps, fill and decap cells
+  excepted), or a lane instance is not linked to the lane netlist,
+* a driver with loads has no parasitics, or parasitics in part only, after
+  the SPEF files are read,
+* the constraints raise an error while they are read.
+
+``make flat-timing-test`` must see two bad inputs rejected: a lane SPEF that
+does not exist, and a copy of the lane SPEF cut after its first net::
+
+  flat: FAIL missing build/flat/flat/test/absent.spef
+  flat: FAIL 158518 loaded drivers unannotated, 1998 in part (first: u_lane0/_4053_/Y)
+  flat-timing-test: both bad inputs were rejected
+
+The bypass mode of the present constraints failed in the same way, as
+described below.
+
+Constraints that the flat run adds
+----------------------------------
+
+The run sets ``LANE_VIEWS=corners``, because no lane view is read, so the
+10% view derate of the top's constraints stays off. It derates the lanes'
+SRAMs (``fakeram7_64x256`` and ``fakeram_256x64``) by 10% on delays and
+checks, as the lane's own constraints do, because the top's constraints
+derate only the top's macros. ``::clock_tree_built`` is set, so the port
+budgets count from the mean clock arrival at the registers.
+
+Note that the mean then covers the lanes' registers too (25,868 of 30,191 on
+``clk_core``), while at the top's own sign-off the lanes are macros and only
+the top's registers count. On the trial inputs below the two means lay
+16 ps apart (604 ps at the top's registers, 588 ps at the lanes', late
+arrivals at SS), and the reference register for ``west_*`` was a lane flop.
+Port paths must therefore be judged at the top's own level; the flat figures
+serve the paths inside and between the levels.
+
+Trial on global-route inputs
+----------------------------
+
+The final files did not exist yet, so the script was developed on netlists
+written from ``build/tcts/ess_lane/groute.odb`` and
+``build/tcts/ess_top/groute.odb``, with SPEF from the router's estimate on the
+global routes (``estimate_parasitics -global_routing -spef_file``). The same
+SPEF served both corners. The top of that build was repaired against the
+lane's SS view at both corners.
+
+The estimate leaves 827 drivers of each lane without parasitics. All are the
+carry outputs of full adders that only use the sum, whose nets have no load,
+so the check counts only drivers with loads.
+
+With the constraints as they stand in the work tree, where the east outputs
+are timed from the clock at the port:
+
+.. code-block:: text
+
+                                   setup              hold                   worst setup slack                    worst hold slack
+    mode         rc       slack      TNS    slack      TNS      top top-lane lane-top     lane      top top-lane lane-top     lane    time  status
+    shaped   ss  spef    -481.7 -245636.1      4.6      0.0   -481.7     25.3     16.9     10.6      4.6     17.3     17.4     38.2    28 s  PASS
+    shaped   ff  spef    -103.2 -33850.1    -39.7  -2772.0   -103.2    316.2    261.4    204.3    -19.0    -39.7    -24.8     17.7    27 s  PASS
+    bypass   ss  spef      5 s  FAIL could not read the constraints: Error: ess_top.sdc, 74 STA-0430
+    bypass   ff  spef      5 s  FAIL could not read the constraints: Error: ess_top.sdc, 74 STA-0430
+    shift    ss  spef    1676.2      0.0   -333.4  -7299.2   1857.9   3913.5   1676.2   4743.8   -333.4    400.0   5264.4     30.6    18 s  PASS
+    shift    ff  spef    2077.6      0.0   -188.3  -6196.6   2160.1   4402.5   2077.6   4861.4   -188.3    181.5   5132.5      7.6    19 s  PASS
+    capture  ss  spef    1675.7      0.0   -360.5 -64021.1   1857.9   3913.5   1675.7   4743.8   -360.5     16.4     18.4     38.2    20 s  PASS
+    capture  ff  spef    2077.4      0.0   -199.9 -41061.0   2160.1   4402.5   2077.4   4861.4   -199.9    -40.1    -24.2     17.7    18 s  PASS
+
+The east outputs cause the setup figure of the top (-481.7 ps), since the
+tree of that build did not have the early east branch yet. With the
+committed constraints, which still time them from the mean arrival, the same
+inputs give -15.3 ps at SS (``pwr_vdds_en``), against -24.7 ps in the top's
+own global-route run with the lane's view. The test modes' hold misses lie in
+the top, whose test modes that build did not repair.
+
+The figures inside the lane agree with the lane's own global-route run of the
+same build:
+
+====================  ===============  ==============
+Figure                Lane alone       Flat, inside
+====================  ===============  ==============
+shaped, SS setup      +9.9 ps          +10.6 ps
+shaped, FF hold       +17.7 ps         +17.7 ps
+shift, FF hold        +7.5 ps          +7.6 ps
+capture, FF hold      -0.2 ps          +17.7 ps
+====================  ===============  ==============
+
+The lane's capture miss is a port path (``idx_data[364]``), which the flat
+run times from the top's trunk register as a top-to-lane path, at -40.1 ps.
+The worst hold path across the boundary in the shaped mode is the same kind,
+from ``u_datapath.u_trunk_stage.data_q[337]`` to ``u_lane2/index[145]``
+(-39.7 ps at FF). The lane's flops were clocked 120 ps after the trunk
+register there (422 ps against 302 ps), which the top's repair did not see
+from the SS view.
+
+A session takes 18 to 28 s on one thread and about 1.3 GB. All eight ran
+in 43 s with ``-j4``. With ``FLAT_PARASITICS=none`` the trial ran in the same
+time, with ideal wires.
+
+The lane's routed netlist and its extracted SPEF (``final.v``,
+``final_ss.spef`` and ``final_ff.spef``, 40,595 nets) were also read in
+place of the lane's trial files, beside the same top. Every loaded driver
+was annotated, and a session then took 30 to 50 s. The crossing figures of
+that pairing mean nothing, since the top was built against an older lane,
+but inside the lane they matched the lane's own routed run (shaped, SS setup
++13.9 ps flat against +13.2 ps alone).
+
+Bypass mode
+-----------
+
+The constraints switch the lanes off in the bypass mode with
+``set_disable_timing`` on the lane instances. In the flat run those are
+modules, which have no arcs of their own, so the command stops the reading:
+
+.. code-block:: text
+
+  [ERROR STA-0430] set_disable_timing: u_lane0 is a module, with no arcs of its own.
+
+Cutting the lanes' cells instead, where they exist, reads in both runs. In a
+copy of the constraints this gave no path in or out of a lane, and the
+top's own figures stayed as in the shaped mode (-481.7 ps setup at SS, -19.0
+ps hold at FF):
+
+.. code-block:: tcl
+
+  set lane_cells [get_cells -quiet {u_lane0/* u_lane1/* u_lane2/* u_lane3/*}]
+  if {[llength $lane_cells]} {
+      set_disable_timing $lane_cells
+  } else {
+      set_disable_timing [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+  }
+
+Open items
+----------
+
+* The bypass mode fails until the constraints cut the lanes' cells in a flat
+  run, as above.
+* Port budgets count from a mean that includes the lanes' registers, so
+  port paths in the flat run are not the top's sign-off figures.
+* Until the final files exist, every figure comes from global-route
+  estimates, with one SPEF for both corners.
