@@ -80,10 +80,10 @@ $(LANE_DIR)/place.key: $(LANE_DIR)/pdn.odb FORCE
 	@$(stamp) $@ $(LANE_DIR)/pdn.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/place.tcl -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/cts.key: $(LANE_DIR)/place.odb FORCE
-	@$(stamp) $@ $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/cts.tcl $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
+	@$(stamp) $@ $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/cts.tcl flow/lane/test_hold.tcl $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/groute.key: $(LANE_DIR)/cts.odb FORCE
-	@$(stamp) $@ $(LANE_DIR)/cts.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/groute.tcl flow/gcells.tcl -- $(PNR_SETTINGS)
+	@$(stamp) $@ $(LANE_DIR)/cts.odb $(LANE_SDC) $(LANE_FLOW) flow/lane/groute.tcl flow/lane/test_hold.tcl flow/gcells.tcl $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
 
 $(LANE_DIR)/%.odb: $(LANE_DIR)/%.key
 	@mkdir -p $(LANE_LOGS)
@@ -101,21 +101,36 @@ place-lane: $(LANE_DIR)/place.odb
 cts-lane: $(LANE_DIR)/cts.odb
 groute-lane: $(LANE_DIR)/groute.odb
 
-# abstract and timing view for the top. The top is timed with ideal clocks
-# until it has its own tree, so it reads the lane's view from placement.
+# abstract and timing views for the top, one session a corner
+# The top is timed with ideal clocks until it has its own tree, so it reads
+# the lane's views from placement. Views from the tree on carry its insertion.
+TYP_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                   $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
+export TYP_CELL_LIBS
+
 LANE_VIEWS_STAGE ?= place
-LANE_LEF := $(LANE_DIR)/ess_lane.lef
-LANE_LIB := $(LANE_DIR)/ess_lane.lib
+LANE_CORNERS  := ss tt ff
+LANE_LEF      := $(LANE_DIR)/ess_lane.lef
+LANE_LIB      := $(LANE_DIR)/ess_lane_ss.lib
+LANE_LIB_TT   := $(LANE_DIR)/ess_lane_tt.lib
+LANE_LIB_FF   := $(LANE_DIR)/ess_lane_ff.lib
+LANE_VIEWS    := $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF)
+LANE_VIEWS_SPEF = $(if $(filter final,$(LANE_VIEWS_STAGE)),$(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/final_$(corner).spef))
 
-$(LANE_DIR)/views.key: $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb FORCE
-	@$(stamp) $@ $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl -- $(PNR_SETTINGS)
+$(LANE_DIR)/views.key: $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_VIEWS_SPEF) FORCE
+	@$(stamp) $@ $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_VIEWS_SPEF) $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl \
+	    $(CELL_LIBS) $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
 
-$(LANE_LEF) $(LANE_LIB) &: $(LANE_DIR)/views.key
+$(LANE_VIEWS) &: $(LANE_DIR)/views.key
 	@mkdir -p $(LANE_LOGS)
-	@echo "views-lane: $(LANE_LEF) $(LANE_LIB) (log $(LANE_LOGS)/views.log)"
-	@VIEWS_STAGE=$(LANE_VIEWS_STAGE) $(LANE_ENV) $(PNR_RUN) flow/lane/views.tcl > $(LANE_LOGS)/views.log 2>&1 || { tail -30 $(LANE_LOGS)/views.log; exit 1; }
+	@for corner in $(LANE_CORNERS); do \
+	  echo "views-lane: $$corner from $(LANE_VIEWS_STAGE) (log $(LANE_LOGS)/views_$$corner.log)"; \
+	  VIEWS_STAGE=$(LANE_VIEWS_STAGE) VIEWS_CORNER=$$corner $(LANE_ENV) $(PNR_RUN) flow/lane/views.tcl \
+	    > $(LANE_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
+	  grep -h "^views: .*from" $(LANE_LOGS)/views_$$corner.log; \
+	done
 
-views-lane: $(LANE_LEF) $(LANE_LIB)
+views-lane: $(LANE_VIEWS)
 
 # static drop of the placed lane at the estimated power
 ir-lane: $(LANE_DIR)/place.odb
@@ -153,6 +168,8 @@ runs/ess_lane_groute.png: $(LANE_DIR)/groute_gcells.txt flow/congestion_picture.
 	@cat $(LANE_LOGS)/congestion.log
 
 picture-groute-lane: runs/ess_lane_groute.png
+
+include flow/lane/route.mk
 
 # ---------------------------------------------------------------- top
 TOP_DIR       := $(BUILD)/ess_top
@@ -314,11 +331,12 @@ signoff-early-lane: $(LANE_DIR)/place.def
 signoff-early-top: $(TOP_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_top.toml --early $<
 
-check-slack: $(LANE_DIR)/groute.odb $(TOP_DIR)/groute.odb
+check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/groute.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane cts $(LANE_DIR)/reports/cts_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_lane final $(LANE_DIR)/reports/final_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top groute $(TOP_DIR)/reports/groute_worst_slack.txt $(PENDING)
 
 # The slack check must reject a negative slack that the pending list omits.
@@ -329,6 +347,6 @@ check-slack-test:
 
 # Everything that continuous integration runs, cheapest first
 ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test \
-    signoff-function place-lane signoff-early-lane groute-lane place-top signoff-early-top groute-top \
-    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-top
+    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top groute-top \
+    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top
 	@echo "ci: PASS"

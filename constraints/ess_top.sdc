@@ -63,7 +63,14 @@ switch -- $mode {
 if {$mode eq "bypass"} {
     # VDD_S is off in bypass, so the lanes neither launch nor capture, and the
     # sequencer holds isolation on, which the clamps' enable pins carry.
-    set_disable_timing [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+    # In a flat run the lanes are modules with no arcs of their own, so their
+    # cells are cut instead.
+    set lane_cells [get_cells -quiet {u_lane0/* u_lane1/* u_lane2/* u_lane3/*}]
+    if {[llength $lane_cells]} {
+        set_disable_timing $lane_cells
+    } else {
+        set_disable_timing [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+    }
     set clamp_enables {}
     foreach cell [get_cells -quiet g_lane_clamp*] {
         foreach pin [get_pins -of_objects $cell] {

@@ -7,7 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/ess_lane/synth.v"
-def = "$build/ess_lane/place.def"
+def = "$build/ess_lane/final.def"
+gds = "$build/ess_lane/ess_lane.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -70,12 +70,12 @@ name = "shift"
 sdc = ["constraints/ess_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# The lane, hardened once and placed four times. Its views come from its own
-# placed database until it is routed.
+# The lane, hardened once and placed four times, with a timing view for each
+# corner. The top still reads the views of the lane's placed database.
 [[macro]]
 name = "ess_lane"
 lef = "$build/ess_lane/ess_lane.lef"
-lib = { slow = "$build/ess_lane/ess_lane.lib", typical = "$build/ess_lane/ess_lane.lib", fast = "$build/ess_lane/ess_lane.lib" }
+lib = { slow = "$build/ess_lane/ess_lane_ss.lib", typical = "$build/ess_lane/ess_lane_tt.lib", fast = "$build/ess_lane/ess_lane_ff.lib" }
 
 # Scan capture: one tck edge clocks every tree through the functional logic
 [[mode]]

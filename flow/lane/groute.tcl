@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # reserve capacity for pin access and detailed routing
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.1 M6 0.1}
+set layer_adjustments {M2 0.5 M3 0.2 M4 0.25 M5 0.1 M6 0.1}
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -51,6 +51,38 @@ repair_timing -setup
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Route again from the start. The incremental passes reroute only the
+# touched nets and their neighbours, and leave more overflow than a full route.
+global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
+
+# repair again on the final routes, and pad test-mode hold there
+source [file dirname [info script]]/test_hold.tcl
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $cts_hold_margin
+set padded [pad_test_hold groute {estimate_parasitics -global_routing} {shift capture} $cts_hold_margin $cts_scan_hold_rounds]
+global_route -end_incremental
+puts "groute: $padded test-mode hold pads"
+
+# sum the tracks over capacity in every gcell of each layer
+set grid [[ord::get_db_block] getGCellGrid]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set overflow {}
+foreach name {M2 M3 M4 M5 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set sum 0
+    for {set x 0} {$x < $columns} {incr x} {
+        for {set y 0} {$y < $rows} {incr y} {
+            set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+            if {$excess > 0} { set sum [expr {$sum + $excess}] }
+        }
+    }
+    dict set overflow $name [expr {round($sum)}]
+}
+puts "groute: repaired overflow [tcl::mathop::+ {*}[dict values $overflow]] tracks\
+    ([join [lmap {name value} $overflow {string cat "$name $value"}] {, }])"
 check_placement -verbose
 
 # report every mode, the shaped mode last

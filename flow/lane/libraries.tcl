@@ -1,15 +1,17 @@
 # Timing libraries and wire values
 
-# read the slow corner, and the fast one where a stage asks for it
-# The tables have a typical view only, so both corners read the same file,
+# read one corner alone, or define every corner that a stage asks for
+# The tables have a typical view only, so every corner reads the same file,
 # and the constraints derate it.
 if {![info exists lane_corners]} { set lane_corners {ss} }
-if {$lane_corners eq {ss}} {
-    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+set lane_corner_libs {ss CELL_LIBS tt TYP_CELL_LIBS ff FAST_CELL_LIBS}
+if {[llength $lane_corners] == 1} {
+    set cell_libs $::env([dict get $lane_corner_libs $lane_corners])
+    foreach lib [concat $cell_libs $::env(MACRO_LIBS)] { read_liberty $lib }
 } else {
     define_corners {*}$lane_corners
     foreach corner $lane_corners {
-        set cell_libs [expr {$corner eq "ff" ? $::env(FAST_CELL_LIBS) : $::env(CELL_LIBS)}]
+        set cell_libs $::env([dict get $lane_corner_libs $corner])
         foreach lib [concat $cell_libs $::env(MACRO_LIBS)] { read_liberty -corner $corner $lib }
     }
 }

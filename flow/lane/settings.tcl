@@ -62,6 +62,7 @@ set m6_strap_offset  0.513
 
 # placement
 set place_density    0.60
+set port_buffer      BUFx4_ASAP7_75t_L
 set place_setup_margin 0
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
@@ -101,3 +102,15 @@ set cts_scan_hold_cells {
 }
 set cts_scan_hold_guard  10
 set cts_scan_hold_rounds 4
+
+# detailed routing
+# The filler placer fills a gap with cells of its neighbours' threshold voltage,
+# so every flavour needs fill and decap cells of its own.
+set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
+                  FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# routed timing repair
+# An end that holds by less than the margin is repaired too, so that a small
+# difference between the flow's extraction and sign-off's cannot make it miss.
+set eco_rounds      2
+set eco_hold_margin 3

@@ -1,10 +1,16 @@
-# Lane abstract and timing view for the top
+# Lane abstract and timing views for the top
 
+# Each corner is written in a session of its own. With several corners
+# loaded, the model takes the slow corner's clock-to-output into the fast
+# view, which would hide hold misses at the top.
 source [file dirname [info script]]/settings.tcl
 set out $::env(LANE_DIR)
-read_db $out/$::env(VIEWS_STAGE).odb
+set stage $::env(VIEWS_STAGE)
+set corner $::env(VIEWS_CORNER)
+read_db $out/$stage.odb
+set lane_corners [list $corner]
 source [file dirname [info script]]/libraries.tcl
-if {$::env(VIEWS_STAGE) ne "place"} { set ::clock_tree_built 1 }
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 
 # Read the constraints without their input drivers, which the model would
 # otherwise count into every arc from a port once more at the top.
@@ -13,6 +19,17 @@ proc set_driving_cell {args} {}
 read_lane_constraints shaped
 rename set_driving_cell {}
 rename lane_set_driving_cell set_driving_cell
+
+# take the stage's parasitics
+switch -- $stage {
+    final   { read_spef $out/final_$corner.spef }
+    groute  { estimate_parasitics -global_routing }
+    default { estimate_parasitics -placement }
+}
+
+write_timing_model -library_name ess_lane_$corner -cell_name ess_lane $out/ess_lane_$corner.lib
+puts "views: $out/ess_lane_$corner.lib from $stage"
+if {$corner ne "ss"} { exit }
 
 # Cut the M6 supply pins into ports no longer than the strap pitch. The top's
 # drop analysis draws a block's current from the middle of each pin shape, and
@@ -55,7 +72,5 @@ foreach name {VDD VSS} {
     puts "views: $name pin in $ports ports"
 }
 
-estimate_parasitics -placement
 write_abstract_lef -bloat_occupied_layers $out/ess_lane.lef
-write_timing_model -library_name ess_lane_ss -cell_name ess_lane $out/ess_lane.lib
-puts "views: $out/ess_lane.lef and $out/ess_lane.lib from $::env(VIEWS_STAGE)"
+puts "views: $out/ess_lane.lef from $stage"
