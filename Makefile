@@ -102,13 +102,14 @@ cts-lane: $(LANE_DIR)/cts.odb
 groute-lane: $(LANE_DIR)/groute.odb
 
 # abstract and timing views for the top, one session a corner
-# The top is timed with ideal clocks until it has its own tree, so it reads
-# the lane's views from placement. Views from the tree on carry its insertion.
+# The top's clock tree is balanced against the lane's own insertion, so it
+# reads the views of the routed lane with its extracted parasitics.
+# LANE_VIEWS_STAGE=place gives views without the lane's tree.
 TYP_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
                    $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
 export TYP_CELL_LIBS
 
-LANE_VIEWS_STAGE ?= place
+LANE_VIEWS_STAGE ?= final
 LANE_CORNERS  := ss tt ff
 LANE_LEF      := $(LANE_DIR)/ess_lane.lef
 LANE_LIB      := $(LANE_DIR)/ess_lane_ss.lib
@@ -118,7 +119,7 @@ LANE_VIEWS    := $(LANE_LEF) $(LANE_LIB) $(LANE_LIB_TT) $(LANE_LIB_FF)
 LANE_VIEWS_SPEF = $(if $(filter final,$(LANE_VIEWS_STAGE)),$(foreach corner,$(LANE_CORNERS),$(LANE_DIR)/final_$(corner).spef))
 
 $(LANE_DIR)/views.key: $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_VIEWS_SPEF) FORCE
-	@$(stamp) $@ $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_VIEWS_SPEF) $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl \
+	@$(stamp) $@ $(LANE_DIR)/$(LANE_VIEWS_STAGE).odb $(LANE_VIEWS_SPEF) $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl flow/lane/abstract_cut.py \
 	    $(CELL_LIBS) $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) -- $(PNR_SETTINGS)
 
 $(LANE_VIEWS) &: $(LANE_DIR)/views.key
@@ -129,8 +130,21 @@ $(LANE_VIEWS) &: $(LANE_DIR)/views.key
 	    > $(LANE_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
 	  grep -h "^views: .*from" $(LANE_LOGS)/views_$$corner.log; \
 	done
+	@python3 flow/lane/abstract_cut.py --tech $(TECH_LEF) --in $(LANE_DIR)/ess_lane_abstract.lef --out $(LANE_LEF)
 
 views-lane: $(LANE_VIEWS)
+
+# The pin cut must refuse an abstract with a signal pin inside the outline.
+.PHONY: abstract-cut-test
+abstract-cut-test:
+	@mkdir -p $(BUILD)
+	@echo "abstract-cut-test: tests/cases/abstract_bad.lef must fail"
+	@if python3 flow/lane/abstract_cut.py --tech $(TECH_LEF) --in tests/cases/abstract_bad.lef \
+	    --out $(BUILD)/abstract_bad_cut.lef > $(BUILD)/abstract_bad.log 2>&1; then \
+	  cat $(BUILD)/abstract_bad.log; echo "abstract-cut-test: the bad abstract passed"; exit 1; fi
+	@grep "^abstract-cut: FAIL pin inner touches no edge" $(BUILD)/abstract_bad.log || \
+	  { cat $(BUILD)/abstract_bad.log; echo "abstract-cut-test: no pin failure"; exit 1; }
+	@echo "abstract-cut-test: the bad abstract was rejected"
 
 # static drop of the placed lane at the estimated power
 ir-lane: $(LANE_DIR)/place.odb
@@ -346,7 +360,7 @@ check-slack-test:
 	@echo "check-slack-test: the negative slack was rejected"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top groute-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top
 	@echo "ci: PASS"

@@ -72,5 +72,7 @@ foreach name {VDD VSS} {
     puts "views: $name pin in $ports ports"
 }
 
-write_abstract_lef -bloat_occupied_layers $out/ess_lane.lef
-puts "views: $out/ess_lane.lef from $stage"
+# The top's copy of the abstract is cut open at the signal pins afterwards
+# (abstract_cut.py).
+write_abstract_lef -bloat_occupied_layers $out/ess_lane_abstract.lef
+puts "views: $out/ess_lane_abstract.lef from $stage"
