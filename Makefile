@@ -345,13 +345,14 @@ signoff-early-lane: $(LANE_DIR)/place.def
 signoff-early-top: $(TOP_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_top.toml --early $<
 
-check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/groute.odb
+check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane cts $(LANE_DIR)/reports/cts_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane final $(LANE_DIR)/reports/final_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top groute $(TOP_DIR)/reports/groute_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_top final $(TOP_DIR)/reports/final_worst_slack.txt $(PENDING)
 
 # The slack check must reject a negative slack that the pending list omits.
 check-slack-test:
@@ -361,6 +362,6 @@ check-slack-test:
 
 # Everything that continuous integration runs, cheapest first
 ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test \
-    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top groute-top \
-    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top
+    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
+    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
 	@echo "ci: PASS"

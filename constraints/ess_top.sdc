@@ -107,16 +107,21 @@ if {!([info exists ::env(LANE_VIEWS)] && $::env(LANE_VIEWS) eq "corners")} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets against the mean clock arrival at the registers
+# Port budgets against the mean clock arrival at the registers, the east
+# outputs' against the clock at the port
 source /opt/signoff/sdc.tcl
 if {!$test_clocks} {
     set core [at_mean_arrival clk_core]
     set_input_delay  {*}$core -max 300 $west_inputs
     set_input_delay  {*}$core -min 0 $west_inputs
-    set_output_delay {*}$core -max 270 $east_outputs
-    set_output_delay {*}$core -min 0 $east_outputs
     set_output_delay {*}$core -max 270 [get_ports pwr_vdds_en]
     set_output_delay {*}$core -min 0 [get_ports pwr_vdds_en]
+
+    # The customer's east budget counts from the clk_core edge at the port,
+    # so the east outputs are timed from the clock at the port, and their
+    # registers sit on an early branch of the tree.
+    set_output_delay -clock clk_core -max 270 $east_outputs
+    set_output_delay -clock clk_core -min 0 $east_outputs
 
     set cfg [at_mean_arrival cfg_clk]
     set_input_delay  {*}$cfg -max 2500 $reg_inputs
@@ -141,11 +146,16 @@ if {$test_clocks} {
     # Every register is on tck in the test modes, so the functional ports are
     # timed against it too.
     set shifted_inputs [get_ports {west_data* west_valid west_frame reg_req reg_we reg_addr* reg_wdata*}]
-    set shifted_outputs [get_ports {east_data* east_valid east_frame reg_ack reg_rdata* reg_err pwr_vdds_en}]
+    set shifted_outputs [get_ports {reg_ack reg_rdata* reg_err pwr_vdds_en}]
     set_input_delay  {*}$test -max 2500 $shifted_inputs
     set_input_delay  {*}$test -min 0 $shifted_inputs
     set_output_delay {*}$test -max 2500 $shifted_outputs
     set_output_delay {*}$test -min 0 $shifted_outputs
+
+    # The east port registers keep their early branch, so the east outputs
+    # are timed from tck at the port, as from clk_core in the functional modes.
+    set_output_delay -clock tck -max 2500 $east_outputs
+    set_output_delay -clock tck -min 0 $east_outputs
 } else {
     # Scan inputs are idle in the functional modes. Synthesis can fold a scan
     # multiplexer into a complex gate that case analysis does not cut, so a

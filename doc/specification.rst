@@ -296,7 +296,7 @@ Clocks and resets
 ============  ====================  ===========  ==========================================
 Clock         Period                Enters at    Drives
 ============  ====================  ===========  ==========================================
-``clk_core``  677.9 ps, 1.475 GHz   north edge   datapath, spine control, BIST, and the
+``clk_core``  677.9 ps, 1.475 GHz   east edge    datapath, spine control, BIST, and the
                                                  lanes through their clock gates
 ``cfg_clk``   5 ns, 200 MHz         north edge   cfg side of the register port
 ``tck``       10 ns, 100 MHz        south edge   TAP, and every scan flop in test mode
@@ -559,8 +559,9 @@ Pins
 Edge       Ports
 =========  ====================================================================
 West       ``west_data``, ``west_valid``, ``west_frame``
-East       ``east_data``, ``east_valid``, ``east_frame``
-North      ``clk_core``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
+East       ``east_data``, ``east_valid``, ``east_frame``, and ``clk_core`` in the
+           middle of the east outputs
+North      ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
            ``pwr_vdds_en``, ``pwr_vdds_good``, in the channel between lanes 0
            and 1
 South      ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
@@ -582,21 +583,35 @@ one VDD_S net.
 Clock tree
 ----------
 
-The clock enters in the north channel and is driven from the die centre to the
-spine registers and to each lane's clock gate and clock pin. The top's
-branches are balanced against the insertion delay inside the lanes, which
-keeps the skew small on paths between spine and lane registers.
+The clock port ``clk_core`` stands on the east edge, in the middle of the east
+outputs, with the test clock multiplexer beside it. A trunk runs west along
+the spine from there to the die centre, which drives the spine registers and
+each lane's clock gate and clock pin. The top's branches are balanced against
+the insertion delay inside the lanes, which keeps the skew small on paths
+between spine and lane registers.
 
-The east port registers are the exception. From the ``clk_core`` port an east
-output has 677.9 - 270 - 20 = 388 ps for clock insertion, clock-to-Q and the
-output buffer. A register balanced to the lane clock leaves would spend most of
-that on insertion. The east port registers therefore sit on an early branch
-whose insertion delay must stay below 100 ps. The placed top spends 285 ps of
-the 388 ps after the clock edge on clock-to-Q (103 ps for the resettable flop
-that holds the output at zero), an inverter and the output buffers, which
-leaves about 100 ps for insertion. The merge-to-east-port paths lose the
-difference between the two branches, so the logic in front of the east port
-registers is kept to the mode mux. The clock-tree stage checks this figure.
+The east port registers are the exception. The east budget counts from the
+``clk_core`` edge at the port, so an east output has 677.9 - 270 - 20 = 388 ps
+for clock insertion, clock-to-Q and the way to the port. A register balanced
+to the lane clock leaves would spend most of that on insertion. The east port
+registers therefore sit on an early branch that leaves the tree right after
+the multiplexer, and their insertion delay at SS must stay below 200 ps. The
+rest of the 388 ps goes to the resettable flop's clock-to-Q (about 60 ps), an
+inverter and the port buffer (about 60 ps together), and the wires, which the
+router lengthens after the clock-tree stage. The first branch with its own
+port buffer and multiplexer took about 150 ps. Each east port register, and
+each buffer or inverter on its way to the port, stands within 20 um of the
+east edge, and a load further in on the same net, such as the scan multiplexer
+of the next register in its chain, is driven through a buffer of its own. The
+clock-tree stage checks the insertion and reports the east outputs' slack from
+the clock port.
+
+The registers that feed the east port registers (the merge register) get a
+branch of their own halfway between the spine and the east branch, so the
+merge-to-east-port paths lose half of the difference, and the logic in front
+of the east port registers is kept to the mode mux. The core reset
+synchronizer stands beside the east port registers, since its recovery paths
+into the early branch have the least time of all its paths.
 
 The west port registers need no such branch, because their input budget grows
 with their insertion delay.

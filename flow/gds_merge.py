@@ -2,6 +2,7 @@
 """Stream a routed DEF, with the layouts of its cells and macros, to GDS."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -32,7 +33,8 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = list(args.lef)
+    # Relative names would count from the DEF's folder too.
+    config.lef_files = [os.path.abspath(name) for name in args.lef]
     config.read_lef_with_def = False
     options.lefdef_config = config
 
@@ -71,7 +73,10 @@ def main():
         return 1
 
     # write the top and what it calls
+    # Without the time of writing in the header, the same layout gives the
+    # same stream, and a rebuilt stream is told apart from a changed one.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds: wrote {args.out}, {len(top.called_cells())} cells below {args.top}")

@@ -34,6 +34,19 @@ input_ns = [0.0, 0.0]
 name = "scan_out*"
 output_ns = [0.0, 2.5]
 
+# The east budget counts from the clk_core edge at the port, as the receiver
+# sees it, and the east port registers sit on an early branch of the tree
+# for it (Top-level implementation, Clock tree).
+[[timing.port]]
+name = "east_*"
+modes = ["shaped", "bypass"]
+output_ns = [0.0, 0.270]
+against = "pin"
+
+[[timing.offset]]
+name = ["u_datapath.u_east_port.east_data_q*", "u_datapath.u_east_port.east_valid_q*", "u_datapath.u_east_port.east_frame_q*"]
+reason = "the east port registers are clocked on an early branch, since the east outputs are timed from the clock at the port"
+
 [[timing.port]]
 name = "pwr_vdds_en"
 modes = ["shaped", "bypass"]
@@ -41,7 +54,8 @@ output_ns = [0.0, 0.27]
 
 [files]
 synth = "$build/ess_top/synth.v"
-def = "$build/ess_top/place.def"
+def = "$build/ess_top/final.def"
+gds = "$build/ess_top/ess_top.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -71,10 +85,11 @@ sdc = ["constraints/ess_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # The lane, hardened once and placed four times, with a timing view for each
-# corner. The top still reads the views of the lane's placed database.
+# corner from its routed database
 [[macro]]
 name = "ess_lane"
 lef = "$build/ess_lane/ess_lane.lef"
+gds = "$build/ess_lane/ess_lane.gds"
 lib = { slow = "$build/ess_lane/ess_lane_ss.lib", typical = "$build/ess_lane/ess_lane_tt.lib", fast = "$build/ess_lane/ess_lane_ff.lib" }
 
 # Scan capture: one tck edge clocks every tree through the functional logic

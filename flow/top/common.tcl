@@ -15,10 +15,26 @@ if {$from_stage eq ""} {
   read_db $results/$from_stage.odb
 }
 
-# Read the slow corner, cells first so that they set the units
-foreach lib $::env(CELL_LIBS) { read_liberty $lib }
-read_liberty $platform/lib/NLDM/$sign_macro.lib
-read_liberty $::env(LANE_LIB)
+# Read the slow corner, and the fast one where a stage asks for it, cells
+# first so that they set the units
+# The sign macros have one view, which every corner reads and the constraints
+# derate. The lane has a view a corner, or its slow view stands for both.
+if {![info exists top_corners]} { set top_corners {ss} }
+set lane_libs [dict create ss $::env(LANE_LIB) \
+  ff [expr {[info exists ::env(LANE_LIB_FF)] ? $::env(LANE_LIB_FF) : $::env(LANE_LIB)}]]
+if {$top_corners eq {ss}} {
+  foreach lib $::env(CELL_LIBS) { read_liberty $lib }
+  read_liberty $platform/lib/NLDM/$sign_macro.lib
+  read_liberty $::env(LANE_LIB)
+} else {
+  define_corners {*}$top_corners
+  foreach corner $top_corners {
+    set cell_libs [expr {$corner eq "ff" ? $::env(FAST_CELL_LIBS) : $::env(CELL_LIBS)}]
+    foreach lib [concat $cell_libs $platform/lib/NLDM/$sign_macro.lib [dict get $lane_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
 
 # Find instances of a master
 proc instances_of {master_name} {
@@ -41,8 +57,12 @@ set lane_height [microns [$lane_master getHeight]]
 set channel_limit [expr {[info exists ::env(CHANNEL_WIDTH)] ? $::env(CHANNEL_WIDTH) : 12.0}]
 set spine_target [expr {[info exists ::env(SPINE_HEIGHT)] ? $::env(SPINE_HEIGHT) : 50.0}]
 
-# East lanes start on a site boundary no further than the channel limit, so the channel never widens.
-set east_x [expr {floor(($lane_width + $channel_limit) / $site_width + 1e-6) * $site_width}]
+# East lanes start on the spine's 2.16 um strap pitch, no further than the
+# channel limit. The pitch is a whole number of sites and of M5 tracks, so the
+# lanes' M5 pins meet the top's tracks and keep clear of its M5 straps, as they
+# do of the lane's own.
+set grid_pitch 2.16
+set east_x [expr {floor(($lane_width + $channel_limit) / $grid_pitch + 1e-6) * $grid_pitch}]
 set channel_width [expr {$east_x - $lane_width}]
 set spine_bottom [expr {ceil($lane_height / $row_height - 1e-6) * $row_height}]
 set spine_height [expr {round($spine_target / $row_height) * $row_height}]

@@ -37,11 +37,14 @@ set sign_height [microns [$sign_master getHeight]]
 # Each macro blocks M2 to M4 over 28 um of the spine, so beside it the through
 # traffic has M6 and the strips above and below. At 0.45 of the lane width the
 # first macro stood where that traffic is heaviest and overflowed M2, M4 and M6.
-set sign_pitch 28.0
-set sign_x [expr {round(($east_x + 0.70 * $lane_width) / $site_width) * $site_width}]
+# The corners sit on the 2.16 um grid, where the M4 pins fall on tracks, and
+# the west edge, where the pins are, halfway between two pairs of M5 straps.
+set sign_pitch [expr {13 * $grid_pitch}]
+set sign_x [expr {floor(($east_x + 0.70 * $lane_width) / $grid_pitch) * $grid_pitch + $grid_pitch / 2}]
 # Stand them 10 rows above the middle. The east port and the south lanes'
 # realignment fill the lower half there, and the strip below overflowed first.
 set sign_y [expr {$spine_bottom + (round(($spine_height - $sign_height) / 2 / $row_height) + 10) * $row_height}]
+set sign_y [expr {round($sign_y / $grid_pitch) * $grid_pitch}]
 foreach inst $sign_macros {
   $inst setOrient R0
   $inst setLocation [dbu $sign_x] [dbu $sign_y]

@@ -1,15 +1,17 @@
 # Top global routing
 
-set from_stage place
+set from_stage cts
 source [file dirname [info script]]/common.tcl
 set reports $results/reports
 file mkdir $reports
 
+set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shaped
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set_routing_layers -signal M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Reserve capacity for pin access and detailed routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
@@ -26,7 +28,7 @@ regexp -line {^Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $
   resource demand usage max_h max_v overflow
 puts "groute: usage $usage%, overflow $overflow tracks"
 
-# Time on the routes with ideal clocks
+# Time on the routes with the clock tree
 proc report_stage {name} {
   upvar #0 reports reports
   estimate_parasitics -global_routing

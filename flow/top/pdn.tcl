@@ -91,7 +91,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_S
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5 -nets {VDD VSS}
+# The M5 pairs keep the lane's own offset, so the lanes' M5 pins, which
+# stand clear of the lane's straps, stand clear of these too.
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3 -nets {VDD VSS}
 # M6 pairs at 8.64 um rather than 4.32 leave about 80 more horizontal
 # tracks across the spine, and over the sign-buffer macros M6 is the only
 # free horizontal layer

@@ -25,7 +25,12 @@ set channel_range [format "%.3f-%.3f" [expr {$lane_width + 0.5}] [expr {$east_x 
 set_io_pin_constraint -region left:$spine_range -pin_names [ports_matching {west_*}]
 set_io_pin_constraint -region right:$spine_range -pin_names [ports_matching {east_*}]
 set_io_pin_constraint -region top:$channel_range \
-  -pin_names [ports_matching {clk_core rst_n cfg_clk cfg_rst_n reg_* pwr_vdds_*}]
+  -pin_names [ports_matching {rst_n cfg_clk cfg_rst_n reg_* pwr_vdds_*}]
+# Put clk_core on the east edge in the middle of the east ports, so that the
+# east port registers' branch stays short. The trunk to the spine and the
+# lanes runs west from there.
+set clock_y [expr {($spine_bottom + $spine_top) / 2}]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$clock_y - 0.5}] [expr {$clock_y + 0.5}]] -pin_names clk_core
 set_io_pin_constraint -region bottom:$channel_range \
   -pin_names [ports_matching {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]
 

@@ -1,15 +1,15 @@
-# Top floorplan, power grid, grid study, placement and global routing
+# Top floorplan, power grid, grid study, placement, clock tree, routing and stream
 
-TOP_THREADS ?= 4
-TOP_STAGES  := floorplan pdn place groute
+TOP_THREADS ?= 8
+TOP_STAGES  := floorplan pdn place cts groute route final
 TOP_FLOW    := flow/top/common.tcl
 TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-               LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
+               LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
 # outline and grid settings that the stages read from the environment
 TOP_OUTLINE  = $(foreach name,CHANNEL_WIDTH SPINE_HEIGHT,$(name)=$($(name)))
 TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE,$(name)=$($(name)))
 
-.PHONY: floorplan-top pdn-top place-top groute-top ir-grid-top picture-top picture-groute-top
+.PHONY: floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top ir-grid-top picture-top picture-groute-top
 
 $(TOP_DIR)/floorplan.key: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB) FORCE
 	@$(stamp) $@ $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(TOP_FLOW) flow/top/floorplan.tcl -- $(TOP_OUTLINE) $(TOOL_VERSIONS)
@@ -20,24 +20,55 @@ $(TOP_DIR)/pdn.key: $(TOP_DIR)/floorplan.odb FORCE
 $(TOP_DIR)/place.key: $(TOP_DIR)/pdn.odb FORCE
 	@$(stamp) $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/top/place.tcl -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
-$(TOP_DIR)/groute.key: $(TOP_DIR)/place.odb FORCE
-	@$(stamp) $@ $(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_FLOW) flow/top/groute.tcl flow/gcells.tcl -- $(TOP_THREADS) $(TOOL_VERSIONS)
+$(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb $(LANE_LIB) $(LANE_LIB_FF) FORCE
+	@$(stamp) $@ $(TOP_DIR)/place.odb $(TOP_SDC) $(LANE_LIB) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl flow/top/cts.tcl \
+	    $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
-$(addprefix $(TOP_DIR)/,$(addsuffix .odb,$(TOP_STAGES))): THREADS = $(TOP_THREADS)
+$(TOP_DIR)/groute.key: $(TOP_DIR)/cts.odb FORCE
+	@$(stamp) $@ $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_FLOW) flow/top/groute.tcl flow/gcells.tcl -- $(TOP_THREADS) $(TOOL_VERSIONS)
+
+$(TOP_DIR)/route.key: $(TOP_DIR)/groute.odb FORCE
+	@$(stamp) $@ $(TOP_DIR)/groute.odb $(TOP_SDC) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl flow/top/route.tcl \
+	    $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
+
+$(TOP_DIR)/final.key: $(TOP_DIR)/route.odb FORCE
+	@$(stamp) $@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_SDC) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl \
+	    flow/top/final.tcl $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
+
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.key
 	@mkdir -p $(TOP_LOGS)
 	@echo "$*-top: $@ (log $(TOP_LOGS)/$*.log)"
-	@$(TOP_ENV) $(PNR_RUN) flow/top/$*.tcl > $(TOP_LOGS)/$*.log 2>&1 || { tail -30 $(TOP_LOGS)/$*.log; exit 1; }
+	@$(TOP_ENV) $(PNR_RUN:$(THREADS)=$(TOP_THREADS)) flow/top/$*.tcl > $(TOP_LOGS)/$*.log 2>&1 || { tail -30 $(TOP_LOGS)/$*.log; exit 1; }
 	@grep -h "^$*:" $(TOP_LOGS)/$*.log
 
 $(TOP_DIR)/pdn.def: $(TOP_DIR)/pdn.odb
 $(TOP_DIR)/place.def: $(TOP_DIR)/place.odb
+$(TOP_DIR)/cts.def: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/groute.def $(TOP_DIR)/groute.guide $(TOP_DIR)/groute_gcells.txt: $(TOP_DIR)/groute.odb
+$(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach corner,ss tt ff,$(TOP_DIR)/final_$(corner).spef): $(TOP_DIR)/final.odb
 
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb
+cts-top: $(TOP_DIR)/cts.odb
 groute-top: $(TOP_DIR)/groute.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb
+
+# stream the final top with the cells' layouts and the lane's own stream
+# The sign tables ship no layout and stay empty cells.
+TOP_GDS := $(TOP_DIR)/ess_top.gds
+
+$(TOP_GDS): $(TOP_DIR)/final.def $(LANE_GDS) flow/gds_merge.py
+	@mkdir -p $(TOP_LOGS)
+	@echo "gds-top: $@ (log $(TOP_LOGS)/gds.log)"
+	@$(NICE) $(PYTHON_EXE) flow/gds_merge.py --def $< --top ess_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_LEF) --gds $(LANE_CELL_GDS) $(LANE_GDS) \
+	  --allow-empty 'fakeregfile.*|fakeram.*' --out $@ > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@grep -h "^gds:" $(TOP_LOGS)/gds.log
+
+gds-top: $(TOP_GDS)
 
 # grid-only static drop at the estimated power, fed at the bumps
 $(TOP_DIR)/ir_grid/summary.txt: $(TOP_DIR)/pdn.def $(LANE_LEF) flow/top/ir_grid.tcl

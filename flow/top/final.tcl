@@ -1,0 +1,140 @@
+# Top routed timing repair and final views
+
+set from_stage route
+set top_corners {ss ff}
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/timing.tcl
+set reports $results/reports
+file mkdir $reports
+set started [clock seconds]
+
+set ::clock_tree_built 1
+read_top_constraints shaped
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+set routed 1
+set eco_rounds 3
+# An end that holds by less than the margin is repaired too, so that a small
+# difference between this extraction and sign-off's cannot make it miss.
+set eco_hold_margin 3
+
+# count the modes and corners that miss setup at SS, or hold at either corner by the margin
+proc timing_misses {stage} {
+  set misses 0
+  foreach mode {bypass shift capture shaped} {
+    read_top_constraints $mode
+    report_mode_timing $stage $mode
+    if {[sta::worst_slack -max -scene ss] < 0} { incr misses }
+    foreach corner {ss ff} {
+      if {[sta::worst_slack -min -scene $corner] < $::eco_hold_margin} { incr misses }
+    }
+  }
+  read_top_constraints shaped
+  return $misses
+}
+
+# place and pins of every cell and signal net, to find what an edit touched
+proc layout_snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [lsort [lmap pin [$net getITerms] { string cat [[$pin getInst] getName]/[[$pin getMTerm] getName] }]]
+  }
+  return [list $cells $nets]
+}
+
+proc touched_nets {before} {
+  lassign $before cells nets
+  lassign [layout_snapshot] cells_now nets_now
+  set touched {}
+  dict for {name pins} $nets_now {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} { dict set touched $name 1 }
+  }
+  dict for {name place} $cells_now {
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $place} continue
+    foreach pin [[$::block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+  }
+  return [dict keys $touched]
+}
+
+# write the layout and its netlist, then extract it
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+proc write_final {} {
+  upvar #0 results results reports reports
+  drt::check_drc -output_file $reports/final_check_drc.rpt
+  set stream [open $reports/final_check_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  set antennas [check_antennas -report_file $reports/final_antennas.rpt]
+  puts "final: $markers DRC markers, $antennas antenna violations"
+
+  write_db $results/final.odb
+  write_def $results/final.def
+  write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] $results/final.v
+  extract_top $results/final.spef
+}
+
+# judge the routed top
+foreach corner {ss ff} { read_spef -corner $corner $results/route.spef }
+set misses [timing_misses routed]
+puts "final: routed top, $misses mode and corner checks missed"
+
+# repair in rounds on the routed database
+# Each round takes the fill out, repairs setup in the shaped mode and hold in
+# every mode, then setup once more without taking out hold cells, legalizes,
+# and routes again only the nets whose pins were changed or moved.
+set round 0
+while {$misses && $round < $eco_rounds} {
+  incr round
+  remove_fillers
+  set before [layout_snapshot]
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set padded [pad_test_hold {shift capture} $eco_hold_margin 4]
+  # The pads' delay can exceed its estimate on a shaped path; win it back
+  # without taking out hold cells or pads.
+  repair_timing -setup -skip_buffer_removal
+
+  set nets [touched_nets $before]
+  foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  filler_placement $filler_cells
+  global_connect
+  global_route -end_incremental
+  puts "final: round $round, $padded test-mode pads, [llength $nets] nets to route again"
+
+  detailed_route -output_drc $reports/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  write_final
+  set misses [timing_misses final_round$round]
+  puts "final: round $round leaves $misses mode and corner checks missed"
+}
+if {!$round} { write_final }
+
+# Name one SPEF for each corner. The kit's extraction rules hold a single
+# process corner, so every corner's file carries the same parasitics.
+foreach corner {ss tt ff} { file copy -force $results/final.spef $results/final_$corner.spef }
+
+# report every mode at both corners
+foreach mode {bypass shift capture shaped} {
+  read_top_constraints $mode
+  report_mode_timing final $mode
+}
+report_worst_slack -max -digits 1 > $reports/final_worst_slack.txt
+report_checks -path_delay max -to [get_ports {east_data* east_valid east_frame}] -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/final_east_output.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_design_area
+puts [format "final: %d instances, %.1f minutes" [llength [$block getInsts]] [expr {([clock seconds] - $started) / 60.0}]]
+puts "final: done"
