@@ -317,6 +317,9 @@ include tests/sim/rules.mk
 # flat timing of the top with the lanes' netlists
 include flow/flat/rules.mk
 
+# hand-off views of both levels
+include flow/views.mk
+
 # ---------------------------------------------------------------- integration checks
 SIGNOFF        ?= signoff
 PENDING        := signoff/pending
@@ -360,8 +363,27 @@ check-slack-test:
 	  echo "check-slack-test: a negative slack passed"; exit 1; fi
 	@echo "check-slack-test: the negative slack was rejected"
 
+# Sign-off of both levels from the sources: every level to GDS and its views,
+# the sign-off command on the lane and then on the top (one whole run at a
+# time), and the project's own checks on the final layouts. Every step runs;
+# the target fails if any of them failed, and names them.
+SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top \
+                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane:
+	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS)
+signoff-top:
+	$(SIGNOFF) run signoff/ess_top.toml -j $(SIGNOFF_JOBS)
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
 	@echo "ci: PASS"

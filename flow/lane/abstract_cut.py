@@ -120,20 +120,22 @@ def decimal(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tech", required=True, help="technology LEF, for spacings and keep-outs")
-    parser.add_argument("--pin-layer", default="M5")
+    parser.add_argument("--pin-layers", default="M5", help="the signal pins' layers, comma-separated")
     parser.add_argument("--in", dest="source", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rules = read_layer_rules(args.tech)
-    if args.pin_layer not in rules:
-        fail(f"no layer {args.pin_layer} in {args.tech}")
-    keepout = rules[args.pin_layer]["keepout"]
-    if "wide" not in rules[args.pin_layer]:
-        fail(f"no spacing table for {args.pin_layer} in {args.tech}")
     # The router takes an obstruction for a wide shape, so a wire keeps the
     # wide spacing from it.
-    clearance = max(rules[args.pin_layer]["wide"], keepout)
+    pin_layers = args.pin_layers.split(",")
+    clearance = {}
+    for name in pin_layers:
+        if name not in rules:
+            fail(f"no layer {name} in {args.tech}")
+        if "wide" not in rules[name]:
+            fail(f"no spacing table for {name} in {args.tech}")
+        clearance[name] = max(rules[name]["wide"], rules[name]["keepout"])
 
     lines = open(args.source).read().splitlines()
     size = None
@@ -154,8 +156,8 @@ def main():
             pin_use = words[1]
         elif pin_name and words[0] == "LAYER":
             pin_layer = words[1]
-        elif pin_name and words[0] == "RECT" and pin_use == "SIGNAL" and pin_layer == args.pin_layer:
-            pins.append((pin_name, tuple(float(w) for w in words[1:5])))
+        elif pin_name and words[0] == "RECT" and pin_use == "SIGNAL" and pin_layer in pin_layers:
+            pins.append((pin_name, pin_layer, tuple(float(w) for w in words[1:5])))
         elif pin_name and words[0] == "END" and len(words) == 2 and words[1] == pin_name:
             pin_name = None
         elif words[0] == "OBS":
@@ -167,7 +169,7 @@ def main():
     if obs_start is None or obs_end is None:
         fail("no obstruction section in the abstract")
     if not pins:
-        fail(f"no signal pin on {args.pin_layer}")
+        fail(f"no signal pin on {args.pin_layers}")
     width, height = size
 
     # the obstruction section, layer by layer
@@ -184,18 +186,19 @@ def main():
             fail(f"unread obstruction line: {line.strip()}")
 
     # pockets around the pins, open to the edge that each pin touches
-    pockets = []
+    pockets = {name: [] for name in pin_layers}
     eps = 1e-6
-    for name, (x0, y0, x1, y1) in pins:
-        half = clearance
+    for name, layer, (x0, y0, x1, y1) in pins:
+        half = clearance[layer]
+        cut = pockets[layer].append
         if y0 <= eps:
-            pockets.append((x0 - half, 0.0, x1 + half, y1 + clearance))
+            cut((x0 - half, 0.0, x1 + half, y1 + half))
         elif y1 >= height - eps:
-            pockets.append((x0 - half, y0 - clearance, x1 + half, height))
+            cut((x0 - half, y0 - half, x1 + half, height))
         elif x0 <= eps:
-            pockets.append((0.0, y0 - half, x1 + clearance, y1 + half))
+            cut((0.0, y0 - half, x1 + half, y1 + half))
         elif x1 >= width - eps:
-            pockets.append((x0 - clearance, y0 - half, width, y1 + half))
+            cut((x0 - half, y0 - half, width, y1 + half))
         else:
             fail(f"pin {name} touches no edge of the outline")
 
@@ -209,8 +212,8 @@ def main():
         fixed = [clip(r) for r in rects]
         clipped += sum(1 for a, b in zip(rects, fixed) if a != b)
         fixed = [r for r in fixed if r[2] > r[0] and r[3] > r[1]]
-        if layer == args.pin_layer:
-            fixed = subtract(fixed, pockets)
+        if layer in pockets and pockets[layer]:
+            fixed = subtract(fixed, pockets[layer])
         out_obs.append(f"    LAYER {layer} ;")
         for x0, y0, x1, y1 in fixed:
             out_obs.append("     RECT  " + " ".join(decimal(v) for v in (x0, y0, x1, y1)) + " ;")
@@ -218,7 +221,8 @@ def main():
 
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines[:obs_start] + out_obs + lines[obs_end + 1:]) + "\n")
-    print(f"abstract-cut: {len(pins)} pockets on {args.pin_layer} ({clearance} um clearance), "
+    cuts = ", ".join(f"{len(pockets[name])} on {name} ({clearance[name]} um clearance)" for name in pin_layers)
+    print(f"abstract-cut: pockets {cuts}, "
           f"{clipped} obstructions clipped to {width} x {height} um, wrote {args.out}")
 
 
