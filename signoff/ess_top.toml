@@ -72,20 +72,21 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[mode]]
 name = "shaped"
 sdc = ["constraints/ess_top.sdc"]
-vars = { SIGNOFF_MODE = "shaped" }
+vars = { SIGNOFF_MODE = "shaped", LANE_VIEWS = "corners" }
 
 [[mode]]
 name = "bypass"
 sdc = ["constraints/ess_top.sdc"]
-vars = { SIGNOFF_MODE = "bypass" }
+vars = { SIGNOFF_MODE = "bypass", LANE_VIEWS = "corners" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ess_top.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
+vars = { SIGNOFF_MODE = "shift", LANE_VIEWS = "corners" }
 
 # The lane, hardened once and placed four times, with a timing view for each
-# corner from its routed database
+# corner from its routed database. With a view a corner (LANE_VIEWS in each
+# mode), the constraints add no derate of their own on the lane.
 [[macro]]
 name = "ess_lane"
 lef = "$build/ess_lane/ess_lane.lef"
@@ -96,7 +97,7 @@ lib = { slow = "$build/ess_lane/ess_lane_ss.lib", typical = "$build/ess_lane/ess
 [[mode]]
 name = "capture"
 sdc = ["constraints/ess_top.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
+vars = { SIGNOFF_MODE = "capture", LANE_VIEWS = "corners" }
 
 # Lockup latches sit where a scan chain leaves one clock tree for another and
 # at each chain's end ahead of the lanes

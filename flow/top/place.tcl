@@ -39,9 +39,53 @@ global_placement -skip_io -density 0.6
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Buffer every port that meets logic
+# Each port that switches needs a buffer of its own. Clock ports, whose
+# buffers the clock-tree stage places, and constant ports are left alone.
+# The port nets are dont_touch, because timing repair otherwise hangs logic
+# on them again ahead of the buffer.
+set block [ord::get_db_block]
+set port_buffer BUFx4_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+proc is_buffer {pin} {
+  string match {BUF*} [[[$pin getInst] getMaster] getName]
+}
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
+  set pins [$net getITerms]
+  if {![llength $pins]} continue
+  if {[$port getIoType] eq "INPUT"} {
+    set logic 0
+    foreach pin $pins { if {![is_buffer $pin]} { set logic 1 } }
+    if {$logic} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+      incr buffered
+    }
+  } else {
+    set driver [lindex $pins 0]
+    foreach pin $pins { if {[$pin isOutputSignal]} { set driver $pin } }
+    if {[string match {TIE*} [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength $pins] > 1 || ![is_buffer $driver]} {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$port getName]] -buffer_name port_buffer -net_name port_net
+      incr buffered
+    }
+  }
+  set_dont_touch [get_nets [[$port getNet] getName]]
+}
+puts "place: $buffered ports buffered"
+
 # Buffer long and heavy nets, then legalize
+# Sign-off holds every net to the slew limit whatever the mode, so the test
+# controls, which the shaped mode holds constant, are buffered too.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+read_sdc $::env(TOP_SDC)
 detailed_placement
 improve_placement
 

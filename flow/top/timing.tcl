@@ -99,8 +99,10 @@ proc pad_test_hold {modes margin rounds} {
       }
       set delay [dict get $delays $cell]
       set inputs {}
+      # A port buffer's input is on a dont_touch port net and takes no pad.
       foreach pin [lrange $pins 1 end-1] {
         if {[string first / $pin] < 0 || [string match scan_hold* $pin]} continue
+        if {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]]]]} continue
         if {[get_property [get_pins $pin] direction] eq "input"} { lappend inputs $pin }
       }
       set pad ""
