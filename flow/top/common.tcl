@@ -21,6 +21,7 @@ if {$from_stage eq ""} {
 # derate. The lane has a view a corner, or its slow view stands for both.
 if {![info exists top_corners]} { set top_corners {ss} }
 set lane_libs [dict create ss $::env(LANE_LIB) \
+  tt [expr {[info exists ::env(LANE_LIB_TT)] ? $::env(LANE_LIB_TT) : $::env(LANE_LIB)}] \
   ff [expr {[info exists ::env(LANE_LIB_FF)] ? $::env(LANE_LIB_FF) : $::env(LANE_LIB)}]]
 if {$top_corners eq {ss}} {
   foreach lib $::env(CELL_LIBS) { read_liberty $lib }
@@ -29,7 +30,7 @@ if {$top_corners eq {ss}} {
 } else {
   define_corners {*}$top_corners
   foreach corner $top_corners {
-    set cell_libs [expr {$corner eq "ff" ? $::env(FAST_CELL_LIBS) : $::env(CELL_LIBS)}]
+    set cell_libs $::env([dict get {ss CELL_LIBS tt TYP_CELL_LIBS ff FAST_CELL_LIBS} $corner])
     foreach lib [concat $cell_libs $platform/lib/NLDM/$sign_macro.lib [dict get $lane_libs $corner]] {
       read_liberty -corner $corner $lib
     }

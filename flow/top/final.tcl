@@ -1,7 +1,8 @@
 # Top routed timing repair and final views
 
 set from_stage route
-set top_corners {ss ff}
+# Hold is repaired at every corner that sign-off times, typical included.
+set top_corners {ss tt ff}
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 set reports $results/reports
@@ -26,7 +27,7 @@ proc timing_misses {stage} {
     read_top_constraints $mode
     report_mode_timing $stage $mode
     if {[sta::worst_slack -max -scene ss] < 0} { incr misses }
-    foreach corner {ss ff} {
+    foreach corner $::top_corners {
       if {[sta::worst_slack -min -scene $corner] < $::eco_hold_margin} { incr misses }
     }
   }
@@ -84,7 +85,7 @@ proc write_final {} {
 }
 
 # judge the routed top
-foreach corner {ss ff} { read_spef -corner $corner $results/route.spef }
+foreach corner $top_corners { read_spef -corner $corner $results/route.spef }
 set misses [timing_misses routed]
 puts "final: routed top, $misses mode and corner checks missed"
 
@@ -104,6 +105,11 @@ while {$misses && $round < $eco_rounds} {
   # The pads' delay can exceed its estimate on a shaped path; win it back
   # without taking out hold cells or pads.
   repair_timing -setup -skip_buffer_removal
+  # Sign-off holds every net to the slew limit whatever the mode, so the
+  # nets that the test controls hold constant are repaired as well.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  read_top_constraints shaped
 
   set nets [touched_nets $before]
   foreach name $nets {
@@ -134,7 +140,9 @@ foreach mode {bypass shift capture shaped} {
 report_worst_slack -max -digits 1 > $reports/final_worst_slack.txt
 report_checks -path_delay max -to [get_ports {east_data* east_valid east_frame}] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/final_east_output.txt
+unset_case_analysis [get_ports {test_mode scan_en}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+read_top_constraints shaped
 report_design_area
 puts [format "final: %d instances, %.1f minutes" [llength [$block getInsts]] [expr {([clock seconds] - $started) / 60.0}]]
 puts "final: done"

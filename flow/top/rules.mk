@@ -4,7 +4,7 @@ TOP_THREADS ?= 8
 TOP_STAGES  := floorplan pdn place cts groute route final
 TOP_FLOW    := flow/top/common.tcl
 TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-               LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
+               LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
 # outline and grid settings that the stages read from the environment
 TOP_OUTLINE  = $(foreach name,CHANNEL_WIDTH SPINE_HEIGHT,$(name)=$($(name)))
 TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE,$(name)=$($(name)))
@@ -32,8 +32,8 @@ $(TOP_DIR)/route.key: $(TOP_DIR)/groute.odb FORCE
 	    $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
 $(TOP_DIR)/final.key: $(TOP_DIR)/route.odb FORCE
-	@$(stamp) $@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_SDC) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl \
-	    flow/top/final.tcl $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
+	@$(stamp) $@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_SDC) $(LANE_LIB_TT) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl \
+	    flow/top/final.tcl $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.key
 	@mkdir -p $(TOP_LOGS)

@@ -15,7 +15,7 @@ set filler_cells {DECAP*_ASAP7_75t_R DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL
 
 proc report_mode_timing {stage mode} {
   upvar #0 reports reports
-  foreach corner {ss ff} {
+  foreach corner $::top_corners {
     puts [format "%s: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $mode $corner \
       [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
       [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
@@ -31,7 +31,7 @@ proc extract_top {spef} {
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
-  foreach corner {ss ff} { read_spef -corner $corner $spef }
+  foreach corner $::top_corners { read_spef -corner $corner $spef }
 }
 
 # pad test-mode hold ahead of the scan muxes
@@ -47,7 +47,7 @@ set routed 0
 set hold_pads {{HB1xp67_ASAP7_75t_R 12 30} {HB2xp67_ASAP7_75t_R 20 52} {HB3xp67_ASAP7_75t_R 30 78} {HB4xp67_ASAP7_75t_R 40 104}}
 proc test_hold_misses {margin} {
   set misses {}
-  foreach corner {ss ff} {
+  foreach corner $::top_corners {
     foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
                      -group_path_count 5000 -endpoint_path_count 1] {
       set slack [expr {[$end slack] * 1e12}]
