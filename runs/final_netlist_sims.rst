@@ -74,9 +74,18 @@ Netlists                        sim-scan-netlist     scan, bad input     sim-pow
 ==============================  ===================  ==================  ==================  ====================
 synthesized lane and top        PASS, 1.3 s + 4.5 s  caught, 7.6 s      PASS, 58.1 s        caught, 50.1 s
 routed lane, top after CTS      PASS, 1.6 s + 5.2 s  caught, 5.4 s      PASS, 35.8 s        caught, 39.5 s
+final lane and final top        PASS, 0.8 s + 2.1 s  caught, 2.1 s      PASS, 17.3 s        caught, 22.3 s
 ==============================  ===================  ==================  ==================  ====================
 
-The machine was shared with other runs, so the wall times vary by half. A
+The last row is ``make sims-netlist`` on the final netlists that the flow
+wrote at commit 8e71ad6 (``final.v`` of each level: the lane's 101,963
+instances and the top's 131,516, fill, taps and decaps included), with the
+simulator on one thread. On these netlists the power run's bad input was at
+first not caught: timing repair had swapped the two inputs of the clamp gate,
+so the fault tied the lane's data bit, not the clamp's enable, to 1. The
+fault now goes on the input whose net has the most pins, the enable, and is
+caught (4 errors). The machine was shared with other runs, so the wall
+times vary by half. A
 power run cut off by ``SIM_POWER_LIMIT=5`` fails like any other.
 
 The power run simulates 31.3 us (46,190 ``clk_core`` cycles, 43,900 lane
@@ -130,8 +139,6 @@ the register port::
 Not checked
 -----------
 
-- The routed top. The top netlist above is a trial after global routing, not
-  the final one, and the runs must be repeated on both final netlists.
 - Timing. The runs are zero-delay and read no SDF, so they say nothing of
   setup, hold or glitches.
 - The order of isolation and lane reset inside the power-down, which the

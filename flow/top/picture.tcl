@@ -11,7 +11,12 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   if {$layer ni $::env(PICTURE_LAYERS)} { lappend hidden -display_option [list Layers/$layer false] }
 }
-save_image -width $::env(PICTURE_WIDTH) {*}$hidden \
-  -display_option {{Heat Maps/Placement Density} true} \
-  $::env(PICTURE_PNG)
+# A routed picture shows the wires of the shown layers and no fill;
+# a placed one the cell density.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  lappend hidden -display_option {{Instances/Physical/Fill cell} false}
+} else {
+  lappend hidden -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

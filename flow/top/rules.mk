@@ -9,7 +9,7 @@ TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) 
 TOP_OUTLINE  = $(foreach name,CHANNEL_WIDTH SPINE_HEIGHT,$(name)=$($(name)))
 TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE,$(name)=$($(name)))
 
-.PHONY: floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top ir-grid-top picture-top picture-groute-top
+.PHONY: floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top ir-grid-top picture-top picture-routed-top picture-groute-top
 
 $(TOP_DIR)/floorplan.key: $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB) FORCE
 	@$(stamp) $@ $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB) $(TOP_FLOW) flow/top/floorplan.tcl -- $(TOP_OUTLINE) $(TOOL_VERSIONS)
@@ -88,6 +88,15 @@ runs/ess_top_placed.png: $(TOP_DIR)/place.def flow/top/picture.tcl
 	@echo "picture-top: $@"
 
 picture-top: runs/ess_top_placed.png
+
+# picture of the routed top, its signal layers shown
+runs/ess_top_routed.png: $(TOP_DIR)/final.def flow/top/picture.tcl
+	@mkdir -p $(TOP_LOGS)
+	@PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=900 PICTURE_ROUTED=1 $(TOP_ENV) \
+	  $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_LOGS)/picture_routed.log 2>&1 || { tail -30 $(TOP_LOGS)/picture_routed.log; exit 1; }
+	@echo "picture-routed-top: $@"
+
+picture-routed-top: runs/ess_top_routed.png
 
 # congestion picture of the globally routed top
 runs/ess_top_groute.png: $(TOP_DIR)/groute_gcells.txt flow/congestion_picture.py

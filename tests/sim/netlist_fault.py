@@ -15,7 +15,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--cell", default=r"\w+", help="pattern the whole cell name must match")
     parser.add_argument("--instance", default="", help="text found in the instance name")
-    parser.add_argument("--pin", required=True)
+    parser.add_argument("--pin", required=True,
+                        help="pin name, or several with commas: then the one whose net has the most pins, "
+                             "since timing repair may swap the inputs of a symmetric gate")
     parser.add_argument("--value", required=True, help="constant such as 1'b0")
     args = parser.parse_args()
 
@@ -23,13 +25,20 @@ def main():
         text = handle.read()
 
     # find the instance and its pin
-    pin = re.compile(r"\.%s\s*\(\s*(?P<net>[^()]*?)\s*\)" % re.escape(args.pin))
+    def pin_pattern(name):
+        return re.compile(r"\.%s\s*\(\s*(?P<net>[^()]*?)\s*\)" % re.escape(name))
+
+    def fanout(net):
+        return len(re.findall(r"\(\s*%s\s*\)" % re.escape(net), text))
+
     for match in INSTANCE.finditer(text):
         if not re.fullmatch(args.cell, match.group("cell")) or args.instance not in match.group("name"):
             continue
-        connection = pin.search(match.group("body"))
-        if connection is None:
+        found = [(name, pin_pattern(name).search(match.group("body"))) for name in args.pin.split(",")]
+        found = [(name, connection) for name, connection in found if connection is not None]
+        if not found:
             continue
+        args.pin, connection = max(found, key=lambda item: fanout(item[1].group("net")))
         start = match.start("body") + connection.start("net")
         end = match.start("body") + connection.end("net")
         changed = text[:start] + args.value + text[end:]

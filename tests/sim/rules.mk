@@ -176,13 +176,14 @@ sim-power-netlist: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist)
 	$(call sim_bench,power_netlist,power_netlist_tb,power-netlist,$(NETLIST_TOP) $(SIM_POWER_FILES))
 
-# The top netlist with one isolation clamp always open must fail
+# The top netlist with one isolation clamp always open must fail. The clamp's
+# enable is the input whose net has the most pins, since repair may swap them.
 sim-power-netlist-test: SIM_TIME_LIMIT = $(SIM_POWER_LIMIT)
 sim-power-netlist-test: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist-test)
 	@mkdir -p $(dir $(SIM_POWER_BAD))
 	@python3 tests/sim/netlist_fault.py --instance '$(SIM_POWER_BAD_CLAMP)' \
-	  --pin B --value "1'b1" $(NETLIST_TOP) $(SIM_POWER_BAD)
+	  --pin A,B --value "1'b1" $(NETLIST_TOP) $(SIM_POWER_BAD)
 	$(call sim_bench_fails,power_netlist_bad,power_netlist_tb,power-netlist,$(SIM_POWER_BAD) $(SIM_POWER_FILES))
 
 # The netlist runs, each with its bad input, one at a time because the power runs share their lane files
