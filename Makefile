@@ -363,12 +363,27 @@ check-slack-test:
 	  echo "check-slack-test: a negative slack passed"; exit 1; fi
 	@echo "check-slack-test: the negative slack was rejected"
 
+# SLVT share of each level's final netlist, against the specification's 32%
+VT_LIMIT := 32
+.PHONY: vt-share vt-share-test
+vt-share:
+	python3 flow/vt_share.py $(LANE_DIR)/final.v --limit $(VT_LIMIT)
+	python3 flow/vt_share.py $(TOP_DIR)/final.v --limit $(VT_LIMIT)
+
+# The share check must refuse a netlist with two SLVT cells in three.
+vt-share-test:
+	@mkdir -p $(BUILD)
+	@if python3 flow/vt_share.py tests/cases/vt_share_bad.v --limit $(VT_LIMIT) > $(BUILD)/vt_share_bad.log 2>&1; then \
+	  cat $(BUILD)/vt_share_bad.log; echo "vt-share-test: the bad netlist passed"; exit 1; fi
+	@grep "^vt-share: FAIL" $(BUILD)/vt_share_bad.log
+	@echo "vt-share-test: the bad netlist was rejected"
+
 # Sign-off of both levels from the sources: every level to GDS and its views,
 # the sign-off command on the lane and then on the top (one whole run at a
 # time), and the project's own checks on the final layouts. Every step runs;
 # the target fails if any of them failed, and names them.
 SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top \
-                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack
+                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack vt-share
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
 	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS)
@@ -383,7 +398,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
 	@echo "ci: PASS"
