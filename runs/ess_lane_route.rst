@@ -37,7 +37,7 @@ Shift hold, SS / FF             +30.9     +28.0     +28.0     +17.7
                                 / +8.3    / +8.9    / +8.9    / +7.5
 Capture hold, SS / FF           +11.3     +10.1     +10.1     +4.7
                                 / +5.1    / +4.1    / +5.1    / -0.2
-Overflow                        19 tracks --        --        5 tracks
+Overflow                        19        --        --        5
 DRC markers                     --        0         0         --
 Antenna violations              --        0         0         --
 ==============================  ========  ========  ========  ========

@@ -72,9 +72,9 @@ CTS buffers, hold buffers and taps. The simulator ran on 2 threads.
 ==============================  ===================  ==================  ==================  ====================
 Netlists                        sim-scan-netlist     scan, bad input     sim-power-netlist   power, bad input
 ==============================  ===================  ==================  ==================  ====================
-synthesized lane and top        PASS, 1.3 s + 4.5 s  caught, 7.6 s      PASS, 58.1 s        caught, 50.1 s
-routed lane, top after CTS      PASS, 1.6 s + 5.2 s  caught, 5.4 s      PASS, 35.8 s        caught, 39.5 s
-final lane and final top        PASS, 0.8 s + 2.1 s  caught, 2.1 s      PASS, 17.3 s        caught, 22.3 s
+synthesized lane and top        PASS, 1.3 s + 4.5 s  caught, 7.6 s       PASS, 58.1 s        caught, 50.1 s
+routed lane, top after CTS      PASS, 1.6 s + 5.2 s  caught, 5.4 s       PASS, 35.8 s        caught, 39.5 s
+final lane and final top        PASS, 0.8 s + 2.1 s  caught, 2.1 s       PASS, 17.3 s        caught, 22.3 s
 ==============================  ===================  ==================  ==================  ====================
 
 The last row is ``make sims-netlist`` on the final netlists that the flow

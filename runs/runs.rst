@@ -6,8 +6,10 @@ Every run that decided something, in order. Timing is at the slow corner (SS,
 the lane's global routes after them, with 20 ps of setup and 8 ps of hold
 uncertainty, 5% derates on cells and nets and the typical SRAM view with a
 10% derate, so SRAM-path figures are estimates. Hold is at the slow corner
-only until the lane's clock tree (run 12). No run has reached detailed
-routing, so there are no router DRC counts yet.
+only until the lane's clock tree (run 12); from run 20 on it is the worst of
+every mode at SS and FF (and TT from run 26), and "Overflow" holds the
+detailed router's marker count or sign-off's DRC count where the stage has
+one.
 
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 Run  Level     Change                                    Stage        WNS (ps)  TNS (ps)   Hold      Overflow         Util.      Record
@@ -31,6 +33,15 @@ Run  Level     Change                                    Stage        WNS (ps)  
 17   ess_lane  integration run d0ed5df                   global rt.   +9.9      0          -0.2      5 tracks         --         ess_lane_cts.rst
 18   ess_top   integration run d0ed5df                   placement    +112.7    0          +94.6     --               --         --
 19   ess_top   integration run d0ed5df                   global rt.   +95.1     0          +6.5      16 tracks        --         ess_top_groute.rst
+20   ess_lane  routed repair, GDS, views a corner        final        +8.9      0          +5.1      0 markers        63.0%      ess_lane_route.rst
+21   ess_lane  whole sign-off, commit f9c5be5's lane     sign-off     +17.1     0          +6.1      0 DRC            63.0%      signoff.csv
+22   ess_top   early east branch, east clock port        clock tree   -76.3     -141.5     -34 (FF)  --               --         ess_top_cts.rst
+23   ess_top   bloated lane abstract                     detail rt.   --        --         --        10,246 markers   --         ess_top_route.rst
+24   ess_top   east ways at the edge, reset sync east    global rt.   +6.1      0          +4.2      20 tracks        --         ess_top_route.rst
+25   ess_top   lane abstract cut at its pins             final        -4.2      -5.0       +2.9      0 markers        --         ess_top_route.rst
+26   ess_top   ports buffered, TT hold, slew repair      final        +2.4      0          -19.4     0 markers        --         ess_top_route.rst
+27   both      flat timing of run 26 with the lane       flat         -79.1     --         +1.7      --               --         flat_timing.rst
+28   ess_top   whole sign-off of run 26, commit 8e71ad6  sign-off     +2.4      0          -24.7     0 DRC            --         signoff.csv
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit

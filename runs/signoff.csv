@@ -18,3 +18,23 @@ ess_lane,setup_slack_ns,0.017144
 ess_lane,synth_cells,31411
 ess_lane,timed_endpoints,29777
 ess_lane,wire_length_um,426155
+ess_top,bench_bypass_latency_cycles,5
+ess_top,bench_cycles,42126
+ess_top,bench_labels_per_cycle,192
+ess_top,bench_power_end_ns,28246
+ess_top,bench_power_start_ns,26916
+ess_top,bench_power_window_cycles,1964
+ess_top,bench_shaped_latency_cycles,34
+ess_top,cell_area_um2,3892.96
+ess_top,core_area_um2,175364
+ess_top,die_area_um2,175364
+ess_top,excepted_endpoints,9342
+ess_top,exceptions,13
+ess_top,hold_slack_ns,-0.024714
+ess_top,max_delays_ns,5.6779
+ess_top,period_ns,0.6779
+ess_top,power_mw,631.326
+ess_top,setup_slack_ns,0.001951
+ess_top,synth_cells,15490
+ess_top,timed_endpoints,33060
+ess_top,wire_length_um,635636
