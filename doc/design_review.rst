@@ -143,9 +143,10 @@ interface, and the test or run that covers it.
        388 ps that an east output has for insertion, clock-to-Q and buffer.
      - high
      - The east port registers sit on an early clock branch with a maximum
-       insertion delay.
-     - The top's clock-tree run and the sign-off port budget check (not built
-       yet)
+       insertion delay of 200 ps at SS (specification, Clock tree).
+     - The top's clock-tree stage (150 ps at SS) and its routed repair (east
+       outputs +26.4 ps from the clock port); the sign-off's locked budget
+       counts from the mean arrival instead, and stays open
    * - S4
      - Scan capture across clock domains is untimed.
      - medium
