@@ -123,3 +123,14 @@ Stream
 stream under each of the four lane instances; the tables and sign macros
 ship no layout and stay empty cells. The stream carries no time stamp, so
 the same layout gives the same file.
+
+IR drop trial
+-------------
+
+The top's sign-off reads 3.81% on VDD and 3.04% on VSS at the sign-buffer
+macros at the spine's east end (limit 1.9%). A trial of the same flow with
+the M7 straps every 5.4 um in place of 10.8 um (``make BUILD=build/trial
+M7_PITCH=5.4 final-top gds-top``, then ``signoff run signoff/ess_top.toml
+--only ir -D build=build/trial``) read 3.12% and 2.41%, and the routed top
+then missed setup by 23.1 ps at SS. The pitch stays at 10.8 um, and the drop
+stays open.
