@@ -268,6 +268,46 @@ equiv-test: $(LANE_NETLIST)
 	@grep -h "^equiv:" $(LANE_LOGS)/equiv_bad.log
 	@echo "equiv-test: the patched netlist was rejected"
 
+# Independence of the scan inputs in functional mode, proved on each level's
+# synthesized and routed netlists. At the top the lanes are boxes whose own
+# scan inputs are cut, which the lane's proof covers.
+.PHONY: scan-independence-lane scan-independence-top scan-independence-test
+SCAN_LANE_LIBS = $(CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
+SCAN_TOP_LIBS  = $(CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
+SCAN_TOP_CLOCKS := clk_core cfg_clk tck
+
+scan-independence-lane: $(LANE_NETLIST)
+	@test -f $(LANE_FINAL_NETLIST) || { echo "scan-independence: ess_lane FAIL, no netlist $(LANE_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(LANE_LOGS)
+	@$(call SCAN_INDEPENDENCE,ess_lane,$(LANE_NETLIST),$(LANE_DIR)/scan_synth,$(SCAN_LANE_LIBS),clk_core) \
+	  > $(LANE_LOGS)/scan_synth.log 2>&1 || { tail -20 $(LANE_LOGS)/scan_synth.log; exit 1; }
+	@grep -h "^scan-independence:.*\(verdict\|compared\|PASS\)" $(LANE_LOGS)/scan_synth.log
+	@$(call SCAN_INDEPENDENCE,ess_lane,$(LANE_FINAL_NETLIST),$(LANE_DIR)/scan_final,$(SCAN_LANE_LIBS),clk_core) \
+	  > $(LANE_LOGS)/scan_final.log 2>&1 || { tail -20 $(LANE_LOGS)/scan_final.log; exit 1; }
+	@grep -h "^scan-independence:.*\(verdict\|compared\|PASS\)" $(LANE_LOGS)/scan_final.log
+
+scan-independence-top: $(TOP_NETLIST) $(LANE_NETLIST)
+	@test -f $(TOP_FINAL_NETLIST) || { echo "scan-independence: ess_top FAIL, no netlist $(TOP_FINAL_NETLIST)"; exit 1; }
+	@mkdir -p $(TOP_LOGS)
+	@$(call SCAN_INDEPENDENCE,ess_top,$(TOP_NETLIST),$(TOP_DIR)/scan_synth,$(SCAN_TOP_LIBS),$(SCAN_TOP_CLOCKS),ess_lane=$(LANE_NETLIST)) \
+	  > $(TOP_LOGS)/scan_synth.log 2>&1 || { tail -20 $(TOP_LOGS)/scan_synth.log; exit 1; }
+	@grep -h "^scan-independence:.*\(verdict\|compared\|PASS\)" $(TOP_LOGS)/scan_synth.log
+	@$(call SCAN_INDEPENDENCE,ess_top,$(TOP_FINAL_NETLIST),$(TOP_DIR)/scan_final,$(SCAN_TOP_LIBS),$(SCAN_TOP_CLOCKS),ess_lane=$(LANE_NETLIST)) \
+	  > $(TOP_LOGS)/scan_final.log 2>&1 || { tail -20 $(TOP_LOGS)/scan_final.log; exit 1; }
+	@grep -h "^scan-independence:.*\(verdict\|compared\|PASS\)" $(TOP_LOGS)/scan_final.log
+
+# The check must refuse a register that loads scan_in while scan_en is low.
+scan-independence-test:
+	@mkdir -p $(BUILD)
+	@echo "scan-independence-test: tests/cases/scan_mux_bad.v must fail"
+	@if $(call SCAN_INDEPENDENCE,scan_mux_bad,tests/cases/scan_mux_bad.v,$(BUILD)/scan_bad,$(CELL_LIBS),clk_core) \
+	    > $(BUILD)/scan_bad.log 2>&1; then \
+	  cat $(BUILD)/scan_bad.log; echo "scan-independence-test: the bad netlist passed"; exit 1; fi
+	@grep "^scan-independence: .* FAIL a register" $(BUILD)/scan_bad.log && \
+	  grep -q "differs at u_core.reg_data\[1\]:data" $(BUILD)/scan_bad.log || \
+	  { cat $(BUILD)/scan_bad.log; echo "scan-independence-test: not refused at reg_data[1]"; exit 1; }
+	@echo "scan-independence-test: the bad netlist was rejected"
+
 # ---------------------------------------------------------------- checks
 CHECK_FLOORPLAN := flow/check_floorplan.tcl
 CHECK_ENV        = MACRO_LEFS="$(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS))"
@@ -398,7 +438,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test scan-independence-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
 	@echo "ci: PASS"
