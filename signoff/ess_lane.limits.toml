@@ -28,3 +28,10 @@ period_ns = 0.6779
 name = "tck"
 modes = ["shift"]
 period_ns = 10.0
+
+# Outline, from RTL freeze: the lane's cells, taps and macros at 62%
+# utilization (60% to 64%)
+[[goal]]
+figure = "die_area_um2"
+min = 36300
+max = 38800

@@ -60,3 +60,15 @@ max = 40
 [[goal]]
 figure = "bench_max_bypass_latency_cycles"
 max = 6
+
+# Outline, from RTL freeze: four lanes at 62% utilization, the spine and the
+# channel, about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 184000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.40
+max = 1.60
