@@ -122,6 +122,15 @@ detailed_placement
 source [file dirname [info script]]/test_hold.tcl
 set padded [pad_test_hold cts {estimate_parasitics -placement} {shift capture} $cts_hold_margin $cts_scan_hold_rounds]
 puts "cts: $padded test-mode hold pads"
+
+# win back the setup that the hold cells took
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {[sta::worst_slack -max] >= 0} break
+    repair_timing -setup
+    repair_timing -hold -hold_margin $cts_hold_margin
+    detailed_placement
+}
 check_placement -verbose
 
 # report every mode, the shaped mode last

@@ -44,7 +44,8 @@ foreach column $macro_columns {
     lassign $column kind orientation engines
     if {$kind eq "channel"} continue
     set master [[ord::get_db] findMaster [set ${kind}_master]]
-    set stack [expr {[llength $engines] * ([ord::dbu_to_microns [$master getHeight]] + $macro_stack_gap)}]
+    set count [llength $engines]
+    set stack [expr {$count * [ord::dbu_to_microns [$master getHeight]] + ($count - 1) * $macro_stack_gap + $macro_edge_gap}]
     set tallest [expr {max($tallest, $stack)}]
 }
 if {$height < $tallest + $strip_min_height} {
@@ -139,7 +140,7 @@ foreach column $macro_columns {
     set master [[ord::get_db] findMaster [set ${kind}_master]]
     set macro_width [ord::dbu_to_microns [$master getWidth]]
     set macro_height [ord::dbu_to_microns [$master getHeight]]
-    set y $height
+    set y [expr {$height - $macro_edge_gap}]
     foreach engine [lsort -integer -decreasing $engines] {
         if {![info exists table($kind,$engine)]} continue
         set y [expr {$y - $macro_height}]
@@ -172,6 +173,10 @@ dict for {number span} $channel_x {
     set_io_pin_constraint -region [format "%s:%.2f-%.2f" $pin_edge $west $east] -pin_names $names
     lappend placed_names {*}$names
 }
+set centre [expr {$width / 2}]
+set_io_pin_constraint -region [format "%s:%.2f-%.2f" $pin_edge [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]] \
+    -pin_names $centre_pins
+lappend placed_names {*}$centre_pins
 set other_names {}
 foreach port [[ord::get_db_block] getBTerms] {
     if {[$port getName] ni $placed_names} { lappend other_names [$port getName] }

@@ -65,6 +65,17 @@ set padded [pad_test_hold groute {estimate_parasitics -global_routing} {shift ca
 global_route -end_incremental
 puts "groute: $padded test-mode hold pads"
 
+# win back the setup that the hold cells took
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    if {[sta::worst_slack -max] >= 0} break
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $cts_hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
+
 # sum the tracks over capacity in every gcell of each layer
 set grid [[ord::get_db_block] getGCellGrid]
 set columns [llength [$grid getGridX]]

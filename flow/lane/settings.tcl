@@ -2,7 +2,9 @@
 
 # outline
 set lane_utilization     0.62
-set lane_repair_growth   0.03
+# Repair, hold cells and the test-mode pads grew the synthesized cell area by
+# 14% in the first full pass.
+set lane_repair_growth   0.12
 set top_channel_width    12.0
 set top_spine_height     50.0
 set top_aspect_ratio     1.5
@@ -27,9 +29,16 @@ set subsequence_master fakeram_256x64
 # input needs hold buffers, so the halo leaves room for both.
 set macro_halo         2.16
 set macro_pair_gap     2.16
-set macro_stack_gap    2.16
+# A column's macros abut, since their pins are all on the channel side, and
+# the column stands 4 rows from the outer edge. The port registers, the table
+# port and the BIST controller sit in the channels, so the strip on the spine
+# edge holds pins, port buffers and repeaters, and the wires that cross under
+# the columns between channels. Its 32 rows make the lane 556 rows tall, a
+# little over three bump pitches.
+set macro_stack_gap    0.0
+set macro_edge_gap     1.08
 set min_channel_width  20.0
-set strip_min_height   10.0
+set strip_min_height   8.64
 
 # routing and pins
 set min_routing_layer  M2
@@ -37,6 +46,10 @@ set max_routing_layer  M6
 set pin_layer          M5
 set pin_edge           bottom
 set pin_spread         0.0
+# idx_valid and idx_run enable index registers in every channel, so they
+# enter at the middle of the edge.
+set centre_pins        {idx_valid idx_run}
+set centre_pin_span    20.0
 
 # wells
 set tap_master   TAPCELL_ASAP7_75t_R
@@ -93,7 +106,8 @@ set clock_wire_layer    M5
 # The tables' Liberty asks 50 ps of hold at their inputs (55 ps with the
 # derate), which the hold repair meets at both corners. Other ends keep 5 ps.
 set cts_hold_margin     5
-set cts_setup_margin    0
+# Setup is repaired with 10 ps in hand, which the hold repair after it spends.
+set cts_setup_margin    10
 # Test-mode hold pads are delay cells, each with the least delay that it
 # adds at the corner where the end misses, smallest first. The shaped mode
 # must keep the guard on top of a pad that it times.
