@@ -4,9 +4,14 @@ Design review
 The plan was reviewed against the requirements by reading it and recomputing
 its figures, in one round with separate passes for ordinary operation, for
 limits, errors and mode changes, and for the budgets. A second round then
-worked further cases through the corrected plan. Each row gives a failing case,
-its severity, the fix now in the Heaven-ESS specification or the Heaven-ESS
-interface, and the test or run that covers it.
+worked further cases through the corrected plan (rows S1 to S6). Each later
+change to the architecture got the same review, from reviewers given only the
+requirements and the change: the plan's revision after the first full pass
+(rows R14 to R18) and the floorplan change that followed it (rows F1 to F6).
+Each row gives a failing case, its severity, the fix now in the Heaven-ESS
+specification, the Heaven-ESS interface or the Heaven-ESS integration notes,
+and the test or run that covers it. A run still to come is named by the make
+target that runs it.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +44,9 @@ interface, and the test or run that covers it.
        ``scan_in`` and ``scan_out``.
      - medium
      - Scan multiplexers and chains are written in the RTL in floorplan order.
-     - Bench run scan and make sim-scan on the RTL; equivalence of both
-       synthesized netlists with scan_en free. The final-netlist scan
-       shift is not run yet
+     - Bench run scan and make sim-scan on the RTL, make sim-scan-netlist
+       on both routed netlists (run record Simulations on the netlists);
+       equivalence of both levels' synthesized and routed netlists
    * - R4
      - A lane of 120,000 cells passes the 130,000 ceiling but cannot be signed
        off in one level on a machine that runs about 110,000.
@@ -88,7 +93,8 @@ interface, and the test or run that covers it.
      - high
      - 0.5% in the lane and 1.9% in the top. Dense M8 and M9 meshes fed over
        the bump width, lane M6 pins under the top's vias.
-     - Grid-only IR study of the top and make ir-lane, both recorded in runs/
+     - make ir-grid-top (run record Top power grid: grid-only IR study) and
+       make ir-lane; the sign-off ir checks (see R16 and F2)
    * - R10
      - A workload with the table load (about 94 us near idle) and 20,000
        shaped cycles measures about 57% of peak drop, so 2.4% read would be
@@ -96,8 +102,8 @@ interface, and the test or run that covers it.
      - medium
      - The power window covers sustained shaped traffic with random indexes
        only, marked by FIGURE lines.
-     - Power window FIGURE lines of bench run workload; the sign-off power and
-       ir checks are not run yet
+     - Power window FIGURE lines of bench run workload, which the sign-off
+       power and ir checks use (run record Whole sign-off runs)
    * - R11
      - The flow timed derived SRAM views (318 ps, 36 ps hold) and sign-off the
        typical view with a 10% derate (240 ps, 50 ps hold), so 2,704 macro
@@ -105,8 +111,8 @@ interface, and the test or run that covers it.
      - medium
      - Every SDC, in the flow and at sign-off, uses the typical view with the
        10% derate at every corner. SRAM figures are estimates.
-     - Every SDC uses that view. Flow against sign-off slack on the first
-       routed lane (not run yet)
+     - Every SDC uses that view. The routed lane had +8.9 ps of setup in the
+       flow and +17.1 ps at sign-off (run record Lane detailed routing)
    * - R12
      - The kit's scan flops have no reset, and a synchronous reset clears
        nothing while the lane clocks are stopped.
@@ -114,8 +120,9 @@ interface, and the test or run that covers it.
      - Control flops keep an asynchronous reset with the scan multiplexer in
        front, datapath flops have none, lane reset is asserted with the clocks
        running.
-     - Scan shift runs (bench run scan, make sim-scan); the final-netlist power
-       sequence run is not built yet
+     - Scan shift runs (bench run scan, make sim-scan, make
+       sim-scan-netlist) and make sim-power-netlist on the routed netlists
+       (run record Simulations on the netlists)
    * - R13
      - The latency table left out the realignment, so lane 0's last label
        came about 30 cycles after its index, not 24.
@@ -140,20 +147,25 @@ interface, and the test or run that covers it.
      - Bench run bist
    * - S3
      - East port registers balanced to the lane clock leaves use up the
-       388 ps that an east output has for insertion, clock-to-Q and buffer.
+       388 ps that an east output has for insertion, clock-to-Q and buffer,
+       if the 270 ps budget counts from the ``clk_core`` edge at the port.
      - high
-     - The east port registers sit on an early clock branch with a maximum
-       insertion delay of 200 ps at SS (specification, Clock tree).
-     - The top's clock-tree stage (150 ps at SS) and its routed repair (east
-       outputs +26.4 ps from the clock port); the sign-off's locked budget
-       counts from the mean arrival instead, and stays open
+     - The budget counts from the mean clock arrival at the block's
+       registers, to which the DSP balances its tree, so the case does not
+       arise. The east port registers sit on the balanced tree, and an east
+       output has 388 ps less derates from that mean (specification, Clock
+       tree). The early branch is removed.
+     - The sdc and slack checks on the east outputs in the top's whole
+       sign-off (make signoff-top). The run of 8e71ad6 still had the early
+       branch and failed sdc on all 578 east outputs
    * - S4
      - Scan capture across clock domains is untimed.
      - medium
      - Lockup latches between trees, and a capture timing mode (test_mode 1,
        scan_en 0, ``tck`` on every tree) at both levels.
-     - Capture mode in the constraints and sign-off configuration, passing the
-       early sign-off; its hold check needs the clock trees (not built yet)
+     - Hold in the capture mode at SS, TT and FF in both levels' whole
+       sign-off. The lane passes, the top missed by 24.7 ps at FF at 8e71ad6
+       (listed, see R14)
    * - S5
      - A framing error truncates an earlier complete frame that is already
        leaving.
@@ -168,3 +180,149 @@ interface, and the test or run that covers it.
      - Every bypass beat whose east beat would leave before the last shaped
        beat is dropped and counted.
      - Bench run modes
+
+Revision after the first full pass
+----------------------------------
+
+The plan's revision after the first full pass was reviewed by reading and
+computing, in one pass, against the requirements and the figures of that pass.
+Its arithmetic (a lane of about 254 x 148 um at 62%, a die of about
+519 x 346 um at 1.50:1, 388 ps for an east output) was recomputed and holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - In scan capture at FF the west port registers are clocked about
+       640 ps after ``tck``, and the 5% derates and the 8 ps uncertainty ask
+       about 40 ps for hold. ``west_data`` comes from the FEC encoder's scan
+       flops on a test clock balanced to the block's published ``tck``
+       latency, so it can change at the test modes' mean plus a clock-to-Q.
+       A test-mode budget taken from a tester's timing set would pass
+       sign-off while this path fails.
+     - high
+     - Every test-mode port budget keeps a minimum of 0 against the test
+       modes' mean, and hold is closed inside the block by delay ahead of
+       the west port registers (35 to 40 ps at FF), which the shaped mode's
+       358 ps of input setup pays with the west pins and port registers near
+       the spine.
+     - Hold in the shift and capture modes at SS, TT and FF in the top's
+       whole sign-off (make signoff-top). At 8e71ad6 capture missed by
+       24.7 ps at FF (listed)
+   * - R15
+     - Four abutting columns of two count macros over two subsequence macros
+       make a 134 x 136 um block, but a count macro has all its pins on its
+       left edge, so the two inner columns face another macro at 0 um.
+     - high
+     - The packed arrangement is dropped. The columns keep their pin edges
+       facing engine channels.
+     - make check-floorplan (orientation: every table's pin edge faces a
+       channel of at least 20 um)
+   * - R16
+     - A uniformly denser M7 pitch reached only 3.12% on VDD and 2.41% on VSS,
+       so a grid region at the spine's east end alone cannot reach 1.9%, and
+       its via stacks would cross M2, M4 and M6 where the global route
+       overflows.
+     - medium
+     - No grid region. The bump map carries the reduction: the spine's row
+       holds VDD bumps alone and the rows over the lanes next to the spine
+       hold VSS (specification, Power grid and IR drop).
+     - The ir check of the top's whole sign-off with that map (make
+       signoff-top). At 8e71ad6, with the earlier map, VDD 3.81% and VSS
+       3.04% (listed)
+   * - R17
+     - The revision placed the clock root at the spine's east end, against
+       the plan's root at the die centre.
+     - low
+     - The root is at the die centre. ``clk_core`` enters at the north end of
+       the channel and ``tck`` at the south end, and both run to the clock
+       mux at the centre, where the tree heads stand (specification, Clock
+       tree).
+     - The top's clock-tree stage (make cts-top) and the clocks check of the
+       top's whole sign-off (make signoff-top)
+   * - R18
+     - The die grows from 481.5 to 519 um in width, so spine paths lengthen
+       by up to 37.5 um against +2.0 ps of setup at the top. No failing path
+       could be shown without the critical path's place.
+     - low
+     - None beforehand. The die is 511.5 um wide (30 um more), and the top's
+       routed slack on the new floorplan decides.
+     - The top's layout to its routed repair (make final-top) and the slack
+       check of its whole sign-off (make signoff-top)
+
+Floorplan change
+----------------
+
+The floorplan that carries out the revision (a 556-row lane of
+250.128 x 150.12 um, a 185-row spine, a die of 511.488 x 350.19 um, the port
+logic in the engine channels and the bump map of the specification) was
+reviewed from the requirements and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 147.42 um tall the lane places at 63.15% against the 62% target,
+       because repair and hold cells grow the synthesized cell area.
+     - medium
+     - The flow sizes the lane for the repair growth of the first full pass.
+       The 556-row lane (150.12 um) is at 62% by the flow's estimate.
+     - make check-floorplan (utilization band 60% to 64%) and the lane's
+       die_area goal (36,300 to 38,800 um²) in its sign-off (make
+       signoff-lane)
+   * - F2
+     - A lane under three bump pitches tall (147.42 um against 150 um) gets
+       only two bump rows when the chip's bump grid is offset against it, so
+       a lane can lose a VDD_S or VSS row.
+     - medium
+     - The lane is 556 rows (150.12 um). The integration notes give the bump
+       map that the block expects and where the block's origin sits on the
+       chip's 50 um grid.
+     - The ir check of the top's whole sign-off with that map (make
+       signoff-top)
+   * - F3
+     - At the new column tops (abutting macros 1.08 um from the outer edge)
+       the macros' M4 pins can fall off the track grid, so the router reaches
+       them only with off-track wires.
+     - low (risk)
+     - None beforehand.
+     - The lane's detailed route with 0 markers (make final-lane) and the
+       drc check of its sign-off with 0 violations (make signoff-lane)
+   * - F4
+     - Port registers, the table port and the BIST controller placed freely
+       in the channels can land far from the spine edge and from their
+       macros, so boundary paths and at-speed BIST paths grow long.
+     - medium (partly holds)
+     - The lane's sign-off checks its port budgets and the skew at its port
+       registers. BIST runs on ``clk_core`` and is timed in the shaped mode.
+       The strip grew to 8.64 um for the wires that run under the columns
+       between channels.
+     - The slack, clocks and sdc checks and the routing of the lane's whole
+       sign-off (make signoff-lane)
+   * - F5
+     - Six sign-buffer macros, as the change described them, would draw
+       twice the spine current that three do.
+     - none (does not hold)
+     - None. The netlist has three fakeregfile_64x64 macros, and the change's
+       description was wrong.
+     - The synthesized and routed netlists of the top (three instances)
+   * - F6
+     - A 50.04 um spine, as the change described it, would put the upper
+       lanes off the 0.27 um row grid.
+     - none (does not hold)
+     - None. The spine is 185 rows (49.95 um), and the upper lanes stand at
+       y = 200.07 um on the row grid.
+     - The top's floorplan stage (make floorplan-top), which rounds the
+       spine to whole rows
