@@ -19,7 +19,8 @@ removes in bypass mode.
 What is seen at the ports and in the registers is given in the Heaven-ESS
 interface, which you need beside this document. This specification describes
 the function and the units behind the ports, and derives the main sizes,
-budgets and margins.
+budgets and margins. What the DSP must do to place, clock, power and test the
+block is given in the Heaven-ESS integration notes.
 
 Shaping function
 ----------------
@@ -182,13 +183,13 @@ Lane
 ----
 
 Apart from its engines, a lane contains a table port, a BIST controller and
-its port registers, all in a strip along its spine edge.
+its port registers, which are placed in the engine channels.
 
 The table port has one 256-bit staging register. It stages 32-bit slices,
 reads them back, commits the staged word to one engine's table or to every
 engine's, and fetches a word into the staging register. A fetch gathers the
 word 32 bits a cycle over eight cycles, each engine driving its own slice, so
-only 256 wires run from the engines to the port strip. Each macro has a
+only 256 wires run from the engines to the table port. Each macro has a
 multiplexer in front of it shared by the engine, the table port and BIST. Only
 one of them can use the macro at a time, because the table port refuses an
 operation while ``idx_run`` is 1, while a job is in the engines, or while BIST
@@ -250,8 +251,9 @@ BIST arbiter               Takes BIST starts from the register port and the
                            buffer's March C- controller.
 TAP                        IEEE 1149.1 controller with IDCODE, BYPASS and
                            MBIST.
-Clock muxes                Select ``tck`` at the ``clk_core`` and ``cfg_clk``
-                           roots in test mode.
+Clock muxes                Select ``tck`` for the ``clk_core`` and ``cfg_clk``
+                           trees in test mode. The ``clk_core`` mux stands at
+                           the die centre.
 Lane clock gates           One kit ICG cell per lane, enabled by the
                            sequencer, with its test enable on ``scan_en``.
 Reset synchronizers        One for each reset, replaced by the reset pin in
@@ -296,7 +298,7 @@ Clocks and resets
 ============  ====================  ===========  ==========================================
 Clock         Period                Enters at    Drives
 ============  ====================  ===========  ==========================================
-``clk_core``  677.9 ps, 1.475 GHz   east edge    datapath, spine control, BIST, and the
+``clk_core``  677.9 ps, 1.475 GHz   north edge   datapath, spine control, BIST, and the
                                                  lanes through their clock gates
 ``cfg_clk``   5 ns, 200 MHz         north edge   cfg side of the register port
 ``tck``       10 ns, 100 MHz        south edge   TAP, and every scan flop in test mode
@@ -509,48 +511,62 @@ Floorplan
 Sizes
 ~~~~~
 
-The first estimate for a lane is 65,000 instances of about 0.1 um² each
-(6,500 um²), 8 count macros of 1,556 um² (fakeram7_64x256, 33.25 x 46.8 um)
-and 8 subsequence macros of 702 um² (fakeram_256x64, 16.72 x 42 um). That is
-24,600 um², which at 62% utilization needs a core of about 40,000 um².
-Utilization counts cells, taps and macros over the lane's core, as the sign-off
-command does.
+The first estimate of 65,000 instances a lane (a 261 x 153 um lane in a
+534 x 356 um die) assumed about three times the logic that synthesis gave. A
+lane synthesizes to 31,411 cells of 4,564 um², beside 8 count macros of
+1,556 um² (fakeram7_64x256, 33.25 x 46.8 um) and 8 subsequence macros of
+702 um² (fakeram_256x64, 16.72 x 42 um), 18,067 um² in all. Utilization counts
+cells, taps and macros over the lane's core, as the sign-off command does. The
+flow grows the synthesized cell area by 12% for the buffers and hold cells
+that repair adds, and by 0.4% of the rows for taps, which asks for 37,535 um²
+at 62%.
 
-The die holds two lanes side by side with a channel between them, and two
-rows of lanes with the spine between them. For a lane of w x h, a 12 um channel
-and a 50 um spine, the aspect of 3:2 asks for 2w + 12 = 1.5 (2h + 50). With
-wh = 40,000 um² that gives h = 153 um and w = 261 um.
+The lane's height is set by its tallest macro column. Its three count macros
+abut (3 x 46.8 = 140.4 um) and stand 1.08 um (4 rows) from the lane's outer
+edge, and an 8.64 um strip (32 rows) runs along the spine edge, so the lane is
+150.12 um (556 rows) tall. That is a little over three bump pitches, so every
+lane holds three rows of bumps. The width then follows from the area.
 
-=====================================  ============================================
-Item                                   Size (first estimate)
-=====================================  ============================================
-Lane                                   261 x 153 um
-Spine                                  full width x 50 um
-Channel between west and east lanes    12 um at most, routing and repeaters only
-Die                                    534 x 356 um (2 x 261 + 12 by 2 x 153 + 50),
-                                       3:2, long side west to east
-=====================================  ============================================
+The die is two lanes and the channel wide, and two lanes and the spine tall.
+The east lanes start on the spine's 2.16 um strap pitch, as close to the west
+lanes as the 12 um limit allows, and the spine is a whole number of rows.
 
-Synthesis gives the real lane size, and the outline follows from it at 62%.
-The README's table of targets and results records the final outline.
+=====================================  ==============================================
+Item                                   Size
+=====================================  ==============================================
+Lane                                   250.128 x 150.12 um (556 rows), 37,549 um²,
+                                       62% by the flow's estimate
+Channel between west and east lanes    11.232 um, routing and repeaters only
+Spine                                  511.488 x 49.95 um (185 rows), from y = 150.12
+                                       to 200.07 um
+Die                                    511.488 x 350.19 um, 179,118 um², 1.46:1,
+                                       long side west to east
+=====================================  ==============================================
+
+Sign-off holds a lane to 36,300 to 38,800 um² (60% to 64% of its content), and
+the die to at most 184,000 um² and an aspect of 1.40:1 to 1.60:1. The README's
+table of targets and results records the measured outline and utilization.
 
 Lanes
 ~~~~~
 
 Lanes 0 and 1 lie above the spine (west and east), lanes 2 and 3 below. The
-lower lanes are the upper lane mirrored about x (MX). All pins of a lane are
-on the edge that faces the spine.
+lower lanes are the upper lane mirrored about x (MX). Lanes 0 and 2 stand at
+x = 0, lanes 1 and 3 at x = 261.36 um. All pins of a lane are on M5 on the
+edge that faces the spine.
 
 Inside a lane the macros stand in columns with their pin edges (the macro's
 left edge, on M4) facing an engine channel. From west to east the lane has a
 subsequence column (MY), channel 1, a count column, a count column (MY),
 channel 2, a subsequence column, a subsequence column (MY), channel 3 and a
-count column. The channels serve 3, 3 and 2 engines, and each channel holds
-the logic of the engines whose macros face it. The macro columns take about
-150 um of the lane's 261 um width, which leaves about 37 um for each channel.
-A column of three count macros is 140.4 um tall, which leaves about 12 um of
-the lane's 153 um height for a strip along the spine edge. That strip holds the
-lane's port registers, table port and BIST controller.
+count column. The macros of a column abut, since all their pins are on the
+channel side, and every column stands 1.08 um from the lane's outer edge. The
+channels serve 3, 3 and 2 engines and share the free width by engines (35.96,
+35.96 and 23.98 um). Each channel holds the logic of the engines whose macros
+face it. The lane's port registers, table port and BIST controller are placed
+in the channels as well, where their connections pull them. The 8.64 um strip
+along the spine edge holds the pins, the port buffers and repeaters, and the
+wires that run under the columns from one channel to another.
 
 Pins
 ~~~~
@@ -559,9 +575,8 @@ Pins
 Edge       Ports
 =========  ====================================================================
 West       ``west_data``, ``west_valid``, ``west_frame``
-East       ``east_data``, ``east_valid``, ``east_frame``, and ``clk_core`` in the
-           middle of the east outputs
-North      ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
+East       ``east_data``, ``east_valid``, ``east_frame``
+North      ``clk_core``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``,
            ``pwr_vdds_en``, ``pwr_vdds_good``, in the channel between lanes 0
            and 1
 South      ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
@@ -569,52 +584,92 @@ South      ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
            lanes 2 and 3
 =========  ====================================================================
 
-Layers and bumps
-~~~~~~~~~~~~~~~~
+The west and east pins lie within the spine's height on M4 and M6, the north
+and south pins within the channel on M5 or M7.
+
+Layers
+~~~~~~
 
 Lanes route on M1 to M6 and the top on M1 to M7, so the top crosses a lane
 only north to south on M7. M8 and M9 carry power and no signals, so they can
-be dense meshes fed over a bump's full width. The bumps are at a 50 um pitch,
-with VDD_S and VSS over the lanes and VDD and VSS over the spine. VDD_S bumps
-lie over the lanes only. Each lane has its own VDD_S grid on M1 to M6, with its
-pins on M6 where the top lands its vias, and the top joins the four lanes to
-one VDD_S net.
+be dense meshes fed over a bump's full width (section Power grid and IR
+drop).
 
 Clock tree
 ----------
 
-The clock port ``clk_core`` stands on the east edge, in the middle of the east
-outputs, with the test clock multiplexer beside it. A trunk runs west along
-the spine from there to the die centre, which drives the spine registers and
-each lane's clock gate and clock pin. The top's branches are balanced against
-the insertion delay inside the lanes, which keeps the skew small on paths
-between spine and lane registers.
+Every port budget counts from the level's mean clock arrival at its
+registers, in each mode and at each corner. The block sits inside the DSP's
+clock tree, which is balanced at its leaves to the block's published insertion
+delay, so the DSP's registers that drive ``west_*`` and take ``east_*`` are
+clocked at the block's mean register arrival. The top publishes the insertion
+delay of ``clk_core``, ``cfg_clk`` and ``tck`` to its registers in its
+Liberty views, and the Heaven-ESS integration notes (section Clocks) give the
+mean for each mode and corner.
 
-The east port registers are the exception. The east budget counts from the
-``clk_core`` edge at the port, so an east output has 677.9 - 270 - 20 = 388 ps
-for clock insertion, clock-to-Q and the way to the port. A register balanced
-to the lane clock leaves would spend most of that on insertion. The east port
-registers therefore sit on an early branch that leaves the tree right after
-the multiplexer, and their insertion delay at SS must stay below 200 ps. The
-rest of the 388 ps goes to the resettable flop's clock-to-Q (about 60 ps), an
-inverter and the port buffer (about 60 ps together), and the wires, which the
-router lengthens after the clock-tree stage. The first branch with its own
-port buffer and multiplexer took about 150 ps. Each east port register, and
-each buffer or inverter on its way to the port, stands within 20 um of the
-east edge, and a load further in on the same net, such as the scan multiplexer
-of the next register in its chain, is driven through a buffer of its own. The
-clock-tree stage checks the insertion and reports the east outputs' slack from
-the clock port.
+No branch is therefore made early or late for a port. The port registers sit
+on the balanced tree, within the sign-off's window of 5% of the period around
+the mean (34 ps for ``clk_core``). An east output has 677.9 - 270 - 20 =
+388 ps, less the derates, from the mean for clock-to-Q, the output buffer and
+the wire to the pin, and a west input has 677.9 - 300 - 20 = 358 ps, less the
+derates, from the pin to its port register.
 
-The registers that feed the east port registers (the merge register) get a
-branch of their own halfway between the spine and the east branch, so the
-merge-to-east-port paths lose half of the difference, and the logic in front
-of the east port registers is kept to the mode mux. The core reset
-synchronizer stands beside the east port registers, since its recovery paths
-into the early branch have the least time of all its paths.
+The root is at the die centre. ``clk_core`` enters at the north end of the
+channel between lanes 0 and 1, and ``tck`` at the south end of the channel
+between lanes 2 and 3. Each is buffered along the channel to the ``clk_core``
+clock mux at the die centre, half the die's height away, so the test modes'
+insertion stays as short as the functional one. ``tck`` also feeds the
+``cfg_clk`` mux. The heads of the trees stand beside the ``clk_core`` mux.
 
-The west port registers need no such branch, because their input budget grows
-with their insertion delay.
+=====================  =========================================================
+Branch                 Built as
+=====================  =========================================================
+Spine registers        Tree from a head at the centre, behind a chain of LVT
+                       buffers that delays it to the lanes' registers.
+Port registers         Tree of their own (west and east port registers, the
+                       scan and reset port registers, the ``pwr_vdds_en``
+                       launchers), joined to the spine's chain where their
+                       arrival lands nearest the mean.
+Lane clock gates       Trunk from the centre to each end of the spine, each gate
+                       beside its lane's clock pin.
+Sign buffer macros     A buffer under the nearest spine leaf.
+``cfg_clk`` registers  Tree of their own, delayed to match the spine in the
+                       shift mode.
+TAP registers          Head of their own beside them on ``tck``, delayed in the
+                       test modes (below).
+=====================  =========================================================
+
+A lane's registers sit behind its clock pin by the lane's own insertion, which
+the top reads from the lane's timing view. The spine's chain is lengthened
+until the lanes' registers trail the spine by less than 10 ps at SS, with LVT
+buffers because they scale with the corner as the lane's tree does. Paths
+between spine and lane registers then see little skew.
+
+In the test modes ``tck`` drives every tree through the clock muxes, and the
+mean moves to the test modes' trees. The TAP's registers take ``tck`` before
+the muxes, so the TAP's branch is delayed until its port registers sit within
+5% of the ``tck`` period (500 ps) of the test modes' mean register arrival.
+The flow brings them to 250 ps ahead of the spine at SS in the shift mode,
+which leaves room at the other corners. The ``cfg_clk`` tree is delayed to
+match the spine in the shift mode, because scan and capture paths cross
+between the two trees.
+
+In the test modes the block's ports are driven and captured by the DSP's own
+scan flops, on a test clock that the DSP balances to the block's published
+``tck`` latency. Every test-mode port budget therefore keeps a minimum of 0
+against the test modes' mean, and hold is closed inside the block. At FF in
+scan capture the west port registers need about 35 to 40 ps of delay ahead of
+them (5% of a 640 ps insertion plus the 8 ps uncertainty), which the 358 ps of
+shaped-mode input setup pays for once the west pins and port registers sit
+close to the spine.
+
+A scan input is held constant outside the test modes. Synthesis folds some
+scan multiplexers into complex gates that case analysis cannot cut, so the
+functional modes exclude the scan inputs from timing with a false path. The
+written reason is the equivalence proof that, with ``test_mode`` and
+``scan_en`` at 0, no register, output or macro pin of either level depends on
+a scan input (``make scan-independence-top`` and ``make
+scan-independence-lane``, run record Scan inputs in functional mode).
 
 Power grid and IR drop
 ----------------------
@@ -631,13 +686,64 @@ Level              Drop      Why
 ``ess_top``        1.9%      The bump-to-pin path carries the lanes' current.
 =================  ========  ================================================
 
-The lane's macros alone draw 8 x 5 mW + 8 x 3 mW = 64 mW over about
-40,000 um², which is 1.6 W/mm². The IR run uses the macro power estimates of
+The lane's macros alone draw 8 x 5 mW + 8 x 3 mW = 64 mW over its
+37,549 um², which is 1.7 W/mm². The IR run uses the macro power estimates of
 the targets table. The workload for power and IR is sustained shaped traffic
 with random indexes. The table load before it is not part of the window,
 because near-idle logic would understate the peak. A grid-only static IR run
-at the estimated power density decides the mesh before the floorplan is
-frozen, and its record is under runs/.
+at the estimated power density sized the mesh (run record Top power grid:
+grid-only IR study).
+
+Domains and grid
+~~~~~~~~~~~~~~~~
+
+The spine and the channels are on VDD, the four lanes on VDD_S, and VSS is
+common (section Power intent). Each lane has its own VDD_S grid on M1 to M6,
+with its supply pins on M6 where the top lands its vias, and the top joins the
+four lanes to one VDD_S net.
+
+=========  ===================================================================
+Layer      Top's grid
+=========  ===================================================================
+M1, M2     The kit's rails in the spine and the channels.
+M5         Pairs of 0.12 um straps at a 2.16 um pitch in the spine.
+M6         Pairs of 0.288 um straps at an 8.64 um pitch in the spine.
+M7         Pairs of 0.544 um straps at a 10.8 um pitch over the lanes and the
+           spine, and at 1.35 um on VDD in the channels.
+M8, M9     Meshes of 0.96 um straps in pairs (power, VSS) at a 3.0 um pitch,
+           M8 across and M9 up the die. A power strap is VDD over the spine
+           and VDD_S over the lanes, with a 1 um gap where it changes net. The
+           M9 power straps in the channel run the die's height on VDD_S and
+           join the four lanes in metal.
+=========  ===================================================================
+
+Bumps
+~~~~~
+
+The bumps are 16 um pads on M9 at a 50 um pitch, centred on the die's width
+and on the spine, and each bump is a supply pin made of the M9 straps under
+it, so the grid is fed over the pad's width. The spine's 49.95 um holds one
+row of bumps, and the lanes three rows each. The top's drop peaks where the
+spine's current gathers (the sign buffer, the port registers, the clock
+buffers), so the rows are assigned as below.
+
+=====================  ============  ==========================================
+Row                    Net           Why
+=====================  ============  ==========================================
+Spine                  VDD           A VDD bump every 50 um along the spine,
+                                     over its concentrations of current.
+Lanes, next to spine   VSS           VSS 50 um above and below the spine's
+                                     row.
+Lanes, middle          VDD_S         The lanes' supply.
+Lanes, outer           VDD_S and     Both rails over the lanes' far side.
+                       VSS in turn
+=====================  ============  ==========================================
+
+VDD bumps therefore lie over the spine only and VDD_S bumps over the lanes
+only. The 511.488 x 350.19 um die holds 10 VDD, 28 VDD_S and 32 VSS bumps, and
+the Heaven-ESS integration notes (section Bumps) give the map with its
+coordinates. ``make pdn-top`` writes the list of bumps to
+``build/ess_top/bumps.csv``.
 
 Sizing and cells
 ----------------
@@ -666,7 +772,8 @@ Clocks                 ``clk_core`` 677.9 ps (1.475 GHz), ``cfg_clk`` 5 ns,
                        ``tck`` 10 ns, all asynchronous
 Uncertainty            20 ps setup, 8 ps hold
 I/O                    input delay 300 ps on ``west_*``, output delay 270 ps on
-                       ``east_*``, 2.5 ns both ways on ``reg_*``
+                       ``east_*``, 2.5 ns both ways on ``reg_*``, all counted
+                       from the mean clock arrival at the registers
 SRAM timing            typical view with a 10% derate at every corner
 Modes                  shaped, bypass with VDD_S off, shift
 Latency                shaped at most 40 cycles (planned 34), bypass at most 6
