@@ -55,6 +55,104 @@ Port                          Dir    Clock      Function
 Outside scan test, ``test_mode`` and ``scan_en`` must be 0 and ``tck`` may run
 or stop.
 
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers on
+the clock named, in the mode and at the corner being timed. The DSP balances
+its clock tree at the leaves to that mean, so the registers outside that drive
+and capture the ports are clocked at the same time as the block's. An input
+delay is the time that the outside takes from that edge to the pin, the
+maximum for setup and the minimum for hold. An output delay is the time that
+the outside takes from the pin to its register, its setup included in the
+maximum and its hold in the minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 10 17 17
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``west_data``, ``west_valid``, ``west_frame``
+     - shaped, bypass
+     - clk_core
+     - 0 to 300 ps
+     - --
+   * - ``east_data``, ``east_valid``, ``east_frame``, ``pwr_vdds_en``
+     - shaped, bypass
+     - clk_core
+     - --
+     - 0 to 270 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - shaped, bypass
+     - cfg_clk
+     - 0 to 2.5 ns
+     - --
+   * - ``reg_ack``, ``reg_rdata``, ``reg_err``
+     - shaped, bypass
+     - cfg_clk
+     - --
+     - 0 to 2.5 ns
+   * - ``tms``, ``tdi``
+     - every mode
+     - tck
+     - 0 to 2.5 ns
+     - --
+   * - ``tdo``
+     - every mode
+     - tck
+     - --
+     - 0 to 2.5 ns
+   * - ``scan_in``
+     - shift, capture
+     - tck
+     - 0 to 2.5 ns
+     - --
+   * - ``scan_out``
+     - shift, capture
+     - tck
+     - --
+     - 0 to 2.5 ns
+   * - ``west_*``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - shift, capture
+     - tck
+     - 0 to 2.5 ns
+     - --
+   * - ``east_*``, ``reg_ack``, ``reg_rdata``, ``reg_err``, ``pwr_vdds_en``
+     - shift, capture
+     - tck
+     - --
+     - 0 to 2.5 ns
+
+In the shift and capture modes ``tck`` reaches every register through the
+clock muxes, so the mean is that of the whole block, and the ports are driven
+and captured by the DSP's scan flops. ``tdo`` changes on the falling edge of
+``tck``, half a period after the edge that its budget counts from.
+
+Some ports have no budget:
+
+* ``scan_in`` in the shaped and bypass modes. With ``test_mode`` and
+  ``scan_en`` at 0 no register or output depends on its value, but a
+  transition can still pass a folded scan multiplexer as a glitch, so it must
+  stay steady outside scan test.
+* ``scan_out`` in the shaped and bypass modes, where it carries nothing.
+* ``rst_n``, ``cfg_rst_n``, ``trst_n`` and ``pwr_vdds_good``, which are
+  asynchronous. The block bounds its own path from each of these pins, to one
+  ``clk_core`` period in the functional modes and half a ``tck`` period in the
+  test modes.
+* ``test_mode`` and ``scan_en``, which are constant in each timing mode.
+
+The block publishes its insertion delays in its Liberty views, one for each
+corner, written in the shaped mode. Each clock pin (``clk_core``,
+``cfg_clk``, ``tck``) carries the earliest and the latest arrival at the
+registers behind it (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+mean that the budgets count from, for every mode and corner, is given in the
+Heaven-ESS integration notes (section Clocks), and in the SDC views each
+budget names a register clock pin as its reference (``-reference_pin``).
+
 Frames
 ------
 
@@ -389,6 +487,12 @@ previous ``tbl_ack`` is ignored. It refuses a table operation while
 
 Lane timing
 ~~~~~~~~~~~
+
+Every lane port is a single-cycle path between a register of the top and a
+register of the lane. The lane's budgets count from the mean clock arrival at
+the lane's registers. In shaped mode the inputs (``lane_rst_n`` included) take
+20 to 400 ps and the outputs 0 to 400 ps of the cycle outside the lane, and in
+the shift and capture modes both take 0 to 4 ns.
 
 If ``idx_valid`` is 1 in cycle c, ``amp_data`` carries segment m of those
 indexes in cycle c + 21 + m, for m = 0 to 4. The top raises ``idx_valid`` for
