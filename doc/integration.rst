@@ -1,0 +1,533 @@
+Heaven-ESS integration notes
+============================
+
+Heaven-ESS (``ess_top``) is delivered as a hard block of 511.488 x 350.19 um.
+It routes its signals on M1 to M7, carries its own power meshes on M8 and M9,
+and has its supply pins at its bump sites on M9. The FEC encoder drives its
+west edge with one 576-bit word every ``clk_core`` cycle, and its east edge
+gives 192 8-ASK labels at the same rate. The DSP carries two of these blocks,
+one for each polarization. You need the Heaven-ESS interface for the ports,
+registers and budgets, and the Heaven-ESS specification for the function and
+the derivation of the sizes.
+
+Figures below that come from a layout are from the whole sign-off runs of the
+layouts that the flow wrote at commit 8e71ad6 (run record Whole sign-off
+runs). Those layouts have the earlier floorplan (481.464 x 364.23 um), clock
+tree and bump map, so each such table names that run and must be refreshed
+from the final layouts.
+
+Placement
+---------
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's rows run to its outline, so you place it as any hard macro, with
+the halo that your own rules ask for. The long side runs west to east.
+
+===================  =========================================================
+Item                 Size
+===================  =========================================================
+Block                511.488 x 350.19 um (1.46:1), 179,118 um²
+Lanes                250.128 x 150.12 um each, two above and two below the
+                     spine, the lower two mirrored about x
+Spine                full width x 49.95 um, from y = 150.12 to 200.07 um
+Channel              11.232 um between the west and east lanes, from
+                     x = 250.128 to 261.36 um
+===================  =========================================================
+
+Place each instance with its west edge towards the FEC encoder's outputs and
+its east edge towards the logic that takes the labels. The west and east pins
+fill the spine's 49 um on two layers, so keep the drivers and receivers of
+these 1,156 pins close to the edges and reach the pins straight in. The
+block's bump map is symmetric about both centre lines of the block, nets
+included, so any orientation (R0, MX, MY, R180) keeps it, and the two
+instances can be mirrored against each other.
+
+Bump grid
+~~~~~~~~~
+
+The block's bumps form a 50 um grid whose first bump stands at
+(30.744, 25.095) um from the lower left corner of the placed outline, in every
+orientation. That point must fall on the chip's 50 um bump grid. With the
+chip's bumps at whole multiples of 50 um, the lower left corner of each
+instance therefore sits at x = 19.256 um and y = 24.905 um modulo 50 um. Two
+instances side by side then stand 38.512 um apart, and two instances one
+above the other 49.81 um apart, or either gap plus a multiple of 50 um. The
+map itself is given under Power.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+   * - West, within the spine's height
+     - 578
+     - M4, M6
+     - ``west_data[575:0]``, ``west_valid``, ``west_frame``
+   * - North, within the channel
+     - 82
+     - M5
+     - ``clk_core``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``, ``pwr_vdds_en``, ``pwr_vdds_good``
+   * - East, within the spine's height
+     - 578
+     - M4, M6
+     - ``east_data[575:0]``, ``east_valid``, ``east_frame``
+   * - South, within the channel
+     - 39
+     - M5
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The placer spreads the pins of each edge over its range (0.5 um inside the
+spine's or the channel's edges), at least one track apart, so the order and
+the exact places come from the layout. ``make views`` writes them to
+``build/views/ess_top.pins``, which ``flow/pin_order.py`` reads from the final
+DEF. The file has two comment lines and then one line for each signal pin::
+
+    west 1 west_data[0] input M6 0.035 160.144
+
+The fields are the edge, the pin's position along it (from 1), the port, its
+direction, its layer and the centre of the pin in um from the block's lower
+left corner. The edges come in the order west, north, east, south. West and
+east pins run from south to north, north and south pins from west to east.
+Supply pins are left out. The script stops with an error on a pin that it
+cannot read or that touches no edge, so a file that exists is complete. The
+example line is from the earlier layout.
+
+Layers and keep-outs
+~~~~~~~~~~~~~~~~~~~~
+
+========  ===================================================================
+Layers    Use inside the block
+========  ===================================================================
+M1-M6     Lane signals and the lanes' own VDD_S and VSS grids, lane supply
+          pins on M6
+M1-M7     Top signals and the spine's grid, the top crossing the lanes north
+          to south on M7 only
+M8, M9    Power meshes only, and the bump pins on M9
+========  ===================================================================
+
+The abstract (``ess_top.lef``) marks every layer up to M9 as occupied over the
+whole outline, cut open only at the signal pins. Route nothing over the block,
+and reach each pin from outside the outline on its own layer. Every bump site
+over the block belongs to the block's supplies as the map gives them, so put
+no signal bump and no other supply there.
+
+Power
+-----
+
+Domains and the UPF
+~~~~~~~~~~~~~~~~~~~
+
+The spine and the channels are on VDD and always on. The four lanes are on
+VDD_S, which the board's regulator removes in bypass mode. VSS is common, and
+both supplies are 0.7 V, so there are no level shifters.
+
+==========  =================================  ======  ==========================
+Domain      Elements                           Supply  In bypass
+==========  =================================  ======  ==========================
+PD_TOP      the block, spine and channels      VDD     on
+PD_LANE     ``u_lane0`` to ``u_lane3``         VDD_S   off, outputs clamped to 0
+==========  =================================  ======  ==========================
+
+``upf/ess_top.upf`` describes both domains, the supply ports VDD, VDD_S and
+VSS, the isolation strategy and the power states (shaped with both supplies
+on, bypass with VDD_S off). The isolation strategy names the AND clamps that
+the RTL already contains on the VDD side of every lane output, enabled by the
+sequencer's ``isolate``, so no tool must insert isolation cells. There is no
+retention and no power switch. Load the file at each instance's scope in your
+own UPF (``load_upf upf/ess_top.upf -scope`` with the instance's name),
+connect your supply nets to the block's supply ports, and give each instance's
+VDD_S the regulator that its ``pwr_vdds_en`` controls.
+
+Bumps
+~~~~~
+
+The bumps are 16 um pads on M9 at a 50 um pitch. Each is a supply pin of the
+abstract, made of the M9 straps under the pad, so the grid is fed over the
+pad's width. The block's grid below the bumps is given in the Heaven-ESS
+specification (section Power grid and IR drop). The map has ten columns at
+x = 30.744 + 50i um (i = 0 to 9) and seven rows, 70 bumps in all: 10 VDD,
+28 VDD_S and 32 VSS.
+
+==========  ===========================  ==========================================
+y (um)      Over                         Bumps
+==========  ===========================  ==========================================
+325.095     north lanes, outer row       VSS at i = 0, 2, 4, 5, 7, 9 and VDD_S at
+                                         i = 1, 3, 6, 8
+275.095     north lanes                  VDD_S
+225.095     north lanes, next to spine   VSS
+175.095     spine                        VDD
+125.095     south lanes, next to spine   VSS
+75.095      south lanes                  VDD_S
+25.095      south lanes, outer row       as at y = 325.095
+==========  ===========================  ==========================================
+
+No bump falls in the channel. ``make pdn-top`` writes the same list to
+``build/ess_top/bumps.csv``. The block's drop budget is 3% at 1.25 times
+shaped-mode peak power, counted from these bumps with ideal supplies at them
+(0.5% in each lane and 1.9% in the top at the workload's power), so the drop
+in the package and in whatever feeds the bumps comes on top of it.
+
+Regulator handshake
+~~~~~~~~~~~~~~~~~~~
+
+``pwr_vdds_en`` asks the regulator for VDD_S, and ``pwr_vdds_good`` tells the
+block that VDD_S is up. The block drives ``pwr_vdds_en`` from a ``clk_core``
+register and samples ``pwr_vdds_good`` through a two-flop synchronizer on
+``clk_core``, so ``pwr_vdds_good`` must be a steady level. The sequencer's
+states and counts are given in the Heaven-ESS interface (section Power). From
+the regulator's side they mean:
+
+=====================================  ==========================================
+Event                                  Timing
+=====================================  ==========================================
+``pwr_vdds_en`` rises                  when the sequencer enters RAMP after a
+                                       POWER write with on = 1
+``pwr_vdds_good`` rises                once VDD_S is in range; the block waits
+                                       for it without a time limit
+Lanes out of isolation                 88 ``clk_core`` cycles (about 60 ns) after
+                                       the synchronized ``pwr_vdds_good``
+                                       (SETTLE 64, CLOCK 16, RELEASE 8)
+``pwr_vdds_en`` falls                  24 ``clk_core`` cycles (about 16 ns) after
+                                       the sequencer leaves ON on a POWER write
+                                       with on = 0 (ISOLATE 4, RESET 16, STOP 4)
+``pwr_vdds_good`` falls                once VDD_S is out of range; the block
+                                       waits for it in DISCHARGE without a time
+                                       limit
+=====================================  ==========================================
+
+The sequencer reads ``pwr_vdds_good`` only in RAMP and DISCHARGE, so the block
+does not see a loss of VDD_S while the lanes are on. A core reset (``rst_n``)
+puts the sequencer in DISCHARGE with ``pwr_vdds_en`` at 0, so the regulator
+removes VDD_S on every core reset. The regulator must keep VDD_S off while
+VDD is down, since ``pwr_vdds_en`` is not driven then. In test mode
+``pwr_vdds_en`` is held at 1 and isolation follows ``pwr_vdds_good``
+directly, so ``test_mode`` must be 0 while VDD comes up, or VDD_S is requested
+at once.
+
+If both instances share one VDD_S regulator, power them up and down together.
+A block that has dropped its enable waits in DISCHARGE until ``pwr_vdds_good``
+falls, which never happens while the regulator holds VDD_S for the other
+block.
+
+Power-up and power-down
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Assert ``rst_n``, ``cfg_rst_n`` and ``trst_n`` while VDD comes up. Once
+``rst_n`` is released the block is in bypass with the lanes off, and its
+sequencer reaches OFF as soon as it reads ``pwr_vdds_good`` low. You move it
+through the register port on ``cfg_clk``. To power up:
+
+#. Write POWER.on = 1 and wait until POWER.lanes_on reads 1.
+#. Run memory BIST if you want it (section Test).
+#. Open the table window, load both tables of every engine, and close it
+   (Heaven-ESS interface, section Table window).
+#. Write MODE.shaped = 1.
+
+To power down, write MODE.shaped = 0, wait until MODE.active and
+MODE.draining read 0, and write POWER.on = 0. The tables are lost with VDD_S,
+so every power-up needs the table load again.
+
+Power per mode
+~~~~~~~~~~~~~~
+
+Only the shaped mode's power has been measured, by the sign-off's power check
+at TT on the window of sustained shaped traffic with random indexes that the
+bench's workload run marks. The SRAM macros' share comes from their typical
+views, so these figures are estimates.
+
+=================  ==============  ==========================================
+Mode               Power (TT)      Run
+=================  ==============  ==========================================
+shaped, ess_top    631.3 mW        whole sign-off of the top, layouts of
+                                   8e71ad6, the four lanes included
+shaped, ess_lane   146.3 mW        whole sign-off of the lane, layout of
+                                   f9c5be5 (unchanged at 8e71ad6)
+bypass             not measured    none
+shift, capture     not measured    none
+=================  ==============  ==========================================
+
+Clocks
+------
+
+================  ========  ======================  =========================================
+Clock             Period    Pin                     Drives
+================  ========  ======================  =========================================
+``clk_core``      677.9 ps  north, in the channel   datapath, spine, lanes, memory BIST
+``cfg_clk``       5 ns      north, in the channel   the ``cfg_clk`` side of the register port
+``tck``           10 ns     south, in the channel   TAP, and every register in test mode
+================  ========  ======================  =========================================
+
+The three clocks are asynchronous to each other. In test mode the block's
+clock muxes send ``tck`` down the ``clk_core`` and ``cfg_clk`` trees, and the
+clocks on those pins are not used. The muxes are plain and-or selects, so
+change ``test_mode`` only while all three clocks are held low.
+
+Insertion delay and balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers. Balance your clock tree at its leaves to that mean: a register of
+yours that drives or takes a port of the block must be clocked when the
+block's registers are on average, that is at the arrival at the block's clock
+pin plus the mean insertion below. The block's own registers are balanced to
+one another, the lanes' to the spine's, and its port registers sit within 5%
+of the period of the mean. If your clock-tree tool takes the insertion of a
+macro's clock pin from its Liberty view, set it to the mean of this table
+rather than the earliest or the latest arrival.
+
+The Liberty views carry, for each clock pin and corner, the earliest and the
+latest arrival at the registers in the shaped mode (``min_clock_tree_path``
+and ``max_clock_tree_path``), and the SDC views name a register clock pin as
+each budget's reference. The test modes' mean, where ``tck`` passes the muxes
+and the whole tree, is in no Liberty view, so you take it from this table.
+
+Mean clock arrival at the registers of ``ess_top``, in ps, from the clocks
+check of the top's whole sign-off on the layouts of 8e71ad6. That layout still
+had the early branch for the east port registers and an undelayed TAP branch,
+so every figure changes with the final layout.
+
+==============  ==================================  ======  ======  ======
+Clock           Mode                                SS      TT      FF
+==============  ==================================  ======  ======  ======
+``clk_core``    shaped, bypass                      485.4   374.5   311.5
+``cfg_clk``     shaped, bypass                      735.0   539.7   424.6
+``tck``         shaped, bypass (TAP only)           170.9   132.3   110.1
+``tck``         shift, capture (every register)     817.2   643.5   544.5
+==============  ==================================  ======  ======  ======
+
+The lane's own figure, for flat timing of the hierarchy, is 251.4 ps at SS,
+192.4 ps at TT and 158.9 ps at FF from its clock pin in every mode (whole
+sign-off of the lane, layout of f9c5be5).
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets of every port, by mode, are in the Heaven-ESS interface (section
+Port timing). For your side of the functional ports they mean:
+
+=================  ==============================================================
+Ports              Your side
+=================  ==============================================================
+``west_*``         from your clock edge (at the block's mean) to the pin,
+                   clock-to-Q and wire, at most 300 ps
+``east_*``         from the pin to your register, wire and setup, at most 270 ps;
+                   the block holds its outputs at least until the mean edge, so
+                   your wire must cover your register's hold
+``pwr_vdds_en``    as ``east_*``; the regulator takes it as a level
+``reg_*``          2.5 ns each way on ``cfg_clk``, with the four-phase handshake
+=================  ==============================================================
+
+The block keeps 358 ps for a west input and 388 ps for an east output on its
+own side, less the derates (the 20 ps of setup uncertainty taken off).
+
+Crossings you must not constrain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these passes a synchronizer or a handshake inside the block. Do not
+time them as synchronous paths, and do not relate ``clk_core``, ``cfg_clk``
+and ``tck`` to one another in the functional modes. If you time the block
+flat, use its SDC views, which bound each crossing by the faster clock's
+period and remove its hold check. A false path or an asynchronous clock group
+of your own would remove the bound too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Crossing
+     - Inside the block
+   * - ``rst_n``, ``cfg_rst_n``, ``trst_n``
+     - asserted at once, released through a two-flop synchronizer on its own clock; the pin's path is bounded to one ``clk_core`` period
+   * - ``pwr_vdds_good``
+     - two-flop synchronizer on ``clk_core``
+   * - register port (``cfg_clk`` and ``clk_core``)
+     - request and acknowledge through two-flop synchronizers, address and data held stable by the handshake
+   * - MBIST start and status (``tck`` and ``clk_core``)
+     - a start toggle and five status bits, each through a two-flop synchronizer
+   * - core reset into the TAP
+     - released on ``tck`` through a two-flop synchronizer
+
+The resets and ``pwr_vdds_good`` may change at any time against the clocks.
+``reg_*`` must come from a master on the same ``cfg_clk``.
+
+Test
+----
+
+Test mode needs VDD_S up. Before you raise ``test_mode``, power the lanes
+(POWER.on = 1 and POWER.lanes_on) or otherwise have the regulator hold VDD_S
+with ``pwr_vdds_good`` high, and keep it there until ``test_mode`` falls. In
+test mode each reset synchronizer is replaced by its reset pin, the lane
+resets follow ``rst_n``, ``pwr_vdds_en`` is held at 1, and isolation follows
+``pwr_vdds_good``.
+
+==========  ===============  ==================================================
+Mode        ``test_mode``,   What runs
+            ``scan_en``
+==========  ===============  ==================================================
+shift       1, 1             every flop outside the TAP shifts on ``tck``
+capture     1, 0             one ``tck`` edge through the functional logic
+==========  ===============  ==================================================
+
+``scan_en`` is constant in each timing mode, so its way to the block's scan
+multiplexers is not timed. Leave it time to settle before the ``tck`` edge
+that follows a change.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures
+0b0001, and no boundary-scan register. ``trst_n`` or Test-Logic-Reset selects
+IDCODE. ``tdo`` changes on the falling edge of ``tck``.
+
+==========  ======  =======  ===================================================
+IR          Name    DR bits  Data register
+==========  ======  =======  ===================================================
+0b0001      IDCODE  32       0x1E55_0001
+0b1000      MBIST   8        Update: [3:0] lane mask, [4] sign buffer, [5]
+                             start. Capture: [0] busy, [1] owned by the TAP,
+                             [2] BIST refused, [3] any fail, [4] all masked
+                             done.
+0b1111      BYPASS  1        captures 0; every other code selects BYPASS too
+==========  ======  =======  ===================================================
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs
+through flops of the top and then through chain i mod 8 of lanes 0 and 1
+(i < 8) or of lanes 2 and 3 (i >= 8). Lockup latches sit where a chain changes
+clock tree and at each chain's end, so ``scan_out`` comes from a latch. The
+SRAM macros are not in the chains. The lengths below are those that the scan
+runs on the RTL measure, and the netlist scan run holds both routed netlists
+to them (``tests/cases/scan_lengths.txt``).
+
+=====  ======  =====  ======  =====  ======  =====  ======
+Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
+=====  ======  =====  ======  =====  ======  =====  ======
+0      1,887   4      1,882   8      1,905   12     1,880
+1      1,894   5      1,878   9      1,901   13     1,886
+2      1,897   6      1,889   10     1,888   14     1,890
+3      1,888   7      1,888   11     1,882   15     1,880
+=====  ======  =====  ======  =====  ======  =====  ======
+
+The longest chain takes 1,905 ``tck`` cycles, 19.05 us at 10 ns, to load.
+Each lane's eight chains hold 803 to 810 flops of these.
+
+Budgets for your scan logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift and capture modes your own scan flops drive and capture every
+port of the block, on a test clock that you balance to the block's ``tck``
+mean of the test modes (table above, shift and capture). Every budget counts
+from that mean, and every minimum is 0, so your flops' clock-to-Q alone meets
+the block's hold, and the block closes its own hold inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Your side, from the test modes' mean
+   * - ``scan_in``, ``west_*``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``tms``, ``tdi``
+     - launch to the pin within 2.5 ns
+   * - ``scan_out``, ``east_*``, ``reg_ack``, ``reg_rdata``, ``reg_err``, ``pwr_vdds_en``, ``tdo``
+     - pin to your register, setup included, within 2.5 ns; the block's outputs hold at least until the mean edge (``tdo`` until the falling edge)
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs at ``clk_core`` speed on all 67 macros (16 in each lane and the
+three sign-buffer macros), with a done bit and a fail bit for each. It runs in
+the functional modes (``test_mode`` at 0) and is timed in the shaped mode.
+You start it from the register port (BIST_CTRL) or from the TAP (MBIST). A
+start is accepted only in bypass mode with the table window closed, and with
+the lanes on if any lane is in the mask. From the TAP:
+
+#. Power the lanes and leave MODE.shaped at 0.
+#. Load IR 0b1000 and update the data register with the mask and start = 1.
+#. Capture the data register until [4] all masked done is 1, then read [3]
+   any fail. The register port shows each macro's bits (BIST_SIGN and
+   BIST_LANEk).
+#. Reload the tables, which BIST overwrites, before shaped mode.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into ``build/views``
+from the final layouts, and ``make signoff`` runs it after building both
+levels. The lane's views are those from which the top is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Made from
+   * - ``ess_top.gds``
+     - the flow's stream of the top, with the lanes' streams and the kit's cells merged
+   * - ``ess_top.lef``
+     - the final database's abstract with every occupied layer marked over the outline, then cut open at the signal pins on M4 to M6
+   * - ``ess_top_ss.lib``, ``_tt``, ``_ff``
+     - a timing model of the final database, one session a corner, with that corner's parasitics and the shaped mode's constraints without their input drivers
+   * - ``ess_top.v``
+     - the routed netlist
+   * - ``ess_top_ss.spef``, ``_tt``, ``_ff``
+     - the final extraction; ASAP7 has one set of RC rules, so the three files are equal
+   * - ``ess_top_shaped.sdc``, ``_bypass``, ``_shift``, ``_capture``
+     - the constraints of each mode, read on the final database and written out with each budget's reference pin resolved
+   * - ``ess_top.pins``
+     - the pin order (section Pins)
+   * - ``ess_lane.*``
+     - the same for the lane, in the shaped, shift and capture modes
+
+The SRAM macros (fakeram7_64x256, fakeram_256x64 and fakeregfile_64x64) ship
+LEF and Liberty only, so they are empty cells in both streams. Your stream
+must take their layouts from wherever your macros come from.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical timing view only, which every corner times
+with a 10% derate. Every figure on a path into or out of a macro (the lanes'
+tables, the sign buffer) is therefore an estimate, and so are the Liberty
+views where such a path sets an arc. The macros' power comes from the same
+views, and the IR runs take the specification's estimate for each macro.
+
+The top is built and signed off with each lane as its abstract and its timing
+views. The top's placement, routing and DRC see the lane's abstract, its IR
+run sees the lane's M6 supply pins and power, and its timing, the top's
+Liberty views included, sees the lane's timing views. These figures are
+estimates for the lanes' part. ``make flat-timing`` times the top with the
+four lanes' netlists and parasitics, for the paths inside and between the
+levels.
+
+Open
+----
+
+* Every figure in the tables of insertion delay and power comes from the
+  layouts of 8e71ad6 and is refreshed from the whole sign-off of the final
+  layouts (``make signoff``).
+* At 8e71ad6 the top's sign-off was open on four classes: the east output
+  budget (the early branch, which the final tree removes), hold of the west
+  inputs in the capture mode (-24.7 ps at FF), the TAP's port registers
+  (649 ps from the test modes' mean at SS, limit 500 ps) and static drop
+  (VDD 3.81% and VSS 3.04% against 1.9%). The final floorplan, clock tree and
+  bump map address all four, and the top's whole sign-off decides.
+* The Liberty views carry the shaped mode only, so the test modes'
+  insertion is given in this document.
+* The placer may put a north or south pin on M7, but the abstract is cut
+  open on M4 to M6 only, so such a pin would stay covered. In the last
+  layout every north and south pin was on M5.
+* ``scan_en`` has no timing budget, and the block gives no figure for the
+  time it takes to settle.
+* The power of the bypass and test modes has not been measured.
+* The regulator handshake has no time-out in RAMP and DISCHARGE, and a loss
+  of VDD_S while the lanes are on is not detected.
