@@ -21,7 +21,7 @@ FLAT_TYPICAL_MACROS := $(LANE_MACROS)
 FLAT_PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
 flat_cell_libs       = $(if $(filter ff,$(1)),$(FAST_CELL_LIBS),$(CELL_LIBS))
 
-.PHONY: flat-timing flat-timing-test
+.PHONY: flat-timing flat-timing-test flat-reference-test
 
 # session: mode, corner, output folder, lane SPEF
 define flat_session
@@ -76,3 +76,22 @@ flat-timing-test:
 	    { echo "flat-timing-test: no $$expect failure"; tail -5 $(FLAT_TEST_DIR)/$$name/timing.log; exit 1; }; \
 	done
 	@echo "flat-timing-test: both bad inputs were rejected"
+
+# A top whose registers all lie in its lanes must stop a session, since its
+# port budgets have no register of the top to count from.
+FLAT_REFERENCE_CASE := tests/cases/flat_no_top_register
+flat-reference-test: THREADS = $(FLAT_THREADS)
+flat-reference-test: FLAT_LANE_NETLIST = $(FLAT_REFERENCE_CASE)/lane.v
+flat-reference-test: FLAT_TOP_NETLIST = $(FLAT_REFERENCE_CASE)/top.v
+flat-reference-test: FLAT_PARASITICS = none
+flat-reference-test: TOP_SDC = $(FLAT_REFERENCE_CASE)/top.sdc
+flat-reference-test:
+	@mkdir -p $(FLAT_TEST_DIR)/no_top_register
+	@echo "flat-reference-test: $(FLAT_REFERENCE_CASE) must fail"
+	@if $(call flat_session,shaped,ss,$(FLAT_TEST_DIR)/no_top_register,); then \
+	  echo "flat-reference-test: the session passed"; exit 1; fi
+	@grep -h "^flat: FAIL" $(FLAT_TEST_DIR)/no_top_register/timing.log
+	@grep -q "^flat: FAIL.*no register of the top" $(FLAT_TEST_DIR)/no_top_register/timing.log || \
+	  { echo "flat-reference-test: no failure for the missing top register"; \
+	    tail -5 $(FLAT_TEST_DIR)/no_top_register/timing.log; exit 1; }
+	@echo "flat-reference-test: the top without registers was rejected"

@@ -121,13 +121,58 @@ if {$parasitics eq "spef"} {
   puts "flat: every loaded driver annotated ($unloaded drivers without loads)"
 }
 
+# Name the level that holds a pin or instance
+proc owner {name} {
+  foreach lane $::lanes {
+    if {[string match $lane/* $name]} { return $lane }
+  }
+  return top
+}
+
+# Pick the top's register nearest the mean arrival of the top's registers
+# The port budgets count from the register nearest the mean clock arrival.
+# At the top's sign-off the lanes are macros, so only the top's registers
+# count there. Here the lanes' registers outnumber them ten to one and would
+# move the reference, so the same rule is applied to the top's registers alone.
+proc top_arrival_reference {clock} {
+  set offsets {}
+  set scenes [::clock_arrival::sinks $clock]
+  dict for {scene pins} $scenes {
+    set top [dict filter $pins script {pin time} { expr {[owner [get_full_name $pin]] eq "top"} }]
+    set where [expr {[dict size $scenes] > 1 ? "$::corner ($scene)" : $::corner}]
+    if {![dict size $top]} {
+      error "$clock reaches no register of the top at $where ([dict size $pins] in the lanes)"
+    }
+    set mean [::clock_arrival::mean $top]
+    puts [format "flat: %s %s %s mean arrival %.1f ps over the top's %d registers, %.1f ps over all %d" \
+      $::mode $where $clock $mean [dict size $top] [::clock_arrival::mean $pins] [dict size $pins]]
+    dict for {pin time} $top { dict lappend offsets $pin [expr {abs($time - $mean)}] }
+  }
+  if {![dict size $offsets]} { error "$clock reaches no register of the top at $::corner" }
+  set ranked [lmap {pin gaps} $offsets { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin
+  puts [format "flat: %s %s %s reference %s, %.1f ps from the top's mean" $::mode $::corner $clock $name $gap]
+  list -clock $clock -reference_pin $pin
+}
+
+# Replace at_mean_arrival whenever a file that the constraints source defines it
+# The constraints source the sign-off's definition just before they use it, so
+# the replacement follows every source while they are read.
+proc use_top_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} { top_arrival_reference $clock }
+  }
+}
+
 # Read the mode's constraints after the clock tree
 # There are no lane views in a flat run, so the lanes' view derate is off.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::env(LANE_VIEWS) corners
+trace add execution source leave use_top_reference
 read_or_fail "the constraints" [list tee -variable sdc_text [list read_sdc $::env(TOP_SDC)]]
+trace remove execution source leave use_top_reference
 set sdc_warnings [regexp -all -line {^\[WARNING} $sdc_text]
 puts "flat: $mode constraints read with $sdc_warnings warnings"
 set stream [open $out/sdc.txt w]
@@ -147,13 +192,6 @@ if {[llength $typical_cells]} {
 }
 
 # Sort startpoints and endpoints by level
-proc owner {name} {
-  foreach lane $::lanes {
-    if {[string match $lane/* $name]} { return $lane }
-  }
-  return top
-}
-
 proc kind {start end} {
   set from [owner $start]
   set to [owner $end]
