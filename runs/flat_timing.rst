@@ -61,7 +61,9 @@ other sessions have run, when:
   excepted), or a lane instance is not linked to the lane netlist,
 * a driver with loads has no parasitics, or parasitics in part only, after
   the SPEF files are read,
-* the constraints raise an error while they are read.
+* the constraints raise an error while they are read,
+* a clock that the constraints take a port reference from reaches no
+  register of the top.
 
 ``make flat-timing-test`` must see two bad inputs rejected: a lane SPEF that
 does not exist, and a copy of the lane SPEF cut after its first net::
@@ -73,6 +75,17 @@ does not exist, and a copy of the lane SPEF cut after its first net::
 The bypass mode of the present constraints failed in the same way, as
 described below.
 
+``make flat-reference-test`` must see a top without registers of its own
+rejected. It reads ``tests/cases/flat_no_top_register/``, four lanes of one
+flop each under a top with only ports, with ideal wires and port budgets
+against ``at_mean_arrival``::
+
+  flat: FAIL could not read the constraints: Error: top.sdc, 6 clk_core reaches no register of the top at ss (4 in the lanes)
+  flat-reference-test: the top without registers was rejected
+
+It needs no build and runs in under a second, so continuous integration runs
+it with the other bad-input tests.
+
 Constraints that the flat run adds
 ----------------------------------
 
@@ -83,60 +96,119 @@ checks, as the lane's own constraints do, because the top's constraints
 derate only the top's macros. ``::clock_tree_built`` is set, so the port
 budgets count from the mean clock arrival at the registers.
 
-Note that the mean then covers the lanes' registers too (25,868 of 30,191 on
-``clk_core``), while at the top's own sign-off the lanes are macros and only
-the top's registers count. On the trial inputs below the two means lay
-16 ps apart (604 ps at the top's registers, 588 ps at the lanes', late
-arrivals at SS), and the reference register for ``west_*`` was a lane flop.
-Port paths must therefore be judged at the top's own level; the flat figures
-serve the paths inside and between the levels.
+The constraints take each port budget's reference from ``at_mean_arrival``,
+which the sign-off's SDC helper provides: the register whose clock arrival
+lies nearest the mean over the clock's registers, at every corner loaded. At
+the top's sign-off the lanes are macros, so only the top's registers count.
+In the flat run the lanes' registers are registers too (25,868 of 30,191 on
+``clk_core``), and their clock arrives later, so the mean and every port
+budget moved with them.
+
+The script therefore replaces ``at_mean_arrival`` while it reads the
+constraints. Each time the constraints source a file that defines it, the
+definition is swapped for one that applies the same rule to the registers
+outside ``u_lane0`` to ``u_lane3`` alone. Each session prints both means and
+the chosen register for every clock, in its log and in ``sdc.txt``::
+
+  flat: shaped ss clk_core mean arrival 471.8 ps over the top's 4323 registers, 543.1 ps over all 30191
+  flat: shaped ss clk_core reference u_datapath.u_west_port.data_q[306]$_DFF_P_/CLK, 3.9 ps from the top's mean
+
+At SS the run picks the same ``clk_core`` reference as the top's sign-off
+(``u_datapath.u_west_port.data_q[306]``). Elsewhere the two pick different
+registers, and the port figures below show the difference to be small. In
+the test modes tck reaches the lanes as well (790.8 ps over the top's 4,466
+registers at SS, 865.5 ps over all 30,334). ``cfg_clk``, and ``tck`` in the
+functional modes, reach no lane register, so their references did not move.
 
 Final layouts
 -------------
 
-``make -j3 flat-timing`` on the final netlists and SPEF of both levels, as
+``make -j4 flat-timing`` on the final netlists and SPEF of both levels, as
 the flow wrote them at commit 8e71ad6 (the lane signed off, the top after its
-routed repair). Every loaded driver was annotated in every session.
+routed repair). ``TOP_SDC`` named a copy of ``constraints/ess_top.sdc`` as
+committed at dd1111c, the file that the top's final stage read. The run was
+held to four cores (``taskset -c 0-3``) and took 35 s, 10 to 24 s a session.
+Every loaded driver was annotated in every session.
 
 .. code-block:: text
 
                                    setup              hold                   worst setup slack                    worst hold slack
     mode         rc       slack      TNS    slack      TNS      top top-lane lane-top     lane      top top-lane lane-top     lane    time  status
-    shaped   ss  spef     -79.1 -29258.4     42.5      0.0    -79.1     69.3     14.3      8.9     42.5    108.5     67.3     47.0    19 s  PASS
-    shaped   ff  spef     127.1      0.0      1.7      0.0    127.1    331.6    317.3    202.1      1.7     40.7     33.6     20.6    19 s  PASS
-    bypass   ss  spef       2.4      0.0     42.5      0.0      2.4        -        -        -     42.5        -        -        -    13 s  PASS
-    bypass   ff  spef     176.5      0.0      9.2      0.0    176.5        -        -        -      9.2        -        -        -    12 s  PASS
-    shift    ss  spef    1705.5      0.0     31.8      0.0   1859.1   4127.9   1705.5   4774.0     31.8    169.7   5345.1     38.5    14 s  PASS
-    shift    ff  spef    2085.2      0.0      4.4      0.0   2154.6   4543.3   2085.2   4872.4      4.4     61.2   5160.2     12.9    13 s  PASS
-    capture  ss  spef    1705.4      0.0     12.1      0.0   1859.1   4144.4   1705.4   4774.0     12.1    108.5     67.3     47.0    14 s  PASS
-    capture  ff  spef    2085.1      0.0      7.5      0.0   2154.6   4543.3   2085.1   4872.4      7.5     40.7     33.6     20.6    14 s  PASS
+    shaped   ss  spef       1.9      0.0     42.5      0.0      2.4     69.3     14.3      8.9     42.5    108.5     67.3     47.0    23 s  PASS
+    shaped   ff  spef     176.5      0.0      1.7      0.0    176.5    331.6    317.3    202.1      1.7     40.7     33.6     20.6    24 s  PASS
+    bypass   ss  spef       2.4      0.0     42.5      0.0      2.4        -        -        -     42.5        -        -        -    15 s  PASS
+    bypass   ff  spef     176.5      0.0      9.2      0.0    176.5        -        -        -      9.2        -        -        -    15 s  PASS
+    shift    ss  spef    1632.6      0.0     31.8      0.0   1859.1   4127.9   1632.6   4774.0     31.8    169.7   5421.4     38.5    13 s  PASS
+    shift    ff  spef    2033.0      0.0    -13.3    -13.3   2154.6   4543.3   2033.0   4872.4    -13.3     61.2   5217.3     12.9    14 s  PASS
+    capture  ss  spef    1632.4      0.0     12.1      0.0   1859.1   4144.4   1632.4   4774.0     12.1    108.5     67.3     47.0    11 s  PASS
+    capture  ff  spef    2032.9      0.0    -22.4   -609.5   2154.6   4543.3   2032.9   4872.4    -22.4     40.7     33.6     20.6    10 s  PASS
 
-Beside the top's own figures after its routed repair (SS setup, worst hold
-of SS, TT and FF):
+The worst setup path at SS (+1.9 ps, the same before the change) runs from
+``pwr_vdds_good`` to a gate inside ``u_lane3`` under the input's bound of
+one period. Its end is neither a register nor a clock gate, so it counts
+under none of the four kinds and shows only in the first column.
 
-========  ====================  ====================  ====================
-Mode      Top alone, setup      Flat, top setup       Flat, worst hold
-========  ====================  ====================  ====================
-shaped    +2.4 ps               -79.1 ps              +1.7 ps (FF)
-bypass    +2.4 ps               +2.4 ps               +9.2 ps (FF)
-shift     +2803.0 ps            +1859.1 ps            +4.4 ps (FF)
-capture   +2803.0 ps            +1859.1 ps            +7.5 ps (FF)
-========  ====================  ====================  ====================
+Port paths
+~~~~~~~~~~
+
+The worst slack of each group of ports, in the flat run before the change
+(the same inputs, timed by the script of dd1111c), after it, and at the top's
+sign-off of the same build (``build/signoff/ess_top/timing/MODE/CORNER``,
+where ``sta.tsv`` gives each endpoint's worst path). The flat figures were
+read in the same sessions with ``find_timing_paths`` from or to each group.
+
+================  ==================  ==========  ==========  ==========
+Ports             Check               Before      After       Sign-off
+================  ==================  ==========  ==========  ==========
+west inputs       shaped SS setup     -79.1 ps    +2.4 ps     +2.0 ps
+west inputs       shaped SS hold      +127.7 ps   +58.9 ps    +61.8 ps
+west inputs       shaped FF setup     +127.1 ps   +183.2 ps   +178.1 ps
+west inputs       shaped FF hold      +56.2 ps    +9.2 ps     +8.4 ps
+west inputs       shift SS hold       +102.6 ps   +32.9 ps    +35.1 ps
+west inputs       shift FF hold       +36.5 ps    -13.3 ps    -14.4 ps
+west inputs       capture SS hold     +87.6 ps    +17.9 ps    +19.3 ps
+west inputs       capture FF hold     +27.3 ps    -22.4 ps    -24.7 ps
+scan inputs       shift SS setup      +6805.7 ps  +6885.4 ps  +6885.7 ps
+register inputs   shaped SS setup     +1735.9 ps  +1735.9 ps  +1741.2 ps
+east outputs      shaped SS setup     +26.4 ps    +26.4 ps    +29.3 ps
+``pwr_vdds_en``   shaped SS setup     +153.8 ps   +110.4 ps   +132.6 ps
+``pwr_vdds_en``   shaped SS hold      +68.3 ps    +175.2 ps   +194.2 ps
+register outputs  shift SS setup      +6858.1 ps  +6788.4 ps  +6901.7 ps
+scan outputs      shift SS setup      +1705.5 ps  +1632.6 ps  +1712.8 ps
+================  ==================  ==========  ==========  ==========
+
+The west inputs now agree with the top's sign-off within 3 ps in every mode
+and at both corners, apart from shaped FF setup (5.1 ps), where the two runs
+name different endpoints. Their hold misses at FF in the test modes, which
+the old reference hid, now show as they do at the top's sign-off. Other
+inputs differ by up to 16 ps (``tms`` into the TAP at FF in the test modes)
+and 17.5 ps (hold of the register bus inputs in the test modes, whose
+capturing registers are clocked through the configuration tree's delay
+chain). The west inputs share the reference in the same sessions and agree,
+so these differences lie on the capture side. The east outputs are timed
+from the clock at the port, so they did not move.
+
+Outputs timed against a reference register still read more slack at the
+top's sign-off, on setup and hold alike, which a different reference cannot
+explain. The two timers place the external capture edge differently. The
+flat run's timer takes the reference register's early clock arrival plus the
+common path's pessimism credit for setup, and its late arrival less that
+credit for hold. The sign-off's report of ``scan_out[7]`` (shift, SS) takes
+the late arrival for setup with no credit. For ``pwr_vdds_en`` at shaped SS
+the reference register's clock arrives 433.5 ps early and 502.4 ps late with
+47.2 ps of credit, so the two readings part by 21.7 ps on each check, close
+to the 22.2 ps and 19.0 ps measured. In the test modes tck takes a longer
+path to the reference, and the register bus outputs part by up to 113 ps.
 
 Every path across a lane's boundary and every path inside a lane meets setup
 and hold at both corners. The lane's own figures agree with its sign-off run
 (+8.9 ps setup at SS inside the lanes, +17.1 ps at its sign-off; +20.6 ps of
 hold at FF against +20.6 ps in its routed run).
 
-The top's setup miss in the shaped mode (-79.1 ps, west_data[553] into the
-west port register) is a port path. In the flat run the mean arrival covers
-the lanes' 25,868 registers as well, which sit about 100 ps after the top's
-own port registers, so the west inputs' 300 ps budget starts that much later
-than at the top's sign-off, where the lanes are macros. The test modes' hold
-misses of the top alone (west inputs) pass in the flat run for the same
-reason. Port paths are therefore judged at the top's own level, and the flat
-run stands for the paths inside and between the levels. The bypass mode has
-no lane paths, since the lanes are off.
+The bypass mode has no lane paths, since the lanes are off. No path
+inside or across the lanes changed with the reference, apart from the scan
+outputs, which leave a lane's lockup latch and are judged against tck's
+reference (1632.6 ps at SS, 1705.5 ps before).
 
 Trial on global-route inputs
 ----------------------------
@@ -236,8 +308,12 @@ ps hold at FF):
 Open items
 ----------
 
-* Port budgets count from a mean that includes the lanes' registers, so
-  port paths in the flat run are not the top's sign-off figures.
+* Outputs timed against a reference register read up to 24 ps (functional
+  modes) and 113 ps (test modes) more slack at the top's sign-off than in
+  the flat run, as described under Port paths.
+* The flat port figures were compared with the sign-off's for SS and FF
+  only, and the sign-off's ``sta.tsv`` holds only the worst path of each
+  endpoint, so a port path behind a worse one there went uncompared.
 * One set of extraction rules serves both corners, so each level's SPEF is
   the same file at SS and FF.
 * No typical-corner session is run.
