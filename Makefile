@@ -418,12 +418,15 @@ vt-share-test:
 	@grep "^vt-share: FAIL" $(BUILD)/vt_share_bad.log
 	@echo "vt-share-test: the bad netlist was rejected"
 
+# static IR drop of both levels at 1.25 times the shaped mode's peak power
+include flow/ir_peak.mk
+
 # Sign-off of both levels from the sources: every level to GDS and its views,
 # the sign-off command on the lane and then on the top (one whole run at a
 # time), and the project's own checks on the final layouts. Every step runs;
 # the target fails if any of them failed, and names them.
 SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top \
-                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack vt-share
+                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack vt-share ir-peak
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
 	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS)
@@ -438,7 +441,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test scan-independence-test flat-reference-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test ir-peak-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
 	@echo "ci: PASS"

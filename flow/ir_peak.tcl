@@ -1,0 +1,133 @@
+# Power of one level in each activity window
+
+set task $::env(IR_PEAK_TASK)
+set level $::env(IR_PEAK_LEVEL)
+set out $::env(IR_PEAK_OUT)
+set libs [concat $::env(IR_PEAK_CELL_LIBS) $::env(IR_PEAK_MACRO_LIBS)]
+set netlist $::env(IR_PEAK_NETLIST)
+set started [clock seconds]
+
+proc fail {reason} {
+  puts "ir-peak: FAIL $::level $reason"
+  exit 1
+}
+
+# Check every input before reading any
+set inputs [concat $libs $netlist]
+if {$task eq "power"} {
+  set spef $::env(IR_PEAK_SPEF)
+  set sdc $::env(IR_PEAK_SDC)
+  set listing $::env(IR_PEAK_LIST)
+  lappend inputs $spef $sdc $listing
+} elseif {$task ne "map"} {
+  fail "task must be map or power, not '$task'"
+}
+foreach path $inputs {
+  if {$path eq "" || ![file readable $path]} { fail "missing [expr {$path eq "" ? "(empty name)" : $path}]" }
+}
+
+# Read the typical corner's cells and macros, then the netlist
+foreach lib $libs {
+  if {[catch {read_liberty $lib} error]} { fail "could not read $lib: $error" }
+}
+if {[catch {read_verilog $netlist} error]} { fail "could not read $netlist: $error" }
+if {[catch {link_design $level} error]} { fail "could not link $level: $error" }
+
+# Write the net of every leaf pin, so the activity files can name pins
+if {$task eq "map"} {
+  set stream [open $out w]
+  set count 0
+  foreach instance [get_cells *] {
+    if {[$instance liberty_cell] eq "NULL"} continue
+    set name [get_full_name $instance]
+    set cell [get_property $instance ref_name]
+    foreach pin [get_pins -quiet -of_objects $instance] {
+      set net [$pin net]
+      if {$net eq "NULL" || [$pin is_pwr_gnd]} continue
+      puts $stream "$name\t$cell\t[get_property $pin lib_pin_name]\t[get_full_name $net]"
+      incr count
+    }
+  }
+  close $stream
+  puts "ir-peak: $level map of $count pins in $out"
+  exit 0
+}
+
+# Parasitics and the shaped mode's constraints
+if {[catch {read_spef $spef} error]} { fail "could not read $spef: $error" }
+
+# Stop on a driver without parasitics whose net reaches another pin
+tee -quiet -variable text {report_parasitic_annotation -report_unannotated}
+set loaded {}
+foreach name [split $text \n] {
+  set pin [get_pins -quiet [string trim $name]]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} { lappend loaded [string trim $name] }
+}
+if {[llength $loaded] || ![regexp {Found 0 partially unannotated drivers} $text]} {
+  fail "$spef leaves [llength $loaded] loaded drivers unannotated (first: [lindex $loaded 0]) or some in part"
+}
+set ::env(SIGNOFF_MODE) shaped
+set ::env(LANE_VIEWS) corners
+if {[catch {read_sdc $sdc} error]} { fail "could not read $sdc: $error" }
+
+# Count the macros, whose estimated power the judgement adds
+set stream [open $out w]
+puts $stream "level $level"
+foreach cell $::env(IR_PEAK_MACROS) {
+  puts $stream "cells $cell [llength [get_cells -quiet -filter "ref_name == $cell" *]]"
+}
+set boxes {}
+foreach cell $::env(IR_PEAK_BOXES) {
+  set boxes [concat $boxes [get_cells -quiet -filter "ref_name == $cell" *]]
+}
+
+# Total power of the design, or of some instances, from report_power
+proc power_total {instances} {
+  if {[llength $instances]} {
+    tee -quiet -variable text [list report_power -instances $instances -digits 6 -format json]
+    set pattern {"total": ([-+0-9.eE]+)}
+  } else {
+    tee -quiet -variable text {report_power -digits 6 -format json}
+    set pattern {"Total": \{[^\}]*"total": ([-+0-9.eE]+)}
+  }
+  set values [regexp -all -inline $pattern $text]
+  if {![llength $values]} { fail "report_power gave no total" }
+  set sum 0.0
+  foreach {-> value} $values { set sum [expr {$sum + $value}] }
+  return $sum
+}
+
+# Report the power of each window, less the boxes whose own level covers them
+set scopes_checked {}
+set windows 0
+foreach {scope window saif} [read [set file [open $listing]]] {
+  if {[catch {read_saif -scope $scope $saif} error]} { fail "could not read $saif: $error" }
+
+  # Check once a scope that every pin has the file's activity or, on a clock
+  # network, the constraints' clock
+  if {$scope ni $scopes_checked} {
+    set sources [dict create saif 0 clock 0]
+    foreach instance [get_cells *] {
+      if {[$instance liberty_cell] eq "NULL"} continue
+      foreach pin [get_pins -quiet -of_objects $instance] {
+        if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
+        dict incr sources [lindex [get_property $pin activity] 2]
+      }
+    }
+    set other [dict filter $sources script {source count} { expr {$source ni {saif clock}} }]
+    if {[dict size $other]} { fail "$scope: pins without activity from $saif: $other" }
+    puts "ir-peak: $level $scope, [dict get $sources saif] pins from the file, [dict get $sources clock] on clocks"
+    lappend scopes_checked $scope
+  }
+
+  set total [power_total {}]
+  set boxed [expr {[llength $boxes] ? [power_total $boxes] : 0.0}]
+  puts $stream [format "power %s %s %.6e" $scope $window [expr {$total - $boxed}]]
+  incr windows
+}
+close $file
+close $stream
+if {!$windows} { fail "$listing lists no activity file" }
+puts "ir-peak: $level power of $windows windows in $out, [expr {[clock seconds] - $started}] s"
