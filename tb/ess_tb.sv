@@ -27,6 +27,11 @@ module ess_tb;
   localparam int LIB_FRAMES         = 80;
   localparam int MAX_SHIFT          = 8192;
 
+  // BIST lengths in clk_core cycles, from the write that starts BIST to the first read
+  // that sees BIST_CTRL.busy low
+  localparam int SIGN_BIST_CYCLES   = 647;
+  localparam int LANE_BIST_CYCLES   = 2569;
+
   // ports
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
@@ -158,8 +163,24 @@ module ess_tb;
     clk_core = core_run ? ~clk_core : 1'b0;
   end
 
+  // cfg_clk runs free, or locked to clk_core with each phase lasting cfg_lock of its
+  // cycles; cfg_lock_extra lengthens the next low phase once
+  int     cfg_lock = 0;
+  int     cfg_lock_extra = 0;
+
   always begin
-    #(cfg_half_ns);
+    if (cfg_lock == 0)
+      #(cfg_half_ns);
+    else begin
+      int cycles;
+      cycles = cfg_lock;
+      if (!cfg_clk) begin
+        cycles = cycles + cfg_lock_extra;
+        cfg_lock_extra = 0;
+      end
+      repeat (cycles) @(posedge clk_core);
+      #0.2;
+    end
     cfg_clk = cfg_run ? ~cfg_clk : 1'b0;
   end
 
@@ -1434,6 +1455,50 @@ module ess_tb;
       if (lanes[k]) reg_expect(BIST_LANE_ADDR + k, 32'h0000_FFFF, '1, $sformatf("%s: BIST_LANE%0d", text, k));
   endtask
 
+  // BIST_CTRL.busy in a read that the core takes exactly distance clk_core cycles after
+  // the write that starts BIST with this mask. cfg_clk is locked to clk_core meanwhile,
+  // so both requests meet the crossing in the same phase and the distance is exact.
+  task automatic bist_busy_after(input logic [4:0] mask, input int distance, output logic busy);
+    logic [31:0] data;
+    logic err;
+    int start_cycle, left;
+    cfg_lock = 4;
+    repeat (4) @(posedge cfg_clk);
+    reg_start(1'b1, BIST_CTRL_ADDR, {27'd0, mask}, 1, 1'b0, '0, '0, "timed BIST start");
+    @(posedge reg_req);
+    @(posedge cfg_clk);
+    start_cycle = core_cycle;
+    reg_finish(data, err);
+
+    // step to the last cfg_clk edge before the read, then stretch one low phase onto it
+    left = distance;
+    while (left >= 16) begin
+      @(posedge cfg_clk);
+      left = start_cycle + distance - core_cycle;
+    end
+    if (left < 8) fail($sformatf("timed BIST read %0d cycles after the start cannot be placed", distance));
+    cfg_lock_extra = left - 8;
+    reg_start(1'b0, BIST_CTRL_ADDR, '0, 1, 1'b0, '0, '0, "timed BIST_CTRL read");
+    @(posedge reg_req);
+    @(posedge cfg_clk);
+    if (core_cycle != start_cycle + distance)
+      fail($sformatf("timed BIST read taken %0d cycles after the start, not %0d", core_cycle - start_cycle, distance));
+    reg_finish(data, err);
+    busy = data[0];
+    cfg_lock = 0;
+    bist_wait_reg("timed BIST");
+  endtask
+
+  task automatic bist_length(input logic [4:0] mask, input int cycles, input string text);
+    logic busy;
+    bist_busy_after(mask, cycles - 1, busy);
+    if (busy !== 1'b1) fail($sformatf("%s: BIST_CTRL.busy is 0 %0d cycles after the start", text, cycles - 1));
+    bist_busy_after(mask, cycles, busy);
+    if (busy !== 1'b0) fail($sformatf("%s: BIST_CTRL.busy is still 1 %0d cycles after the start", text, cycles));
+    bist_expect_pass(mask[3:0], mask[4], text);
+    if (busy === 1'b0) note($sformatf("%s: busy for %0d cycles", text, cycles));
+  endtask
+
   // MBIST data register over the TAP
   task automatic tap_mbist(input logic [3:0] lanes, input bit sign, input bit start, output logic [7:0] status);
     logic [31:0] out;
@@ -1572,6 +1637,11 @@ module ess_tb;
     reg_write(BIST_CTRL_ADDR, 32'h0000_001F);
     bist_wait_reg("BIST after traffic");
     bist_expect_pass(4'hF, 1'b1, "BIST after traffic");
+
+    // time each BIST to the cycle
+    note("bist: length of a sign-buffer BIST and of a lane BIST, to the clk_core cycle");
+    bist_length(5'h10, SIGN_BIST_CYCLES, "sign-buffer BIST");
+    bist_length(5'h0F, LANE_BIST_CYCLES, "lane BIST");
   endtask
 
   // test: power sequence
@@ -1693,8 +1763,9 @@ module ess_tb;
   endtask
 
   // The cfg_clk side leaves reset two cycles after cfg_rst_n rises, through its
-  // synchronizer, so a request held across the release must take at least two cycles
-  // longer than the quickest request raised in the same phase of cfg_clk.
+  // synchronizer, and its handshake synchronizers, which restart as if the core were
+  // busy, take two cycles more. A request held across the release must therefore take
+  // at least four cycles longer than the quickest plain request.
   task automatic cfg_release_timing();
     int quickest, cycles;
     string held;
@@ -1721,7 +1792,7 @@ module ess_tb;
       cfg_rst_n = 1'b1;
       raw_write_wait(cycles);
       held = {held, $sformatf(" %0d", cycles)};
-      if (cycles < quickest + 2)
+      if (cycles < quickest + 4)
         fail($sformatf("request held across cfg_rst_n acknowledged %0d cycles after the release, a plain one after %0d",
                        cycles, quickest));
     end
