@@ -26,6 +26,8 @@ module ess_tb;
   localparam int MAX_BEATS          = 4096;
   localparam int LIB_FRAMES         = 80;
   localparam int MAX_SHIFT          = 8192;
+  localparam int RESPONSE_SHIFTS    = 1920;
+  localparam int RESPONSES          = 7;
 
   // BIST lengths in clk_core cycles, from the write that starts BIST to the first read
   // that sees BIST_CTRL.busy low
@@ -148,6 +150,9 @@ module ess_tb;
   bit           shift_in  [16][MAX_SHIFT];
   logic         shift_out [16][MAX_SHIFT];
   logic         capture_out [2][16][MAX_SHIFT];
+  logic [RESPONSE_SHIFTS-1:0] response_want [RESPONSES*16];
+  logic [RESPONSE_SHIFTS-1:0] response_seen [16];
+  bit           response_record = 1'b0;
 
   // clocks
   initial begin
@@ -2024,14 +2029,8 @@ module ess_tb;
       fail($sformatf("scan: only %0d of the 576 bits captured into trunk stage 2 reached scan_out", differ));
   endtask
 
-  // test: scan shift
-  task automatic test_scan();
-    int length [16];
-    int done, shifted, target, longest;
-    bit found;
-    note("scan: shift through every chain in test mode");
-    power_up();
-    repeat (4) @(negedge cfg_clk);
+  // stop the functional clocks and enter test mode with tck low, so no edge reaches a tree
+  task automatic scan_enter();
     judge_core = 1'b0;
     judge_cfg = 1'b0;
     core_run = 1'b0;
@@ -2041,6 +2040,137 @@ module ess_tb;
     @(negedge tck);
     if (pwr_vdds_en !== 1'b1) fail("pwr_vdds_en low in test mode");
     scan_en = 1'b1;
+  endtask
+
+  task automatic scan_leave();
+    scan_en = 1'b0;
+    @(negedge tck);
+    test_mode = 1'b0;
+    core_run = 1'b1;
+    cfg_run = 1'b1;
+    reset_all();
+  endtask
+
+  // the bench's own pattern generator, since the netlist runs reseed $urandom
+  function automatic logic [31:0] next_pattern(input logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // Shift a seeded pattern, its complement or zeros (seed 0) into every chain, with the
+  // functional inputs quiet, and record what leaves.
+  task automatic scan_fill(input logic [31:0] seed, input bit invert);
+    logic [31:0] state;
+    state = seed;
+    west_data = '0;
+    west_valid = 1'b0;
+    west_frame = 1'b0;
+    for (int c = 0; c < RESPONSE_SHIFTS; c++) begin
+      @(negedge tck);
+      scan_en = 1'b1;
+      state = next_pattern(state);
+      scan_in = invert ? ~state[15:0] : state[15:0];
+      @(posedge tck);
+      for (int i = 0; i < 16; i++) response_seen[i][c] = scan_out[i];
+    end
+  endtask
+
+  // Pulse a reset in the high phase of tck, so that no clock edge meets it. Test mode
+  // hands the pin to every flop it resets.
+  task automatic scan_reset_pulse(input bit core);
+    #1;
+    if (core) rst_n = 1'b0;
+    else cfg_rst_n = 1'b0;
+    #2;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic scan_capture_edge();
+    @(negedge tck);
+    scan_en = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // compare what the chains shifted out with the stored response, or print it with +scan_record
+  task automatic scan_response_check(input int response, input string what);
+    int bad, first;
+    bad = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (response_record) begin
+        $display("scan response %0d chain %0d %h", response, i, response_seen[i]);
+        continue;
+      end
+      if (response_seen[i] === response_want[16 * response + i]) continue;
+      first = 0;
+      while (response_seen[i][first] === response_want[16 * response + i][first]) first++;
+      fail($sformatf("scan: %s, chain %0d differs from the stored response from shift %0d on", what, i, first));
+      bad++;
+    end
+    if (bad == 0 && !response_record) note($sformatf("scan: %s matches the stored response", what));
+  endtask
+
+  // Compare seven responses with those of the RTL in tests/cases/scan_response.hex: the
+  // state in the middle of a BIST, a seeded pattern and its complement after a pulse of
+  // rst_n, two more after a pulse of cfg_rst_n, and two patterns after one capture edge
+  // each. A pulse must set every flop that has a reset and leave the others as shifted.
+  // Every flop and macro word must be known first, so the chains are flushed with zeros,
+  // the block is reset and powered up, and BIST rewrites every macro before the state is
+  // taken.
+  task automatic scan_responses();
+    for (int n = 0; n < RESPONSES * 16; n++) response_want[n] = '1;
+    response_record = $test$plusargs("scan_record");
+    if (!response_record) begin
+      $readmemh("tests/cases/scan_response.hex", response_want);
+      for (int n = 0; n < RESPONSES * 16; n++)
+        if (response_want[n] === '1 || $isunknown(response_want[n])) begin
+          fail("tests/cases/scan_response.hex missing or short");
+          break;
+        end
+    end
+    note("scan: flush the chains, reset, power up and start BIST");
+    scan_enter();
+    scan_fill(32'd0, 1'b0);
+    scan_leave();
+    power_up();
+    reg_write(BIST_CTRL_ADDR, 32'h0000_001F);
+    repeat (80) @(negedge cfg_clk);
+    scan_enter();
+    note("scan: state in the middle of a BIST, then resets and captures");
+    scan_fill(32'h2545_F491, 1'b0);
+    scan_response_check(0, "state in the middle of a BIST");
+    scan_reset_pulse(1'b1);
+    scan_fill(32'h2545_F491, 1'b1);
+    scan_response_check(1, "pattern after a pulse of rst_n");
+    scan_reset_pulse(1'b1);
+    scan_fill(32'h9E37_79B9, 1'b0);
+    scan_response_check(2, "complement after a pulse of rst_n");
+    scan_reset_pulse(1'b0);
+    scan_fill(32'h9E37_79B9, 1'b1);
+    scan_response_check(3, "pattern after a pulse of cfg_rst_n");
+    scan_reset_pulse(1'b0);
+    scan_fill(32'h3C6E_F372, 1'b0);
+    scan_response_check(4, "complement after a pulse of cfg_rst_n");
+    scan_capture_edge();
+    scan_fill(32'h510E_527F, 1'b0);
+    scan_response_check(5, "capture of a seeded pattern");
+    scan_capture_edge();
+    scan_fill(32'd0, 1'b0);
+    scan_response_check(6, "capture of a second pattern");
+  endtask
+
+  // test: scan shift
+  task automatic test_scan();
+    int length [16];
+    int done, shifted, target, longest;
+    bit found;
+    note("scan: shift through every chain in test mode");
+    power_up();
+    repeat (4) @(negedge cfg_clk);
+    scan_responses();
+    note("scan: chain lengths with the functional inputs changing");
     for (int i = 0; i < 16; i++) length[i] = -1;
     shifted = 0;
     target = 2400;
@@ -2081,12 +2211,7 @@ module ess_tb;
       if (length[i] > longest) longest = length[i];
     end
     if (done == 16) scan_capture(longest + 1, shifted);
-    scan_en = 1'b0;
-    @(negedge tck);
-    test_mode = 1'b0;
-    core_run = 1'b1;
-    cfg_run = 1'b1;
-    reset_all();
+    scan_leave();
     reg_expect(ID_ADDR, CHIP_ID, '1, "ID after scan test");
     reg_expect(MODE_ADDR, 32'h0, '1, "MODE after scan test and reset");
   endtask
@@ -2146,7 +2271,7 @@ module ess_tb;
   // watchdog
   initial begin
     int limit_us;
-    limit_us = 200;
+    limit_us = 400;
     void'($value$plusargs("watchdog_us=%d", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
