@@ -89,23 +89,79 @@ Mutants and bench time
 ----------------------
 
 The mutants check draws the same mutants as before, because the RTL did not
-change, and both levels stay above the bars (85% of 30 and 70% of 20).
+change. The top's eight survivors of the earlier run are now all caught, by
+the runs in the table below. Both levels were already above the bars (85% of
+30 and 70% of 20).
 
 =========  ==========  ===========  ===============  ================
 Level      All before  All after    Control before   Control after
 =========  ==========  ===========  ===============  ================
-ess_lane   27 of 30    27 of 30     18 of 20         19 of 20
-ess_top    27 of 30    27 of 30     15 of 20         15 of 20
+ess_lane   27 of 30    not rerun    19 of 20         not rerun
+ess_top    27 of 30    30 of 30     15 of 20         20 of 20
 =========  ==========  ===========  ===============  ================
 
-The lane's control survivor at ``ess_lane_table_port.sv:138``, which stages
-the request's data for every operation, is now caught by the double read of
-the staged slices. At the top, the mutants check ran 1,874 s on 2 cores.
+The after row comes from ``signoff run signoff/ess_top.toml --only
+mutants,bench,coverage -j 2``, which passed all three checks (mutants
+1,053 s, bench 184 s, coverage 180 s, with lines and branches still at
+100%). Mutant 20, an inverted address bit of one count macro, stays set
+aside by the check's rule. The lane's mutants were not run again, and its
+bench passed with ``--only design,bench``.
 
-The eleven runs took 25.5 s together in the simulator at the lane's sign-off
-and 30.1 s at the top's, which ran beside the mutant builds, against 29.1 s
-before. Run ``tables`` grew from 34 to 37 us of simulated time, and runs
-``tap`` and ``resets`` by about 1 to 2 us each.
+======  =========================================================  ======  =============================================
+Mutant  Change                                                     Run     Check that fails
+======  =========================================================  ======  =============================================
+4       ``compared_segment`` of one accountant never reset         scan    response after a pulse of ``rst_n``
+12      sign-buffer BIST without reads in elements 1 to 4          bist    sign-buffer BIST length
+26      first stage of the ``cfg_rst_n`` synchronizer never reset  resets  request held across the ``cfg_rst_n`` release
+92      lane 0's table port loads its engine number every cycle    scan    response after a capture edge
+95      sign-buffer BIST busy without its three-cycle tail         bist    sign-buffer BIST length
+101     sign-buffer BIST reading and writing in element 5          bist    sign-buffer BIST length
+105     lane 2's BIST drain counter set at each element end        scan    state in the middle of a BIST
+108     the distributor's ``in_frame_q`` never reset               scan    response after a pulse of ``rst_n``
+======  =========================================================  ======  =============================================
+
+Four of them change only the length of a BIST or of a reset release, by 1 to
+256 ``clk_core`` cycles or by one ``cfg_clk`` cycle, which the bench had not
+measured. Run ``bist`` now times a sign-buffer BIST and a lane BIST to the
+cycle. It locks ``cfg_clk`` to ``clk_core`` (8 cycles a period) so that the
+write that starts BIST and a later read of BIST_CTRL meet the crossing in
+the same phase, and places the read an exact number of cycles after the
+write. BIST_CTRL.busy must read 1 one cycle before the end and 0 at the end:
+647 cycles for the sign buffer alone and 2,569 for the four lanes. Mutant 12
+ends 256 cycles early, 95 three cycles early and 101 64 cycles late. Run
+``resets`` now asks that a request held across the ``cfg_rst_n`` release be
+acknowledged at least four ``cfg_clk`` cycles later than the quickest plain
+request, two for the reset synchronizer and two for the handshake
+synchronizers, which restart as if the core were busy. The bench saw 8
+against 4, and mutant 26 gives 7. The specification gives none of these
+lengths yet, so the bench holds those of the RTL.
+
+The other four show at no port in shaped or bypass mode, only through the
+scan chains. A core reset always lasts at least two clock edges behind its
+synchronizer, and the lanes are clocked in reset for 16 cycles of the power
+sequence, so a flop that lost its reset is reloaded from reset flops before
+the reset ends. Lane 0's table port uses its engine number only while an
+operation runs, and the register file changes that input only when an
+access executes, never during an operation. The lane BIST reads its drain
+counter only after its last element has set it. Run ``scan`` therefore now
+compares seven responses with those of the RTL in
+``tests/cases/scan_response.hex``: the state taken in the middle of a BIST,
+a seeded pattern and its complement after a pulse of ``rst_n`` between two
+``tck`` edges, the same after a pulse of ``cfg_rst_n``, and two patterns
+after one capture edge each. The chains are first flushed with zeros, and
+the block is reset, powered up and put through BIST, so every flop and macro
+word is known. ``make scan-response`` writes the file from the scan run with
+``+scan_record``, in the four-state simulator, which gave the same responses
+as Verilator. The same runs passed on the top's synthesized and final
+netlists from random and all-ones starts, and ``scan`` and ``bist`` on the
+lane's final netlist, in builds made like the check's gate runs outside it.
+Each new check was seen to fail on the mutants that it answers, run one at a
+time from the check's mutated netlist before the whole check.
+
+The eleven runs took 15.8 s together at the top's bench check, against
+13.4 s in the earlier run that left the eight survivors. Run ``scan`` grew from 63 to 217 us of simulated
+time (0.9 s to 3.3 s), ``bist`` from 29 to 34 us. The watchdog now allows
+400 us, because the scan run passes the earlier 200.
 
 Not checked
 -----------
