@@ -1,9 +1,4 @@
 # Static IR drop at 1.25 times the shaped mode's peak power
-#
-# make ir-peak simulates the workload on both final netlists, takes the power
-# of the busiest windows of its shaped traffic at the typical corner, scales
-# each level's sign-off drop from the workload's power to 1.25 times the peak
-# and adds the lane's drop to the top's on VDD_S and VSS.
 
 .PHONY: ir-peak ir-peak-test
 
