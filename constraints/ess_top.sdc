@@ -107,21 +107,18 @@ if {!([info exists ::env(LANE_VIEWS)] && $::env(LANE_VIEWS) eq "corners")} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets against the mean clock arrival at the registers, the east
-# outputs' against the clock at the port
+# Port budgets against the mean clock arrival at the registers
+# The DSP's tree is balanced at the leaves to the block's published insertion
+# delay, so its registers on both sides of the ports are clocked at this mean.
 source /opt/signoff/sdc.tcl
 if {!$test_clocks} {
     set core [at_mean_arrival clk_core]
     set_input_delay  {*}$core -max 300 $west_inputs
     set_input_delay  {*}$core -min 0 $west_inputs
+    set_output_delay {*}$core -max 270 $east_outputs
+    set_output_delay {*}$core -min 0 $east_outputs
     set_output_delay {*}$core -max 270 [get_ports pwr_vdds_en]
     set_output_delay {*}$core -min 0 [get_ports pwr_vdds_en]
-
-    # The customer's east budget counts from the clk_core edge at the port,
-    # so the east outputs are timed from the clock at the port, and their
-    # registers sit on an early branch of the tree.
-    set_output_delay -clock clk_core -max 270 $east_outputs
-    set_output_delay -clock clk_core -min 0 $east_outputs
 
     set cfg [at_mean_arrival cfg_clk]
     set_input_delay  {*}$cfg -max 2500 $reg_inputs
@@ -144,25 +141,24 @@ if {$test_clocks} {
     set_input_delay  {*}$test -min 0 $scan_inputs
 
     # Every register is on tck in the test modes, so the functional ports are
-    # timed against it too.
+    # timed against it too. The DSP's scan flops drive and capture them on a
+    # test clock balanced to the block's tck insertion, so each budget keeps
+    # its minimum of 0 against the test modes' mean.
     set shifted_inputs [get_ports {west_data* west_valid west_frame reg_req reg_we reg_addr* reg_wdata*}]
-    set shifted_outputs [get_ports {reg_ack reg_rdata* reg_err pwr_vdds_en}]
+    set shifted_outputs [get_ports {east_data* east_valid east_frame reg_ack reg_rdata* reg_err pwr_vdds_en}]
     set_input_delay  {*}$test -max 2500 $shifted_inputs
     set_input_delay  {*}$test -min 0 $shifted_inputs
     set_output_delay {*}$test -max 2500 $shifted_outputs
     set_output_delay {*}$test -min 0 $shifted_outputs
-
-    # The east port registers keep their early branch, so the east outputs
-    # are timed from tck at the port, as from clk_core in the functional modes.
-    set_output_delay -clock tck -max 2500 $east_outputs
-    set_output_delay -clock tck -min 0 $east_outputs
 } else {
-    # Scan inputs are idle in the functional modes. Synthesis can fold a scan
-    # multiplexer into a complex gate that case analysis does not cut, so a
-    # scan input is still timed into clk_core registers as a crossing: its
-    # delay is 0 to keep that bound meaningful.
+    # Scan inputs are idle in the functional modes. Synthesis folds some scan
+    # multiplexers into complex gates that case analysis does not cut, so the
+    # timer still sees paths from them. The equivalence proof of scan input
+    # independence (make scan-independence-top) shows that with test_mode and
+    # scan_en at 0 no register or output depends on a scan input.
     set_input_delay  {*}$test -max 0 $scan_inputs
     set_input_delay  {*}$test -min 0 $scan_inputs
+    set_false_path -from $scan_inputs
 
     # Scan outputs carry chain data only while scan_en shifts, which the
     # functional modes hold at 0. Their lockup latches open on the falling

@@ -5,6 +5,12 @@ design = "designs/ess_lane.json"
 [vars]
 build = "build"
 
+# Power and IR at the workload's steady shaped traffic, after the tables are
+# loaded: the window that the bench prints
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
+
 [files]
 synth = "$build/ess_lane/synth.v"
 def = "$build/ess_lane/final.def"

@@ -34,18 +34,16 @@ input_ns = [0.0, 0.0]
 name = "scan_out*"
 output_ns = [0.0, 2.5]
 
-# The constraints time the east outputs from the clk_core edge at the port,
-# as the east budget counts (specification, Clock tree), and the east port
-# registers sit on an early branch of the tree for it. The locked budget
-# counts from the mean register arrival, and only a locked file may move it.
-[[timing.offset]]
-name = ["u_datapath.u_east_port.east_data_q*", "u_datapath.u_east_port.east_valid_q*", "u_datapath.u_east_port.east_frame_q*"]
-reason = "the east port registers are clocked on an early branch, since the east outputs are timed from the clock at the port"
-
 [[timing.port]]
 name = "pwr_vdds_en"
 modes = ["shaped", "bypass"]
 output_ns = [0.0, 0.27]
+
+# Power and IR at the workload's steady shaped traffic, after the tables are
+# loaded: the window that the bench prints
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "$build/ess_top/synth.v"
