@@ -17,7 +17,6 @@ set root_buffer BUFx16f_ASAP7_75t_L
 set fast_buffer BUFx16f_ASAP7_75t_SL
 set lane_buffer BUFx12_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
-set east_limit 200.0
 set block [ord::get_db_block]
 
 proc driven_net {instance pin} {
@@ -49,16 +48,20 @@ proc repeat_wire {pins from to count name} {
   }
 }
 
-# put the clock mux beside the clk_core port, and buffer the port
-set port_box [[$block findBTerm clk_core] getBBox]
-set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set mux_x [expr {$die_width - 4.0}]
-set mux_y $port_y
-set mux_location [list $mux_x $mux_y]
+# put the clock mux at the die centre, where the trees start
+# clk_core and tck enter at the north and south ends of the channel, so each
+# runs half the die's height to the mux, and the test modes' insertion stays
+# as short as the functional one.
+set mux_x $centre_x
+set mux_y [expr {$spine_middle + 3.0}]
 $core_mux setLocation [dbu $mux_x] [dbu $mux_y]
 replace_cell $core_mux AO22x2_ASAP7_75t_SL
+
+# buffer clk_core down the channel to the mux
+set clock_x [ord::dbu_to_microns [[[$block findBTerm clk_core] getBBox] xMin]]
 insert_buffer -buffer_cell $fast_buffer -net [[$block findBTerm clk_core] getNet] \
-  -location [list [expr {$die_width - 1.5}] $port_y] -buffer_name clkbuf_port -net_name clknet_port
+  -location [list $clock_x [expr {$die_height - 2.0}]] -buffer_name clkbuf_port -net_name clknet_port
+repeat_wire [get_pins u_clk_core_mux.u_select/A1] [list $clock_x [expr {$die_height - 2.0}]] [list $mux_x $mux_y] 2 clkbuf_core
 detailed_placement
 
 # buffer tck from the south channel to both muxes
@@ -67,17 +70,7 @@ set tck_head [insert_buffer -buffer_cell $fast_buffer -load_pins [get_pins {u_cl
   -location [list $tck_x 2.0] -buffer_name clkbuf_tck -net_name clknet_tck]
 lassign [location_of [$block findInst u_cfg_clk_mux.u_select]] cfg_mux_x cfg_mux_y
 repeat_wire [get_pins u_cfg_clk_mux.u_select/B1] [list $tck_x 2.0] [list $cfg_mux_x $cfg_mux_y] 1 clkbuf_tck_cfg
-# The way to the clk_core mux runs up the channel and east along the spine,
-# since the lane between blocks the straight line.
-set tck_loads [get_pins u_clk_core_mux.u_select/B1]
-set corner_y [expr {$spine_bottom + 2.0}]
-foreach point [list [list [expr {$mux_x - 60}] $corner_y] [list [expr {$mux_x - 130}] $corner_y] \
-                    [list [expr {$tck_x + 2}] $corner_y] [list [expr {$tck_x + 2}] [expr {$corner_y * 0.6}]] \
-                    [list [expr {$tck_x + 2}] [expr {$corner_y * 0.25}]]] {
-  set buffer [insert_buffer -buffer_cell $fast_buffer -load_pins $tck_loads -location $point \
-    -buffer_name clkbuf_tck_core -net_name clknet_tck_core]
-  set tck_loads [get_pins [get_full_name $buffer]/A]
-}
+repeat_wire [get_pins u_clk_core_mux.u_select/B1] [list $tck_x 2.0] [list $mux_x $mux_y] 2 clkbuf_tck_core
 
 # find the registers at the ports
 proc registers_at {pins} {
@@ -90,155 +83,18 @@ proc registers_at {pins} {
   }
   lsort -unique $found
 }
-set east_cells [registers_at [get_fanin -to [get_ports {east_data* east_valid east_frame}] -startpoints_only]]
-
-# Sign-off holds the other port registers within 5% of the period of the mean
-# register arrival, which the early east branch pulls well ahead of the
-# spine, so they get a tree of their own that joins the spine's delay chain early.
-# The reset synchronizer joins them: its recovery paths into the early
-# branch and its removal paths into the spine want it between the two.
-set port_cells {}
-set east_resets [get_pins [lmap cell $east_cells { string cat $cell /RESETN }] -quiet]
-foreach cell [registers_at [concat \
+# The port registers sit on a tree of their own that joins the spine's delay
+# chain where they land nearest the mean register arrival, within the port
+# budgets' window. The east outputs count from that mean too.
+set port_cells [registers_at [concat \
     [get_fanout -from [get_ports {west_* scan_in*}] -endpoints_only] \
     [get_fanout -from [get_ports {rst_n pwr_vdds_good}] -endpoints_only -levels 2] \
-    [get_fanin -to [get_ports {pwr_vdds_en scan_out*}] -startpoints_only] \
-    [get_fanin -to $east_resets -startpoints_only]]] {
-  if {$cell ni $east_cells} { lappend port_cells $cell }
-}
-
-# put each east port register beside its port
-# Some also feed logic further in, and placement left them there.
-proc port_of {inst depth} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} { set net [[$inst findITerm Q] getNet] }
-  set pending [list $net]
-  for {set level 0} {$level < $depth && [llength $pending]} {incr level} {
-    set next {}
-    foreach net $pending {
-      foreach bterm [$net getBTerms] { return $bterm }
-      foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} $master]} {
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-    }
-    set pending $next
-  }
-  return ""
-}
-foreach name $east_cells {
-  set inst [$block findInst $name]
-  set port [port_of $inst 5]
-  if {$port eq ""} continue
-  lassign [$inst getLocation] x y
-  if {$x < [dbu [expr {$die_width - 60}]]} {
-    $inst setLocation [dbu [expr {$die_width - 10}]] [[$port getBBox] yMin]
-    puts "cts: [$inst getName] moved beside [$port getName]"
-  }
-}
-
-# Keep each east output's way to its port out of the logic further in
-# A buffer or inverter on the way may also drive logic further in (the scan
-# multiplexer of the next register in its chain, which stands beside the
-# merge register), and placement left it halfway between; a register moved
-# beside its port above left its way behind too. Such a cell moves beside its
-# register, and loads that then lie far from their driver are driven through
-# a buffer of their own.
-set side_buffer BUFx2_ASAP7_75t_SL
-set near_edge [dbu [expr {$die_width - 20}]]
-set far_load [dbu 30]
-set side_buffers 0
-set way_cells 0
-foreach port [$block getBTerms] {
-  if {![string match east_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
-  set net [$port getNet]
-  set next_pin ""
-  set way {}
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-    if {$driver eq ""} { error "cts: no driver on the way to [$port getName]" }
-    set inst [$driver getInst]
-    lappend way [list $inst $net $next_pin]
-    if {[$inst getName] in $east_cells} break
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      error "cts: [[$inst getMaster] getName] [$inst getName] on the way to [$port getName]"
-    }
-    set next_pin [$inst findITerm A]
-    set net [$next_pin getNet]
-  }
-  set register [lindex $way end 0]
-  lassign [$register getLocation] register_x register_y
-  set step 0
-  foreach entry $way {
-    lassign $entry inst net next_pin
-    if {$inst eq $register} continue
-    lassign [$inst getLocation] x y
-    if {$x < $near_edge} {
-      incr step
-      $inst setLocation [expr {$register_x + $step * [dbu 1.0]}] $register_y
-      incr way_cells
-    }
-  }
-  foreach entry $way {
-    lassign $entry inst net next_pin
-    lassign [$inst getLocation] x y
-    set side {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || $iterm eq $next_pin} continue
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      if {abs($load_x - $x) + abs($load_y - $y) > $far_load} {
-        lappend side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-    if {[llength $side]} {
-      insert_buffer -buffer_cell $side_buffer -load_pins [get_pins $side] \
-        -location [list [microns $x] [microns $y]] -buffer_name east_side -net_name east_side_net
-      incr side_buffers
-    }
-  }
-}
-puts "cts: east outputs, $way_cells cells moved beside their registers, $side_buffers buffers for loads far from their driver"
-
-# Put the core reset synchronizer beside the east port registers
-# Its recovery paths into the early east branch have the least time of all
-# its paths; those into the spine's late tree keep a wide margin from the
-# east edge, and the way back west only adds to their removal margin.
-# The cells between its last stage and its test multiplexer go with it.
-set sync_cells [lmap cell [get_cells u_control.u_rst_core_sync.*] { get_full_name $cell }]
-set sync_last [get_pins -of_objects [get_cells {u_control.u_rst_core_sync.second*}] -filter "direction == output"]
-set sync_out [get_pins u_control.u_rst_core_sync.u_test_select.u_select/Y]
-set after_last [lmap cell [get_fanout -from $sync_last -only_cells -levels 6] { get_full_name $cell }]
-foreach cell [lmap cell [get_fanin -to $sync_out -only_cells -levels 6] { get_full_name $cell }] {
-  if {$cell in $after_last && $cell ni $sync_cells} { lappend sync_cells $cell }
-}
-set moved_sync 0
-foreach name $sync_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "cts: no instance $name in the database" }
-  $inst setLocation [dbu [expr {$die_width - 30}]] [dbu $spine_middle]
-  incr moved_sync
-}
-puts "cts: $moved_sync cells of the core reset synchronizer moved beside the east port registers"
-detailed_placement
-
-# The registers that feed the east port registers launch from the spine's
-# late tree into the early branch, so they get a tree of their own that joins
-# the spine's delay chain halfway.
-set east_inputs [get_pins [lmap cell $east_cells { string cat $cell /D }]]
-set feeder_cells {}
-foreach cell [registers_at [get_fanin -to $east_inputs -startpoints_only]] {
-  if {$cell ni $east_cells && $cell ni $port_cells} { lappend feeder_cells $cell }
-}
+    [get_fanin -to [get_ports {east_data* east_valid east_frame pwr_vdds_en scan_out*}] -startpoints_only]]]
 
 # sort the core clock's loads
 set gates {}
 set tables {}
-set east_pins {}
 set port_pins {}
-set feeder_pins {}
 set spine_loads {}
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -248,25 +104,19 @@ foreach iterm [$core_net getITerms] {
     lappend gates $iterm
   } elseif {[[$inst getMaster] isBlock]} {
     lappend tables $iterm
-  } elseif {[$inst getName] in $east_cells} {
-    lappend east_pins $pin
   } elseif {[$inst getName] in $port_cells} {
     lappend port_pins $pin
-  } elseif {[$inst getName] in $feeder_cells} {
-    lappend feeder_pins $pin
   } else {
     lappend spine_loads $pin
   }
 }
-puts "cts: [llength $east_pins] east port registers, [llength $port_pins] other port registers,\
-  [llength $feeder_pins] registers feeding the east ones, [llength $spine_loads] spine registers, [llength $gates] lane clock gates, [llength $tables] sign tables"
+puts "cts: [llength $port_pins] port registers, [llength $spine_loads] spine registers, [llength $gates] lane clock gates, [llength $tables] sign tables"
 
 # take the lane gates and the tables off the core net until the register tree stands
 foreach iterm [concat $gates $tables] { $iterm disconnect }
 
-# give the spine and the other port registers heads of their own at the die's centre
-# The heads are cut from the core net while the trees are built, so the net
-# holds the east port registers alone.
+# give the spine and the port registers heads of their own at the die's centre
+# The heads are cut from the core net while the trees are built.
 proc branch_head {pins name} {
   set head [insert_buffer -buffer_cell $::root_buffer -load_pins [get_pins $pins] \
     -location [list $::centre_x [expr {$::spine_middle - 1.0}]] -buffer_name $name -net_name ${name}_net]
@@ -276,10 +126,28 @@ proc branch_head {pins name} {
 }
 set spine_head [branch_head $spine_loads clkbuf_spine]
 set port_head [branch_head $port_pins clkbuf_ports]
-set feeder_head [branch_head $feeder_pins clkbuf_feeders]
 set spine_net [[$spine_head findITerm Y] getNet]
 set port_net [[$port_head findITerm Y] getNet]
-set feeder_net [[$feeder_head findITerm Y] getNet]
+
+# give the TAP's registers a head of their own beside them
+# In the test modes every other register takes tck through a clock mux and
+# a whole tree, so the TAP's branch is delayed after the tree stands.
+set tap_pins {}
+set tap_x 0
+set tap_y 0
+foreach iterm [$tck_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq [get_full_name $tck_head]} continue
+  lappend tap_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [[$iterm getInst] getLocation] x y
+  set tap_x [expr {$tap_x + $x}]
+  set tap_y [expr {$tap_y + $y}]
+}
+set tap_location [list [microns [expr {$tap_x / [llength $tap_pins]}]] [microns [expr {$tap_y / [llength $tap_pins]}]]]
+set tap_head [insert_buffer -buffer_cell $root_buffer -load_pins [get_pins $tap_pins] -location $tap_location \
+  -buffer_name clkbuf_tap -net_name clknet_tap]
+set tap_head [$block findInst [get_full_name $tap_head]]
+set tap_net [[$tap_head findITerm Y] getNet]
+puts "cts: [llength $tap_pins] TAP registers at ([format %.1f [lindex $tap_location 0]], [format %.1f [lindex $tap_location 1]])"
 
 # move each lane gate beside its lane's clock pin
 set gate_of {}
@@ -314,49 +182,19 @@ set east_split [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_
   -location [list [dict get $gate_x east] $spine_middle] -buffer_name clkbuf_lanes_east -net_name clknet_lanes_east]
 
 # build the register trees
-clock_tree_synthesis -clk_nets [lmap net [list $core_net $spine_net $port_net $feeder_net $cfg_net $tck_net] { $net getName }] \
+clock_tree_synthesis -clk_nets [lmap net [list $spine_net $port_net $cfg_net $tap_net] { $net getName }] \
   -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 30 -max_slew 80
 
-# run the east branch on SLVT cells a size up
-# Its insertion counts into the east outputs' budget, which starts at the
-# clock port.
-foreach {from to} {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL} {
-  dict set east_size $from $to
-}
-set east_tree {}
-set pending [list $core_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $east_cells} {
-      lappend east_tree $inst
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
-foreach inst $east_tree {
-  set master [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast
-  if {[dict exists $east_size $master]} { set fast [dict get $east_size $master] }
-  if {$fast ne $master} { replace_cell $inst $fast }
-}
-puts "cts: east branch [llength $east_tree] buffers"
-
-# run the trunk west from the mux to the heads at the centre on M5 to M7
+# drive the heads from the mux on M5 to M7
 set trunk_head [odb::dbInst_create $block [[ord::get_db] findMaster $fast_buffer] clkbuf_trunk]
 $trunk_head setLocation [dbu [expr {$mux_x - 2.0}]] [dbu [expr {$mux_y + 1.0}]]
 $trunk_head setPlacementStatus PLACED
 [$trunk_head findITerm A] connect $core_net
 set trunk_net [odb::dbNet_create $block clknet_trunk]
 [$trunk_head findITerm Y] connect $trunk_net
-set heads [list $lane_head $spine_head $port_head $feeder_head]
+set heads [list $lane_head $spine_head $port_head]
 foreach head $heads { [$head findITerm A] connect $trunk_net }
-repeat_wire [get_pins [lmap head $heads { string cat [$head getName] /A }]] \
-  [list $mux_x $mux_y] [list $centre_x $spine_middle] 2 clkbuf_trunk
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_trunk* [$inst getName]]} { lappend trunk_nets [[[$inst findITerm Y] getNet] getName] }
@@ -434,9 +272,7 @@ proc mean_arrival {pins corner {clock clk_core}} {
 proc spread {} { format "%.1f to %.1f" [tcl::mathfunc::min {*}$::spread] [tcl::mathfunc::max {*}$::spread] }
 # The database escapes the brackets in names, the timer does not.
 set branch_of {}
-foreach cell $east_cells { dict set branch_of [string map {\\ {}} $cell] east }
 foreach cell $port_cells { dict set branch_of [string map {\\ {}} $cell] ports }
-foreach cell $feeder_cells { dict set branch_of [string map {\\ {}} $cell] feeders }
 proc spine_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -456,14 +292,11 @@ proc clock_figures {name} {
     set spine_spread [spread]
     set ports [mean_arrival [get_pins [lmap cell $::port_cells { string cat $cell /CLK }]] $corner]
     set port_spread [spread]
-    set east [mean_arrival [get_pins $::east_pins] $corner]
-    set east_spread [spread]
-    set feeders [mean_arrival [get_pins $::feeder_pins] $corner]
     set lanes [mean_arrival [lane_pins] $corner]
     set insertion [dict get $::lane_insertion $corner]
     set lane_registers [expr {$lanes + $insertion}]
-    puts [format "cts: %s %s spine %.1f ps (%s), port registers %.1f ps (%s), east %.1f ps (%s), east feeders %.1f ps, lane pins %.1f ps, lane registers %.1f ps" \
-      $name $corner $spine $spine_spread $ports $port_spread $east $east_spread $feeders $lanes $lane_registers]
+    puts [format "cts: %s %s spine %.1f ps (%s), port registers %.1f ps (%s), lane pins %.1f ps, lane registers %.1f ps" \
+      $name $corner $spine $spine_spread $ports $port_spread $lanes $lane_registers]
     foreach pin [lane_pins] {
       puts -nonewline [format " %s %.1f" [get_full_name $pin] [mean_arrival [list $pin] $corner]]
     }
@@ -471,7 +304,7 @@ proc clock_figures {name} {
     with_output_to_variable skew_text { report_clock_skew -scenes $corner -digits 1 }
     set stream [open $::reports/cts_${name}_clock_$corner.txt w]
     puts $stream $skew_text
-    puts $stream [format "spine %.1f east %.1f lane_pins %.1f lane_insertion %.1f" $spine $east $lanes $insertion]
+    puts $stream [format "spine %.1f ports %.1f lane_pins %.1f lane_insertion %.1f" $spine $ports $lanes $insertion]
     close $stream
   }
 }
@@ -512,43 +345,22 @@ for {set round 0} {$round < 24} {incr round} {
 }
 puts "cts: [expr {[llength $chain] - 1}] balance buffers ahead of the spine"
 
-# hang the feeders' tree on the chain halfway between the spine and the east branch, at SS
-set feeder_input [$feeder_head findITerm A]
-estimate_parasitics -placement
-set target [expr {([mean_arrival [spine_pins] ss] + [mean_arrival [get_pins $east_pins] ss]) / 2}]
-set best ""
-foreach net $chain {
-  $feeder_input disconnect
-  $feeder_input connect $net
-  estimate_parasitics -placement
-  set offset [expr {abs([mean_arrival [get_pins $feeder_pins] ss] - $target)}]
-  if {$best eq "" || $offset < $best_offset} { set best $net; set best_offset $offset }
-}
-$feeder_input disconnect
-$feeder_input connect $best
-puts [format "cts: east feeders on %s, %.1f ps from halfway at SS" [$best getName] $best_offset]
-
 # hang the port registers' tree on the chain where they land nearest the mean
-# The spine and the east branch stay where they are, so their means are read once.
+# The spine stays where it is, so its mean is read once.
 set fixed {}
 foreach corner {ss ff} {
   estimate_parasitics -placement
-  set spine [mean_arrival [spine_pins] $corner]
-  set spine_count [llength [spine_pins]]
-  set feeders [mean_arrival [get_pins $feeder_pins] $corner]
-  set spine [expr {($spine * $spine_count + $feeders * [llength $feeder_pins]) / ($spine_count + [llength $feeder_pins])}]
-  dict set fixed $corner [list $spine [expr {$spine_count + [llength $feeder_pins]}] \
-    [mean_arrival [get_pins $east_pins] $corner] [llength $east_pins]]
+  dict set fixed $corner [list [mean_arrival [spine_pins] $corner] [llength [spine_pins]]]
 }
 proc port_offset {} {
   estimate_parasitics -placement
   set worst 0
   set count [llength $::port_cells]
   foreach corner {ss ff} {
-    lassign [dict get $::fixed $corner] spine spine_count east east_count
+    lassign [dict get $::fixed $corner] spine spine_count
     set ports [mean_arrival [get_pins [lmap cell $::port_cells { string cat $cell /CLK }]] $corner]
-    set mean [expr {($spine * $spine_count + $ports * $count + $east * $east_count) / ($spine_count + $count + $east_count)}]
-    puts [format "cts:   %s spine %.1f, port registers %.1f, east %.1f, mean %.1f ps" $corner $spine $ports $east $mean]
+    set mean [expr {($spine * $spine_count + $ports * $count) / ($spine_count + $count)}]
+    puts [format "cts:   %s spine %.1f, port registers %.1f, mean %.1f ps" $corner $spine $ports $mean]
     set worst [expr {max($worst, abs($ports - $mean))}]
   }
   return $worst
@@ -603,6 +415,33 @@ foreach {cell step} {BUFx4_ASAP7_75t_L 12} {
 }
 puts "cts: $cfg_delays delay cells ahead of the cfg_clk tree"
 
+# delay the TAP's branch towards the test modes' mean
+# Sign-off holds the TAP's port registers within 5% of the tck period (500 ps)
+# of the mean register arrival in the test modes, where the spine, the lanes
+# and the cfg_clk registers all sit after the clock muxes. The branch is
+# brought to 250 ps ahead of the spine at SS, which leaves room at FF.
+set tap_list [get_pins $tap_pins]
+proc tap_gap {corner} {
+  read_top_constraints shift
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival $::spine_list $corner tck] - [mean_arrival $::tap_list $corner tck]}]
+  read_top_constraints shaped
+  return $gap
+}
+set tap_delays 0
+for {set round 0} {$round < 48} {incr round} {
+  set gap [tap_gap ss]
+  puts [format "cts: TAP registers lead the spine by %.1f ps in the shift mode at SS" $gap]
+  if {$gap < 250} break
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$tap_head getName]/A] \
+    -location [list [expr {[lindex $tap_location 0] + 1.2 * ($tap_delays % 16)}] [expr {[lindex $tap_location 1] + 0.3 * ($tap_delays / 16)}]] \
+    -buffer_name clkdly_tap -net_name clknet_dly_tap
+  incr tap_delays
+  detailed_placement
+}
+puts [format "cts: %d delay cells ahead of the TAP's tree, TAP registers lead the spine by %.1f ps at SS and %.1f ps at FF" \
+  $tap_delays [tap_gap ss] [tap_gap ff]]
+
 read_top_constraints shaped
 clock_figures balanced
 
@@ -644,9 +483,6 @@ puts "cts: $hold_cells hold cells"
 
 # report every mode, the shaped mode last
 clock_figures repaired
-set east [mean_arrival [get_pins $east_pins] ss]
-puts [format "cts: east port registers at %.1f ps at SS, limit %.0f ps, %s" $east $east_limit \
-  [expr {$east <= $east_limit ? "met" : "missed"}]]
 foreach mode {bypass shift capture shaped} {
   read_top_constraints $mode
   timing_figures ${mode}_repaired
@@ -654,7 +490,7 @@ foreach mode {bypass shift capture shaped} {
 report_checks -path_delay max -to [get_ports {east_data* east_valid east_frame}] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/cts_east_output.txt
 set east_path [lindex [find_timing_paths -path_delay max -scenes ss -to [get_ports {east_data* east_valid east_frame}]] 0]
-puts [format "cts: east outputs, setup slack at SS from the clock port %.1f ps" [expr {[$east_path slack] * 1e12}]]
+puts [format "cts: east outputs, setup slack at SS %.1f ps" [expr {[$east_path slack] * 1e12}]]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 report_design_area

@@ -12,7 +12,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7
 
 # Tie the ports to their edges: the data flow west to east along the spine,
-# the clock and register port into the north channel, test into the south one
+# the clocks and register port into the north channel, test into the south one
 proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -25,19 +25,18 @@ set channel_range [format "%.3f-%.3f" [expr {$lane_width + 0.5}] [expr {$east_x 
 set_io_pin_constraint -region left:$spine_range -pin_names [ports_matching {west_*}]
 set_io_pin_constraint -region right:$spine_range -pin_names [ports_matching {east_*}]
 set_io_pin_constraint -region top:$channel_range \
-  -pin_names [ports_matching {rst_n cfg_clk cfg_rst_n reg_* pwr_vdds_*}]
-# Put clk_core on the east edge in the middle of the east ports, so that the
-# east port registers' branch stays short. The trunk to the spine and the
-# lanes runs west from there.
-set clock_y [expr {($spine_bottom + $spine_top) / 2}]
-set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$clock_y - 0.5}] [expr {$clock_y + 0.5}]] -pin_names clk_core
+  -pin_names [ports_matching {clk_core rst_n cfg_clk cfg_rst_n reg_* pwr_vdds_*}]
 set_io_pin_constraint -region bottom:$channel_range \
   -pin_names [ports_matching {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]
 
 # Place the cells once without the pins, then the pins, then the cells again
-global_placement -skip_io -density 0.6
+# The spine's cells fill about 15% of it. At a target density of 0.6 the
+# control logic packed at the channel's mouth and the trunk under the sign
+# buffer, where M2 and M4 overflowed, so the target spreads them.
+set place_density 0.35
+global_placement -skip_io -density $place_density
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer every port that meets logic
 # Each port that switches needs a buffer of its own. Clock ports, whose

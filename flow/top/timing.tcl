@@ -134,6 +134,7 @@ proc pad_test_hold {modes margin rounds} {
     puts "pads: test-mode hold round $round, [dict size $misses] ends, [dict size $pads] pads, $refused refused"
     if {![dict size $pads]} break
   }
+  read_top_constraints shaped
   detailed_placement
   return $count
 }
