@@ -41,10 +41,11 @@ set sign_height [microns [$sign_master getHeight]]
 # the west edge, where the pins are, halfway between two pairs of M5 straps.
 set sign_pitch [expr {13 * $grid_pitch}]
 set sign_x [expr {floor(($east_x + 0.70 * $lane_width) / $grid_pitch) * $grid_pitch + $grid_pitch / 2}]
-# Stand them 10 rows above the middle. The east port and the south lanes'
-# realignment fill the lower half there, and the strip below overflowed first.
-set sign_y [expr {$spine_bottom + (round(($spine_height - $sign_height) / 2 / $row_height) + 10) * $row_height}]
-set sign_y [expr {round($sign_y / $grid_pitch) * $grid_pitch}]
+# Stand them against the north lanes. The south lanes' last channel has its
+# pins below them, and the east port and the realignment fill the lower half
+# there: with the macros 10 rows above the middle, the 14 um strip below them
+# overflowed on M2 and M4.
+set sign_y [expr {floor(($spine_top - 1.0 - $sign_height) / $grid_pitch) * $grid_pitch}]
 foreach inst $sign_macros {
   $inst setOrient R0
   $inst setLocation [dbu $sign_x] [dbu $sign_y]

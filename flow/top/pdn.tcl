@@ -79,7 +79,9 @@ proc horizontal_straps {layer width pitch offset} {
 # Upper grid: M7 straps over lanes, spine and channel, dense M8 and M9 meshes that carry no signals
 set m7_width 0.544
 set m7_pitch [setting M7_PITCH 10.8]
-set mesh_width [setting MESH_WIDTH 0.96]
+# M8 and M9 carry no signals, so their straps cover half of each layer: the
+# drop at the sign buffer came mostly from the mesh between the bumps.
+set mesh_width [setting MESH_WIDTH 1.6]
 set mesh_pitch [setting MESH_PITCH 3.0]
 set mesh_gap 1.0
 vertical_straps M7 $m7_width $m7_pitch 2.0 $mesh_gap VDD [setting CHANNEL_M7_PITCH 1.35]
@@ -118,11 +120,15 @@ add_pdn_connect -grid sign -layers {M4 M5}
 
 pdngen -dont_add_pins
 
-# Bumps at a 50 um pitch in a checkerboard of power and VSS, centred on the die and the spine and
-# mirrored about the channel, so that both ends of the spine get a VDD bump.
-# A bump is a supply pin made of the M9 straps under it, so the grid is fed over the bump's width.
+# Bumps at a 50 um pitch, centred on the die and the spine
+# The spine's row holds VDD bumps alone, so that every concentration of the
+# spine's current (the sign buffer, the port registers, the clock buffers)
+# has a VDD bump within 25 um. The rows over the lanes next to the spine are
+# VSS, 50 um from every spine cell, and the lanes' outer rows alternate VDD_S
+# and VSS. A bump is a supply pin made of the M9 straps under it, so the grid
+# is fed over the bump's width, half the pitch.
 set bump_pitch [setting BUMP_PITCH 50.0]
-set bump_size [setting BUMP_SIZE 16.0]
+set bump_size [setting BUMP_SIZE 25.0]
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {($lane_height + $spine_top) / 2}]
 set first_column [expr {-int(($centre_x - $bump_pitch / 2 - $bump_size / 2) / $bump_pitch) - 1}]
@@ -134,7 +140,13 @@ for {set column $first_column} {$centre_x + ($column + 0.5) * $bump_pitch + $bum
     set y [expr {$centre_y + $row * $bump_pitch}]
     set band [band_of [expr {$y - $bump_size / 2}] [expr {$y + $bump_size / 2}]]
     set half [expr {$column >= 0 ? $column : -$column - 1}]
-    set net [expr {($half + abs($row)) % 2 ? "VSS" : [power_net $band]}]
+    switch -- [expr {abs($row)}] {
+      0 { set net VDD }
+      1 { set net VSS }
+      2 { set net VDD_S }
+      default { set net [expr {($half + abs($row)) % 2 ? "VSS" : [power_net $band]}] }
+    }
+    if {$band ne "spine" && $net eq "VDD"} { error "pdn: a VDD bump at ($x, $y) lies outside the spine" }
     lappend bumps [list $net $x $y]
   }
 }
