@@ -337,14 +337,14 @@ check-floorplan-test:
 	@echo "check-floorplan-test: the bad lane was rejected"
 
 # Without the pending list, the placed top must fail its outline.
-check-outline-test: $(TOP_PLACED_DEF)
-	@if $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) \
+check-outline-test: $(LANE_LEF)
+	@if $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=tests/cases/top_outline_bad.def \
 	    CHECK_SETTINGS=flow/lane/settings.tcl CHECK_PENDING=/dev/null $(ODB_RUN) $(CHECK_FLOORPLAN) \
 	    > $(BUILD)/check_outline.log 2>&1; then \
 	  echo "check-outline-test: the top passed with no pending list"; exit 1; fi
 	@grep "^check: FAIL outline" $(BUILD)/check_outline.log || \
 	  { echo "check-outline-test: no outline failure"; tail -5 $(BUILD)/check_outline.log; exit 1; }
-	@echo "check-outline-test: the 1.32:1 outline fails without its pending row"
+	@echo "check-outline-test: the 1.77:1 outline of tests/cases/top_outline_bad.def fails"
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR) $(BUILD)/check_floorplan_bad.log
@@ -426,7 +426,8 @@ include flow/ir_peak.mk
 # time), and the project's own checks on the final layouts. Every step runs;
 # the target fails if any of them failed, and names them.
 SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top \
-                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final check-floorplan check-slack vt-share ir-peak
+                 sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
+                 check-floorplan check-slack vt-share ir-peak
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
 	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS)
@@ -443,5 +444,6 @@ signoff:
 # Everything that continuous integration runs, cheapest first
 ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test ir-peak-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
-    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final
+    check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
+    scan-independence-lane scan-independence-top
 	@echo "ci: PASS"
