@@ -6,18 +6,18 @@ ess_lane,bench_power_end_ns,28246
 ess_lane,bench_power_start_ns,26916
 ess_lane,bench_power_window_cycles,1964
 ess_lane,bench_shaped_latency_cycles,34
-ess_lane,cell_area_um2,5099.31
-ess_lane,core_area_um2,36963.1
-ess_lane,die_area_um2,36963.1
+ess_lane,cell_area_um2,5056.93
+ess_lane,core_area_um2,37549.2
+ess_lane,die_area_um2,37549.2
 ess_lane,excepted_endpoints,8
 ess_lane,exceptions,7
-ess_lane,hold_slack_ns,0.006097
+ess_lane,hold_slack_ns,0.005103
 ess_lane,period_ns,0.6779
-ess_lane,power_mw,146.276
-ess_lane,setup_slack_ns,0.017144
+ess_lane,power_mw,146.235
+ess_lane,setup_slack_ns,0.014966
 ess_lane,synth_cells,31411
 ess_lane,timed_endpoints,29777
-ess_lane,wire_length_um,426155
+ess_lane,wire_length_um,418206
 ess_top,bench_bypass_latency_cycles,5
 ess_top,bench_cycles,42126
 ess_top,bench_labels_per_cycle,192
