@@ -79,9 +79,7 @@ proc horizontal_straps {layer width pitch offset} {
 # Upper grid: M7 straps over lanes, spine and channel, dense M8 and M9 meshes that carry no signals
 set m7_width 0.544
 set m7_pitch [setting M7_PITCH 10.8]
-# M8 and M9 carry no signals, so their straps cover half of each layer: the
-# drop at the sign buffer came mostly from the mesh between the bumps.
-set mesh_width [setting MESH_WIDTH 1.6]
+set mesh_width [setting MESH_WIDTH 0.96]
 set mesh_pitch [setting MESH_PITCH 3.0]
 set mesh_gap 1.0
 vertical_straps M7 $m7_width $m7_pitch 2.0 $mesh_gap VDD [setting CHANNEL_M7_PITCH 1.35]
