@@ -331,7 +331,11 @@ Lane reset       the lane's control flops                        tables
 ===============  ==============================================  =========================
 
 The outcomes at the ports are those of the Heaven-ESS interface (section
-Resets). The sequencer drives one reset and one clock enable for each lane,
+Resets). A request held high across the release of ``cfg_rst_n`` is accepted
+at the fifth rising ``cfg_clk`` edge after ``cfg_rst_n`` rises: two edges for
+the reset synchronizer and two for the handshake synchronizers, which restart
+as if the core were busy. A request to an idle port is accepted at the first
+edge. The sequencer drives one reset and one clock enable for each lane,
 and all four move together. In test mode each synchronizer's output is replaced
 by its reset pin and the lane resets follow ``rst_n``. A shifted pattern
 then cannot fire a reset.
@@ -453,6 +457,21 @@ macros in the spine. The lane controllers and the spine's controller run at
 ``clk_core`` speed and report a done bit and a fail bit for each macro. The
 arbitration and the refusal rules are given in the Heaven-ESS interface
 (section Memory BIST). BIST overwrites the tables.
+
+A run takes a fixed number of ``clk_core`` cycles, counted from the cycle in
+which the BIST_CTRL write that starts it takes effect. A register read or
+write takes effect the same number of cycles after the ``cfg_clk`` edge that
+accepts it.
+
+=====================  ===================  ===========================
+Run                    Busy still reads 1   Busy reads 0 from
+=====================  ===================  ===========================
+Sign buffer alone      646 cycles later     647 cycles later
+Lanes (mask 0xF)       2,568 cycles later   2,569 cycles later
+=====================  ===================  ===========================
+
+The sign buffer's run is 640 March C- operations, a 3-cycle tail and the
+arbiter. The lanes' run is 2,560 operations, a 4-cycle drain and the arbiter.
 
 TAP
 ~~~
@@ -825,18 +844,24 @@ bypass        Bypass with the lanes never powered, exact compare, latency, no
 modes         Mode changes both ways in mid-traffic, order, gaps and DROPS.
 framing       Framing errors in shaped and bypass mode, relock after the
               hold-off, earlier frames leave in full.
-resets        Each reset alone in mid-traffic and in mid-access, and an access
-              in the first cycle after each reset.
+resets        Each reset alone in mid-traffic and in mid-access, an access
+              in the first cycle after each reset, and a request held across
+              the release of ``cfg_rst_n``, acknowledged at least 4
+              ``cfg_clk`` cycles after the quickest plain request.
 extreme       Indexes 0, 2^48 - 1 and shell boundaries.
 tables        Table load, readback of every lane and engine, refusals, and a
               bad parity bit seen by traffic.
-bist          BIST from both ports, same-cycle starts and every refusal, then
+bist          BIST from both ports, same-cycle starts and every refusal, the
+              run lengths of the sign buffer and the lanes to the cycle, then
               traffic again.
 power         Power sequence with a regulator model, including a power-up
               right after a power-down.
 scan          Shift through all 16 chains with the functional inputs changing,
-              chain lengths, no reset or supply output toggling, and a capture
-              of a random west word that must reach the shifted-out pattern.
+              chain lengths, no reset or supply output toggling, a capture
+              of a random west word that must reach the shifted-out pattern,
+              and seven stored responses (the state in mid-BIST, patterns
+              after an ``rst_n`` pulse, after a ``cfg_rst_n`` pulse and after
+              one capture edge each), which hold the frozen RTL's responses.
 tap           IDCODE, BYPASS and the instruction register's capture value.
 ============  ===================================================================
 
