@@ -152,13 +152,14 @@ if {$test_clocks} {
     set_output_delay {*}$test -min 0 $shifted_outputs
 } else {
     # Scan inputs are idle in the functional modes. Synthesis folds some scan
-    # multiplexers into complex gates that case analysis does not cut, so the
-    # timer still sees paths from them. The equivalence proof of scan input
-    # independence (make scan-independence-top) shows that with test_mode and
-    # scan_en at 0 no register or output depends on a scan input.
+    # multiplexers into complex gates that case analysis on scan_en does not
+    # cut, so the timer still sees paths from them. The equivalence proof of
+    # scan input independence (make scan-independence-top) shows that with
+    # test_mode and scan_en at 0 no register or output depends on a scan
+    # input, so holding them at 0 removes only paths that carry no data.
     set_input_delay  {*}$test -max 0 $scan_inputs
     set_input_delay  {*}$test -min 0 $scan_inputs
-    set_false_path -from $scan_inputs
+    set_case_analysis 0 $scan_inputs
 
     # Scan outputs carry chain data only while scan_en shifts, which the
     # functional modes hold at 0. Their lockup latches open on the falling

@@ -105,12 +105,14 @@ foreach iterm [$core_net getITerms] {
   } elseif {[[$inst getMaster] isBlock]} {
     lappend tables $iterm
   } elseif {[$inst getName] in $port_cells} {
-    lappend port_pins $pin
+    lassign [$inst getLocation] x y
+    dict lappend port_pins [expr {$x < [dbu $centre_x] ? "west" : "east"}] $pin
   } else {
     lappend spine_loads $pin
   }
 }
-puts "cts: [llength $port_pins] port registers, [llength $spine_loads] spine registers, [llength $gates] lane clock gates, [llength $tables] sign tables"
+puts "cts: [llength [dict get $port_pins west]] west and [llength [dict get $port_pins east]] east port registers,\
+  [llength $spine_loads] spine registers, [llength $gates] lane clock gates, [llength $tables] sign tables"
 
 # take the lane gates and the tables off the core net until the register tree stands
 foreach iterm [concat $gates $tables] { $iterm disconnect }
@@ -125,9 +127,15 @@ proc branch_head {pins name} {
   return $inst
 }
 set spine_head [branch_head $spine_loads clkbuf_spine]
-set port_head [branch_head $port_pins clkbuf_ports]
+# The port registers lie at both ends of the spine, 500 um apart, so each
+# half has a tree of its own; one tree over both left 25 west registers
+# 35 ps ahead of the mean.
+set port_heads {}
+foreach side {west east} {
+  dict set port_heads $side [branch_head [dict get $port_pins $side] clkbuf_ports_$side]
+}
 set spine_net [[$spine_head findITerm Y] getNet]
-set port_net [[$port_head findITerm Y] getNet]
+set port_nets [lmap head [dict values $port_heads] { [[$head findITerm Y] getNet] getName }]
 
 # give the TAP's registers a head of their own beside them
 # In the test modes every other register takes tck through a clock mux and
@@ -182,7 +190,7 @@ set east_split [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_
   -location [list [dict get $gate_x east] $spine_middle] -buffer_name clkbuf_lanes_east -net_name clknet_lanes_east]
 
 # build the register trees
-clock_tree_synthesis -clk_nets [lmap net [list $spine_net $port_net $cfg_net $tap_net] { $net getName }] \
+clock_tree_synthesis -clk_nets [concat [lmap net [list $spine_net $cfg_net $tap_net] { $net getName }] $port_nets] \
   -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 30 -max_slew 80
 
@@ -193,7 +201,7 @@ $trunk_head setPlacementStatus PLACED
 [$trunk_head findITerm A] connect $core_net
 set trunk_net [odb::dbNet_create $block clknet_trunk]
 [$trunk_head findITerm Y] connect $trunk_net
-set heads [list $lane_head $spine_head $port_head]
+set heads [concat [list $lane_head $spine_head] [dict values $port_heads]]
 foreach head $heads { [$head findITerm A] connect $trunk_net }
 set trunk_nets {}
 foreach inst [$block getInsts] {
@@ -345,39 +353,71 @@ for {set round 0} {$round < 24} {incr round} {
 }
 puts "cts: [expr {[llength $chain] - 1}] balance buffers ahead of the spine"
 
-# hang the port registers' tree on the chain where they land nearest the mean
-# The spine stays where it is, so its mean is read once.
+# hang each half's port tree on the chain where it lands nearest the mean
+# The spine stays where it is, so its mean is read once. Each half is hung
+# twice, since the mean moves with the other half.
 set fixed {}
 foreach corner {ss ff} {
   estimate_parasitics -placement
   dict set fixed $corner [list [mean_arrival [spine_pins] $corner] [llength [spine_pins]]]
 }
-proc port_offset {} {
+proc port_offset {side} {
   estimate_parasitics -placement
   set worst 0
-  set count [llength $::port_cells]
   foreach corner {ss ff} {
-    lassign [dict get $::fixed $corner] spine spine_count
-    set ports [mean_arrival [get_pins [lmap cell $::port_cells { string cat $cell /CLK }]] $corner]
-    set mean [expr {($spine * $spine_count + $ports * $count) / ($spine_count + $count)}]
-    puts [format "cts:   %s spine %.1f, port registers %.1f, mean %.1f ps" $corner $spine $ports $mean]
-    set worst [expr {max($worst, abs($ports - $mean))}]
+    lassign [dict get $::fixed $corner] sum count
+    set sum [expr {$sum * $count}]
+    foreach half {west east} {
+      set pins [dict get $::port_pins $half]
+      set means($half) [mean_arrival [get_pins $pins] $corner]
+      set sum [expr {$sum + $means($half) * [llength $pins]}]
+      incr count [llength $pins]
+    }
+    set mean [expr {$sum / $count}]
+    puts [format "cts:   %s west %.1f, east %.1f, mean %.1f ps" $corner $means(west) $means(east) $mean]
+    set worst [expr {max($worst, abs($means($side) - $mean))}]
   }
   return $worst
 }
-set port_input [$port_head findITerm A]
-set best ""
-foreach net [lreverse $chain] {
+foreach side {west east west east} {
+  set port_input [[dict get $port_heads $side] findITerm A]
+  set best ""
+  foreach net [lreverse $chain] {
+    $port_input disconnect
+    $port_input connect $net
+    set offset [port_offset $side]
+    if {$best eq "" || $offset < $best_offset} { set best $net; set best_offset $offset }
+  }
   $port_input disconnect
-  $port_input connect $net
-  set offset [port_offset]
-  puts [format "cts: port registers on %s, %.1f ps from the mean at worst" [$net getName] $offset]
-  if {$best eq "" || $offset < $best_offset} { set best $net; set best_offset $offset }
+  $port_input connect $best
+  puts [format "cts: %s port registers on %s, %.1f ps from the mean at worst" $side [$best getName] $best_offset]
 }
-$port_input disconnect
-$port_input connect $best
 detailed_placement
-puts [format "cts: port registers on %s, %.1f ps from the mean at worst" [$best getName] [port_offset]]
+
+# delay a half that still leads the mean from the chain's last tap
+proc port_lead {side} {
+  estimate_parasitics -placement
+  lassign [dict get $::fixed ss] sum count
+  set sum [expr {$sum * $count}]
+  foreach half {west east} {
+    set pins [dict get $::port_pins $half]
+    set means($half) [mean_arrival [get_pins $pins] ss]
+    set sum [expr {$sum + $means($half) * [llength $pins]}]
+    incr count [llength $pins]
+  }
+  expr {$sum / $count - $means($side)}
+}
+foreach side {west east} {
+  set head [dict get $port_heads $side]
+  lassign [$head getLocation] head_x head_y
+  for {set delays 0} {$delays < 16 && [port_lead $side] > 8} {incr delays} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$head getName]/A] \
+      -location [list [expr {[microns $head_x] + 1.5 * ($delays + 1)}] [expr {[microns $head_y] - 1.0}]] \
+      -buffer_name clkdly_ports_$side -net_name clknet_dly_ports_$side
+    detailed_placement
+  }
+  puts [format "cts: %d delay cells ahead of the %s port registers, %.1f ps ahead of the mean at SS" $delays $side [port_lead $side]]
+}
 # delay the cfg_clk tree to the spine's insertion from tck
 # In the test modes tck drives both trees, and scan and capture paths cross
 # between them, so their registers are matched at SS in the shift mode. In

@@ -19,6 +19,10 @@ set eco_rounds 3
 # An end that holds by less than the margin is repaired too, so that a small
 # difference between this extraction and sign-off's cannot make it miss.
 set eco_hold_margin 3
+# Sign-off read a shift-mode scan path at FF 10.4 ps worse than this
+# extraction did, so the test modes' pads keep 15 ps. They sit on scan pins
+# that the functional modes cut, so the margin costs those modes nothing.
+set eco_test_hold_margin 15
 
 # count the modes and corners that miss setup at SS, or hold at either corner by the margin
 proc timing_misses {stage} {
@@ -27,8 +31,9 @@ proc timing_misses {stage} {
     read_top_constraints $mode
     report_mode_timing $stage $mode
     if {[sta::worst_slack -max -scene ss] < 0} { incr misses }
+    set margin [expr {$mode in {shift capture} ? $::eco_test_hold_margin : $::eco_hold_margin}]
     foreach corner $::top_corners {
-      if {[sta::worst_slack -min -scene $corner] < $::eco_hold_margin} { incr misses }
+      if {[sta::worst_slack -min -scene $corner] < $margin} { incr misses }
     }
   }
   read_top_constraints shaped
@@ -101,7 +106,7 @@ while {$misses && $round < $eco_rounds} {
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin $eco_hold_margin
-  set padded [pad_test_hold {shift capture} $eco_hold_margin 4]
+  set padded [pad_test_hold {shift capture} $eco_test_hold_margin 4]
   # The pads' delay can exceed its estimate on a shaped path; win it back
   # without taking out hold cells or pads.
   repair_timing -setup -skip_buffer_removal

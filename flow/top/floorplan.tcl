@@ -41,11 +41,13 @@ set sign_height [microns [$sign_master getHeight]]
 # the west edge, where the pins are, halfway between two pairs of M5 straps.
 set sign_pitch [expr {13 * $grid_pitch}]
 set sign_x [expr {floor(($east_x + 0.70 * $lane_width) / $grid_pitch) * $grid_pitch + $grid_pitch / 2}]
-# Stand them against the north lanes. The south lanes' last channel has its
+# Stand them near the north lanes. The south lanes' last channel has its
 # pins below them, and the east port and the realignment fill the lower half
 # there: with the macros 10 rows above the middle, the 14 um strip below them
-# overflowed on M2 and M4.
-set sign_y [expr {floor(($spine_top - 1.0 - $sign_height) / $grid_pitch) * $grid_pitch}]
+# overflowed on M2 and M4. A gap of 1.4 um above them overflowed on M2 as
+# well, and with no gap their M4 obstruction stands too close to the lanes',
+# so they stand 3.6 um below the lanes, which leaves 18 um below.
+set sign_y [expr {floor(($spine_top - 3.0 - $sign_height) / $grid_pitch) * $grid_pitch}]
 foreach inst $sign_macros {
   $inst setOrient R0
   $inst setLocation [dbu $sign_x] [dbu $sign_y]
