@@ -425,7 +425,7 @@ include flow/ir_peak.mk
 # the sign-off command on the lane and then on the top (one whole run at a
 # time), and the project's own checks on the final layouts. Every step runs;
 # the target fails if any of them failed, and names them.
-SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top \
+SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
                  check-floorplan check-slack vt-share ir-peak
 .PHONY: signoff signoff-lane signoff-top
@@ -442,7 +442,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test ir-peak-test scan-independence-test flat-reference-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test views-check-test ir-peak-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top

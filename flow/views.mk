@@ -7,7 +7,7 @@
 # resolved) and its pin order, and the power intent (UPF), which covers the
 # lanes' domain too.
 
-.PHONY: views pin-order-test
+.PHONY: views views-check views-check-test pin-order-test
 
 VIEWS_DIR        := $(BUILD)/views
 VIEWS_LOGS       := $(VIEWS_DIR)/logs
@@ -77,6 +77,60 @@ $(addprefix $(VIEWS_DIR)/ess_top_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_DI
 
 views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 	@echo "views: $(words $^) files in $(VIEWS_DIR)"
+
+# Comparison of the views with each level's sign-off
+# The lane's Liberty views are timed in a wrapper under the lane's sign-off
+# port constraints, and the top's netlist, parasitics and SDC views in one
+# session for each corner and mode, as at the sign-off. The sessions run in
+# OpenROAD, which counts port budgets from a reference pin as the sign-off
+# does. make views-check reads only what make views wrote, and fails on a
+# missing view.
+VIEWS_CHECK_DIR   := $(BUILD)/views_check
+VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff
+VIEWS_CHECK_ARGS   = --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) --lane-signoff $(VIEWS_SIGNOFF_DIR)/ess_lane \
+                     --top-signoff $(VIEWS_SIGNOFF_DIR)/ess_top --top-modes $(TOP_VIEW_MODES)
+
+# session: level, corner, mode, views, work folder
+define views_session
+VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_MODE=$(3) VIEWS_DIR=$(4) VIEWS_WORK=$(5) \
+  VIEWS_MACRO_LIBS="$(call macro_libs,$(TOP_MACROS))" VIEWS_MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS))" \
+  $(ODB_RUN) flow/views_timing.tcl
+endef
+
+views-check:
+	@missing=""; for view in $(LANE_HANDOFF) $(TOP_HANDOFF); do [ -s $$view ] || missing="$$missing $$view"; done; \
+	  if [ -n "$$missing" ]; then echo "views-check: FAIL missing views:$$missing"; exit 1; fi
+	@mkdir -p $(VIEWS_CHECK_DIR)/logs
+	@python3 flow/views_check.py prepare $(VIEWS_CHECK_ARGS)
+	@failed=""; for corner in $(VIEWS_CORNERS); do \
+	  echo "views-check: lane and top at $$corner (logs in $(VIEWS_CHECK_DIR)/logs)"; \
+	  log=$(VIEWS_CHECK_DIR)/logs/lane_$$corner.log; \
+	  $(call views_session,lane,$$corner,shaped,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) > $$log 2>&1 || failed="$$failed $$log"; \
+	  pids=""; for mode in $(TOP_VIEW_MODES); do \
+	    $(call views_session,top,$$corner,$$mode,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) \
+	      > $(VIEWS_CHECK_DIR)/logs/top_$${corner}_$$mode.log 2>&1 & pids="$$pids $$!:$$mode"; \
+	  done; \
+	  for job in $$pids; do wait $${job%%:*} || failed="$$failed $(VIEWS_CHECK_DIR)/logs/top_$${corner}_$${job#*:}.log"; done; \
+	done; \
+	for log in $$failed; do grep -h "FAIL\|rror" $$log || tail -5 $$log; done; \
+	[ -z "$$failed" ] || { echo "views-check: FAIL in$$failed"; exit 1; }
+	@python3 flow/views_check.py compare $(VIEWS_CHECK_ARGS) --summary $(VIEWS_CHECK_DIR)/summary.txt
+
+# The comparison must refuse a lane view written before the clock tree.
+VIEWS_BAD      := tests/cases/views_bad
+VIEWS_BAD_DIR  := $(BUILD)/views_check_bad
+VIEWS_BAD_ARGS  = --views $(VIEWS_BAD)/views --work $(VIEWS_BAD_DIR) --lane-signoff $(VIEWS_BAD)/signoff --corners ss --lane-modes
+views-check-test:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@echo "views-check-test: $(VIEWS_BAD) must fail"
+	@if { python3 flow/views_check.py prepare $(VIEWS_BAD_ARGS) && \
+	      $(call views_session,lane,ss,shaped,$(VIEWS_BAD)/views,$(VIEWS_BAD_DIR)) && \
+	      python3 flow/views_check.py compare $(VIEWS_BAD_ARGS) --summary $(VIEWS_BAD_DIR)/summary.txt; } \
+	    > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
+	  cat $(VIEWS_BAD_DIR)/check.log; echo "views-check-test: the bad views passed"; exit 1; fi
+	@grep "^views-check: FAIL lane ss: the view's clock window" $(VIEWS_BAD_DIR)/check.log || \
+	  { tail -20 $(VIEWS_BAD_DIR)/check.log; echo "views-check-test: no clock window failure"; exit 1; }
+	@echo "views-check-test: the bad views were rejected"
 
 # The pin order writer must refuse a pin that touches no edge.
 pin-order-test:
