@@ -47,14 +47,6 @@ from = ["pwr_vdds_good"]
 modes = ["shift", "capture"]
 reason = "Test entry requires VDD_S to be up, so pwr_vdds_good stays 1 through shift and capture, and isolation, which follows it in test mode, stays off"
 
-# Scan inputs in the functional modes
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_datapath.u_west_port.data_q"]
-modes = ["shaped", "bypass"]
-reason = "Test-mode path only. The west port's scan multiplexer, which synthesis folds into an OA222 that case analysis does not cut, passes west_data while scan_en is 0, so scan_in never reaches data_q in the functional modes"
-
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
