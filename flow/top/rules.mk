@@ -80,6 +80,31 @@ $(TOP_DIR)/ir_grid/summary.txt: $(TOP_DIR)/pdn.def $(LANE_LEF) flow/top/ir_grid.
 
 ir-grid-top: $(TOP_DIR)/ir_grid/summary.txt
 
+# static drop of a placed top at the measured power, fed at the bumps
+# The router gives each cell its power from the stage's database, and the
+# open solver, which sign-off's drop check also runs, solves the stage's DEF.
+# Neither is rebuilt here, so that a variant of bumps or straps leaves the
+# layout alone.
+IR_PLACED_STAGE ?= place
+IR_PLACED_OUT   ?= $(TOP_DIR)/ir_placed
+IR_LANE_MW      ?= 146.3
+IR_TOTAL_MW     ?= 631.3
+IR_PLACED_ENV    = IR_STAGE=$(IR_PLACED_STAGE) IR_DEF=$(TOP_DIR)/$(IR_PLACED_STAGE).def IR_OUT=$(IR_PLACED_OUT) \
+                   IR_LANE_MW=$(IR_LANE_MW) IR_TOTAL_MW=$(IR_TOTAL_MW) \
+                   $(foreach name,IR_BUMPS IR_M7_REGION IR_M7_REGION_X IR_SIGN_MACRO_MW IR_ACTIVITY IR_ACTIVITY_SCOPE,$(name)=$($(name)))
+
+.PHONY: ir-placed-top
+ir-placed-top:
+	@for file in $(TOP_DIR)/$(IR_PLACED_STAGE).odb $(TOP_DIR)/$(IR_PLACED_STAGE).def; do \
+	  test -f $$file || { echo "ir-placed-top: no $$file"; exit 1; }; done
+	@mkdir -p $(IR_PLACED_OUT) && rm -f $(IR_PLACED_OUT)/power.csv $(IR_PLACED_OUT)/summary.txt
+	@echo "ir-placed-top: $(IR_PLACED_OUT)/summary.txt (logs $(IR_PLACED_OUT)/*.log)"
+	@$(IR_PLACED_ENV) $(TOP_ENV) $(PNR_RUN:$(THREADS)=$(TOP_THREADS)) flow/top/ir_placed_power.tcl \
+	  > $(IR_PLACED_OUT)/power.log 2>&1 || { tail -30 $(IR_PLACED_OUT)/power.log; exit 1; }
+	@$(IR_PLACED_ENV) $(TOP_ENV) $(ODB_RUN) flow/top/ir_placed.tcl \
+	  > $(IR_PLACED_OUT)/solve.log 2>&1 || { tail -30 $(IR_PLACED_OUT)/solve.log; exit 1; }
+	@cat $(IR_PLACED_OUT)/summary.txt
+
 # picture of the placed top
 runs/ess_top_placed.png: $(TOP_DIR)/place.def flow/top/picture.tcl
 	@mkdir -p $(TOP_LOGS)
