@@ -284,10 +284,14 @@ macro's clock pin from its Liberty view, set it to the mean of this table
 rather than the earliest or the latest arrival.
 
 The Liberty views carry, for each clock pin and corner, the earliest and the
-latest arrival at the registers in the shaped mode (``min_clock_tree_path``
-and ``max_clock_tree_path``), and the SDC views name a register clock pin as
-each budget's reference. The test modes' mean, where ``tck`` passes the muxes
-and the whole tree, is in no Liberty view, so you take it from this table.
+latest arrival in the shaped mode over every clock pin that the pin drives,
+latches and SRAM macros included, without derates (``min_clock_tree_path``
+and ``max_clock_tree_path``). In the lane the earliest is a lockup latch and
+the latest an SRAM's clock pin, 21 to 34 ps after the last register, so the
+window is wider than the registers' spread. The SDC views name a register
+clock pin as each budget's reference. The test modes' mean, where ``tck``
+passes the muxes and the whole tree, is in no Liberty view, so you take it
+from this table.
 
 Mean clock arrival at the registers of ``ess_top``, in ps, from the clocks
 check of the top's whole sign-off on the layouts of 8e71ad6. That layout still
@@ -463,7 +467,9 @@ Views
 
 ``make views`` writes the hand-off views of both levels into ``build/views``
 from the final layouts, and ``make signoff`` runs it after building both
-levels. The lane's views are those from which the top is built.
+levels. The lane's views are those from which the top is built. ``make
+views-check`` compares the views with each level's sign-off, as the run
+record Hand-off views describes.
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +488,13 @@ levels. The lane's views are those from which the top is built.
    * - ``ess_top_ss.spef``, ``_tt``, ``_ff``
      - the final extraction; ASAP7 has one set of RC rules, so the three files are equal
    * - ``ess_top_shaped.sdc``, ``_bypass``, ``_shift``, ``_capture``
-     - the constraints of each mode, read on the final database and written out with each budget's reference pin resolved
+     - the constraints of each mode, read on the final database with the SS parasitics, one session a mode, and written out with each budget's reference pin resolved
    * - ``ess_top.pins``
      - the pin order (section Pins)
+   * - ``ess_top.upf``
+     - the power intent (section Domains and the UPF), which holds the lanes' domain
    * - ``ess_lane.*``
-     - the same for the lane, in the shaped, shift and capture modes
+     - the same for the lane, in the shaped, shift and capture modes, without a UPF of its own
 
 The SRAM macros (fakeram7_64x256, fakeram_256x64 and fakeregfile_64x64) ship
 LEF and Liberty only, so they are empty cells in both streams. Your stream
