@@ -83,6 +83,20 @@ set mesh_width [setting MESH_WIDTH 0.96]
 set mesh_pitch [setting MESH_PITCH 3.0]
 set mesh_gap 1.0
 vertical_straps M7 $m7_width $m7_pitch 2.0 $mesh_gap VDD [setting CHANNEL_M7_PITCH 1.35]
+
+# Add second M7 straps over the sign buffer
+# From x = 400 to 500 um each spine strap gets one of its own net a quarter
+# pitch east of it, which halves each net's pitch over the sign-buffer
+# macros and doubles the M6 pairs' vias there. It takes 190 M7 tracks over
+# the spine, as many as the straps already there.
+set m7_region {400.0 500.0}
+for {set x 2.0} {$x + $m7_pitch / 2 + $m7_width <= $die_width} {set x [expr {$x + $m7_pitch}]} {
+  foreach {net left} [list VDD $x VSS [expr {$x + $m7_pitch / 2}]] {
+    if {$left < [lindex $m7_region 0] || $left > [lindex $m7_region 1]} continue
+    set left [expr {$left + $m7_pitch / 4}]
+    strap $net M7 $left [expr {$lane_height + $mesh_gap / 2}] [expr {$left + $m7_width}] [expr {$spine_top - $mesh_gap / 2}]
+  }
+}
 horizontal_straps M8 $mesh_width $mesh_pitch 0.5
 vertical_straps M9 $mesh_width $mesh_pitch 0.5 $mesh_gap VDD_S
 
@@ -112,9 +126,14 @@ add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells ess_lane -name lane -voltage_domains CORE
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
-# Sign buffer macros: their M4 pins meet the spine's M5 straps
+# Sign buffer macros: their M4 pins meet M5 straps of their own
+# Each macro draws about 9 mW through thin M4 pin stripes, and at the spine's
+# 2.16 um strap pitch the drop along the stripes to the vias was most of the
+# top's worst drop, so the straps over the macros are 2.5 times denser.
 define_pdn_grid -macro -cells $sign_macro -name sign -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid sign -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid sign -layers {M4 M5}
+add_pdn_connect -grid sign -layers {M5 M6}
 
 pdngen -dont_add_pins
 
