@@ -13,7 +13,7 @@ ess_lane,excepted_endpoints,8
 ess_lane,exceptions,7
 ess_lane,hold_slack_ns,0.005103
 ess_lane,period_ns,0.6779
-ess_lane,power_mw,146.235
+ess_lane,power_mw,158.732
 ess_lane,setup_slack_ns,0.014966
 ess_lane,synth_cells,31411
 ess_lane,timed_endpoints,29777
