@@ -365,6 +365,8 @@ SIGNOFF        ?= signoff
 PENDING        := signoff/pending
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS    ?= $(THREADS)
+# --record writes the whole runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS   ?=
 
 .PHONY: ci check-model check-cases check-slack check-slack-test check-outline-test \
         signoff-function signoff-early-lane signoff-early-top
@@ -430,9 +432,9 @@ SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signof
                  check-floorplan check-slack vt-share ir-peak
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
-	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top:
-	$(SIGNOFF) run signoff/ess_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ess_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; \

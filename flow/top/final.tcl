@@ -23,6 +23,40 @@ set eco_hold_margin 3
 # extraction did, so the test modes' pads keep 15 ps. They sit on scan pins
 # that the functional modes cut, so the margin costs those modes nothing.
 set eco_test_hold_margin 15
+# The lanes' outputs into the realignment registers are timed through the
+# lanes' views, which flat timing of the lane netlists read up to 7 ps
+# optimistic at FF, so those ends keep 10 ps.
+set eco_lane_hold_margin 10
+
+# find the lanes' outputs into the spine that hold by less than the margin at FF
+proc lane_hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -from [get_pins u_lane*/amp_data*] \
+                    -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    dict set misses [get_full_name [get_property $path endpoint]] [expr {[$path slack] * 1e12}]
+  }
+  return $misses
+}
+
+# pad them ahead of their register, where the shaped setup slack pays for it
+proc pad_lane_hold {margin} {
+  set count 0
+  dict for {pin slack} [lane_hold_misses $margin] {
+    set need [expr {$margin - $slack}]
+    set pad [lindex $::hold_pads end]
+    foreach candidate $::hold_pads {
+      if {[lindex $candidate 1] >= $need} { set pad $candidate; break }
+    }
+    lassign $pad cell delay cost
+    if {[shaped_setup_slack $pin] < $cost + 10} {
+      puts [format "final: %s keeps %.1f ps of hold, no setup to spare" $pin $slack]
+      continue
+    }
+    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name lane_hold -net_name lane_hold_net]
+    incr count
+  }
+  return $count
+}
 
 # count the modes and corners that miss setup at SS, or hold at either corner by the margin
 proc timing_misses {stage} {
@@ -37,6 +71,7 @@ proc timing_misses {stage} {
     }
   }
   read_top_constraints shaped
+  if {[dict size [lane_hold_misses $::eco_lane_hold_margin]]} { incr misses }
   return $misses
 }
 
@@ -104,6 +139,7 @@ while {$misses && $round < $eco_rounds} {
   remove_fillers
   set before [layout_snapshot]
   global_route -start_incremental
+  set lane_padded [pad_lane_hold $eco_lane_hold_margin]
   repair_timing -setup
   repair_timing -hold -hold_margin $eco_hold_margin
   set padded [pad_test_hold {shift capture} $eco_test_hold_margin 4]
@@ -124,7 +160,7 @@ while {$misses && $round < $eco_rounds} {
   filler_placement $filler_cells
   global_connect
   global_route -end_incremental
-  puts "final: round $round, $padded test-mode pads, [llength $nets] nets to route again"
+  puts "final: round $round, $padded test-mode pads, $lane_padded pads on the lanes' outputs, [llength $nets] nets to route again"
 
   detailed_route -output_drc $reports/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   write_final

@@ -3,6 +3,20 @@
 proc read_top_constraints {mode} {
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
+  # read_sdc adds to what the session holds, so take back what another mode
+  # set: the bypass mode's cut lanes and held clamps, which hid every path
+  # from a lane in the modes read after it, and the functional modes' false
+  # path to the scan outputs.
+  if {$mode ne "bypass"} {
+    set lanes [get_cells -quiet {u_lane0 u_lane1 u_lane2 u_lane3}]
+    if {[llength $lanes]} { unset_disable_timing $lanes }
+    foreach cell [get_cells -quiet g_lane_clamp*] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "B"} { catch { unset_case_analysis $pin } }
+      }
+    }
+  }
+  if {$mode in {shift capture}} { unset_path_exceptions -to [get_ports scan_out*] }
   read_sdc $::env(TOP_SDC)
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
