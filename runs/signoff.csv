@@ -25,16 +25,17 @@ ess_top,bench_power_end_ns,28246
 ess_top,bench_power_start_ns,26916
 ess_top,bench_power_window_cycles,1964
 ess_top,bench_shaped_latency_cycles,34
-ess_top,cell_area_um2,3892.96
-ess_top,core_area_um2,175364
-ess_top,die_area_um2,175364
-ess_top,excepted_endpoints,9342
-ess_top,exceptions,13
-ess_top,hold_slack_ns,-0.024714
+ess_top,cell_area_um2,3732.84
+ess_top,core_area_um2,179118
+ess_top,die_area_um2,179118
+ess_top,die_aspect,1.4606
+ess_top,excepted_endpoints,9172
+ess_top,exceptions,14
+ess_top,hold_slack_ns,0.008154
 ess_top,max_delays_ns,5.6779
 ess_top,period_ns,0.6779
-ess_top,power_mw,631.326
-ess_top,setup_slack_ns,0.001951
+ess_top,power_mw,707.16
+ess_top,setup_slack_ns,0.010095
 ess_top,synth_cells,15490
-ess_top,timed_endpoints,33060
-ess_top,wire_length_um,635636
+ess_top,timed_endpoints,33007
+ess_top,wire_length_um,640579
