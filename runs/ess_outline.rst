@@ -40,8 +40,8 @@ at the channel's mouth and overflowed M2 and M4 there.
 Before and after
 ----------------
 
-Figures from the first pass (commit 8e71ad6 layouts) and from the flow's runs
-in this record; sign-off figures are in the run table.
+Figures from the first pass (commit 8e71ad6 layouts) and from ``make signoff``
+in a clean clone of commit 2b551a0 (run table, run 50).
 
 ==============================  ==========================  ==========================
 Figure                          Before                      After
@@ -55,8 +55,9 @@ Lane global route WNS           -15.4 ps                    +6.6 ps
 Lane routed WNS (flow)          +8.9 ps                     +16.8 ps
 Top die                         481.464 x 364.230 um        511.488 x 350.190 um
 Top area, aspect                175,364 um2, 1.32:1         179,118 um2, 1.46:1
-Top placed WNS (ideal clocks)   +59.2 ps                    see run table
-Top global-route overflow       24 tracks                   see run table
+Top placed WNS (ideal clocks)   +59.2 ps                    +57.5 ps
+Top global-route overflow       24 tracks                   2 tracks
+Top setup at sign-off (SS)      +2.0 ps                     +10.1 ps
 ==============================  ==========================  ==========================
 
 Not checked

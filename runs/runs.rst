@@ -42,6 +42,28 @@ Run  Level     Change                                    Stage        WNS (ps)  
 26   ess_top   ports buffered, TT hold, slew repair      final        +2.4      0          -19.4     0 markers        --         ess_top_route.rst
 27   both      flat timing of run 26 with the lane       flat         -79.1     --         +1.7      --               --         flat_timing.rst
 28   ess_top   whole sign-off of run 26, commit 8e71ad6  sign-off     +2.4      0          -24.7     0 DRC            --         signoff.csv
+29   ess_lane  250.1 x 150.1 um outline, setup round     clock tree   +12.3     0          -10.5     --               61.3%      ess_outline.rst
+30   ess_lane  same, global route                        global rt.   +6.6      0          +6.1      15 tracks        --         ess_outline.rst
+31   ess_lane  same, routed repair                       final        +16.8     0          +4.4      0 markers        61.6%      ess_outline.rst
+32   ess_lane  whole sign-off of run 31, commit 075de2a  sign-off     +15.0     0          +5.1      0 DRC            61.6%      signoff_runs.rst
+33   ess_top   new outline, root at the die centre       clock tree   +24.3     0          +5.0      --               --         ess_outline.rst
+34   ess_top   same, spine density 0.6                   global rt.   +28.1     0          +11.5     29 tracks        --         ess_outline.rst
+35   ess_top   run 34 routed                             final        +42.2     0          +3.5      0 markers        --         ess_outline.rst
+36   ess_top   spine density 0.35 (trial)                global rt.   +32.2     0          -0.4      18 tracks        --         ess_outline.rst
+37   ess_top   sign buffer against north lanes (trial)   global rt.   +28.0     0          +5.5      3 tracks         --         ess_outline.rst
+38   ess_top   M8 and M9 straps 1.3 um wide              detail rt.   --        --         --        1,232 markers    --         signoff_runs.rst
+39   ess_top   run 37 routed, 0.96 um straps             final        +52.0     0          +3.2      0 markers        --         signoff_runs.rst
+40   ess_top   sign buffer 3.6 um below lanes (trial)    global rt.   +27.2     0          +6.0      0 tracks         --         ess_outline.rst
+41   ess_top   port trees split, scan_in held at 0       global rt.   +25.7     0          -2.1      10 tracks        --         ess_outline.rst
+42   ess_top   run 41 routed, 15 ps test-mode pads       final        +10.2     0          +12.5     0 markers        --         signoff_runs.rst
+43   ess_top   sign buffer flush with lanes (trial)      detail rt.   --        --         --        3 markers        --         ess_outline.rst
+44   ess_top   whole sign-off of run 42, commit 378e064  sign-off     +6.2      0          +3.0      0 DRC            --         signoff_runs.rst
+45   ess_top   sign buffer 50 um apart (trial)           global rt.   +3.6      0          -14.5     1,371 tracks     --         signoff_runs.rst
+46   ess_top   denser M5 over sign buffer, M7 region     global rt.   -5.3      -6.8       +9.1      2 tracks         --         signoff_runs.rst
+47   ess_top   run 46 routed                             final        +15.9     0          +15.1     0 markers        --         signoff_runs.rst
+48   ess_top   whole sign-off of run 47, commit 62d6153  sign-off     pass      0          -5.7      --               --         signoff_runs.rst
+49   ess_top   bypass constraints taken back, lane pads  final        +0.1      0          +15.1     0 markers        --         signoff_runs.rst
+50   both      make signoff, clean clone of 2b551a0      sign-off     +10.1     0          +5.1      0 DRC            61.6%      signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
@@ -58,6 +80,13 @@ cycle for its own reset tree. Runs 10 and 11 add a reset synchronizer inside
 the lane whose second stage drives the tree, so the port takes the ordinary
 400 ps budget; the top's worst path is now the ``rst_n`` recovery into the
 spine (+140.5 ps).
+
+Runs 29 to 50 are the second pass on the 3:2 outline (``ess_outline.rst``,
+``ess_top_classes.rst``). Run 48 found lane-to-spine hold at FF 5.7 ps short
+on seven ends that the flow had read as met: the top's stages read the modes
+one after another into one session, and the bypass mode's cut lanes and held
+clamps stayed in force for the modes read after it, so no repair saw a path
+from a lane. Run 49 takes them back before each mode.
 
 Runs 15 to 19 are the integration run (``make ci``) of commit d0ed5df. In
 run 17 the hold figure is the worst over the modes and both corners: the

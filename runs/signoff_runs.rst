@@ -1,6 +1,209 @@
 Whole sign-off runs
 ===================
 
+Runs on the 3:2 outline
+-----------------------
+
+Each level was run whole, one at a time, from a clean worktree of the commit
+named, with ``-j 6`` or ``-j 8`` and ``--record``, on the layouts that the
+flow of that commit wrote (``make final-lane``, ``make final-top``). A check
+marked OPEN failed only on items that ``signoff/pending`` lists. Notes are
+left out.
+
+ess_lane: SIGNOFF PASS (commit f256353)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+25 minutes on 6 cores, on the 250.128 x 150.120 um lane of commit 1208ca6's
+flow, with the bench that catches every top-level mutant and the power
+window. Setup +15.0 ps and hold +5.1 ps over all modes and corners; static
+drop 0.246% on VDD and 0.261% on VSS (limit 0.5%); 158.7 mW at TT over the
+bench's steady shaped window; 0 DRC violations (62,374 markers in 13 rules
+that the kit's stock blocks break too, which the command does not judge). A
+run of the same layout at commit 075de2a, before the power window, gave the
+same timing and 146.2 mW over the whole bench run.
+
+::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/new/signoff/ess_lane
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 24 s
+  PASS  size         2 of 2 items passed, 37 s
+  PASS  structure    7 of 7 items passed, 40 s
+  PASS  grid         7 of 7 items passed, 42 s
+  PASS  design       14 of 14 items passed, 58 s
+  PASS  lvs          7 of 7 items passed, 148 s
+  PASS  crossings    6 of 6 items passed, 218 s
+  PASS  equiv        6 of 6 items passed, 260 s
+  PASS  macros       11 of 11 items passed, 260 s
+  PASS  coverage     4 of 4 items passed, 450 s
+  PASS  electrical   19 of 19 items passed, 455 s
+  PASS  parasitics   3 of 3 items passed, 457 s
+  PASS  corners      14 of 14 items passed, 458 s
+  PASS  slack        72 of 72 items passed, 458 s
+  PASS  bench        14 of 14 items passed, 730 s
+  PASS  routing      6 of 6 items passed, 784 s
+  PASS  rtl          6 of 6 items passed, 816 s
+  PASS  power        3 of 3 items passed, 1101 s
+  PASS  exceptions   3 of 3 items passed, 1214 s
+  PASS  constrained  26 of 26 items passed, 1214 s
+  PASS  clocks       15 of 15 items passed, 1214 s
+  PASS  sdc          29 of 29 items passed, 1215 s
+  PASS  ir           2 of 2 items passed, 1294 s
+  PASS  gatesim      22 of 22 items passed, 1321 s
+  PASS  drc          3 of 3 items passed, 1393 s
+  PASS  mutants      2 of 2 items passed, 1490 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ess_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ess_top: diagnostic run of commit 378e064
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+39 minutes on 6 cores, on run 42 of the run table, without ``--record``. It
+failed crossings and record, and was open on ir:
+
+* crossings: the entry for the scan inputs matched nothing once the
+  constraints held ``scan_in`` at 0 in the functional modes (commit
+  f256353 drops it).
+* record: the figures moved with the outline (die 179,120 against 175,360
+  um2, hold +3.0 against -24.7 ps, power 657.0 against 631.3 mW).
+* ir: VDD 2.32% and VSS 3.57% at the sign-buffer macros.
+
+Every other check passed, slack (90 of 90 items), clocks (32 of 32), sdc (40
+of 40) and constrained (33 of 33) among them: the test-mode hold, the TAP's
+port registers and the east output budget, open in the first pass, are
+closed. An earlier run on run 39's layout had also missed shift hold at FF by
+1.0 ps (one scan path from an east port register), the clk_core port-register
+window by 1.4 ps (25 west port registers 35.2 ps ahead of the mean), and
+bounded no crossing from the scan inputs, which a full false path had
+removed; the 15 ps test-mode pads, the split port trees and the case
+analysis mend those.
+
+ess_top: run of commit 62d6153, stopped after ir
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 47 of the run table, with the denser straps over the sign buffer. It
+was stopped once it had shown its finding, before DRC and mutants. The
+static drop on VDD passed (1.72% in a run with ``--only power,ir``) and VSS
+read 2.79% with the lanes' current. Slack failed on hold at FF, which the
+flow had read as met::
+
+  FAIL  slack        88 of 90 items passed, 278 s
+          fail hold/shaped/FF: -0.005725 ns (at least 0), u_lane3/amp_data[82] to u_datapath.u_realign3.stage_q[82]$_DFF_P_/D; 7 of 6481 endpoints miss, by 0.01437 ns in all
+          fail hold/capture/FF: -0.005725 ns (at least 0), u_lane3/amp_data[82] to u_datapath.u_realign3.stage_q[82]$_DFF_P_/D; 7 of 6482 endpoints miss, by 0.01437 ns in all
+  OPEN  ir           2 of 3 items passed, 852 s
+          fail drop/VSS: 2.7899 % (at most 1.9), 19.5 mV at u_datapath.u_sign_buffer.g_ram[1].u_ram.u_macro (469.66, 182.4) [open]
+
+The top's stages read one mode after another into one session, and
+``read_sdc`` adds to what the session holds: after the bypass mode, its cut
+lanes and held clamps stayed in force, so the routed repair never saw a path
+from a lane. Commit 2b551a0 takes them back before each mode and pads the
+lanes' outputs to 10 ps of hold at FF (20 pads).
+
+``make signoff`` from a clean clone of commit 2b551a0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+71 minutes on 6 cores for the whole ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder: both
+levels rebuilt from synthesis, their views, the lane's sign-off (SIGNOFF
+PASS, the same figures as the run above), the top's, and the project's
+checks. The top's run took 35 minutes; it is open only on the VSS drop.
+
+::
+
+  signoff 1.6d: ess_top (block, asap7); logs in build/signoff/ess_top
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 30 s
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 34 s
+  PASS  design       14 of 14 items passed, 48 s
+  PASS  equiv        6 of 6 items passed, 135 s
+  PASS  grid         9 of 9 items passed, 198 s
+  PASS  crossings    25 of 25 items passed, 222 s
+  PASS  rtl          6 of 6 items passed, 266 s
+  PASS  parasitics   3 of 3 items passed, 331 s
+  PASS  electrical   25 of 25 items passed, 333 s
+  PASS  slack        90 of 90 items passed, 334 s
+  PASS  corners      17 of 17 items passed, 336 s
+  PASS  coverage     6 of 6 items passed, 368 s
+  PASS  lvs          7 of 7 items passed, 390 s
+  PASS  macros       11 of 11 items passed, 468 s
+  PASS  power        5 of 5 items passed, 504 s
+  PASS  bench        16 of 16 items passed, 505 s
+  PASS  routing      6 of 6 items passed, 530 s
+  PASS  clocks       32 of 32 items passed, 721 s
+  PASS  constrained  33 of 33 items passed, 721 s
+  PASS  exceptions   3 of 3 items passed, 721 s
+  PASS  sdc          40 of 40 items passed, 723 s
+  PASS  gatesim      22 of 22 items passed, 746 s
+  OPEN  ir           2 of 3 items passed, 746 s
+          fail drop/VSS: 2.7917 % (at most 1.9), 19.5 mV at u_datapath.u_sign_buffer.g_ram[1].u_ram.u_macro (469.66, 182.4) [open]
+  PASS  mutants      2 of 2 items passed, 1645 s
+  PASS  drc          3 of 3 items passed, 2085 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN ess_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks in the same run:
+
+============================  ==========================================================
+Step                          Result
+============================  ==========================================================
+views, views-check            views written; the check fails on two items, the top's
+                              test-mode setup at SS (1,795.1 ps from the views against
+                              1,807.3 ps at the sign-off, 10 ps allowed); every other
+                              comparison passes, the shaped mode's setup at SS at
+                              exactly the 10 ps allowed (+0.1 against +10.1 ps)
+sims, sims-netlist            pass, each deliberate fault caught
+flat-timing                   pass in every mode; shaped setup +1.5 ps at SS (a
+                              lane-to-spine path), hold +15.1 ps at FF
+equiv-lane-final, -top-final  proved
+scan-independence             proved on both levels' synthesized and routed netlists
+check-floorplan, check-slack  pass (the top's -5.3 ps at global route listed)
+vt-share                      lane 16.3%, top 15.5% (at most 32%)
+ir-peak                       fails: VSS 3.84% at 1.25 times peak (limit 3%); VDD 2.23%,
+                              VDD_S 0.85% pass
+============================  ==========================================================
+
+``make signoff`` therefore ends with ``signoff: FAIL in views-check
+ir-peak``.
+
+IR drop at the top
+~~~~~~~~~~~~~~~~~~
+
+Every run below reads the top's drop at the bench's steady shaped window,
+where the three sign-buffer macros draw about 9 mW each. A grid study on the
+placed design (``runs/ir_placed_study.rst``) put most of the VDD drop in the
+macros' own M4 pins and their vias, and most of the VSS drop in the M6 pairs
+and the mesh to VSS bumps 46 um away.
+
+=============================================  ==========  ===========  ==============
+Grid                                           VDD         VSS          Kept
+=============================================  ==========  ===========  ==============
+first pass, checkerboard bumps (whole run)     3.81%       3.04%        --
+spine row of VDD bumps, VSS rows, 25 um bumps  2.32%       3.57%        yes
+sign buffer 50 um apart, a bump over each      2.57%       3.04% (1)    no (overflow)
+M5 over the macros 2.5 times denser, second    1.72%       2.79%        yes
+M7 straps over x = 400 to 500 um                           2.55% (1)
+=============================================  ==========  ===========  ==============
+
+(1) From a run with ``--only power,ir`` on a scratch build, in which the
+lanes' power was not found, so VSS carries the top's own current only; the
+whole run above gives the figure with the lanes.
+
+First pass (commit 8e71ad6)
+---------------------------
+
 Both levels were run whole, one at a time, with ``signoff run
 signoff/ess_lane.toml -j 6 --record`` and then ``signoff run
 signoff/ess_top.toml -j 6 --record``, on the layouts that the flow wrote at
@@ -10,7 +213,7 @@ figures are in ``runs/signoff.csv``. A check marked OPEN failed on items that
 ``[open]``. Notes are left out.
 
 ess_lane: SIGNOFF PASS
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 22 minutes on 6 cores. Setup +17.1 ps and hold +6.1 ps over all modes and
 corners; static drop 0.454% on VDD and 0.335% on VSS (limit 0.5%); 146.3 mW
@@ -57,7 +260,7 @@ kit's stock blocks break too, which the command does not judge).
   SIGNOFF PASS ess_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ess_top: SIGNOFF OPEN
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 38 minutes on 6 cores; the last checks to end were mutants (at 35 min) and
 DRC (at 38 min). The top is timed with the lane's timing views, and
