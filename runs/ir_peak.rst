@@ -163,3 +163,22 @@ What this does not cover
   give drops and powers to three digits, so the scales are good to about
   0.5%.
 * Dynamic drop within a frame is not analysed.
+
+Final layouts
+-------------
+
+``make signoff`` in a clean clone of commit 2b551a0 ran ``make ir-peak`` on
+the final layouts, whose sign-off now takes power over the bench's steady
+shaped window, so the scale from the sign-off's power to the peak is close
+to 1.25. It fails on VSS:
+
+=======  ========  =======  ========  ==============================
+Supply   Drop      Limit    Verdict   Sum of
+=======  ========  =======  ========  ==============================
+VDD      2.232%    3.00%    PASS      ess_top VDD
+VDD_S    0.846%    3.00%    PASS      ess_lane VDD + ess_top VDD_S
+VSS      3.841%    3.00%    FAIL      ess_lane VSS + ess_top VSS
+=======  ========  =======  ========  ==============================
+
+The top's VSS drop at the window (2.79%) is listed in ``signoff/pending``;
+this check follows it.

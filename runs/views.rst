@@ -217,3 +217,14 @@ count. Run ``make views`` with the ``THREADS`` that built the stages, or it
 rebuilds both levels from the floorplan. ``make views-check`` depends on no
 stage and runs its sessions on one thread each, four at a time, in about a
 minute and a half.
+
+Clean run of commit 2b551a0
+---------------------------
+
+In ``make signoff`` from a clean clone of commit 2b551a0 the check failed on
+two of its comparisons: the top's setup at SS in the shift and capture modes,
+1,795.1 ps with the views against 1,807.3 ps at the sign-off (10 ps
+allowed). The shaped mode's setup at SS sat at exactly the tolerance (+0.1
+against +10.1 ps). Every lane comparison and every hold comparison passed.
+The gap is the views' extraction against the sign-off's own, on paths whose
+slack is far from zero in the test modes; the tolerance was not changed.
