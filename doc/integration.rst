@@ -10,11 +10,10 @@ one for each polarization. You need the Heaven-ESS interface for the ports,
 registers and budgets, and the Heaven-ESS specification for the function and
 the derivation of the sizes.
 
-Figures below that come from a layout are from the whole sign-off runs of the
-layouts that the flow wrote at commit 8e71ad6 (run record Whole sign-off
-runs). Those layouts have the earlier floorplan (481.464 x 364.23 um), clock
-tree and bump map, so each such table names that run and must be refreshed
-from the final layouts.
+Figures below that come from a layout are from the whole sign-off of commit
+2b551a0, which builds both levels from a clean checkout and signs off the
+final layouts (``make signoff``, run record Whole sign-off runs). A figure
+from another run names it.
 
 Placement
 ---------
@@ -90,15 +89,14 @@ the exact places come from the layout. ``make views`` writes them to
 ``build/views/ess_top.pins``, which ``flow/pin_order.py`` reads from the final
 DEF. The file has two comment lines and then one line for each signal pin::
 
-    west 1 west_data[0] input M6 0.035 160.144
+    west 1 west_data[0] input M4 0.042 153.564
 
 The fields are the edge, the pin's position along it (from 1), the port, its
 direction, its layer and the centre of the pin in um from the block's lower
 left corner. The edges come in the order west, north, east, south. West and
 east pins run from south to north, north and south pins from west to east.
 Supply pins are left out. The script stops with an error on a pin that it
-cannot read or that touches no edge, so a file that exists is complete. The
-example line is from the earlier layout.
+cannot read or that touches no edge, so a file that exists is complete.
 
 Layers and keep-outs
 ~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +147,7 @@ VDD_S the regulator that its ``pwr_vdds_en`` controls.
 Bumps
 ~~~~~
 
-The bumps are 16 um pads on M9 at a 50 um pitch. Each is a supply pin of the
+The bumps are 25 um pads on M9 at a 50 um pitch. Each is a supply pin of the
 abstract, made of the M9 straps under the pad, so the grid is fed over the
 pad's width. The block's grid below the bumps is given in the Heaven-ESS
 specification (section Power grid and IR drop). The map has ten columns at
@@ -173,7 +171,12 @@ No bump falls in the channel. ``make pdn-top`` writes the same list to
 ``build/ess_top/bumps.csv``. The block's drop budget is 3% at 1.25 times
 shaped-mode peak power, counted from these bumps with ideal supplies at them
 (0.5% in each lane and 1.9% in the top at the workload's power), so the drop
-in the package and in whatever feeds the bumps comes on top of it.
+in the package and in whatever feeds the bumps comes on top of it. At the
+workload's power the top reads 1.72% on VDD, 0.43% on VDD_S and 2.79% on VSS,
+and each lane 0.246% on VDD_S and 0.261% on VSS. Scaled to 1.25 times the
+peak power of the workload's five-cycle windows (``make ir-peak``, run record
+Static IR drop at peak power), the block reads 2.23% on VDD, 0.85% on VDD_S
+and 3.84% on VSS, so its VSS drop is open (section Open).
 
 Regulator handshake
 ~~~~~~~~~~~~~~~~~~~
@@ -246,10 +249,9 @@ views, so these figures are estimates.
 =================  ==============  ==========================================
 Mode               Power (TT)      Run
 =================  ==============  ==========================================
-shaped, ess_top    631.3 mW        whole sign-off of the top, layouts of
-                                   8e71ad6, the four lanes included
-shaped, ess_lane   146.3 mW        whole sign-off of the lane, layout of
-                                   f9c5be5 (unchanged at 8e71ad6)
+shaped, ess_top    707.2 mW        power check of the top, which counts each
+                                   of the four lanes at the lane's figure
+shaped, ess_lane   158.7 mW        power check of the lane
 bypass             not measured    none
 shift, capture     not measured    none
 =================  ==============  ==========================================
@@ -287,29 +289,27 @@ The Liberty views carry, for each clock pin and corner, the earliest and the
 latest arrival in the shaped mode over every clock pin that the pin drives,
 latches and SRAM macros included, without derates (``min_clock_tree_path``
 and ``max_clock_tree_path``). In the lane the earliest is a lockup latch and
-the latest an SRAM's clock pin, 21 to 34 ps after the last register, so the
-window is wider than the registers' spread. The SDC views name a register
-clock pin as each budget's reference. The test modes' mean, where ``tck``
-passes the muxes and the whole tree, is in no Liberty view, so you take it
-from this table.
+the latest an SRAM's clock pin, 21 to 34 ps after the last register (views
+check of the same run), so the window is wider than the registers' spread.
+The SDC views name a register clock pin as each budget's reference. The test
+modes' mean, where ``tck`` passes the muxes and the whole tree, is in no
+Liberty view, so you take it from this table.
 
 Mean clock arrival at the registers of ``ess_top``, in ps, from the clocks
-check of the top's whole sign-off on the layouts of 8e71ad6. That layout still
-had the early branch for the east port registers and an undelayed TAP branch,
-so every figure changes with the final layout.
+check of the top's whole sign-off (the mean that each port skew item reports).
 
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      485.4   374.5   311.5
-``cfg_clk``     shaped, bypass                      735.0   539.7   424.6
-``tck``         shaped, bypass (TAP only)           170.9   132.3   110.1
-``tck``         shift, capture (every register)     817.2   643.5   544.5
+``clk_core``    shaped, bypass                      556.3   429.2   356.3
+``cfg_clk``     shaped, bypass                      561.9   416.2   329.8
+``tck``         shaped, bypass (TAP only)           341.7   252.1   201.3
+``tck``         shift, capture (every register)     582.3   442.1   362.9
 ==============  ==================================  ======  ======  ======
 
-The lane's own figure, for flat timing of the hierarchy, is 251.4 ps at SS,
-192.4 ps at TT and 158.9 ps at FF from its clock pin in every mode (whole
-sign-off of the lane, layout of f9c5be5).
+The lane's own figure, for flat timing of the hierarchy, is 242.6 ps at SS,
+182.3 ps at TT and 149.0 ps at FF from its clock pin in every mode (clocks
+check of the lane's whole sign-off).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -382,7 +382,8 @@ capture     1, 0             one ``tck`` edge through the functional logic
 
 ``scan_en`` is constant in each timing mode, so its way to the block's scan
 multiplexers is not timed. Leave it time to settle before the ``tck`` edge
-that follows a change.
+that follows a change. Outside scan test hold ``test_mode``, ``scan_en`` and
+``scan_in`` at 0, as the functional modes are timed.
 
 TAP
 ~~~
@@ -520,20 +521,20 @@ levels.
 Open
 ----
 
-* Every figure in the tables of insertion delay and power comes from the
-  layouts of 8e71ad6 and is refreshed from the whole sign-off of the final
-  layouts (``make signoff``).
-* At 8e71ad6 the top's sign-off was open on four classes: the east output
-  budget (the early branch, which the final tree removes), hold of the west
-  inputs in the capture mode (-24.7 ps at FF), the TAP's port registers
-  (649 ps from the test modes' mean at SS, limit 500 ps) and static drop
-  (VDD 3.81% and VSS 3.04% against 1.9%). The final floorplan, clock tree and
-  bump map address all four, and the top's whole sign-off decides.
+* The block is not signed off. In the whole sign-off of commit 2b551a0 the
+  lane passes, and the top passes every check but ir: its static drop on VSS
+  is 2.79% against 1.9%, at the sign buffer's macros, which draw about
+  8.2 mW each (VDD 1.72% and VDD_S 0.43% pass). At 1.25 times peak power the
+  block's VSS drop is 3.84% against 3%, so ``make ir-peak`` fails as well.
+* In the same run the views check missed its 10 ps tolerance on the top's
+  setup slack in the shift and capture modes at SS (1,795.1 ps with the views
+  against 1,807.3 ps at the sign-off). Every other comparison of the views
+  with the sign-off passed.
 * The Liberty views carry the shaped mode only, so the test modes'
   insertion is given in this document.
 * The placer may put a north or south pin on M7, but the abstract is cut
-  open on M4 to M6 only, so such a pin would stay covered. In the last
-  layout every north and south pin was on M5.
+  open on M4 to M6 only, so such a pin would stay covered. In the final
+  layout every north and south pin is on M5.
 * ``scan_en`` has no timing budget, and the block gives no figure for the
   time it takes to settle.
 * The power of the bypass and test modes has not been measured.
