@@ -10,8 +10,8 @@ requirements and the change: the plan's revision after the first full pass
 (rows R14 to R18) and the floorplan change that followed it (rows F1 to F6).
 Each row gives a failing case, its severity, the fix now in the Heaven-ESS
 specification, the Heaven-ESS interface or the Heaven-ESS integration notes,
-and the test or run that covers it. A run still to come is named by the make
-target that runs it.
+and the test or run that covers it. Where the whole sign-off of commit
+2b551a0 (``make signoff``) covers a row, the row gives what it found.
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +156,16 @@ target that runs it.
        output has 388 ps less derates from that mean (specification, Clock
        tree). The early branch is removed.
      - The sdc and slack checks on the east outputs in the top's whole
-       sign-off (make signoff-top). The run of 8e71ad6 still had the early
-       branch and failed sdc on all 578 east outputs
+       sign-off (make signoff-top). Both pass in the whole sign-off of
+       commit 2b551a0, the worst east output with +68.2 ps of setup at SS
    * - S4
      - Scan capture across clock domains is untimed.
      - medium
      - Lockup latches between trees, and a capture timing mode (test_mode 1,
        scan_en 0, ``tck`` on every tree) at both levels.
      - Hold in the capture mode at SS, TT and FF in both levels' whole
-       sign-off. The lane passes, the top missed by 24.7 ps at FF at 8e71ad6
-       (listed, see R14)
+       sign-off. Both pass in the whole sign-off of commit 2b551a0, the lane
+       with +5.1 ps and the top with +8.2 ps at FF
    * - S5
      - A framing error truncates an earlier complete frame that is already
        leaving.
@@ -213,8 +213,9 @@ Its arithmetic (a lane of about 254 x 148 um at 62%, a die of about
        358 ps of input setup pays with the west pins and port registers near
        the spine.
      - Hold in the shift and capture modes at SS, TT and FF in the top's
-       whole sign-off (make signoff-top). At 8e71ad6 capture missed by
-       24.7 ps at FF (listed)
+       whole sign-off (make signoff-top). The whole sign-off of commit
+       2b551a0 meets both at every corner, the worst at FF with +9.1 ps in
+       shift and +8.2 ps in capture
    * - R15
      - Four abutting columns of two count macros over two subsequence macros
        make a 134 x 136 um block, but a count macro has all its pins on its
@@ -230,12 +231,15 @@ Its arithmetic (a lane of about 254 x 148 um at 62%, a die of about
        its via stacks would cross M2, M4 and M6 where the global route
        overflows.
      - medium
-     - No grid region. The bump map carries the reduction: the spine's row
-       holds VDD bumps alone and the rows over the lanes next to the spine
-       hold VSS (specification, Power grid and IR drop).
+     - No uniform change of pitch. The bump map carries most of the
+       reduction: the spine's row holds VDD bumps alone and the rows over the
+       lanes next to the spine hold VSS. The grid is denser only over the
+       sign buffer's macros (M5, and a second set of M7 straps), where the
+       drop gathered (specification, Power grid and IR drop).
      - The ir check of the top's whole sign-off with that map (make
-       signoff-top). At 8e71ad6, with the earlier map, VDD 3.81% and VSS
-       3.04% (listed)
+       signoff-top). The whole sign-off of commit 2b551a0 reads 1.72% on
+       VDD and 2.79% on VSS against 1.9%, so VSS stays open (listed), and
+       make ir-peak reads 3.84% on VSS against 3% at 1.25 times peak
    * - R17
      - The revision placed the clock root at the spine's east end, against
        the plan's root at the die centre.
@@ -245,7 +249,9 @@ Its arithmetic (a lane of about 254 x 148 um at 62%, a die of about
        mux at the centre, where the tree heads stand (specification, Clock
        tree).
      - The top's clock-tree stage (make cts-top) and the clocks check of the
-       top's whole sign-off (make signoff-top)
+       top's whole sign-off (make signoff-top), which passes in the whole
+       sign-off of commit 2b551a0 with the ``clk_core`` port registers within
+       29.8 ps of the mean (limit 33.9 ps)
    * - R18
      - The die grows from 481.5 to 519 um in width, so spine paths lengthen
        by up to 37.5 um against +2.0 ps of setup at the top. No failing path
@@ -254,7 +260,8 @@ Its arithmetic (a lane of about 254 x 148 um at 62%, a die of about
      - None beforehand. The die is 511.5 um wide (30 um more), and the top's
        routed slack on the new floorplan decides.
      - The top's layout to its routed repair (make final-top) and the slack
-       check of its whole sign-off (make signoff-top)
+       check of its whole sign-off (make signoff-top). The whole sign-off of
+       commit 2b551a0 meets setup with +10.1 ps at SS
 
 Floorplan change
 ----------------
@@ -281,7 +288,8 @@ reviewed from the requirements and the change alone.
        The 556-row lane (150.12 um) is at 62% by the flow's estimate.
      - make check-floorplan (utilization band 60% to 64%) and the lane's
        die_area goal (36,300 to 38,800 um²) in its sign-off (make
-       signoff-lane)
+       signoff-lane). Both pass in the whole sign-off of commit 2b551a0,
+       at 61.3% placed, and 37,549 um² and 61.9% routed
    * - F2
      - A lane under three bump pitches tall (147.42 um against 150 um) gets
        only two bump rows when the chip's bump grid is offset against it, so
@@ -291,7 +299,9 @@ reviewed from the requirements and the change alone.
        map that the block expects and where the block's origin sits on the
        chip's 50 um grid.
      - The ir check of the top's whole sign-off with that map (make
-       signoff-top)
+       signoff-top). In the whole sign-off of commit 2b551a0 each lane lies
+       under three bump rows and the VDD_S drop passes at 0.43%, while VSS is
+       open (R16)
    * - F3
      - At the new column tops (abutting macros 1.08 um from the outer edge)
        the macros' M4 pins can fall off the track grid, so the router reaches
@@ -299,7 +309,8 @@ reviewed from the requirements and the change alone.
      - low (risk)
      - None beforehand.
      - The lane's detailed route with 0 markers (make final-lane) and the
-       drc check of its sign-off with 0 violations (make signoff-lane)
+       drc check of its sign-off with 0 violations (make signoff-lane), both
+       met in the whole sign-off of commit 2b551a0
    * - F4
      - Port registers, the table port and the BIST controller placed freely
        in the channels can land far from the spine edge and from their
@@ -310,7 +321,9 @@ reviewed from the requirements and the change alone.
        The strip grew to 8.64 um for the wires that run under the columns
        between channels.
      - The slack, clocks and sdc checks and the routing of the lane's whole
-       sign-off (make signoff-lane)
+       sign-off (make signoff-lane). The whole sign-off of commit 2b551a0
+       passes all four, with +15.0 ps of setup at SS and the port registers
+       within 15.6 ps of the mean
    * - F5
      - Six sign-buffer macros, as the change described them, would draw
        twice the spine current that three do.
