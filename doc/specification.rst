@@ -554,7 +554,7 @@ lanes as the 12 um limit allows, and the spine is a whole number of rows.
 Item                                   Size
 =====================================  ==============================================
 Lane                                   250.128 x 150.12 um (556 rows), 37,549 um²,
-                                       62% by the flow's estimate
+                                       61.9% utilization
 Channel between west and east lanes    11.232 um, routing and repeaters only
 Spine                                  511.488 x 49.95 um (185 rows), from y = 150.12
                                        to 200.07 um
@@ -562,9 +562,11 @@ Die                                    511.488 x 350.19 um, 179,118 um², 1.46:1
                                        long side west to east
 =====================================  ==============================================
 
-Sign-off holds a lane to 36,300 to 38,800 um² (60% to 64% of its content), and
-the die to at most 184,000 um² and an aspect of 1.40:1 to 1.60:1. The README's
-table of targets and results records the measured outline and utilization.
+The lane's utilization is the routed lane's as the sign-off command counts
+it (61.6% without the taps, whole sign-off of commit 2b551a0), against the
+flow's estimate of 62%. Sign-off holds a lane to 36,300 to 38,800 um² (60% to
+64% of its content), and the die to at most 184,000 um² and an aspect of
+1.40:1 to 1.60:1.
 
 Lanes
 ~~~~~
@@ -645,10 +647,13 @@ Branch                 Built as
 =====================  =========================================================
 Spine registers        Tree from a head at the centre, behind a chain of LVT
                        buffers that delays it to the lanes' registers.
-Port registers         Tree of their own (west and east port registers, the
-                       scan and reset port registers, the ``pwr_vdds_en``
-                       launchers), joined to the spine's chain where their
-                       arrival lands nearest the mean.
+Port registers         Two trees, one for each end of the spine (west and
+                       east port registers, the scan and reset port
+                       registers, the ``pwr_vdds_en`` launchers), each joined
+                       to the spine's chain where its arrival lands nearest
+                       the mean. The two ends are 500 um apart, too far
+                       for one tree to hold every port register within
+                       the window.
 Lane clock gates       Trunk from the centre to each end of the spine, each gate
                        beside its lane's clock pin.
 Sign buffer macros     A buffer under the nearest spine leaf.
@@ -668,24 +673,26 @@ In the test modes ``tck`` drives every tree through the clock muxes, and the
 mean moves to the test modes' trees. The TAP's registers take ``tck`` before
 the muxes, so the TAP's branch is delayed until its port registers sit within
 5% of the ``tck`` period (500 ps) of the test modes' mean register arrival.
-The flow brings them to 250 ps ahead of the spine at SS in the shift mode,
-which leaves room at the other corners. The ``cfg_clk`` tree is delayed to
-match the spine in the shift mode, because scan and capture paths cross
-between the two trees.
+The flow brings them to less than 250 ps ahead of the spine at SS in the shift
+mode, which leaves room at the other corners. In the whole sign-off of commit
+2b551a0 they lead the test modes' mean by at most 246 ps at SS and 164 ps at
+FF. The ``cfg_clk`` tree is delayed to match the spine in the shift mode,
+because scan and capture paths cross between the two trees.
 
 In the test modes the block's ports are driven and captured by the DSP's own
 scan flops, on a test clock that the DSP balances to the block's published
 ``tck`` latency. Every test-mode port budget therefore keeps a minimum of 0
 against the test modes' mean, and hold is closed inside the block. At FF in
-scan capture the west port registers need about 35 to 40 ps of delay ahead of
-them (5% of a 640 ps insertion plus the 8 ps uncertainty), which the 358 ps of
-shaped-mode input setup pays for once the west pins and port registers sit
-close to the spine.
+scan capture, hold at the west port registers asks for a delay ahead of them
+of 5% of their insertion plus the 8 ps uncertainty, about 26 ps at the test
+modes' mean of 363 ps (whole sign-off of commit 2b551a0). The 358 ps of
+shaped-mode input setup pays for it once the west pins and port registers
+sit close to the spine.
 
-A scan input is held constant outside the test modes. Synthesis folds some
-scan multiplexers into complex gates that case analysis cannot cut, so the
-functional modes exclude the scan inputs from timing with a false path. The
-written reason is the equivalence proof that, with ``test_mode`` and
+A scan input is held at 0 outside the test modes. Synthesis folds some scan
+multiplexers into complex gates that case analysis on ``scan_en`` cannot cut,
+so the functional modes hold the scan inputs at 0 by case analysis of their
+own. The written reason is the equivalence proof that, with ``test_mode`` and
 ``scan_en`` at 0, no register, output or macro pin of either level depends on
 a scan input (``make scan-independence-top`` and ``make
 scan-independence-lane``, run record Scan inputs in functional mode).
@@ -725,10 +732,14 @@ four lanes to one VDD_S net.
 Layer      Top's grid
 =========  ===================================================================
 M1, M2     The kit's rails in the spine and the channels.
-M5         Pairs of 0.12 um straps at a 2.16 um pitch in the spine.
+M5         Pairs of 0.12 um straps at a 2.16 um pitch in the spine, and at
+           0.864 um over the sign buffer's macros, where they meet the
+           macros' M4 pins.
 M6         Pairs of 0.288 um straps at an 8.64 um pitch in the spine.
 M7         Pairs of 0.544 um straps at a 10.8 um pitch over the lanes and the
-           spine, and at 1.35 um on VDD in the channels.
+           spine, and at 1.35 um on VDD in the channels. Over the spine from
+           x = 400 to 500 um a second strap of each net stands a quarter pitch
+           east of the first.
 M8, M9     Meshes of 0.96 um straps in pairs (power, VSS) at a 3.0 um pitch,
            M8 across and M9 up the die. A power strap is VDD over the spine
            and VDD_S over the lanes, with a 1 um gap where it changes net. The
@@ -736,10 +747,14 @@ M8, M9     Meshes of 0.96 um straps in pairs (power, VSS) at a 3.0 um pitch,
            join the four lanes in metal.
 =========  ===================================================================
 
+The sign buffer's three macros draw about 8.2 mW each through thin M4 pin
+stripes near the spine's east end (power check of the whole sign-off of commit
+2b551a0), where the top's drop gathers, so M5 and M7 are denser over them.
+
 Bumps
 ~~~~~
 
-The bumps are 16 um pads on M9 at a 50 um pitch, centred on the die's width
+The bumps are 25 um pads on M9 at a 50 um pitch, centred on the die's width
 and on the spine, and each bump is a supply pin made of the M9 straps under
 it, so the grid is fed over the pad's width. The spine's 49.95 um holds one
 row of bumps, and the lanes three rows each. The top's drop peaks where the
