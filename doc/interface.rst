@@ -52,8 +52,8 @@ Port                          Dir    Clock      Function
 ``scan_out[15:0]``            out    tck        chain outputs
 ============================  =====  =========  ===============================================
 
-Outside scan test, ``test_mode`` and ``scan_en`` must be 0 and ``tck`` may run
-or stop.
+Outside scan test, ``test_mode``, ``scan_en`` and ``scan_in`` must be 0 and
+``tck`` may run or stop.
 
 Port timing
 -----------
@@ -134,10 +134,10 @@ and captured by the DSP's scan flops. ``tdo`` changes on the falling edge of
 
 Some ports have no budget:
 
-* ``scan_in`` in the shaped and bypass modes. With ``test_mode`` and
-  ``scan_en`` at 0 no register or output depends on its value, but a
-  transition can still pass a folded scan multiplexer as a glitch, so it must
-  stay steady outside scan test.
+* ``scan_in`` in the shaped and bypass modes, where the block is timed with
+  it at 0. With ``test_mode`` and ``scan_en`` at 0 no register or output
+  depends on its value, but a transition could still pass a folded scan
+  multiplexer as a glitch.
 * ``scan_out`` in the shaped and bypass modes, where it carries nothing.
 * ``rst_n``, ``cfg_rst_n``, ``trst_n`` and ``pwr_vdds_good``, which are
   asynchronous. The block bounds its own path from each of these pins, to one
