@@ -42,7 +42,7 @@ Power grid (ir)
 ---------------
 
 The spine's bump row holds VDD alone, the rows over the lanes next to it VSS,
-and the bumps are 25 um. The sign buffer's macros, which draw about 9 mW each
+and the bumps are 25 um. The sign buffer's macros, which draw about 8.2 mW each
 through thin M4 pins, have M5 straps 2.5 times denser over them, and the
 spine from x = 400 to 500 um has a second set of M7 straps. VDD passes. VSS
 stays over 1.9% after three attempts (table in ``signoff_runs.rst``) and is

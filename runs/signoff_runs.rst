@@ -182,7 +182,7 @@ IR drop at the top
 ~~~~~~~~~~~~~~~~~~
 
 Every run below reads the top's drop at the bench's steady shaped window,
-where the three sign-buffer macros draw about 9 mW each. A grid study on the
+where the three sign-buffer macros draw about 8.2 mW each. A grid study on the
 placed design (``runs/ir_placed_study.rst``) put most of the VDD drop in the
 macros' own M4 pins and their vias, and most of the VSS drop in the M6 pairs
 and the mesh to VSS bumps 46 um away.
