@@ -11,8 +11,14 @@ ir_drop_pct = 1.9             # 3% at 1.25 times peak is 2.4% at the workload, 0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Power and IR at the specification's target corner (SS, 0.63 V, 100 C).
+# Macro power for IR: the specification estimates 2.5 mW per 64x64. The kit's
+# macro model already charges 1.345 pJ a clock edge on each of its two clocks
+# (about 8.1 mW with both running every cycle at 1.475 GHz), and the power
+# check adds macro_mw to that, so nothing is added: the model's figure, above
+# the estimate, stands (a macro_mw entry must be above zero).
 [power]
-macro_mw.fakeregfile_64x64 = 2.5
+corner = "SS"
 
 [[timing.clock]]
 name = "*"
