@@ -6,9 +6,13 @@ IR_PEAK_DIR          := $(BUILD)/ir_peak
 IR_PEAK_SIGNOFF      ?= $(BUILD)/signoff
 IR_PEAK_LANE_NETLIST ?= $(LANE_DIR)/final.v
 IR_PEAK_TOP_NETLIST  ?= $(TOP_DIR)/final.v
-IR_PEAK_LANE_SPEF    ?= $(LANE_DIR)/final_tt.spef
-IR_PEAK_TOP_SPEF     ?= $(TOP_DIR)/final_tt.spef
-IR_PEAK_LANE_VIEW    ?= $(LANE_LIB_TT)
+# The sign-off's power corner, SS, for cells, parasitics and the lane's view.
+# The macros have a typical view only.
+IR_PEAK_CORNER       := SS
+IR_PEAK_CELL_LIBS    := $(CELL_LIBS)
+IR_PEAK_LANE_SPEF    ?= $(LANE_DIR)/final_ss.spef
+IR_PEAK_TOP_SPEF     ?= $(TOP_DIR)/final_ss.spef
+IR_PEAK_LANE_VIEW    ?= $(LANE_LIB)
 IR_PEAK_LIMITS       := ess_lane=signoff/ess_lane.limits.toml ess_top=signoff/ess_top.limits.toml
 # One five-cycle frame, in which every engine starts one job and every ring
 # slot is used once
@@ -20,7 +24,7 @@ IR_PEAK_TIME_LIMIT    ?= 900
 # session: task, level, output, netlist, macro Liberty, SPEF, SDC, activity list, macros, boxes
 define ir_peak_session
 IR_PEAK_TASK=$(1) IR_PEAK_LEVEL=$(2) IR_PEAK_OUT=$(3) IR_PEAK_NETLIST=$(4) \
-  IR_PEAK_CELL_LIBS="$(TYP_CELL_LIBS)" IR_PEAK_MACRO_LIBS="$(5)" IR_PEAK_SPEF=$(6) IR_PEAK_SDC=$(7) \
+  IR_PEAK_CELL_LIBS="$(IR_PEAK_CELL_LIBS)" IR_PEAK_MACRO_LIBS="$(5)" IR_PEAK_SPEF=$(6) IR_PEAK_SDC=$(7) \
   IR_PEAK_LIST=$(8) IR_PEAK_MACROS="$(9)" IR_PEAK_BOXES="$(10)" \
   $(PNR_RUN) flow/ir_peak.tcl
 endef
@@ -66,26 +70,33 @@ ir-peak: $(SIM_GATE_CELLS)
 	  --window-cycles $(IR_PEAK_WINDOW_CYCLES) --candidates $(IR_PEAK_CANDIDATES) --out $(IR_PEAK_DIR)
 	@rm -f $(IR_PEAK_DIR)/workload.vcd
 
-	@echo "ir-peak: power at TT (logs $(IR_PEAK_DIR)/power_lane.log, power_top.log)"
+	@echo "ir-peak: power at $(IR_PEAK_CORNER) (logs $(IR_PEAK_DIR)/power_lane.log, power_top.log)"
 	@$(call ir_peak_run,lane,power,$(IR_PEAK_DIR)/power_lane.txt,$(IR_PEAK_DIR)/power_lane.log)
 	@$(call ir_peak_run,top,power,$(IR_PEAK_DIR)/power_top.txt,$(IR_PEAK_DIR)/power_top.log)
 
 	@python3 flow/ir_peak.py judge --signoff $(IR_PEAK_SIGNOFF) --windows $(IR_PEAK_DIR)/windows.csv \
 	  --power $(IR_PEAK_DIR)/power_lane.txt $(IR_PEAK_DIR)/power_top.txt --limits $(IR_PEAK_LIMITS) \
-	  --csv $(IR_PEAK_DIR)/ir_peak.csv --report $(IR_PEAK_DIR)/ir_peak.txt
+	  --corner $(IR_PEAK_CORNER) --csv $(IR_PEAK_DIR)/ir_peak.csv --report $(IR_PEAK_DIR)/ir_peak.txt
 
 # The judgement must refuse a sign-off IR report that lacks its report
-# section, and drops that add to more than 3% at the peak.
+# section, drops that add to more than 3% at the peak, and a macro_mw entry
+# that is not a power above zero. The cases carry limits of their own, in
+# which the sign buffer's macros have no entry and add nothing.
 IR_PEAK_CASES := tests/cases/ir_peak
 ir-peak-test:
 	@mkdir -p $(BUILD)
-	@for case in cut:"has no IR report section" over:"VSS above 3"; do \
-	  name=$${case%%:*}; expect=$${case#*:}; log=$(BUILD)/ir_peak_$$name.log; \
-	  echo "ir-peak-test: $(IR_PEAK_CASES)/signoff_$$name must fail"; \
+	@for case in cut:ess_lane:"has no IR report section" over:ess_lane:"VSS above 3" \
+	    over:ess_lane_text:"macro_mw.fakeram7_64x256 = '1.0' is not a power above zero" \
+	    over:ess_lane_zero:"macro_mw.fakeram7_64x256 = 0 is not a power above zero"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; limits=$${rest%%:*}; expect=$${rest#*:}; \
+	  log=$(BUILD)/ir_peak_$${name}_$$limits.log; \
+	  echo "ir-peak-test: signoff_$$name with $$limits.limits.toml must fail"; \
 	  if python3 flow/ir_peak.py judge --signoff $(IR_PEAK_CASES)/signoff_$$name --windows $(IR_PEAK_CASES)/windows.csv \
-	      --power $(IR_PEAK_CASES)/power_lane.txt $(IR_PEAK_CASES)/power_top.txt --limits $(IR_PEAK_LIMITS) > $$log 2>&1; then \
-	    cat $$log; echo "ir-peak-test: signoff_$$name passed"; exit 1; fi; \
+	      --power $(IR_PEAK_CASES)/power_lane.txt $(IR_PEAK_CASES)/power_top.txt --corner $(IR_PEAK_CORNER) \
+	      --limits ess_lane=$(IR_PEAK_CASES)/$$limits.limits.toml ess_top=$(IR_PEAK_CASES)/ess_top.limits.toml \
+	      > $$log 2>&1; then \
+	    cat $$log; echo "ir-peak-test: signoff_$$name with $$limits.limits.toml passed"; exit 1; fi; \
 	  grep "^ir-peak: FAIL" $$log; \
-	  grep -q "^ir-peak: FAIL.*$$expect" $$log || { cat $$log; echo "ir-peak-test: no failure '$$expect'"; exit 1; }; \
+	  grep "^ir-peak: FAIL" $$log | grep -qF "$$expect" || { cat $$log; echo "ir-peak-test: no failure '$$expect'"; exit 1; }; \
 	done
-	@echo "ir-peak-test: both bad inputs were rejected"
+	@echo "ir-peak-test: every bad input was rejected"

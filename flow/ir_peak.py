@@ -390,9 +390,10 @@ def read_ir_report(path, net):
 
 
 def read_power(path):
-    """Cell power of each scope and window, and the macro count of the level."""
+    """Power of each scope and window, the macro count of the level, and each macro type's share."""
     power = {}
     cells = {}
+    macros = {}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -400,25 +401,31 @@ def read_power(path):
     level = None
     for number, line in enumerate(lines, 1):
         fields = line.split()
-        if len(fields) == 2 and fields[0] == "level":
-            level = fields[1]
-        elif len(fields) == 3 and fields[0] == "cells":
-            cells[fields[1]] = int(fields[2])
-        elif len(fields) == 4 and fields[0] == "power":
-            try:
-                watts = float(fields[3])
-            except ValueError:
-                raise Failure(f"{path} line {number} cannot be parsed: {line[:80]}")
-            if not math.isfinite(watts) or watts <= 0:
-                raise Failure(f"{path} line {number}: power {fields[3]} W")
-            power[(fields[1], fields[2])] = watts
-        else:
+        try:
+            if len(fields) == 2 and fields[0] == "level":
+                level = fields[1]
+            elif len(fields) == 3 and fields[0] == "cells":
+                cells[fields[1]] = int(fields[2])
+            elif len(fields) == 4 and fields[0] == "power":
+                power[(fields[1], fields[2])] = figure(fields[3])
+            elif len(fields) == 6 and fields[0] == "macro":
+                macros[(fields[1], fields[2], fields[3])] = (figure(fields[4]), figure(fields[5], zero=True))
+            else:
+                raise ValueError
+        except ValueError:
             raise Failure(f"{path} line {number} cannot be parsed: {line[:80]}")
     if level is None:
         raise Failure(f"{path} names no level")
     if not power:
         raise Failure(f"{path} holds no power figure")
-    return level, power, cells
+    return level, power, cells, macros
+
+
+def figure(text, zero=False):
+    value = float(text)
+    if not math.isfinite(value) or value < 0 or (value == 0 and not zero):
+        raise ValueError
+    return value
 
 
 def read_windows(path):
@@ -439,26 +446,46 @@ def read_windows(path):
     return windows, chosen
 
 
-def macro_estimate(limits_path, cells):
+def read_limits(path):
     try:
-        with open(limits_path, "rb") as stream:
-            limits = tomllib.load(stream)
+        with open(path, "rb") as stream:
+            return tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
-        raise Failure(f"cannot read {limits_path}: {error}")
-    estimates = limits.get("power", {}).get("macro_mw", {})
-    if not estimates:
-        raise Failure(f"{limits_path} has no [power] macro_mw")
-    for cell in estimates:
+        raise Failure(f"cannot read {path}: {error}")
+
+
+def macro_additions(limits_path, corner=None):
+    """The sign-off's macro_mw of each macro type in mW, checked as the power check takes them."""
+    power = read_limits(limits_path).get("power", {})
+    if corner is not None and power.get("corner") != corner:
+        raise Failure(f"{limits_path} sets the power corner to {power.get('corner', 'the typical one')}, "
+                      f"not {corner}, at which the power sessions ran")
+    additions = power.get("macro_mw", {})
+    if not isinstance(additions, dict):
+        raise Failure(f"{limits_path}: [power] macro_mw is not a table")
+    for cell, value in additions.items():
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
+            raise Failure(f"{limits_path}: macro_mw.{cell} = {value!r} is not a power above zero")
+    return additions
+
+
+def macro_addition(limits_path, corner, cells):
+    """What the sign-off adds to a level's macros in W. A macro without an entry adds nothing."""
+    additions = macro_additions(limits_path, corner)
+    for cell in additions:
         if cell not in cells:
             raise Failure(f"the power results give no count of {cell}")
-    return sum(cells[cell] * estimates[cell] for cell in estimates) / 1000.0
+    for cell in cells:
+        if cell not in additions:
+            say(f"{limits_path}: no macro_mw for {cell}, which counts at its model's power alone")
+    return sum(cells[cell] * additions[cell] for cell in additions) / 1000.0
 
 
 def judge(args):
     windows, chosen = read_windows(args.windows)
     results = {}
     for path in args.power:
-        level, power, cells = read_power(path)
+        level, power, cells, _ = read_power(path)
         results[level] = (power, cells)
     for level in ("ess_lane", "ess_top"):
         if level not in results:
@@ -475,16 +502,16 @@ def judge(args):
     if len(scopes["ess_top"]) != 1:
         raise Failure(f"the top's results name {len(scopes['ess_top'])} scopes, not one")
 
-    estimate = {level: macro_estimate(args.limits[level], results[level][1]) for level in results}
+    added = {level: macro_addition(args.limits[level], args.corner, results[level][1]) for level in results}
     lane_power, _ = results["ess_lane"]
     top_power, _ = results["ess_top"]
     top_scope = scopes["ess_top"][0]
 
     def lane(scope, window):
-        return lane_power[(scope, window)] + estimate["ess_lane"]
+        return lane_power[(scope, window)] + added["ess_lane"]
 
     def top_own(window):
-        return top_power[(top_scope, window)] + estimate["ess_top"]
+        return top_power[(top_scope, window)] + added["ess_top"]
 
     def lanes_sum(window):
         return sum(lane(scope, window) for scope in scopes["ess_lane"])
@@ -541,7 +568,8 @@ def judge(args):
 
     if args.report:
         with open(args.report, "w") as stream:
-            stream.write(f"Static IR drop at {args.factor} times the peak power of {len(chosen)} chosen windows\n")
+            stream.write(f"Static IR drop at {args.factor} times the peak power of {len(chosen)} chosen windows, "
+                         f"power at {args.corner}\n")
             stream.write(f"sign-off reports {args.signoff}, power results {' '.join(args.power)}\n\n")
             stream.write("\n".join(lines) + "\n")
     if args.csv:
@@ -582,6 +610,7 @@ def main():
     step.add_argument("--windows", required=True)
     step.add_argument("--power", nargs="+", required=True)
     step.add_argument("--limits", nargs=2, metavar="LEVEL=FILE", required=True)
+    step.add_argument("--corner", required=True)
     step.add_argument("--factor", type=float, default=PEAK_FACTOR)
     step.add_argument("--limit", type=float, default=LIMIT_PCT)
     step.add_argument("--csv")

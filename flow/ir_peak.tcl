@@ -26,7 +26,7 @@ foreach path $inputs {
   if {$path eq "" || ![file readable $path]} { fail "missing [expr {$path eq "" ? "(empty name)" : $path}]" }
 }
 
-# Read the typical corner's cells and macros, then the netlist
+# Read the power corner's cells and the macros, then the netlist
 foreach lib $libs {
   if {[catch {read_liberty $lib} error]} { fail "could not read $lib: $error" }
 }
@@ -53,7 +53,7 @@ if {$task eq "map"} {
   exit 0
 }
 
-# Parasitics and the shaped mode's constraints
+# Parasitics and the mode's constraints
 if {[catch {read_spef $spef} error]} { fail "could not read $spef: $error" }
 
 # Stop on a driver without parasitics whose net reaches another pin
@@ -68,15 +68,18 @@ foreach name [split $text \n] {
 if {[llength $loaded] || ![regexp {Found 0 partially unannotated drivers} $text]} {
   fail "$spef leaves [llength $loaded] loaded drivers unannotated (first: [lindex $loaded 0]) or some in part"
 }
-set ::env(SIGNOFF_MODE) shaped
+set ::env(SIGNOFF_MODE) [expr {[info exists ::env(IR_PEAK_MODE)] ? $::env(IR_PEAK_MODE) : "shaped"}]
 set ::env(LANE_VIEWS) corners
 if {[catch {read_sdc $sdc} error]} { fail "could not read $sdc: $error" }
 
-# Count the macros, whose estimated power the judgement adds
+# Count the macros, to which the judgement adds the sign-off's macro_mw
 set stream [open $out w]
 puts $stream "level $level"
+set macros [dict create]
 foreach cell $::env(IR_PEAK_MACROS) {
-  puts $stream "cells $cell [llength [get_cells -quiet -filter "ref_name == $cell" *]]"
+  set instances [get_cells -quiet -filter "ref_name == $cell" *]
+  puts $stream "cells $cell [llength $instances]"
+  if {[llength $instances]} { dict set macros $cell $instances }
 }
 set boxes {}
 foreach cell $::env(IR_PEAK_BOXES) {
@@ -125,6 +128,20 @@ foreach {scope window saif} [read [set file [open $listing]]] {
   set total [power_total {}]
   set boxed [expr {[llength $boxes] ? [power_total $boxes] : 0.0}]
   puts $stream [format "power %s %s %.6e" $scope $window [expr {$total - $boxed}]]
+
+  # Give each macro type's model power and the mean toggle rate of its clock
+  # pins, by which a figure of the sign-off's clock scales to this mode's
+  dict for {cell instances} $macros {
+    set rates {}
+    foreach instance $instances {
+      foreach pin [get_pins -quiet -of_objects $instance] {
+        if {[get_property $pin is_clock]} { lappend rates [lindex [get_property $pin activity] 0] }
+      }
+    }
+    if {![llength $rates]} { fail "$cell has no clock pin" }
+    set rate [expr {[tcl::mathop::+ {*}$rates] / [llength $rates]}]
+    puts $stream [format "macro %s %s %s %.6e %.6e" $scope $window $cell [power_total $instances] $rate]
+  }
   incr windows
 }
 close $file
