@@ -21,11 +21,12 @@ IR_PEAK_WINDOW_CYCLES ?= 5
 IR_PEAK_CANDIDATES    ?= 3
 IR_PEAK_TIME_LIMIT    ?= 900
 
-# session: task, level, output, netlist, macro Liberty, SPEF, SDC, activity list, macros, boxes
+# session: task, level, output, netlist, macro Liberty, SPEF, SDC, activity list, macros, boxes, and
+# the constraints' mode (shaped unless given)
 define ir_peak_session
 IR_PEAK_TASK=$(1) IR_PEAK_LEVEL=$(2) IR_PEAK_OUT=$(3) IR_PEAK_NETLIST=$(4) \
   IR_PEAK_CELL_LIBS="$(IR_PEAK_CELL_LIBS)" IR_PEAK_MACRO_LIBS="$(5)" IR_PEAK_SPEF=$(6) IR_PEAK_SDC=$(7) \
-  IR_PEAK_LIST=$(8) IR_PEAK_MACROS="$(9)" IR_PEAK_BOXES="$(10)" \
+  IR_PEAK_LIST=$(8) IR_PEAK_MACROS="$(9)" IR_PEAK_BOXES="$(10)" IR_PEAK_MODE=$(or $(11),shaped) \
   $(PNR_RUN) flow/ir_peak.tcl
 endef
 
@@ -79,13 +80,14 @@ ir-peak: $(SIM_GATE_CELLS)
 	  --corner $(IR_PEAK_CORNER) --csv $(IR_PEAK_DIR)/ir_peak.csv --report $(IR_PEAK_DIR)/ir_peak.txt
 
 # The judgement must refuse a sign-off IR report that lacks its report
-# section, drops that add to more than 3% at the peak, and a macro_mw entry
-# that is not a power above zero. The cases carry limits of their own, in
+# section, drops that add to more than 3% at the peak, a sign-off whose power
+# ran at TT, and a macro_mw entry that is not a power above zero. The cases carry limits of their own, in
 # which the sign buffer's macros have no entry and add nothing.
 IR_PEAK_CASES := tests/cases/ir_peak
 ir-peak-test:
 	@mkdir -p $(BUILD)
 	@for case in cut:ess_lane:"has no IR report section" over:ess_lane:"VSS above 3" \
+	    tt:ess_lane:"power ran at corner TT, not SS" \
 	    over:ess_lane_text:"macro_mw.fakeram7_64x256 = '1.0' is not a power above zero" \
 	    over:ess_lane_zero:"macro_mw.fakeram7_64x256 = 0 is not a power above zero"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; limits=$${rest%%:*}; expect=$${rest#*:}; \

@@ -4,6 +4,7 @@
 import argparse
 import array
 import csv
+import json
 import math
 import os
 import re
@@ -481,6 +482,24 @@ def macro_addition(limits_path, corner, cells):
     return sum(cells[cell] * additions[cell] for cell in additions) / 1000.0
 
 
+def signoff_corner(folder, level, corner):
+    """The level's sign-off report, whose power check must have run at the corner."""
+    path = os.path.join(folder, level, "report.json")
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+        items = report["checks"]["power"]["items"]
+        text = next((item.get("text", "") for item in items if item.get("name") == "total"), "")
+    except (OSError, json.JSONDecodeError, KeyError, TypeError, AttributeError) as error:
+        raise Failure(f"cannot read the power check of {path}: {error}")
+    found = re.search(r"\bcorner (\S+)", text)
+    if not found:
+        raise Failure(f"{path}: the power check names no corner")
+    if found.group(1) != corner:
+        raise Failure(f"{path}: the sign-off's power ran at corner {found.group(1)}, not {corner}")
+    return report
+
+
 def judge(args):
     windows, chosen = read_windows(args.windows)
     results = {}
@@ -533,6 +552,8 @@ def judge(args):
     peaks[("ess_top", "VSS")] = (top_vss[0], at(top_vss[1]), top_own("mean") + lanes_sum("mean"))
 
     # Scale each level's sign-off drop to 1.25 times its net's peak
+    for level in ("ess_lane", "ess_top"):
+        signoff_corner(args.signoff, level, args.corner)
     rows = []
     for level, net in peaks:
         report = read_ir_report(os.path.join(args.signoff, level, "ir", f"{net}.log"), net)
