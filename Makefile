@@ -423,6 +423,9 @@ vt-share-test:
 # static IR drop of both levels at 1.25 times the shaped mode's peak power
 include flow/ir_peak.mk
 
+# power of each mode on the final netlists
+include flow/power_modes.mk
+
 # Sign-off of both levels from the sources: every level to GDS and its views,
 # the sign-off command on the lane and then on the top (one whole run at a
 # time), and the project's own checks on the final layouts. Every step runs;
@@ -444,7 +447,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test views-check-test ir-peak-test scan-independence-test flat-reference-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top
