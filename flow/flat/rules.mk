@@ -44,7 +44,9 @@ $(FLAT_DIR)/%/figures.txt: FORCE
 	@$(call flat_session,$(call flat_mode,$*),$(call flat_corner,$*),$(@D),$(FLAT_LANE_SPEF_$(call flat_corner,$*))) || \
 	  { [ -s $@ ] || echo "$(subst _, ,$*) -     crashed, see $(@D)/timing.log" > $@; tail -5 $(@D)/timing.log; }
 
-$(addprefix $(FLAT_DIR)/,$(addsuffix /figures.txt,$(FLAT_SESSIONS))): THREADS = $(FLAT_THREADS)
+# The command line's THREADS is kept for the layout stages' keys, so the
+# sessions override it.
+$(addprefix $(FLAT_DIR)/,$(addsuffix /figures.txt,$(FLAT_SESSIONS))): override THREADS = $(FLAT_THREADS)
 
 $(FLAT_DIR)/summary.txt: $(addprefix $(FLAT_DIR)/,$(addsuffix /figures.txt,$(FLAT_SESSIONS)))
 	@{ echo "Flat timing of ess_top with $(FLAT_LANES) (slack in ps)"; \
@@ -62,7 +64,7 @@ flat-timing: $(FLAT_DIR)/summary.txt
 
 # A missing lane SPEF and one cut after its first net must each stop a session.
 FLAT_TEST_DIR := $(FLAT_DIR)/test
-flat-timing-test: THREADS = $(FLAT_THREADS)
+flat-timing-test: override THREADS = $(FLAT_THREADS)
 flat-timing-test:
 	@mkdir -p $(FLAT_TEST_DIR)/missing $(FLAT_TEST_DIR)/one_net
 	@awk '/^\*D_NET/ && ++nets > 1 { exit } { print }' $(FLAT_LANE_SPEF_ss) > $(FLAT_TEST_DIR)/one_net.spef
@@ -80,7 +82,7 @@ flat-timing-test:
 # A top whose registers all lie in its lanes must stop a session, since its
 # port budgets have no register of the top to count from.
 FLAT_REFERENCE_CASE := tests/cases/flat_no_top_register
-flat-reference-test: THREADS = $(FLAT_THREADS)
+flat-reference-test: override THREADS = $(FLAT_THREADS)
 flat-reference-test: FLAT_LANE_NETLIST = $(FLAT_REFERENCE_CASE)/lane.v
 flat-reference-test: FLAT_TOP_NETLIST = $(FLAT_REFERENCE_CASE)/top.v
 flat-reference-test: FLAT_PARASITICS = none
