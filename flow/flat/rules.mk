@@ -23,14 +23,15 @@ flat_cell_libs       = $(if $(filter ff,$(1)),$(FAST_CELL_LIBS),$(CELL_LIBS))
 
 .PHONY: flat-timing flat-timing-test flat-reference-test
 
-# session: mode, corner, output folder, lane SPEF
+# session: mode, corner, output folder, lane SPEF, and optionally the lane
+# netlist, top netlist and top constraints in place of the defaults
 define flat_session
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_CELL_LIBS="$(call flat_cell_libs,$(2))" \
   FLAT_MACRO_LIBS="$(call macro_libs,$(LANE_MACROS) $(TOP_MACROS))" \
-  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  FLAT_LANE_NETLIST=$(or $(5),$(FLAT_LANE_NETLIST)) FLAT_TOP_NETLIST=$(or $(6),$(FLAT_TOP_NETLIST)) \
   FLAT_LANE_SPEF=$(4) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_PARASITICS=$(FLAT_PARASITICS) \
   FLAT_LANES="$(FLAT_LANES)" FLAT_TYPICAL_MACROS="$(FLAT_TYPICAL_MACROS)" \
-  FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" TOP_SDC=$(TOP_SDC) \
+  FLAT_PHYSICAL_CELLS="$(FLAT_PHYSICAL_CELLS)" TOP_SDC=$(or $(7),$(TOP_SDC)) \
   $(PNR_RUN) flow/flat/timing.tcl > $(3)/timing.log 2>&1
 endef
 flat_mode   = $(word 1,$(subst _, ,$(1)))
@@ -53,9 +54,9 @@ $(FLAT_DIR)/summary.txt: $(addprefix $(FLAT_DIR)/,$(addsuffix /figures.txt,$(FLA
 	   echo "lane netlist $(FLAT_LANE_NETLIST), top netlist $(FLAT_TOP_NETLIST)"; \
 	   echo "parasitics $(if $(filter none,$(FLAT_PARASITICS)),none (ideal wires),$(foreach corner,$(FLAT_CORNERS),$(corner) $(FLAT_LANE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner))))"; \
 	   echo ""; \
-	   printf "%-18s %17s %17s %35s %35s\n" "" "setup" "hold" "worst setup slack" "worst hold slack"; \
-	   printf "%-8s %-3s %-5s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %7s  %s\n" \
-	     mode "" rc slack TNS slack TNS top "top-lane" "lane-top" lane top "top-lane" "lane-top" lane time status; \
+	   printf "%-18s %17s %17s %35s %35s %17s\n" "" "setup" "hold" "worst setup slack" "worst hold slack" "outputs"; \
+	   printf "%-8s %-3s %-5s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %7s  %s\n" \
+	     mode "" rc slack TNS slack TNS top "top-lane" "lane-top" lane top "top-lane" "lane-top" lane setup hold time status; \
 	   cat $^; } > $@
 	@cat $@
 
@@ -79,21 +80,24 @@ flat-timing-test:
 	done
 	@echo "flat-timing-test: both bad inputs were rejected"
 
-# A top whose registers all lie in its lanes must stop a session, since its
-# port budgets have no register of the top to count from.
-FLAT_REFERENCE_CASE := tests/cases/flat_no_top_register
+# Two bad tops must each stop a session. The first has all its registers in
+# its lanes, so its port budgets have no register of the top to count from.
+# The second has one register, its own reference, driving an output that
+# meets its budget only with the credit that moves the setup edge to the
+# register's late arrival, past its mean.
+FLAT_REFERENCE_CASES := "flat_no_top_register:no register of the top" \
+                        "flat_output_budget:miss their budgets: east_data setup"
 flat-reference-test: override THREADS = $(FLAT_THREADS)
-flat-reference-test: FLAT_LANE_NETLIST = $(FLAT_REFERENCE_CASE)/lane.v
-flat-reference-test: FLAT_TOP_NETLIST = $(FLAT_REFERENCE_CASE)/top.v
 flat-reference-test: FLAT_PARASITICS = none
-flat-reference-test: TOP_SDC = $(FLAT_REFERENCE_CASE)/top.sdc
 flat-reference-test:
-	@mkdir -p $(FLAT_TEST_DIR)/no_top_register
-	@echo "flat-reference-test: $(FLAT_REFERENCE_CASE) must fail"
-	@if $(call flat_session,shaped,ss,$(FLAT_TEST_DIR)/no_top_register,); then \
-	  echo "flat-reference-test: the session passed"; exit 1; fi
-	@grep -h "^flat: FAIL" $(FLAT_TEST_DIR)/no_top_register/timing.log
-	@grep -q "^flat: FAIL.*no register of the top" $(FLAT_TEST_DIR)/no_top_register/timing.log || \
-	  { echo "flat-reference-test: no failure for the missing top register"; \
-	    tail -5 $(FLAT_TEST_DIR)/no_top_register/timing.log; exit 1; }
-	@echo "flat-reference-test: the top without registers was rejected"
+	@for case in $(FLAT_REFERENCE_CASES); do \
+	  name=$${case%%:*}; expect=$${case#*:}; folder=tests/cases/$$name; out=$(FLAT_TEST_DIR)/$$name; \
+	  mkdir -p $$out; \
+	  echo "flat-reference-test: $$folder must fail"; \
+	  if $(call flat_session,shaped,ss,$$out,,$$folder/lane.v,$$folder/top.v,$$folder/top.sdc); then \
+	    echo "flat-reference-test: the session passed"; exit 1; fi; \
+	  grep -h "^flat: FAIL" $$out/timing.log; \
+	  grep -q "^flat: FAIL.*$$expect" $$out/timing.log || \
+	    { echo "flat-reference-test: no failure for '$$expect'"; tail -5 $$out/timing.log; exit 1; }; \
+	done
+	@echo "flat-reference-test: both bad tops were rejected"

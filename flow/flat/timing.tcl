@@ -152,6 +152,7 @@ proc top_arrival_reference {clock} {
   set ranked [lmap {pin gaps} $offsets { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin
   puts [format "flat: %s %s %s reference %s, %.1f ps from the top's mean" $::mode $::corner $clock $name $gap]
+  dict set ::references $clock $pin
   list -clock $clock -reference_pin $pin
 }
 
@@ -170,6 +171,7 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::env(LANE_VIEWS) corners
+set references {}
 trace add execution source leave use_top_reference
 read_or_fail "the constraints" [list tee -variable sdc_text [list read_sdc $::env(TOP_SDC)]]
 trace remove execution source leave use_top_reference
@@ -285,5 +287,136 @@ puts "flat: hold by kind $hold_kinds"
 set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 foreach worst [list $setup_kinds $hold_kinds] {
   foreach {kind range} $kinds { lappend figures [dict get $worst $kind] }
+}
+
+# Time the outputs from the conservative edge
+# Each budget counts from its reference register's mean arrival. The timer
+# reads it from the early arrival for setup and the late one for hold, moved
+# by the credit for the clock path that the launching register shares with
+# the reference, and that credit can carry the edge past the mean. Each
+# output is therefore read at the earlier of the two edges for setup and at
+# the later for hold.
+set output_groups {
+  "east data"         {east_data*}
+  "east valid, frame" {east_valid east_frame}
+  pwr_vdds_en         {pwr_vdds_en}
+  "register outputs"  {reg_ack reg_rdata* reg_err}
+  tdo                 {tdo}
+  scan_out            {scan_out*}
+}
+set group_ports {}
+set grouped {}
+foreach {group patterns} $output_groups {
+  set ports [get_ports -quiet $patterns]
+  dict set group_ports $group $ports
+  foreach port $ports { dict set grouped [get_full_name $port] 1 }
+}
+dict set group_ports "other outputs" [lmap port [all_outputs] {
+  if {[dict exists $grouped [get_full_name $port]]} continue
+  set port
+}]
+
+# Read each reference register's early and late arrival of the rising edge
+set edges {}
+dict for {clock pin} $references {
+  tee -quiet -variable ::arrival_text [list report_arrival -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $arrival_text]
+  if {$at < 0 || [scan [string range $arrival_text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    fail "could not read the arrival of $clock at [get_full_name $pin]"
+  }
+  dict set edges $clock [list $early $late [get_full_name $pin]]
+}
+
+# List each timed output's worst path of one side: slack, port name, clock, port
+proc output_paths {side ports} {
+  if {![llength $ports]} { return {} }
+  lmap path [find_timing_paths -path_delay $side -to $ports -group_path_count [llength $ports] \
+      -endpoint_path_count 1] {
+    set port [get_property $path endpoint]
+    list [get_property $path slack] [get_full_name $port] [get_name [get_property $path endpoint_clock]] $port
+  }
+}
+
+# Read every output with the credit, then without it
+# Without the credit the edge is the reference's early arrival for setup and
+# its late arrival for hold, so half their difference moves it to the mean.
+if {![llength [trace info variable ::sta_crpr_enabled]]} { fail "the timer has no sta_crpr_enabled switch" }
+set readings {}
+foreach credit {1 0} {
+  set ::sta_crpr_enabled $credit
+  dict for {group ports} $group_ports {
+    foreach side {max min} { dict set readings $credit $group $side [output_paths $side $ports] }
+  }
+}
+set ::sta_crpr_enabled 1
+
+# Take each group's worst slack in every reading
+proc worst_of {paths} {
+  lindex [lsort -real -index 0 $paths] 0
+}
+set stream [open $out/ports.txt w]
+puts $stream "Outputs of $mode at $corner against their budgets (slack in ps)\n"
+puts $stream [format "%-10s %8s %8s %8s  %s" clock early late mean reference]
+dict for {clock edge} $edges {
+  lassign $edge early late name
+  puts $stream [format "%-10s %8.1f %8.1f %8.1f  %s" $clock $early $late [expr {($early + $late) / 2}] $name]
+}
+puts $stream ""
+puts $stream [format "%-18s %-6s %9s %9s %9s %9s  %s" group check slack credited "at mean" "no credit" endpoint]
+set output_worst {max {} min {}}
+set misses {}
+dict for {group ports} $group_ports {
+  if {$group eq "other outputs" && ![llength $ports]} continue
+  foreach side {max min} check {setup hold} {
+    set credited [worst_of [dict get $readings 1 $group $side]]
+    set bare [worst_of [dict get $readings 0 $group $side]]
+    set centred [worst_of [lmap path [dict get $readings 0 $group $side] {
+      lassign $path slack name clock
+      if {![dict exists $edges $clock]} { fail "$name is timed on $clock, whose budgets name no reference register" }
+      lassign [dict get $edges $clock] early late
+      lreplace $path 0 0 [expr {$slack + ($late - $early) / 2}]
+    }]]
+    if {![llength $credited]} {
+      puts $stream [format "%-18s %-6s %9s %9s %9s %9s  %s" $group $check - - - - "not timed"]
+      continue
+    }
+    if {![llength $centred]} { fail "$group is timed with the credit but not without it" }
+    set worst [worst_of [list $credited $centred]]
+    lassign $worst slack port
+    puts $stream [format "%-18s %-6s %9.1f %9.1f %9.1f %9.1f  %s" $group $check $slack \
+      [lindex $credited 0] [lindex $centred 0] [lindex $bare 0] $port]
+    if {![llength [dict get $output_worst $side]] || $slack < [lindex [dict get $output_worst $side] 0]} {
+      dict set output_worst $side $worst
+    }
+    if {$slack < 0} { lappend misses [format "%s %s %.1f ps" $port $check $slack] }
+  }
+}
+close $stream
+
+# Add each group's worst path with the credit in full
+dict for {group ports} $group_ports {
+  foreach side {max min} check {setup hold} {
+    set credited [worst_of [dict get $readings 1 $group $side]]
+    if {![llength $credited]} continue
+    set stream [open $out/ports.txt a]
+    puts $stream "\n$group, $check, slack [format %.1f [lindex $credited 0]] with the credit"
+    close $stream
+    report_checks -path_delay $side -to [lindex $credited 3] \
+      -format full_clock_expanded -fields {slew cap} -digits 1 >> $out/ports.txt
+  }
+}
+
+foreach side {max min} check {setup hold} {
+  set worst [dict get $output_worst $side]
+  puts [format "flat: outputs %s %s" $check [expr {[llength $worst] ? [format "%.1f ps at %s" {*}[lrange $worst 0 1]] : "not timed"}]]
+  lappend figures [lindex $worst 0]
+}
+
+# Fail the session on a missed budget
+if {[llength $misses]} {
+  set reason "outputs miss their budgets: [join $misses {, }]"
+  puts "flat: FAIL $reason"
+  finish "FAIL $reason" $figures
 }
 finish "PASS[expr {$sdc_warnings ? ", $sdc_warnings constraint warnings" : ""}]" $figures
