@@ -43,6 +43,9 @@ File                Contents
 ``setup.txt``       worst 10 setup paths, the worst 10 of each kind, then each
                     kind's worst path and the worst 10 in full, clocks expanded
 ``hold.txt``        the same for hold
+``ports.txt``       each output group's worst setup and hold slack from the
+                    conservative edge, the readings it comes from, and each
+                    group's worst paths in full
 ``annotation.txt``  drivers without parasitics
 ``sdc.txt``         what reading the constraints printed
 ``timing.log``      the session's log
@@ -51,7 +54,9 @@ File                Contents
 ``$(BUILD)/flat/summary.txt`` collects the rows. A path is of kind *top* when
 both its ends lie in the top (ports included), *top to lane* or *lane to
 top* when it crosses a lane's boundary, and *inside lane* when both ends lie
-in one lane. The *top* column is the top's own figure in the flat run.
+in one lane. The *top* column is the top's own figure in the flat run. The
+two *outputs* columns are the worst output slacks of ``ports.txt`` (see
+Reading the output budgets).
 
 A session fails, and ``make flat-timing`` then exits with an error after the
 other sessions have run, when:
@@ -63,7 +68,10 @@ other sessions have run, when:
   the SPEF files are read,
 * the constraints raise an error while they are read,
 * a clock that the constraints take a port reference from reaches no
-  register of the top.
+  register of the top,
+* the reference register's early and late arrival cannot be read, or an
+  output is timed on a clock without a reference,
+* an output misses its budget from the conservative edge.
 
 ``make flat-timing-test`` must see two bad inputs rejected: a lane SPEF that
 does not exist, and a copy of the lane SPEF cut after its first net::
@@ -75,13 +83,17 @@ does not exist, and a copy of the lane SPEF cut after its first net::
 The bypass mode of the present constraints failed in the same way, as
 described below.
 
-``make flat-reference-test`` must see a top without registers of its own
-rejected. It reads ``tests/cases/flat_no_top_register/``, four lanes of one
-flop each under a top with only ports, with ideal wires and port budgets
-against ``at_mean_arrival``::
+``make flat-reference-test`` must see two bad tops rejected, each with four
+lanes of one flop, ideal wires and port budgets against ``at_mean_arrival``.
+``tests/cases/flat_no_top_register/`` is a top with only ports.
+``tests/cases/flat_output_budget/`` is a top whose one register, its own
+reference, drives ``east_data`` behind a chain of 24 clock buffers. The
+output meets its budget with the credit (+21.7 ps) and misses it from the
+mean (-15.4 ps)::
 
   flat: FAIL could not read the constraints: Error: top.sdc, 6 clk_core reaches no register of the top at ss (4 in the lanes)
-  flat-reference-test: the top without registers was rejected
+  flat: FAIL outputs miss their budgets: east_data setup -15.4 ps
+  flat-reference-test: both bad tops were rejected
 
 It needs no build and runs in under a second, so continuous integration runs
 it with the other bad-input tests.
@@ -119,6 +131,222 @@ registers, and the port figures below show the difference to be small. In
 the test modes tck reaches the lanes as well (790.8 ps over the top's 4,466
 registers at SS, 865.5 ps over all 30,334). ``cfg_clk``, and ``tck`` in the
 functional modes, reach no lane register, so their references did not move.
+
+Reading the output budgets
+--------------------------
+
+An output budget counts from the mean clock arrival at the top's registers,
+where each register's arrival is the midpoint of its early and late arrival.
+The constraints hand the timer that edge as the clock pin of the register
+nearest the mean (``-reference_pin``). Neither timer counts from the
+register's midpoint: each takes one of its two arrivals, and the flat run and
+the sign-off take opposite ones.
+
+==========  ======================================  ======================================
+Reading     Setup, outside edge                     Hold, outside edge
+==========  ======================================  ======================================
+flat run    early arrival, plus the credit for the  late arrival, less the same credit
+            clock path shared with the launching
+            register
+sign-off    late arrival, no credit                 early arrival, no credit
+==========  ======================================  ======================================
+
+Setup is checked against the earliest outside edge and hold against the
+latest, so the flat run's reading is the conservative one for both checks.
+The sign-off places each edge on the wrong side of the mean by half the
+reference's spread, 37.3 ps on ``clk_core`` at SS and 22.5 ps at FF.
+
+Path lines
+~~~~~~~~~~
+
+``make -j2 flat-timing BUILD=/var/cache/heaven-ess/hf/build THREADS=8
+FLAT_THREADS=1`` at commit 382f87c timed the release layouts of commit
+2b551a0 (final netlists and SPEF of both levels). At SS it took
+``u_datapath.u_distributor.data_q[329]`` as the ``clk_core`` reference, with
+its rising edge at 513.4 ps early and 588.0 ps late (mean 550.7 ps). The
+capture side of ``pwr_vdds_en`` in ``flat/shaped_ss/ports.txt``, setup, from
+the early arrival with 32.5 ps of credit for the path from ``clk_core`` to
+``clkbal7920``, where the enable register's branch leaves the reference's:
+
+.. code-block:: text
+
+         46.7    0.6 1191.3 ^ u_datapath.u_distributor.data_q[329]$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+               -20.0 1171.3   clock uncertainty
+                32.5 1203.8   clock reconvergence pessimism
+              -270.0  933.8   output external delay
+                      114.8   slack (MET)
+
+and hold, from the late arrival less the same credit:
+
+.. code-block:: text
+
+         55.0    0.8  588.0 ^ u_datapath.u_distributor.data_q[329]$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+                 8.0  596.0   clock uncertainty
+               -32.5  563.5   clock reconvergence pessimism
+                 0.0  563.5   output external delay
+                      135.7   slack (MET)
+
+The sign-off's reports hold no path to ``pwr_vdds_en``. Its reading of the
+port was shown in an openroad session on the sign-off's own inputs (its SS
+libraries, ``signoff/ess_top/layout/final.odb``, ``parasitics/SS.spef`` and
+``constraints/ess_top.sdc`` in the shaped mode, with propagated clocks and
+``report_checks -to pwr_vdds_en`` on each side). The session gives exactly
+the figures of the sign-off's ``timing/shaped/SS/sta.tsv`` (159.9 and
+174.3 ps). Its reference, ``u_datapath.u_realign0.stage_q[112]``, arrives at
+518.3 ps early and 594.3 ps late. Setup counts from the late arrival:
+
+.. code-block:: text
+
+            51.5477    0.3367 1272.1787 ^ u_datapath.u_realign0.stage_q[112]$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+                     -20.0000 1252.1787   clock uncertainty
+                       0.0000 1252.1787   clock reconvergence pessimism
+                    -270.0000  982.1786   output external delay
+                               159.9024   slack (MET)
+
+and hold from the early arrival:
+
+.. code-block:: text
+
+            43.0269    0.2458  518.3035 ^ u_datapath.u_realign0.stage_q[112]$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+                       8.0000  526.3035   clock uncertainty
+                       0.0000  526.3035   clock reconvergence pessimism
+                       0.0000  526.3035   output external delay
+                               174.3278   slack (MET)
+
+The sign-off's own ``timing/shift/SS/setup.rpt`` reads ``scan_out[7]`` the
+same way. The buffers on the way to its reference carry their late delays
+(``clkbal7917`` 26.3 ps, against 23.3 ps where ``timing/shaped/SS/setup.rpt``
+captures through it), and the credit is 0.0000.
+
+On ``pwr_vdds_en`` the two readings part by 45.1 ps of setup and 38.6 ps of
+hold at SS, and by 24.5 and 25.7 ps at FF. On the layouts of commit 8e71ad6
+they parted by 19 to 22 ps, because the enable register then shared more of
+its clock path with the reference (47.2 ps of credit on 68.9 ps of spread).
+
+The conservative edge
+~~~~~~~~~~~~~~~~~~~~~
+
+The credit can carry the flat run's edge past the mean too, where the
+launching register shares most of its branch with the reference. The
+register outputs do. ``reg_rdata`` leaves registers of the reference's own
+``cfg_clk`` branch, with 61.4 ps of credit at SS on half a spread of 33.3 ps,
+so their credited setup edge lies 28 ps after the mean. The flat run
+therefore reads every output twice, with the credit and without it. Without
+the credit the setup edge is the early arrival and the hold edge the late
+one, and half the spread moves either to the mean. Each output's slack is the
+worse of the credited reading and the reading at the mean, so that the setup
+edge never lies after the mean and the hold edge never before it.
+``ports.txt`` lists all three:
+
+.. code-block:: text
+
+  clock         early     late     mean  reference
+  clk_core      513.4    588.0    550.7  u_datapath.u_distributor.data_q[329]$_DFF_P_/CLK
+  cfg_clk       514.0    580.5    547.3  u_control.u_reg_cfg.reg_rdata[16]$_DFFE_PN0P_/CLK
+  tck           314.0    356.0    335.0  u_control.u_tap.g_status_sync[2].u_sync.q$_DFF_PN0_/CLK
+
+  group              check      slack  credited   at mean no credit  endpoint
+  east data          setup       16.2      16.2      21.0     -16.3  east_data[346]
+  east data          hold       103.6     103.6     108.4      71.1  east_data[225]
+  register outputs   setup     2023.2    2051.4    2023.2    1990.0  reg_rdata[28]
+  register outputs   hold       193.1     221.2     193.1     159.9  reg_rdata[20]
+
+The last column counts from the early arrival for setup and the late one for
+hold with no credit at all, an outside edge 37.3 ps from the mean on
+``clk_core`` at SS. Read that way the east data outputs would miss setup at SS
+by 16.3 ps. The budget counts from the mean and asks for no such edge.
+
+Outputs at 2b551a0
+~~~~~~~~~~~~~~~~~~
+
+Every output meets its budget from the conservative edge, in every mode and
+at both corners. The summary of the run above (sessions of 24 to 47 s on one
+thread, 2 min 18 s for all eight with ``-j2`` on two cores):
+
+.. code-block:: text
+
+                                   setup              hold                   worst setup slack                    worst hold slack           outputs
+    mode         rc       slack      TNS    slack      TNS      top top-lane lane-top     lane      top top-lane lane-top     lane    setup     hold    time  status
+    shaped   ss  spef       1.5      0.0     36.4      0.0      2.1     68.6      1.5     19.5     36.4    106.1    126.4     37.1     16.2    103.6    47 s  PASS
+    shaped   ff  spef     168.4      0.0     15.1      0.0    168.4    319.9    316.8    207.1     15.1     57.0     57.6     17.6    220.1     33.4    45 s  PASS
+    bypass   ss  spef      16.2      0.0     36.4      0.0     16.2        -        -        -     36.4        -        -        -     16.2    103.6    26 s  PASS
+    bypass   ff  spef     168.4      0.0     15.1      0.0    168.4        -        -        -     15.1        -        -        -    220.1     33.4    24 s  PASS
+    shift    ss  spef    1761.9      0.0     18.1      0.0   1787.4   4040.7   1761.9   4772.8     18.1    224.8   5326.5     37.5   1761.9    106.6    33 s  PASS
+    shift    ff  spef    2111.6      0.0     12.6      0.0   2111.6   4507.0   2119.0   4869.6     15.1    101.4   5145.7     12.6   2111.6     35.7    33 s  PASS
+    capture  ss  spef    1761.7      0.0     16.5      0.0   1787.4   4040.7   1761.7   4772.8     16.5    106.1    126.4     37.1   1761.7    106.6    34 s  PASS
+    capture  ff  spef    2111.6      0.0     15.1      0.0   2111.6   4507.0   2118.9   4869.6     15.1     57.0     57.6     17.6   2111.6     35.7    34 s  PASS
+
+The worst slack of each group of outputs from the conservative edge, in ps,
+from ``ports.txt`` of the sessions named (folders of
+``/var/cache/heaven-ess/hf/build/flat``). The shaped and bypass modes read the
+same figures, and so do shift and capture but for ``scan_out`` setup at SS
+(1761.7 ps in capture).
+
+================================  ===============  ======  ========  ========  ============================
+Ports                             Modes            Corner  Setup     Hold      Sessions
+================================  ===============  ======  ========  ========  ============================
+``east_data``                     shaped, bypass   SS      +16.2     +103.6    shaped_ss, bypass_ss
+``east_data``                     shaped, bypass   FF      +220.1    +33.4     shaped_ff, bypass_ff
+``east_data``                     shift, capture   SS      +7106.6   +106.6    shift_ss, capture_ss
+``east_data``                     shift, capture   FF      +7310.4   +35.7     shift_ff, capture_ff
+``east_valid``, ``east_frame``    shaped, bypass   SS      +108.1    +149.0    shaped_ss, bypass_ss
+``east_valid``, ``east_frame``    shaped, bypass   FF      +249.2    +62.7     shaped_ff, bypass_ff
+``east_valid``, ``east_frame``    shift, capture   SS      +7198.6   +152.0    shift_ss, capture_ss
+``east_valid``, ``east_frame``    shift, capture   FF      +7339.5   +65.1     shift_ff, capture_ff
+``pwr_vdds_en``                   shaped, bypass   SS      +114.8    +135.7    shaped_ss, bypass_ss
+``pwr_vdds_en``                   shaped, bypass   FF      +252.0    +60.3     shaped_ff, bypass_ff
+register outputs                  shaped, bypass   SS      +2023.2   +193.1    shaped_ss, bypass_ss
+register outputs                  shaped, bypass   FF      +2267.7   +93.4     shaped_ff, bypass_ff
+register outputs                  shift, capture   SS      +6949.7   +193.5    shift_ss, capture_ss
+register outputs                  shift, capture   FF      +7248.9   +67.2     shift_ff, capture_ff
+``tdo``                           shaped, bypass   SS      +2189.5   +5193.9   shaped_ss, bypass_ss
+``tdo``                           shaped, bypass   FF      +2342.4   +5089.4   shaped_ff, bypass_ff
+``tdo``                           shift, capture   SS      +2397.7   +4910.0   shift_ss, capture_ss
+``tdo``                           shift, capture   FF      +2483.3   +4903.5   shift_ff, capture_ff
+``scan_out``                      shift, capture   SS      +1761.9   +404.9    shift_ss, capture_ss
+``scan_out``                      shift, capture   FF      +2111.6   +208.7    shift_ff, capture_ff
+================================  ===============  ======  ========  ========  ============================
+
+The register outputs are ``reg_ack``, ``reg_rdata`` and ``reg_err``.
+``pwr_vdds_en`` is constant in the test modes (it is ``test_mode`` or the
+sequencer's enable), and ``scan_out`` is a false path in the functional
+modes, so neither is timed there. The worst ``scan_out`` setup path at FF
+starts at ``pwr_vdds_good`` and is bounded by the asynchronous inputs'
+``set_max_delay`` rather than by the budget.
+
+The same outputs at the top's sign-off of commit 2b551a0
+(``signoff/ess_top/timing/shaped/CORNER/sta.tsv``), in the shaped mode:
+
+================================  =====  ==========  ==========  ==========  ==========
+Ports                             Check  SS, flat    SS,         FF, flat    FF,
+                                                     sign-off                sign-off
+================================  =====  ==========  ==========  ==========  ==========
+``east_data``                     setup  +16.2       +68.2       +220.1      +248.9
+``east_data``                     hold   +103.6      +142.9      +33.4       +57.3
+``east_valid``, ``east_frame``    setup  +108.1      +154.5      +249.2      +276.0
+``east_valid``, ``east_frame``    hold   +149.0      +187.2      +62.7       +86.9
+``pwr_vdds_en``                   setup  +114.8      +159.9      +252.0      +276.5
+``pwr_vdds_en``                   hold   +135.7      +174.3      +60.3       +86.0
+register outputs                  setup  +2023.2     +2062.7     +2267.7     +2289.8
+register outputs                  hold   +193.1      +219.2      +93.4       +108.8
+``tdo``                           setup  +2189.5     +2221.9     +2342.4     +2358.2
+``tdo``                           hold   +5193.9     +5207.7     +5089.4     +5098.7
+================================  =====  ==========  ==========  ==========  ==========
+
+The sign-off reads 9 to 52 ps more in the functional modes, and up to 84 ps
+more in the test modes (``tdo`` setup at SS), where ``tck`` reaches the
+reference by a longer path. The flat run's reading without credit plus the
+reference's full spread gives the sign-off's figure within 3.5 ps on
+``pwr_vdds_en``, which has the same launching path at both; the rest is the
+two references' own arrivals (at SS the sign-off's reference arrives 4.9 ps
+later early and 6.3 ps later late) and the sign-off's fresh extraction.
+
+Not run or not checked: the typical corner; the sign-off, whose figures come
+from its reports of the release run and from the openroad session above on
+``pwr_vdds_en`` in the shaped mode at SS only; the input budgets, which the
+flat run still reads with the credit alone; each endpoint's other paths,
+since both the flat groups and the sign-off's ``sta.tsv`` keep the worst path
+of each output.
 
 Final layouts
 -------------
@@ -310,7 +538,9 @@ Open items
 
 * Outputs timed against a reference register read up to 24 ps (functional
   modes) and 113 ps (test modes) more slack at the top's sign-off than in
-  the flat run, as described under Port paths.
+  the flat run, as described under Port paths. Reading the output budgets
+  settles this for the layouts of commit 2b551a0: the sign-off counts from
+  the opposite arrivals, and the flat run's edge is the conservative one.
 * The flat port figures were compared with the sign-off's for SS and FF
   only, and the sign-off's ``sta.tsv`` holds only the worst path of each
   endpoint, so a port path behind a worse one there went uncompared.
