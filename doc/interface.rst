@@ -67,6 +67,17 @@ maximum for setup and the minimum for hold. An output delay is the time that
 the outside takes from the pin to its register, its setup included in the
 maximum and its hold in the minimum.
 
+A register's arrival is the midpoint of its early and late clock arrival, so
+the outside register of an output captures at the mean. The block meets every
+output budget, in every mode and at SS and FF, with that edge placed no later
+than the mean for setup and no earlier for hold. Its outputs are timed from
+the early arrival of a register at the mean for setup and from its late
+arrival for hold, each moved towards the mean by the clock path that this
+register shares with the launching one, but never past it. If your timer
+counts an output delay with ``-reference_pin`` from the late arrival for setup
+and the early arrival for hold, as OpenSTA does, it reads 9 to 84 ps more
+slack on the same outputs (Flat timing, section Reading the output budgets).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 16 10 17 17
