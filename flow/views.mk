@@ -5,16 +5,19 @@
 # (Liberty), its routed netlist, its parasitics for each corner (SPEF), its
 # constraints for each mode (SDC, with the clock tree's reference pins
 # resolved) and its pin order, and the power intent (UPF), which covers the
-# lanes' domain too.
+# lanes' domain too. The top's Liberty, SPEF and SDC views carry the top
+# sign-off's own extraction, so make views runs after that sign-off.
 
 .PHONY: views views-check views-check-test pin-order-test
 
-VIEWS_DIR        := $(BUILD)/views
-VIEWS_LOGS       := $(VIEWS_DIR)/logs
-VIEWS_CORNERS    := ss tt ff
-LANE_VIEW_MODES  := shaped shift capture
-TOP_VIEW_MODES   := shaped bypass shift capture
-TOP_PIN_LAYERS   := M4,M5,M6
+VIEWS_DIR         := $(BUILD)/views
+VIEWS_LOGS        := $(VIEWS_DIR)/logs
+VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff
+VIEWS_CORNERS     := ss tt ff
+LANE_VIEW_MODES   := shaped shift capture
+TOP_VIEW_MODES    := shaped bypass shift capture
+TOP_PIN_LAYERS    := M4,M5,M6
+upper             = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 LANE_HANDOFF := $(addprefix $(VIEWS_DIR)/ess_lane,.gds .lef .v .pins \
                   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -32,9 +35,8 @@ $(VIEWS_DIR)/ess_top.v: $(TOP_DIR)/final.v
 $(VIEWS_DIR)/ess_top.upf: upf/ess_top.upf
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_DIR)/ess_lane_$(corner).lib: $(LANE_DIR)/ess_lane_$(corner).lib))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_DIR)/ess_lane_$(corner).spef: $(LANE_DIR)/final_$(corner).spef))
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_DIR)/ess_top_$(corner).spef: $(TOP_DIR)/final_$(corner).spef))
 $(VIEWS_DIR)/ess_lane.gds $(VIEWS_DIR)/ess_lane.lef $(VIEWS_DIR)/ess_lane.v $(VIEWS_DIR)/ess_top.gds $(VIEWS_DIR)/ess_top.v $(VIEWS_DIR)/ess_top.upf \
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ess_lane_$(corner).lib $(VIEWS_DIR)/ess_lane_$(corner).spef $(VIEWS_DIR)/ess_top_$(corner).spef):
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ess_lane_$(corner).lib $(VIEWS_DIR)/ess_lane_$(corner).spef):
 	@mkdir -p $(VIEWS_DIR)
 	@cp $< $@
 	@echo "views: $@"
@@ -47,26 +49,45 @@ $(VIEWS_DIR)/ess_top.pins: $(TOP_DIR)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS_DIR)
 	@python3 flow/pin_order.py --def $< --out $@
 
+# The top's sign-off of this stream, whose extraction the top's views take
+# The key holds the hashes of its report and parasitics, so a new sign-off
+# rewrites the views that come from it.
+TOP_SIGNOFF      := $(VIEWS_SIGNOFF_DIR)/ess_top
+TOP_SIGNOFF_KEY  := $(VIEWS_LOGS)/top_signoff.key
+top_signoff_spef  = $(TOP_SIGNOFF)/parasitics/$(call upper,$(1)).spef
+
+$(TOP_SIGNOFF_KEY): $(TOP_GDS) FORCE
+	@mkdir -p $(VIEWS_LOGS)
+	@test -f $(TOP_SIGNOFF)/report.json || \
+	  { echo "views: FAIL no sign-off of ess_top in $(TOP_SIGNOFF), whose parasitics the top's views take"; exit 1; }
+	@grep -q "$$(sha256sum < $(TOP_GDS) | cut -c1-64)" $(TOP_SIGNOFF)/report.json || \
+	  { echo "views: FAIL the sign-off in $(TOP_SIGNOFF) read another stream than $(TOP_GDS)"; exit 1; }
+	@$(stamp) $@ $(TOP_SIGNOFF)/report.json $(foreach corner,$(VIEWS_CORNERS),$(call top_signoff_spef,$(corner))) --
+
+$(VIEWS_DIR)/ess_top_%.spef: $(TOP_SIGNOFF_KEY)
+	@cp $(call top_signoff_spef,$*) $@
+	@echo "views: $@ from $(call top_signoff_spef,$*)"
+
 # constraints of each mode, one session a mode
-$(VIEWS_DIR)/ess_lane_%.sdc: $(LANE_DIR)/final.odb $(LANE_SDC) flow/views_sdc.tcl
+$(VIEWS_DIR)/ess_lane_%.sdc: $(LANE_DIR)/final.odb $(LANE_DIR)/final_ss.spef $(LANE_SDC) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=ess_lane VIEWS_MODE=$* $(LANE_ENV) $(PNR_RUN) flow/views_sdc.tcl \
-	  > $(VIEWS_LOGS)/lane_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/lane_sdc_$*.log; exit 1; }
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=ess_lane VIEWS_MODE=$* VIEWS_SPEF=$(LANE_DIR)/final_ss.spef $(LANE_ENV) \
+	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_LOGS)/lane_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/lane_sdc_$*.log; exit 1; }
 	@grep -h "^sdc:" $(VIEWS_LOGS)/lane_sdc_$*.log
-$(VIEWS_DIR)/ess_top_%.sdc: $(TOP_DIR)/final.odb $(TOP_SDC) flow/views_sdc.tcl
+$(VIEWS_DIR)/ess_top_%.sdc: $(TOP_DIR)/final.odb $(TOP_SIGNOFF_KEY) $(TOP_SDC) flow/views_sdc.tcl flow/top/timing.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=ess_top VIEWS_MODE=$* $(TOP_ENV) $(PNR_RUN) flow/views_sdc.tcl \
-	  > $(VIEWS_LOGS)/top_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/top_sdc_$*.log; exit 1; }
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=ess_top VIEWS_MODE=$* VIEWS_SPEF=$(call top_signoff_spef,ss) $(TOP_ENV) \
+	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_LOGS)/top_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/top_sdc_$*.log; exit 1; }
 	@grep -h "^sdc:" $(VIEWS_LOGS)/top_sdc_$*.log
 
 # the top's timing views, one session a corner, and its abstract, cut open at its pins
 $(addprefix $(VIEWS_DIR)/ess_top_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_DIR)/ess_top.lef &: \
-    $(TOP_DIR)/final.odb $(foreach corner,$(VIEWS_CORNERS),$(TOP_DIR)/final_$(corner).spef) $(LANE_VIEWS) \
-    $(TOP_SDC) flow/top/views.tcl flow/lane/abstract_cut.py
+    $(TOP_DIR)/final.odb $(TOP_SIGNOFF_KEY) $(LANE_VIEWS) $(TOP_SDC) flow/top/views.tcl flow/lane/abstract_cut.py
 	@mkdir -p $(VIEWS_LOGS)
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo "views-top: $$corner (log $(VIEWS_LOGS)/top_$$corner.log)"; \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner LANE_LIB_SS=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) \
+	  VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
 	    $(TOP_ENV) $(PNR_RUN) flow/top/views.tcl > $(VIEWS_LOGS)/top_$$corner.log 2>&1 || \
 	    { tail -20 $(VIEWS_LOGS)/top_$$corner.log; exit 1; }; \
 	  grep -h "^views:" $(VIEWS_LOGS)/top_$$corner.log; \
@@ -86,7 +107,6 @@ views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 # does. make views-check reads only what make views wrote, and fails on a
 # missing view.
 VIEWS_CHECK_DIR   := $(BUILD)/views_check
-VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff
 VIEWS_CHECK_ARGS   = --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) --lane-signoff $(VIEWS_SIGNOFF_DIR)/ess_lane \
                      --top-signoff $(VIEWS_SIGNOFF_DIR)/ess_top --top-modes $(TOP_VIEW_MODES)
 

@@ -6,7 +6,8 @@
 set level $::env(VIEWS_LEVEL)
 set mode $::env(VIEWS_MODE)
 
-# read the final database and the slow corner's parasitics
+# read the final database and the slow corner's parasitics, the flow's own
+# for the lane and the sign-off's for the top (VIEWS_SPEF)
 switch -- $level {
   ess_lane {
     source [file dirname [info script]]/lane/settings.tcl
@@ -14,7 +15,7 @@ switch -- $level {
     set lane_corners {ss}
     source [file dirname [info script]]/lane/libraries.tcl
     set ::clock_tree_built 1
-    read_spef $::env(LANE_DIR)/final_ss.spef
+    read_spef $::env(VIEWS_SPEF)
     read_lane_constraints $mode
   }
   ess_top {
@@ -22,7 +23,7 @@ switch -- $level {
     source [file dirname [info script]]/top/common.tcl
     source [file dirname [info script]]/top/timing.tcl
     set ::clock_tree_built 1
-    read_spef $results/final_ss.spef
+    read_spef $::env(VIEWS_SPEF)
     read_top_constraints $mode
   }
   default {

@@ -22,10 +22,13 @@ proc set_driving_cell {args} {}
 read_top_constraints shaped
 rename set_driving_cell {}
 rename top_set_driving_cell set_driving_cell
-read_spef $results/final_$corner.spef
+
+# Take the sign-off's own extraction of the final layout, so that the views
+# time the top as its sign-off does.
+read_spef $::env(VIEWS_SPEF)
 
 write_timing_model -library_name ess_top_$corner -cell_name ess_top $out/ess_top_$corner.lib
-puts "views: $out/ess_top_$corner.lib from final"
+puts "views: $out/ess_top_$corner.lib from final with $::env(VIEWS_SPEF)"
 if {$corner ne "ss"} { exit }
 
 write_abstract_lef -bloat_occupied_layers $out/ess_top_abstract.lef
