@@ -426,11 +426,12 @@ include flow/ir_peak.mk
 # power of each mode on the final netlists
 include flow/power_modes.mk
 
-# Sign-off of both levels from the sources: every level to GDS and its views,
-# the sign-off command on the lane and then on the top (one whole run at a
-# time), and the project's own checks on the final layouts. Every step runs;
-# the target fails if any of them failed, and names them.
-SIGNOFF_STEPS := final-lane gds-lane final-top gds-top views signoff-lane signoff-top views-check \
+# Sign-off of both levels from the sources: every level to GDS, the sign-off
+# command on the lane and then on the top (one whole run at a time), the views,
+# whose top part takes the top sign-off's extraction, and the project's own
+# checks on the final layouts. Every step runs; the target fails if any of
+# them failed, and names them.
+SIGNOFF_STEPS := final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
                  check-floorplan check-slack vt-share ir-peak
 .PHONY: signoff signoff-lane signoff-top
