@@ -1,9 +1,9 @@
 # Hand-off views of both levels for chip integration
 #
 # make views writes into $(VIEWS_DIR): for each level its stream (GDS), its
-# abstract (LEF, cut open at the signal pins), a timing view for each corner
-# (Liberty), its routed netlist, its parasitics for each corner (SPEF), its
-# constraints for each mode (SDC, with the clock tree's reference pins
+# abstract (LEF, cut open at the signal pins), a timing view for each mode and
+# corner (Liberty), its routed netlist, its parasitics for each corner (SPEF),
+# its constraints for each mode (SDC, with the clock tree's reference pins
 # resolved) and its pin order, and the power intent (UPF), which covers the
 # lanes' domain too. The top's Liberty, SPEF and SDC views carry the top
 # sign-off's own extraction, so make views runs after that sign-off.
@@ -17,14 +17,22 @@ VIEWS_CORNERS     := ss tt ff
 LANE_VIEW_MODES   := shaped shift capture
 TOP_VIEW_MODES    := shaped bypass shift capture
 TOP_PIN_LAYERS    := M4,M5,M6
-upper             = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+# Liberty views by level, mode and corner; the shaped mode's name has no mode
+view_lib    = $(VIEWS_DIR)/$(1)_$(if $(filter shaped,$(2)),,$(2)_)$(3).lib
+view_libs   = $(foreach mode,$(2),$(foreach corner,$(VIEWS_CORNERS),$(call view_lib,$(1),$(mode),$(corner))))
+stem_mode   = $(if $(word 2,$(subst _, ,$(1))),$(firstword $(subst _, ,$(1))),shaped)
+stem_corner = $(lastword $(subst _, ,$(1)))
+upper       = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 LANE_HANDOFF := $(addprefix $(VIEWS_DIR)/ess_lane,.gds .lef .v .pins \
-                  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
-                  $(foreach mode,$(LANE_VIEW_MODES),_$(mode).sdc))
+                  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef) \
+                  $(foreach mode,$(LANE_VIEW_MODES),_$(mode).sdc)) \
+                $(call view_libs,ess_lane,$(LANE_VIEW_MODES))
 TOP_HANDOFF  := $(addprefix $(VIEWS_DIR)/ess_top,.gds .lef .v .pins .upf \
-                  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
-                  $(foreach mode,$(TOP_VIEW_MODES),_$(mode).sdc))
+                  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef) \
+                  $(foreach mode,$(TOP_VIEW_MODES),_$(mode).sdc)) \
+                $(call view_libs,ess_top,$(TOP_VIEW_MODES))
 
 # copies of what the flow wrote
 $(VIEWS_DIR)/ess_lane.gds: $(LANE_GDS)
@@ -80,18 +88,37 @@ $(VIEWS_DIR)/ess_top_%.sdc: $(TOP_DIR)/final.odb $(TOP_SIGNOFF_KEY) $(TOP_SDC) f
 	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_LOGS)/top_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/top_sdc_$*.log; exit 1; }
 	@grep -h "^sdc:" $(VIEWS_LOGS)/top_sdc_$*.log
 
-# the top's timing views, one session a corner, and its abstract, cut open at its pins
-$(addprefix $(VIEWS_DIR)/ess_top_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_DIR)/ess_top.lef &: \
-    $(TOP_DIR)/final.odb $(TOP_SIGNOFF_KEY) $(LANE_VIEWS) $(TOP_SDC) flow/top/views.tcl flow/lane/abstract_cut.py
+# the lane's test-mode timing views, one session a mode and corner
+# The shaped mode's views are copies of those that the top is built from.
+$(VIEWS_DIR)/ess_lane_%.lib: $(LANE_DIR)/final.odb $(foreach corner,$(VIEWS_CORNERS),$(LANE_DIR)/final_$(corner).spef) \
+    $(LANE_SDC) $(LANE_FLOW) flow/lane/views.tcl
 	@mkdir -p $(VIEWS_LOGS)
-	@for corner in $(VIEWS_CORNERS); do \
-	  echo "views-top: $$corner (log $(VIEWS_LOGS)/top_$$corner.log)"; \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner LANE_LIB_SS=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) \
-	  VIEWS_SPEF=$(TOP_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
-	    $(TOP_ENV) $(PNR_RUN) flow/top/views.tcl > $(VIEWS_LOGS)/top_$$corner.log 2>&1 || \
-	    { tail -20 $(VIEWS_LOGS)/top_$$corner.log; exit 1; }; \
-	  grep -h "^views:" $(VIEWS_LOGS)/top_$$corner.log; \
-	done
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=final VIEWS_MODE=$(call stem_mode,$*) VIEWS_CORNER=$(call stem_corner,$*) \
+	  $(LANE_ENV) $(PNR_RUN) flow/lane/views.tcl > $(VIEWS_LOGS)/lane_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/lane_$*.log; exit 1; }
+	@grep -h "^views:" $(VIEWS_LOGS)/lane_$*.log
+
+# the top's timing views, one session a mode and corner, each with the lane's
+# view of its mode (the shaped one in bypass)
+TOP_VIEW_INPUTS = $(TOP_DIR)/final.odb $(TOP_SIGNOFF_KEY) $(LANE_VIEWS) $(call view_libs,ess_lane,shift capture) \
+                  $(TOP_SDC) $(TOP_FLOW) flow/top/timing.tcl flow/top/views.tcl
+top_lane_lib    = $(if $(filter $(call stem_mode,$(1)),$(LANE_VIEW_MODES)),$(call view_lib,ess_lane,$(call stem_mode,$(1)),$(call stem_corner,$(1))),$(LANE_DIR)/ess_lane_$(call stem_corner,$(1)).lib)
+define top_view_session
+VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$(call stem_mode,$(1)) VIEWS_CORNER=$(call stem_corner,$(1)) \
+  VIEWS_SPEF=$(call top_signoff_spef,$(call stem_corner,$(1))) VIEWS_LANE_LIB=$(call top_lane_lib,$(1)) \
+  $(TOP_ENV) $(PNR_RUN) flow/top/views.tcl > $(VIEWS_LOGS)/top_$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/top_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/ess_top_%.lib: $(TOP_VIEW_INPUTS)
+	@mkdir -p $(VIEWS_LOGS)
+	@$(call top_view_session,$*)
+	@grep -h "^views:" $(VIEWS_LOGS)/top_$*.log
+
+# The shaped mode's session at SS writes the abstract too, which is then cut
+# open at the top's pins.
+$(VIEWS_DIR)/ess_top_ss.lib $(VIEWS_DIR)/ess_top.lef &: $(TOP_VIEW_INPUTS) flow/lane/abstract_cut.py
+	@mkdir -p $(VIEWS_LOGS)
+	@$(call top_view_session,ss)
+	@grep -h "^views:" $(VIEWS_LOGS)/top_ss.log
 	@python3 flow/lane/abstract_cut.py --tech $(TECH_LEF) --pin-layers $(TOP_PIN_LAYERS) \
 	  --in $(VIEWS_DIR)/ess_top_abstract.lef --out $(VIEWS_DIR)/ess_top.lef
 	@rm -f $(VIEWS_DIR)/ess_top_abstract.lef

@@ -1,12 +1,14 @@
 # Lane abstract and timing views for the top
 
-# Each corner is written in a session of its own. With several corners
-# loaded, the model takes the slow corner's clock-to-output into the fast
-# view, which would hide hold misses at the top.
+# Each corner and mode is written in a session of its own. With several
+# corners loaded, the model takes the slow corner's clock-to-output into the
+# fast view, which would hide hold misses at the top, and a second mode's
+# constraints would add to the first's.
 source [file dirname [info script]]/settings.tcl
 set out $::env(LANE_DIR)
 set stage $::env(VIEWS_STAGE)
 set corner $::env(VIEWS_CORNER)
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "shaped"}]
 read_db $out/$stage.odb
 set lane_corners [list $corner]
 source [file dirname [info script]]/libraries.tcl
@@ -16,7 +18,7 @@ if {$stage ne "place"} { set ::clock_tree_built 1 }
 # otherwise count into every arc from a port once more at the top.
 rename set_driving_cell lane_set_driving_cell
 proc set_driving_cell {args} {}
-read_lane_constraints shaped
+read_lane_constraints $mode
 rename set_driving_cell {}
 rename lane_set_driving_cell set_driving_cell
 
@@ -27,9 +29,18 @@ switch -- $stage {
     default { estimate_parasitics -placement }
 }
 
-write_timing_model -library_name ess_lane_$corner -cell_name ess_lane $out/ess_lane_$corner.lib
-puts "views: $out/ess_lane_$corner.lib from $stage"
-if {$corner ne "ss"} { exit }
+# The top is built from the shaped mode's views. The test modes' views go to
+# the hand-off alone.
+if {$mode eq "shaped"} {
+    set name ess_lane_$corner
+    set lib $out/$name.lib
+} else {
+    set name ess_lane_${mode}_$corner
+    set lib $::env(VIEWS_DIR)/$name.lib
+}
+write_timing_model -library_name $name -cell_name ess_lane $lib
+puts "views: $lib from $stage"
+if {$corner ne "ss" || $mode ne "shaped"} { exit }
 
 # Cut the M6 supply pins into ports no longer than the strap pitch. The top's
 # drop analysis draws a block's current from the middle of each pin shape, and
