@@ -128,14 +128,15 @@ views: $(LANE_HANDOFF) $(TOP_HANDOFF)
 
 # Comparison of the views with each level's sign-off
 # The lane's Liberty views are timed in a wrapper under the lane's sign-off
-# port constraints, and the top's netlist, parasitics and SDC views in one
-# session for each corner and mode, as at the sign-off. The sessions run in
-# OpenROAD, which counts port budgets from a reference pin as the sign-off
-# does. make views-check reads only what make views wrote, and fails on a
-# missing view.
+# port constraints of their mode, and the top's netlist, parasitics and SDC
+# views in one session for each corner and mode, as at the sign-off. The
+# sessions run in OpenROAD, which counts port budgets from a reference pin as
+# the sign-off does. make views-check reads only what make views wrote, and
+# fails on a missing view.
 VIEWS_CHECK_DIR   := $(BUILD)/views_check
 VIEWS_CHECK_ARGS   = --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) --lane-signoff $(VIEWS_SIGNOFF_DIR)/ess_lane \
-                     --top-signoff $(VIEWS_SIGNOFF_DIR)/ess_top --top-modes $(TOP_VIEW_MODES)
+                     --top-signoff $(VIEWS_SIGNOFF_DIR)/ess_top --lane-view-modes $(LANE_VIEW_MODES) \
+                     --top-modes $(TOP_VIEW_MODES)
 
 # session: level, corner, mode, views, work folder
 define views_session
@@ -151,32 +152,44 @@ views-check:
 	@python3 flow/views_check.py prepare $(VIEWS_CHECK_ARGS)
 	@failed=""; for corner in $(VIEWS_CORNERS); do \
 	  echo "views-check: lane and top at $$corner (logs in $(VIEWS_CHECK_DIR)/logs)"; \
-	  log=$(VIEWS_CHECK_DIR)/logs/lane_$$corner.log; \
-	  $(call views_session,lane,$$corner,shaped,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) > $$log 2>&1 || failed="$$failed $$log"; \
-	  pids=""; for mode in $(TOP_VIEW_MODES); do \
-	    $(call views_session,top,$$corner,$$mode,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) \
-	      > $(VIEWS_CHECK_DIR)/logs/top_$${corner}_$$mode.log 2>&1 & pids="$$pids $$!:$$mode"; \
+	  jobs=""; \
+	  for mode in $(LANE_VIEW_MODES); do \
+	    log=$(VIEWS_CHECK_DIR)/logs/lane_$${corner}_$$mode.log; \
+	    $(call views_session,lane,$$corner,$$mode,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) > $$log 2>&1 & jobs="$$jobs $$!:$$log"; \
 	  done; \
-	  for job in $$pids; do wait $${job%%:*} || failed="$$failed $(VIEWS_CHECK_DIR)/logs/top_$${corner}_$${job#*:}.log"; done; \
+	  for mode in $(TOP_VIEW_MODES); do \
+	    log=$(VIEWS_CHECK_DIR)/logs/top_$${corner}_$$mode.log; \
+	    $(call views_session,top,$$corner,$$mode,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)) > $$log 2>&1 & jobs="$$jobs $$!:$$log"; \
+	  done; \
+	  for job in $$jobs; do wait $${job%%:*} || failed="$$failed $${job#*:}"; done; \
 	done; \
 	for log in $$failed; do grep -h "FAIL\|rror" $$log || tail -5 $$log; done; \
 	[ -z "$$failed" ] || { echo "views-check: FAIL in$$failed"; exit 1; }
 	@python3 flow/views_check.py compare $(VIEWS_CHECK_ARGS) --summary $(VIEWS_CHECK_DIR)/summary.txt
 
-# The comparison must refuse a lane view written before the clock tree.
-VIEWS_BAD      := tests/cases/views_bad
-VIEWS_BAD_DIR  := $(BUILD)/views_check_bad
-VIEWS_BAD_ARGS  = --views $(VIEWS_BAD)/views --work $(VIEWS_BAD_DIR) --lane-signoff $(VIEWS_BAD)/signoff --corners ss --lane-modes
+# The comparison must refuse a lane view written before the clock tree, and
+# a shaped-mode view served for the shift mode, whose scan input has no arc.
+VIEWS_BAD          := tests/cases/views_bad
+VIEWS_BAD_DIR      := $(BUILD)/views_check_bad
+VIEWS_BAD_ARGS      = --views $(VIEWS_BAD)/views --work $(VIEWS_BAD_DIR) --lane-signoff $(VIEWS_BAD)/signoff --corners ss \
+                      --lane-modes --lane-view-modes shaped shift
+VIEWS_BAD_FAILURES := "lane ss shaped: the view's clock window" \
+                      "lane ss shift: the view's clock window" \
+                      "lane ss shift: input setup of scan_in is timed at the sign-off and not through the view" \
+                      "ess_lane shift ss: scan_in is timed at the sign-off and has no arc in ess_lane_shift_ss.lib"
 views-check-test:
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@echo "views-check-test: $(VIEWS_BAD) must fail"
 	@if { python3 flow/views_check.py prepare $(VIEWS_BAD_ARGS) && \
 	      $(call views_session,lane,ss,shaped,$(VIEWS_BAD)/views,$(VIEWS_BAD_DIR)) && \
+	      $(call views_session,lane,ss,shift,$(VIEWS_BAD)/views,$(VIEWS_BAD_DIR)) && \
 	      python3 flow/views_check.py compare $(VIEWS_BAD_ARGS) --summary $(VIEWS_BAD_DIR)/summary.txt; } \
 	    > $(VIEWS_BAD_DIR)/check.log 2>&1; then \
 	  cat $(VIEWS_BAD_DIR)/check.log; echo "views-check-test: the bad views passed"; exit 1; fi
-	@grep "^views-check: FAIL lane ss: the view's clock window" $(VIEWS_BAD_DIR)/check.log || \
-	  { tail -20 $(VIEWS_BAD_DIR)/check.log; echo "views-check-test: no clock window failure"; exit 1; }
+	@for failure in $(VIEWS_BAD_FAILURES); do \
+	  grep -F "views-check: FAIL $$failure" $(VIEWS_BAD_DIR)/check.log || \
+	    { tail -20 $(VIEWS_BAD_DIR)/check.log; echo "views-check-test: no failure '$$failure'"; exit 1; }; \
+	done
 	@echo "views-check-test: the bad views were rejected"
 
 # The pin order writer must refuse a pin that touches no edge.

@@ -13,18 +13,20 @@ CORNERS = ("ss", "tt", "ff")
 PS_PER_NS = 1000.0
 
 # Tolerances
-# The views come from the flow's extraction, and the sign-off extracts the
-# layout afresh. On the lane that moved single port paths by up to 8.5 ps,
-# while the Liberty views followed the flow's own timing to 2 ps, so a port or
-# a worst slack may differ by 10 ps. The top's SDC views also name the
-# reference pins nearest the mean by the flow's extraction at SS, where the
-# sign-off picks them by its own at each corner.
+# The lane's views come from the flow's extraction, which the top is built
+# from, and the sign-off extracts the layout afresh. On the lane that moved
+# single port paths by up to 8.5 ps, while the Liberty views followed the
+# flow's own timing to 2 ps, so a port may differ by 10 ps. The top's views
+# carry the sign-off's own extraction, and its worst slacks keep the same
+# 10 ps. The top's SDC views name the reference pins nearest the mean at SS,
+# where the sign-off picks them at each corner.
 PORT_TOLERANCE = 10.0
 TOP_TOLERANCE = 10.0
 # The view's clock window spans every clock pin at nominal delay, the lockup
 # latches and the SRAMs' clock pins included, which the sign-off's register
 # list leaves out. It must hold the registers, and neither end may lie further
-# outside them than 10% of the period.
+# outside them than 10% of the clk_core period, in the test modes too, where
+# tck takes the same tree.
 CLOCK_WINDOW_PCT = 10.0
 
 failures = []
@@ -49,8 +51,13 @@ def read_text(path, what):
 
 # ---------------------------------------------------------------- views
 
+# A clock pin's own groups, which time no path through a port
+CLOCK_PIN_ARCS = ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path")
+
+
 def liberty_cell(path, cell):
-    """Pins of a Liberty cell with their directions, and its clock tree tables."""
+    """Pins of a Liberty cell with their directions, its clock tree tables and
+    the pins that some timing arc starts or ends at."""
     text = read_text(path, "Liberty view")
     start = text.find(f'cell ("{cell}")')
     if start < 0:
@@ -58,12 +65,22 @@ def liberty_cell(path, cell):
     body = text[start:]
     pins = {}
     clock_tree = {}
+    timed = set()
     for match in re.finditer(r'\n( {4}| {6})pin\("([^"]+)"\) \{\n(.*?)\n\1\}(?=\n)', body, re.S):
         _, name, block = match.groups()
         direction = re.search(r"direction : (\w+);", block)
         if not direction:
             stop(f"{path}: pin {name} has no direction")
         pins[name] = direction.group(1)
+        # A group without a type is combinational.
+        for group in block.split("timing() {")[1:]:
+            kind = re.search(r"timing_type : (\w+);", group)
+            if kind and kind.group(1) in CLOCK_PIN_ARCS:
+                continue
+            related = re.search(r'related_pin : "([^"]+)";', group)
+            if not related:
+                stop(f"{path}: an arc of {name} has no related pin")
+            timed.update((name, related.group(1)))
         for arc in re.finditer(r"timing_type : (min|max)_clock_tree_path;(.*?)\n      \}", block, re.S):
             kind, tables = arc.groups()
             rise = re.search(r"cell_rise\(\w+\) \{\s*(?:index_1\(\"([^\"]+)\"\);\s*)?values\(\"([^\"]+)\"\)", tables)
@@ -81,7 +98,7 @@ def liberty_cell(path, cell):
             clock_tree.setdefault(name, {})[kind] = (slews, values)
     if not pins:
         stop(f"{path}: no pins read in cell {cell}")
-    return pins, clock_tree
+    return pins, clock_tree, timed
 
 
 def interpolate(points, values, x):
@@ -164,12 +181,18 @@ def compare_pin_sets(level, reference_name, reference, others):
     print(f"views-check: {level} pins agree in {reference_name} and {', '.join(others)} ({len(reference)} signal pins)")
 
 
-def check_pins(views, level, corners):
+def view_lib(level, mode, corner):
+    """File name of a Liberty view; the shaped mode's carries no mode."""
+    return f"{level}_{corner}.lib" if mode == "shaped" else f"{level}_{mode}_{corner}.lib"
+
+
+def check_pins(views, level, modes, corners):
     netlist = verilog_ports(views / f"{level}.v", level)
     others = {}
-    for corner in corners:
-        pins, _ = liberty_cell(views / f"{level}_{corner}.lib", level)
-        others[f"{level}_{corner}.lib"] = pins
+    for mode in modes:
+        for corner in corners:
+            pins, _, _ = liberty_cell(views / view_lib(level, mode, corner), level)
+            others[view_lib(level, mode, corner)] = pins
     others[f"{level}.lef"] = lef_pins(views / f"{level}.lef", level)
     others[f"{level}.pins"] = order_pins(views / f"{level}.pins")
     compare_pin_sets(level, f"{level}.v", netlist, others)
@@ -255,7 +278,7 @@ def sta_table(path):
         elif fields[0] == "sink":
             sinks.append(float(fields[3]) * PS_PER_NS)
         elif fields[0] == "reference":
-            reference = (fields[2], float(fields[3]) * PS_PER_NS)
+            reference = (fields[1], fields[2], float(fields[3]) * PS_PER_NS)
     if not slacks or not sinks or reference is None:
         stop(f"{path} has no slack, sink or reference lines")
     return slacks, sinks, reference
@@ -405,21 +428,22 @@ def prepare(args):
     work.mkdir(parents=True, exist_ok=True)
     signoff = Path(args.lane_signoff)
 
-    netlist = check_pins(views, "ess_lane", args.corners)
+    netlist = check_pins(views, "ess_lane", args.lane_view_modes, args.corners)
     if args.top_signoff:
-        check_pins(views, "ess_top", args.corners)
+        check_pins(views, "ess_top", args.top_modes, args.corners)
     (work / "lane_wrapper.v").write_text(wrapper_netlist(netlist))
 
-    for corner in args.corners:
-        folder = signoff / "timing" / "shaped" / corner.upper()
-        late, late_pin = reference_arrival(folder / "setup.rpt", "input external delay")
-        early, early_pin = reference_arrival(folder / "hold.rpt", "input external delay")
-        if late_pin != early_pin:
-            stop(f"{folder}: setup counts from {late_pin}, hold from {early_pin}")
-        constraints = lane_constraints(folder / "effective.sdc", late, early, late_pin)
-        (work / f"lane_{corner}.sdc").write_text(constraints)
-        print(f"views-check: lane {corner} constraints from {folder}, reference {late_pin} "
-              f"at {early:.1f} ps early and {late:.1f} ps late")
+    for mode in args.lane_view_modes:
+        for corner in args.corners:
+            folder = signoff / "timing" / mode / corner.upper()
+            late, late_pin = reference_arrival(folder / "setup.rpt", "input external delay")
+            early, early_pin = reference_arrival(folder / "hold.rpt", "input external delay")
+            if late_pin != early_pin:
+                stop(f"{folder}: setup counts from {late_pin}, hold from {early_pin}")
+            constraints = lane_constraints(folder / "effective.sdc", late, early, late_pin)
+            (work / f"lane_{mode}_{corner}.sdc").write_text(constraints)
+            print(f"views-check: lane {mode} {corner} constraints from {folder}, reference {late_pin} "
+                  f"at {early:.1f} ps early and {late:.1f} ps late")
     if failures:
         sys.exit(1)
 
@@ -453,61 +477,63 @@ def compare_lane(args, out):
         stop(f"{signoff / 'report.json'} has no period_clk_core_ns")
     window_limit = CLOCK_WINDOW_PCT / 100 * period * PS_PER_NS
 
-    out.append(f"Lane: clock insertion of the Liberty views against the sign-off (ps, clk_core, shaped mode, "
+    out.append(f"Lane: clock insertion of the Liberty views against the sign-off (ps, at the clk_core pin, "
                f"each end at most {window_limit:.1f} ps outside the registers)")
     out.append("")
-    out.append(f"{'corner':6} {'slew':>6} {'driver':>6} {'lib min':>8} {'first':>8} {'mean':>8} {'last':>8} "
+    out.append(f"{'mode':8} {'corner':6} {'slew':>6} {'driver':>6} {'lib min':>8} {'first':>8} {'mean':>8} {'last':>8} "
                f"{'lib max':>8} {'early':>6} {'late':>6}  verdict")
     lane_ports = {}
-    for corner in args.corners:
-        folder = signoff / "timing" / "shaped" / corner.upper()
-        _, clock_tree = liberty_cell(views / f"ess_lane_{corner}.lib", "ess_lane")
-        if "clk_core" not in clock_tree or set(clock_tree["clk_core"]) != {"min", "max"}:
-            stop(f"ess_lane_{corner}.lib has no min and max clock tree path on clk_core")
-        slacks, sinks, _ = sta_table(folder / "sta.tsv")
-        mean_figure = figures.get(f"clock_arrival_clk_core_shaped_{corner.upper()}_ns")
-        if mean_figure is None:
-            stop(f"{signoff / 'report.json'} has no clock_arrival_clk_core_shaped_{corner.upper()}_ns")
-        late_slew, late_driver = clock_port(folder / "setup.rpt", "clk_core")
-        early_slew, early_driver = clock_port(folder / "hold.rpt", "clk_core")
-        slew = (late_slew + early_slew) / 2
-        driver = (late_driver + early_driver) / 2
-        # The sign-off's arrivals count from the clock driver's input, the
-        # view's from the pin.
-        first = min(sinks) - driver
-        last = max(sinks) - driver
-        mean = mean_figure * PS_PER_NS - driver
-        lib_min = interpolate(*clock_tree["clk_core"]["min"], slew)
-        lib_max = interpolate(*clock_tree["clk_core"]["max"], slew)
-        early = first - lib_min
-        late = lib_max - last
-        verdict = "PASS"
-        # 1 ps covers the reports' rounding and the driver's delay, taken as
-        # the mean of its early and late values.
-        if not (lib_min <= mean <= lib_max) or early < -1.0 or late < -1.0:
-            verdict = "FAIL"
-            fail(f"lane {corner}: the view's clock window {lib_min:.1f} to {lib_max:.1f} ps does not hold "
-                 f"the sign-off's registers ({first:.1f} to {last:.1f} ps, mean {mean:.1f})")
-        elif early > window_limit or late > window_limit:
-            verdict = "FAIL"
-            fail(f"lane {corner}: the view's clock window {lib_min:.1f} to {lib_max:.1f} ps lies "
-                 f"{max(early, late):.1f} ps outside the sign-off's registers (limit {window_limit:.1f})")
-        out.append(f"{corner:6} {slew:6.1f} {driver:6.1f} {lib_min:8.1f} {first:8.1f} {mean:8.1f} {last:8.1f} "
-                   f"{lib_max:8.1f} {early:6.1f} {late:6.1f}  {verdict}")
-        lane_ports[corner] = (slacks, session_table(work / f"lane_{corner}" / "ports.txt"))
+    for mode in args.lane_view_modes:
+        for corner in args.corners:
+            folder = signoff / "timing" / mode / corner.upper()
+            name = view_lib("ess_lane", mode, corner)
+            _, clock_tree, _ = liberty_cell(views / name, "ess_lane")
+            if "clk_core" not in clock_tree or set(clock_tree["clk_core"]) != {"min", "max"}:
+                stop(f"{name} has no min and max clock tree path on clk_core")
+            slacks, sinks, (clock, _, _) = sta_table(folder / "sta.tsv")
+            key = f"clock_arrival_{clock}_{mode}_{corner.upper()}_ns"
+            mean_figure = figures.get(key)
+            if mean_figure is None:
+                stop(f"{signoff / 'report.json'} has no {key}")
+            late_slew, late_driver = clock_port(folder / "setup.rpt", "clk_core")
+            early_slew, early_driver = clock_port(folder / "hold.rpt", "clk_core")
+            slew = (late_slew + early_slew) / 2
+            driver = (late_driver + early_driver) / 2
+            # The sign-off's arrivals count from the clock driver's input, the
+            # view's from the pin.
+            first = min(sinks) - driver
+            last = max(sinks) - driver
+            mean = mean_figure * PS_PER_NS - driver
+            lib_min = interpolate(*clock_tree["clk_core"]["min"], slew)
+            lib_max = interpolate(*clock_tree["clk_core"]["max"], slew)
+            early = first - lib_min
+            late = lib_max - last
+            verdict = "PASS"
+            # 1 ps covers the reports' rounding and the driver's delay, taken
+            # as the mean of its early and late values.
+            if not (lib_min <= mean <= lib_max) or early < -1.0 or late < -1.0:
+                verdict = "FAIL"
+                fail(f"lane {corner} {mode}: the view's clock window {lib_min:.1f} to {lib_max:.1f} ps does not "
+                     f"hold the sign-off's registers ({first:.1f} to {last:.1f} ps, mean {mean:.1f})")
+            elif early > window_limit or late > window_limit:
+                verdict = "FAIL"
+                fail(f"lane {corner} {mode}: the view's clock window {lib_min:.1f} to {lib_max:.1f} ps lies "
+                     f"{max(early, late):.1f} ps outside the sign-off's registers (limit {window_limit:.1f})")
+            out.append(f"{mode:8} {corner:6} {slew:6.1f} {driver:6.1f} {lib_min:8.1f} {first:8.1f} {mean:8.1f} "
+                       f"{last:8.1f} {lib_max:8.1f} {early:6.1f} {late:6.1f}  {verdict}")
+            lane_ports[(mode, corner)] = (slacks, session_table(work / f"lane_{corner}" / f"ports_{mode}.txt"))
 
     out.append("")
-    out.append(f"Lane: port slack through the Liberty views against the sign-off (ps, shaped mode, "
+    out.append(f"Lane: port slack through the Liberty views against the sign-off (ps, "
                f"tolerance {PORT_TOLERANCE:.0f} ps)")
     out.append("")
-    out.append(f"{'corner':6} {'check':12} {'ports':>5} {'worst port':18} {'view':>7} {'sign-off':>8} {'diff':>6}  "
-               f"{'largest diff':18} {'view':>7} {'sign-off':>8} {'diff':>6}  verdict")
+    out.append(f"{'mode':8} {'corner':6} {'check':12} {'ports':>5} {'worst port':18} {'view':>7} {'sign-off':>8} "
+               f"{'diff':>6}  {'largest diff':18} {'view':>7} {'sign-off':>8} {'diff':>6}  verdict")
     groups = (("input setup", "in", "max", ("setup", "recovery")),
               ("input hold", "in", "min", ("hold", "removal")),
               ("output setup", "out", "max", ("output setup",)),
               ("output hold", "out", "min", ("output hold",)))
-    for corner in args.corners:
-        slacks, session = lane_ports[corner]
+    for (mode, corner), (slacks, session) in lane_ports.items():
         for title, direction, side, kinds in groups:
             # The sign-off lists the worst path of each end with its start, so
             # an input's figure is the least over the ends whose worst path it
@@ -524,22 +550,44 @@ def compare_lane(args, out):
             for port, signoff_value in signoff_ports.items():
                 view_value = session[(direction, port, side)]
                 if view_value is None:
-                    fail(f"lane {corner}: {title} of {port} is timed at the sign-off and not through the view")
+                    fail(f"lane {corner} {mode}: {title} of {port} is timed at the sign-off and not through the view")
                     continue
                 compared.append((port, view_value, signoff_value, view_value - signoff_value))
             if not compared:
-                fail(f"lane {corner}: no {title} figure to compare")
-                out.append(f"{corner:6} {title:12} {0:5}  FAIL")
+                fail(f"lane {corner} {mode}: no {title} figure to compare")
+                out.append(f"{mode:8} {corner:6} {title:12} {0:5}  FAIL")
                 continue
             worst = min(compared, key=lambda row: row[2])
             largest = max(compared, key=lambda row: abs(row[3]))
             verdict = "PASS"
             if abs(largest[3]) > PORT_TOLERANCE:
                 verdict = "FAIL"
-                fail(f"lane {corner}: {title} of {largest[0]} is {largest[1]:.1f} ps through the view "
+                fail(f"lane {corner} {mode}: {title} of {largest[0]} is {largest[1]:.1f} ps through the view "
                      f"and {largest[2]:.1f} ps at the sign-off")
-            out.append(f"{corner:6} {title:12} {len(compared):5} {worst[0]:18} {worst[1]:7.1f} {worst[2]:8.1f} "
-                       f"{worst[3]:6.1f}  {largest[0]:18} {largest[1]:7.1f} {largest[2]:8.1f} {largest[3]:6.1f}  {verdict}")
+            out.append(f"{mode:8} {corner:6} {title:12} {len(compared):5} {worst[0]:18} {worst[1]:7.1f} "
+                       f"{worst[2]:8.1f} {worst[3]:6.1f}  {largest[0]:18} {largest[1]:7.1f} {largest[2]:8.1f} "
+                       f"{largest[3]:6.1f}  {verdict}")
+    out.append("")
+
+
+def compare_arcs(out, level, modes, corners, views, signoff):
+    """Every port that the sign-off times in a mode carries an arc in that
+    mode's Liberty view."""
+    ports = verilog_ports(views / f"{level}.v", level)
+    out.append(f"{level}: ports that the sign-off times against the arcs of each mode's Liberty view")
+    out.append("")
+    out.append(f"{'mode':8} {'corner':6} {'view':28} {'timed':>6} {'no arc':>6}  verdict")
+    for mode in modes:
+        for corner in corners:
+            name = view_lib(level, mode, corner)
+            _, _, arcs = liberty_cell(views / name, level)
+            slacks, _, _ = sta_table(signoff / "timing" / mode / corner.upper() / "sta.tsv")
+            timed = {pin for _, _, _, end, start in slacks for pin in (end, start) if pin in ports}
+            missing = sorted(timed - arcs)
+            for port in missing:
+                fail(f"{level} {mode} {corner}: {port} is timed at the sign-off and has no arc in {name}")
+            verdict = "FAIL" if missing else "PASS"
+            out.append(f"{mode:8} {corner:6} {name:28} {len(timed):6} {len(missing):6}  {verdict}")
     out.append("")
 
 
@@ -585,12 +633,15 @@ def compare_top(args, out):
 
 def compare(args):
     out = []
+    views = Path(args.views)
     compare_lane(args, out)
+    compare_arcs(out, "ess_lane", args.lane_view_modes, args.corners, views, Path(args.lane_signoff))
     if args.lane_modes:
-        compare_sdc(out, "ess_lane", args.lane_modes, Path(args.views), Path(args.lane_signoff))
+        compare_sdc(out, "ess_lane", args.lane_modes, views, Path(args.lane_signoff))
     if args.top_signoff:
-        compare_sdc(out, "ess_top", args.top_modes, Path(args.views), Path(args.top_signoff))
+        compare_sdc(out, "ess_top", args.top_modes, views, Path(args.top_signoff))
         compare_top(args, out)
+        compare_arcs(out, "ess_top", args.top_modes, args.corners, views, Path(args.top_signoff))
     Path(args.summary).write_text("\n".join(out) + "\n")
     print("\n".join(out))
     if failures:
@@ -607,7 +658,10 @@ def main():
     parser.add_argument("--lane-signoff", required=True)
     parser.add_argument("--top-signoff", help="the top's sign-off folder; without it the top is left out")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
-    parser.add_argument("--lane-modes", nargs="*", default=["shaped", "shift", "capture"])
+    parser.add_argument("--lane-modes", nargs="*", default=["shaped", "shift", "capture"],
+                        help="modes whose SDC views of the lane are compared")
+    parser.add_argument("--lane-view-modes", nargs="+", default=["shaped", "shift", "capture"],
+                        help="modes whose Liberty views of the lane are timed and compared")
     parser.add_argument("--top-modes", nargs="+", default=["shaped", "bypass", "shift", "capture"])
     parser.add_argument("--summary")
     args = parser.parse_args()

@@ -2,30 +2,35 @@
 
 set level $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)/${level}_$corner
 file mkdir $work
 
 proc fail {reason} {
-  puts "views-timing: FAIL $::level $::corner: $reason"
+  puts "views-timing: FAIL $::level $::corner $::mode: $reason"
   exit 1
 }
 
 # Check every input before reading any
+# The top is timed with the lane's shaped view in every mode, as its sign-off
+# reads it.
 set cell_libs $::env([dict get {ss CELL_LIBS tt TYP_CELL_LIBS ff FAST_CELL_LIBS} $corner])
-set lane_lib $views/ess_lane_$corner.lib
 switch -- $level {
   lane {
-    set inputs [concat $cell_libs $lane_lib $::env(VIEWS_WORK)/lane_wrapper.v $::env(VIEWS_WORK)/lane_$corner.sdc]
+    set lane_lib $views/ess_lane_[expr {$mode eq "shaped" ? "" : "${mode}_"}]$corner.lib
+    set inputs [concat $cell_libs $lane_lib $::env(VIEWS_WORK)/lane_wrapper.v $::env(VIEWS_WORK)/lane_${mode}_$corner.sdc]
+    set table $work/ports_$mode.txt
   }
   top {
-    set mode $::env(VIEWS_MODE)
+    set lane_lib $views/ess_lane_$corner.lib
     set macro_libs $::env(VIEWS_MACRO_LIBS)
     set inputs [concat $cell_libs $macro_libs $lane_lib $views/ess_top.v $views/ess_top_$corner.spef $views/ess_top_$mode.sdc]
+    set table $work/$mode.txt
   }
   default { fail "no level $level" }
 }
-file delete -force $work/[expr {$level eq "lane" ? "ports" : $mode}].txt
+file delete -force $table
 foreach path $inputs {
   if {![file readable $path]} { fail "missing $path" }
 }
@@ -41,9 +46,9 @@ if {$level eq "lane"} {
   read_liberty $lane_lib
   read_verilog $::env(VIEWS_WORK)/lane_wrapper.v
   link_design ess_lane_wrapper
-  read_sdc $::env(VIEWS_WORK)/lane_$corner.sdc
-  set stream [open $work/ports.txt w]
-  puts $stream "# port slack through ess_lane_$corner.lib, ps"
+  read_sdc $::env(VIEWS_WORK)/lane_${mode}_$corner.sdc
+  set stream [open $table w]
+  puts $stream "# port slack through [file tail $lane_lib] in $mode, ps"
   set timed 0
   foreach {direction ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
     foreach port $ports {
@@ -60,7 +65,7 @@ if {$level eq "lane"} {
     }
   }
   close $stream
-  puts "views-timing: lane $corner, $timed port figures in $work/ports.txt"
+  puts "views-timing: lane $corner $mode, $timed port figures in $table"
   exit 0
 }
 
@@ -74,7 +79,7 @@ link_design ess_top
 read_spef $views/ess_top_$corner.spef
 read_sdc $views/ess_top_$mode.sdc
 
-set stream [open $work/$mode.txt w]
+set stream [open $table w]
 puts $stream "# worst slack with the views in $mode at $corner, ps"
 foreach side {max min} {
   set slack [worst_slack -$side]

@@ -30,6 +30,14 @@ MACRO ess_lane
         RECT 29.964 0 30.036 0.072 ;
     END
   END idx_valid
+  PIN scan_in
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 34.964 0 35.036 0.072 ;
+    END
+  END scan_in
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;

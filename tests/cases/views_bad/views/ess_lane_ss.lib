@@ -107,5 +107,9 @@ library (ess_lane_ss) {
         }
       }
     }
+    pin("scan_in") {
+      direction : input;
+      capacitance : 0.6;
+    }
   }
 }
