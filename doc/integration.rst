@@ -467,10 +467,12 @@ Views
 -----
 
 ``make views`` writes the hand-off views of both levels into ``build/views``
-from the final layouts, and ``make signoff`` runs it after building both
-levels. The lane's views are those from which the top is built. ``make
-views-check`` compares the views with each level's sign-off, as the run
-record Hand-off views describes.
+from the final layouts, and ``make signoff`` runs it after both sign-offs. The
+top's Liberty, SPEF and SDC views carry the top sign-off's own extraction, so
+that they time the block as its sign-off did. The lane's views carry the
+flow's extraction, since the top is built from them. ``make views-check``
+compares the views with each level's sign-off, as the run record Hand-off
+views describes.
 
 .. list-table::
    :header-rows: 1
@@ -483,19 +485,50 @@ record Hand-off views describes.
    * - ``ess_top.lef``
      - the final database's abstract with every occupied layer marked over the outline, then cut open at the signal pins on M4 to M6
    * - ``ess_top_ss.lib``, ``_tt``, ``_ff``
-     - a timing model of the final database, one session a corner, with that corner's parasitics and the shaped mode's constraints without their input drivers
+     - a timing model of the final database in the shaped mode, one session a corner, with the sign-off's parasitics of that corner and the mode's constraints without their input drivers
+   * - ``ess_top_MODE_ss.lib``, ``_tt``, ``_ff``
+     - the same in the bypass, shift and capture modes, one session a mode and corner
    * - ``ess_top.v``
      - the routed netlist
    * - ``ess_top_ss.spef``, ``_tt``, ``_ff``
-     - the final extraction; ASAP7 has one set of RC rules, so the three files are equal
+     - the top sign-off's extraction of the final layout; ASAP7 has one set of RC rules, so the three files are equal
    * - ``ess_top_shaped.sdc``, ``_bypass``, ``_shift``, ``_capture``
-     - the constraints of each mode, read on the final database with the SS parasitics, one session a mode, and written out with each budget's reference pin resolved
+     - the constraints of each mode, read on the final database with the sign-off's SS parasitics, one session a mode, and written out with each budget's reference pin resolved
    * - ``ess_top.pins``
      - the pin order (section Pins)
    * - ``ess_top.upf``
      - the power intent (section Domains and the UPF), which holds the lanes' domain
    * - ``ess_lane.*``
-     - the same for the lane, in the shaped, shift and capture modes, without a UPF of its own
+     - the same for the lane from the flow's extraction, in the shaped, shift and capture modes, without a UPF of its own
+
+Time each mode with the Liberty views of that mode. The shaped views hold
+the scan inputs at 0, as the functional modes do, so their ``scan_in`` pins
+have no arc, and only the shift and capture views time a scan chain into the
+block.
+
+=======  ============================  ====================================
+Mode     ``ess_top``                   ``ess_lane``
+=======  ============================  ====================================
+shaped   ``ess_top_ss.lib`` (and TT,   ``ess_lane_ss.lib`` (and TT, FF),
+         FF)                           from which the top is built
+bypass   ``ess_top_bypass_ss.lib``     none: the lanes are off
+shift    ``ess_top_shift_ss.lib``      ``ess_lane_shift_ss.lib``
+capture  ``ess_top_capture_ss.lib``    ``ess_lane_capture_ss.lib``
+=======  ============================  ====================================
+
+The top's test-mode views are written with the lane's views of the same mode,
+so their arcs through a lane (the lane resets follow ``rst_n`` in test mode)
+are those of that mode. ``scan_en`` and ``test_mode`` carry no arc in any
+view, since each mode holds them constant. The clock tree path of ``tck`` is
+that of the TAP's tree in every view, the test modes' included (330 to
+337 ps at SS with a 20 ps clock slew), so take the test modes' insertion
+from the table in section Insertion delay and balancing.
+
+The top's own sign-off reads the lane's shaped views in every mode, because
+its configuration takes one Liberty view a corner for a hardened block. It
+therefore times no path into a lane's scan inputs in the shift and capture
+modes. ``make flat-timing``, which times the lanes from their netlists,
+checks those paths.
 
 The SRAM macros (fakeram7_64x256, fakeram_256x64 and fakeregfile_64x64) ship
 LEF and Liberty only, so they are empty cells in both streams. Your stream
