@@ -1,7 +1,7 @@
 # Static IR of the placed top
 
 set from_stage ""
-set top_corners {tt}
+set top_corners {ss}
 source [file dirname [info script]]/common.tcl
 read_def $::env(IR_DEF)
 set block [ord::get_db_block]
@@ -9,7 +9,8 @@ set tech [ord::get_db_tech]
 proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
 set out $::env(IR_OUT)
 file mkdir $out
-set supply 0.7
+# Solve at the power corner's supply (SS, 0.63 V)
+set supply [setting IR_SUPPLY 0.63]
 puts "ir-placed: $::env(IR_DEF)"
 
 # Use the kit's sheet and cut resistances in ohms, as the grid-only study does
@@ -93,6 +94,42 @@ if {$bump_rule ne "database"} {
   }
 }
 
+# Give single bumps another net when asked ("x,y,net" each, the bump nearest x, y)
+set swaps [setting IR_BUMP_SWAP ""]
+set m9 [$tech findLayer M9]
+foreach swap $swaps {
+  lassign [split $swap ,] want_x want_y net
+  if {![string is double -strict $want_x] || ![string is double -strict $want_y] || $net ni {VDD VDD_S VSS}} {
+    error "ir-placed: cannot read the bump swap '$swap'"
+  }
+  set best ""
+  set distance 1e9
+  foreach old {VDD VDD_S VSS} {
+    set port [$block findBTerm $old]
+    if {$port eq "NULL"} continue
+    foreach pin [$port getBPins] {
+      set box [$pin getBBox]
+      set here [expr {hypot([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $want_x, [microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $want_y)}]
+      if {$here < $distance} { set distance $here; set best $pin }
+    }
+  }
+  if {$best eq "" || $distance > 5.0} { error "ir-placed: no bump within 5 um of ($want_x, $want_y)" }
+  set box [$best getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+  odb::dbBPin_destroy $best
+  set pin [odb::dbBPin_create [$block findBTerm $net]]
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m9} continue
+      if {[$shape xMin] < $left || [$shape xMax] > $right || [$shape yMax] < $top || [$shape yMin] > $bottom} continue
+      odb::dbBox_create $pin $m9 [$shape xMin] $bottom [$shape xMax] $top
+    }
+  }
+  if {[llength [$pin getBoxes]] == 0} { error "ir-placed: no $net strap under the bump at ($want_x, $want_y)" }
+  $pin setPlacementStatus FIRM
+  puts "ir-placed: the bump at ($want_x, $want_y) is now $net"
+}
+
 # Fail on a net with no bump pin, since the solver would then invent its own bumps
 set bumps {}
 foreach net {VDD VDD_S VSS} {
@@ -109,7 +146,7 @@ foreach net {VDD VDD_S VSS} {
   if {$count == 0} { error "ir-placed: $net has no bump pin" }
   dict set bump_count $net $count
 }
-set bump_line "bumps ($bump_rule[expr {$bump_rule eq "database" ? "" : ", $bump_size um at $bump_pitch um"}]): [dict get $bump_count VDD] VDD, [dict get $bump_count VDD_S] VDD_S, [dict get $bump_count VSS] VSS"
+set bump_line "bumps ($bump_rule[expr {$bump_rule eq "database" ? "" : ", $bump_size um at $bump_pitch um"}][expr {$swaps eq "" ? "" : ", swapped $swaps"}]): [dict get $bump_count VDD] VDD, [dict get $bump_count VDD_S] VDD_S, [dict get $bump_count VSS] VSS"
 puts "ir-placed: $bump_line"
 proc nearest_bump {net x y} {
   set best 1e9
@@ -252,12 +289,68 @@ if {$region_width > 0} {
   puts "ir-placed: $region_line"
 }
 
+# Add M7 straps over each sign macro when asked
+# Pairs of straps at the given pitch cover each macro, in the spine alone,
+# and take vias at every crossing of an M6 or M8 strap of their own net, so
+# that the M6 pairs carry a macro's current a short way only.
+set macro_pitch [setting IR_M7_MACRO_PITCH 0]
+set macro_line "M7 over the sign macros: none"
+if {$macro_pitch > 0} {
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set m8 [$tech findLayer M8]
+  set width [dbu 0.544]
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} continue
+        set copy [$box getBlockVia]
+        if {$copy eq "NULL"} continue
+        set bottom [[$copy getBottomLayer] getName]
+        if {$bottom ni {M6 M7}} continue
+        set crossing [dict get {M6 M6 M7 M8} $bottom]
+        if {![info exists via($crossing)]} { set via($crossing) $copy }
+      }
+    }
+  }
+  if {![info exists via(M6)] || ![info exists via(M8)]} { error "ir-placed: no M6-M7 or M7-M8 via to copy" }
+  set low [dbu [expr {$lane_height + 0.5}]]
+  set high [dbu [expr {$spine_top - 0.5}]]
+  set straps 0
+  set vias 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sign_macro} continue
+    set box [$inst getBBox]
+    for {set left [expr {[$box xMin] - [dbu 0.3]}]} {$left + $width <= [$box xMax] + [dbu 0.3]} {set left [expr {$left + [dbu $macro_pitch]}]} {
+      foreach {net x} [list VSS $left VDD [expr {$left + [dbu [expr {$macro_pitch / 2}]]}]] {
+        if {$x + $width > [$box xMax] + [dbu 0.3]} continue
+        set wire [lindex [[$block findNet $net] getSWires] 0]
+        odb::dbSBox_create $wire $m7 $x $low [expr {$x + $width}] $high STRIPE
+        incr straps
+        set centre [expr {$x + $width / 2}]
+        foreach other [[$block findNet $net] getSWires] {
+          foreach shape [$other getWires] {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            if {$layer ne $m6 && $layer ne $m8} continue
+            if {[$shape xMin] > $centre || [$shape xMax] < $centre || [$shape yMin] < $low || [$shape yMax] > $high} continue
+            odb::dbSBox_create $wire $via([$layer getName]) $centre [expr {([$shape yMin] + [$shape yMax]) / 2}] STRIPE
+            incr vias
+          }
+        }
+      }
+    }
+  }
+  set macro_line [format "M7 over the sign macros: pairs at %.2f um, %d straps and %d vias added" $macro_pitch $straps $vias]
+  puts "ir-placed: $macro_line"
+}
+
 # Solve each net fed at its bump pins
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VDD_S -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 set tile [setting IR_TILE 20.0]
-set summary [list "ir-placed: $::env(IR_DEF), $bump_line, $region_line" {*}$power_lines]
+set summary [list "ir-placed: $::env(IR_DEF), $bump_line, $region_line, $macro_line" {*}$power_lines]
 foreach net {VDD VDD_S VSS} {
   if {[catch {analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv} message]} {
     error "ir-placed: the solver failed on $net: $message"

@@ -1,7 +1,7 @@
 # Cell power of the placed top for the IR study
 
 set from_stage $::env(IR_STAGE)
-set top_corners {tt}
+set top_corners {ss}
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/timing.tcl
 proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} }
@@ -15,7 +15,55 @@ set out $::env(IR_OUT)
 file mkdir $out
 puts "ir-placed: power of $results/$from_stage.odb"
 
-# Estimate each cell's power at TT
+proc centre {inst} {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take each cell's power from a power run of the final netlist when one is given
+# The run's table gives the lanes nothing, so each lane gets its own run's figure.
+set power_file [setting IR_POWER_FILE ""]
+if {$power_file ne ""} {
+  set lane_mw [figure IR_LANE_MW]
+  set stream [open $power_file]
+  set header [split [gets $stream] \t]
+  set name_column [lsearch -exact $header instance]
+  set watts_column [lsearch -exact $header total_w]
+  if {$name_column < 0 || $watts_column < 0} { error "ir-placed: $power_file has no instance or total_w column" }
+  set rows {}
+  set lanes 0
+  set own_mw 0.0
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    set name [lindex $fields $name_column]
+    set watts [lindex $fields $watts_column]
+    if {![string is double -strict $watts]} { error "ir-placed: $power_file: no power in '$line'" }
+    set inst [get_cells -quiet [string map {\\ {}} $name]]
+    if {$inst eq ""} { error "ir-placed: $power_file names $name, which the database lacks" }
+    if {[get_property $inst ref_name] eq "ess_lane"} {
+      incr lanes
+      set watts [expr {$lane_mw * 1e-3}]
+    } else {
+      set own_mw [expr {$own_mw + $watts * 1e3}]
+    }
+    if {$watts <= 0} continue
+    lappend rows [join [list [[sta::sta_to_db_inst $inst] getName] $watts {*}[centre $inst]] ,]
+  }
+  close $stream
+  if {$lanes == 0 || [llength $rows] == 0} { error "ir-placed: $power_file gives no lane or no power" }
+  set line [format "power: %d lanes at %.1f mW on VDD_S, the top's own cells %.1f mW from %s, %.1f mW in all" \
+    $lanes $lane_mw $own_mw $power_file [expr {$own_mw + $lanes * $lane_mw}]]
+  puts "ir-placed: $line"
+  set stream [open $out/power.csv w]
+  puts $stream "instance,watts,x_um,y_um"
+  puts $stream "# $line"
+  puts $stream [join $rows \n]
+  close $stream
+  puts "ir-placed: wrote $out/power.csv"
+  exit 0
+}
+
+# Estimate each cell's power at SS, the power corner
 # Data inputs toggle in a fifth of the cycles and test, reset and JTAG inputs
 # hold, unless an activity file is given. The power engine does not carry a
 # clock through the AO22 of a clock mux, so each mux output gets its clock's
@@ -88,7 +136,9 @@ foreach {mux clock} $muxes {
 
 # Give the lanes their measured power and scale the top's own cells to the measured whole
 # A lane is its count and subsequence macros plus its logic, and draws it at its own pins.
-set lane_macros_mw [expr {8 * 5.0 + 8 * 3.0}]
+# The macros' share is the model's figure at the power corner plus the
+# 1 mW that the limits add to each count macro.
+set lane_macros_mw [expr {8 * 5.15 + 8 * 4.19}]
 set lane_mw [figure IR_LANE_MW]
 set total_mw [figure IR_TOTAL_MW]
 set lane_logic_mw [expr {$lane_mw - $lane_macros_mw}]
@@ -99,7 +149,7 @@ set scale [expr {$own_mw / $engine_mw}]
 set lines [list \
   [format "power: %d lanes at %.1f mW (macros %.1f, logic %.1f) on VDD_S, the top's own cells %.1f mW on VDD, %.1f mW in all" \
     [llength $lanes] $lane_mw $lane_macros_mw $lane_logic_mw $own_mw $total_mw] \
-  [format "power: the engine gives the top's cells %.2f mW at TT (sign macros %.2f mW), scaled by %.3f" $engine_mw $sign_mw $scale] \
+  [format "power: the engine gives the top's cells %.2f mW at SS (sign macros %.2f mW), scaled by %.3f" $engine_mw $sign_mw $scale] \
   $activity_line]
 
 # Write the power of each instance in watts, with its centre in microns
@@ -108,10 +158,6 @@ puts $stream "instance,watts,x_um,y_um"
 foreach line $lines {
   puts "ir-placed: $line"
   puts $stream "# $line"
-}
-proc centre {inst} {
-  set box [[sta::sta_to_db_inst $inst] getBBox]
-  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 foreach lane $lanes {
   puts $stream [join [list [[sta::sta_to_db_inst $lane] getName] [expr {$lane_mw * 1e-3}] {*}[centre $lane]] ,]

@@ -89,13 +89,52 @@ vertical_straps M7 $m7_width $m7_pitch 2.0 $mesh_gap VDD [setting CHANNEL_M7_PIT
 # pitch east of it, which halves each net's pitch over the sign-buffer
 # macros and doubles the M6 pairs' vias there. It takes 190 M7 tracks over
 # the spine, as many as the straps already there.
-set m7_region {400.0 500.0}
-for {set x 2.0} {$x + $m7_pitch / 2 + $m7_width <= $die_width} {set x [expr {$x + $m7_pitch}]} {
+set m7_region [setting M7_REGION {400.0 500.0}]
+for {set x 2.0} {[llength $m7_region] == 2 && $x + $m7_pitch / 2 + $m7_width <= $die_width} {set x [expr {$x + $m7_pitch}]} {
   foreach {net left} [list VDD $x VSS [expr {$x + $m7_pitch / 2}]] {
     if {$left < [lindex $m7_region 0] || $left > [lindex $m7_region 1]} continue
     set left [expr {$left + $m7_pitch / 4}]
     strap $net M7 $left [expr {$lane_height + $mesh_gap / 2}] [expr {$left + $m7_width}] [expr {$spine_top - $mesh_gap / 2}]
   }
+}
+# Add M7 pairs over each sign-buffer macro
+# Where M6 has no free tracks beside the macros, M7 straps at a fine pitch
+# over each macro, joined to every M6 pair that crosses them, carry a
+# macro's current to the meshes after a short run on M6. A strap that would
+# come near one already drawn is left out.
+set sign_m7_pitch [setting SIGN_M7_PITCH 0]
+if {$sign_m7_pitch > 0} {
+  set m7 [$tech findLayer M7]
+  set clearance 0.2
+  set drawn {}
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+        if {[microns [$box yMin]] > $spine_top || [microns [$box yMax]] < $lane_height} continue
+        lappend drawn [list [microns [$box xMin]] [microns [$box xMax]]]
+      }
+    }
+  }
+  set added 0
+  foreach inst [instances_of $sign_macro] {
+    set box [$inst getBBox]
+    set right [expr {[microns [$box xMax]] + 0.3}]
+    set index 0
+    for {set left [expr {[microns [$box xMin]] - 0.3}]} {$left + $m7_width <= $right} {set left [expr {$left + $sign_m7_pitch / 2}]} {
+      set net [expr {[incr index] % 2 ? "VSS" : "VDD"}]
+      set free 1
+      foreach span $drawn {
+        lassign $span low high
+        if {$left - $clearance < $high && $left + $m7_width + $clearance > $low} { set free 0; break }
+      }
+      if {!$free} continue
+      strap $net M7 $left [expr {$lane_height + $mesh_gap / 2}] [expr {$left + $m7_width}] [expr {$spine_top - $mesh_gap / 2}]
+      lappend drawn [list $left [expr {$left + $m7_width}]]
+      incr added
+    }
+  }
+  puts "pdn: $added M7 straps over the sign-buffer macros at a pitch of $sign_m7_pitch um"
 }
 horizontal_straps M8 $mesh_width $mesh_pitch 0.5
 vertical_straps M9 $mesh_width $mesh_pitch 0.5 $mesh_gap VDD_S
@@ -131,7 +170,7 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 # 2.16 um strap pitch the drop along the stripes to the vias was most of the
 # top's worst drop, so the straps over the macros are 2.5 times denser.
 define_pdn_grid -macro -cells $sign_macro -name sign -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid sign -layer M5 -width 0.12 -spacing 0.072 -pitch 0.864 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid sign -layer M5 -width [setting SIGN_M5_WIDTH 0.12] -spacing 0.072 -pitch 0.864 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid sign -layers {M4 M5}
 add_pdn_connect -grid sign -layers {M5 M6}
 
@@ -150,6 +189,9 @@ set centre_x [expr {$die_width / 2}]
 set centre_y [expr {($lane_height + $spine_top) / 2}]
 set first_column [expr {-int(($centre_x - $bump_pitch / 2 - $bump_size / 2) / $bump_pitch) - 1}]
 set first_row [expr {-int(($centre_y - $bump_size / 2) / $bump_pitch)}]
+# Spine columns (counted from the die's centre line, east positive from 0)
+# whose bump is VSS rather than VDD
+set spine_vss_columns [setting SPINE_VSS_BUMPS {}]
 set bumps {}
 for {set column $first_column} {$centre_x + ($column + 0.5) * $bump_pitch + $bump_size / 2 <= $die_width} {incr column} {
   for {set row $first_row} {$centre_y + $row * $bump_pitch + $bump_size / 2 <= $die_height} {incr row} {
@@ -158,7 +200,7 @@ for {set column $first_column} {$centre_x + ($column + 0.5) * $bump_pitch + $bum
     set band [band_of [expr {$y - $bump_size / 2}] [expr {$y + $bump_size / 2}]]
     set half [expr {$column >= 0 ? $column : -$column - 1}]
     switch -- [expr {abs($row)}] {
-      0 { set net VDD }
+      0 { set net [expr {$column in $spine_vss_columns ? "VSS" : "VDD"}] }
       1 { set net VSS }
       2 { set net VDD_S }
       default { set net [expr {($half + abs($row)) % 2 ? "VSS" : [power_net $band]}] }

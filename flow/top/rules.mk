@@ -5,9 +5,11 @@ TOP_STAGES  := floorplan pdn place cts groute route final
 TOP_FLOW    := flow/top/common.tcl
 TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
                LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
+empty :=
+space := $(empty) $(empty)
 # outline and grid settings that the stages read from the environment
 TOP_OUTLINE  = $(foreach name,CHANNEL_WIDTH SPINE_HEIGHT,$(name)=$($(name)))
-TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE,$(name)=$($(name)))
+TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE M7_REGION SIGN_M7_PITCH SIGN_M5_WIDTH SPINE_VSS_BUMPS,$(name)=$(subst $(space),_,$($(name))))
 
 .PHONY: floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top ir-grid-top picture-top picture-routed-top picture-groute-top
 
@@ -91,7 +93,7 @@ IR_LANE_MW      ?= 146.3
 IR_TOTAL_MW     ?= 631.3
 IR_PLACED_ENV    = IR_STAGE=$(IR_PLACED_STAGE) IR_DEF=$(TOP_DIR)/$(IR_PLACED_STAGE).def IR_OUT=$(IR_PLACED_OUT) \
                    IR_LANE_MW=$(IR_LANE_MW) IR_TOTAL_MW=$(IR_TOTAL_MW) \
-                   $(foreach name,IR_BUMPS IR_M7_REGION IR_M7_REGION_X IR_SIGN_MACRO_MW IR_ACTIVITY IR_ACTIVITY_SCOPE,$(name)=$($(name)))
+                   $(foreach name,IR_BUMPS IR_BUMP_SWAP IR_M7_REGION IR_M7_REGION_X IR_M7_MACRO_PITCH IR_SIGN_MACRO_MW IR_ACTIVITY IR_ACTIVITY_SCOPE IR_POWER_FILE IR_SUPPLY,$(name)="$($(name))")
 
 .PHONY: ir-placed-top
 ir-placed-top:
