@@ -81,13 +81,14 @@ ir-peak: $(SIM_GATE_CELLS)
 
 # The judgement must refuse a sign-off IR report that lacks its report
 # section, drops that add to more than 3% at the peak, a sign-off whose power
-# ran at TT, and a macro_mw entry that is not a power above zero. The cases carry limits of their own, in
+# ran at TT, a top whose IR run left out the lanes' current, and a macro_mw
+# entry that is not a power above zero. The cases carry limits of their own, in
 # which the sign buffer's macros have no entry and add nothing.
 IR_PEAK_CASES := tests/cases/ir_peak
 ir-peak-test:
 	@mkdir -p $(BUILD)
 	@for case in cut:ess_lane:"has no IR report section" over:ess_lane:"VSS above 3" \
-	    tt:ess_lane:"power ran at corner TT, not SS" \
+	    tt:ess_lane:"power ran at corner TT, not SS" lanes:ess_lane:"ess_top VSS.log carries 0.0505 W" \
 	    over:ess_lane_text:"macro_mw.fakeram7_64x256 = '1.0' is not a power above zero" \
 	    over:ess_lane_zero:"macro_mw.fakeram7_64x256 = 0 is not a power above zero"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; limits=$${rest%%:*}; expect=$${rest#*:}; \

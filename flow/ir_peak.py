@@ -551,39 +551,59 @@ def judge(args):
     top_vss = max((top_own(window) + lanes_sum(window), window) for window in chosen)
     peaks[("ess_top", "VSS")] = (top_vss[0], at(top_vss[1]), top_own("mean") + lanes_sum("mean"))
 
-    # Scale each level's sign-off drop to 1.25 times its net's peak
+    # Scale each level's sign-off drop to 1.25 times its net's peak. The
+    # sign-off's IR run must carry the steady window's power, or the scale
+    # means nothing; a report that cannot be used leaves its supply unjudged.
     for level in ("ess_lane", "ess_top"):
         signoff_corner(args.signoff, level, args.corner)
     rows = []
+    unusable = []
     for level, net in peaks:
-        report = read_ir_report(os.path.join(args.signoff, level, "ir", f"{net}.log"), net)
-        supply = read_ir_report(os.path.join(args.signoff, level, "ir", "VDD.log"), "VDD")["supply_v"]
-        if supply <= 0:
-            raise Failure(f"{level} VDD.log gives a supply of {supply} V")
         peak, where, mean = peaks[(level, net)]
+        row = dict(level=level, net=net, signoff_w=None, mean_w=mean, peak_w=peak, window=where,
+                   signoff_pct=None, scale=None, scaled_pct=None)
+        rows.append(row)
+        try:
+            report = read_ir_report(os.path.join(args.signoff, level, "ir", f"{net}.log"), net)
+            supply = read_ir_report(os.path.join(args.signoff, level, "ir", "VDD.log"), "VDD")["supply_v"]
+            if supply <= 0:
+                raise Failure(f"{level} VDD.log gives a supply of {supply} V")
+            signoff_pct = 100.0 * report["drop_v"] / supply
+            if abs(signoff_pct - report["drop_pct"]) > 0.01 + 0.005 * signoff_pct:
+                raise Failure(f"{level} {net}.log: {report['drop_v']} V of {supply} V is not its {report['drop_pct']}%")
+            apart = 100.0 * abs(report["power_w"] / mean - 1.0)
+            if apart > args.agree:
+                raise Failure(f"{level} {net}.log carries {report['power_w']:.4f} W, {apart:.0f}% from the steady "
+                              f"window's {mean:.4f} W")
+        except Failure as failure:
+            say(f"FAIL {failure}")
+            unusable.append(f"{level} {net}")
+            continue
         ratio = args.factor * peak / report["power_w"]
-        signoff_pct = 100.0 * report["drop_v"] / supply
-        if abs(signoff_pct - report["drop_pct"]) > 0.01 + 0.005 * signoff_pct:
-            raise Failure(f"{level} {net}.log: {report['drop_v']} V of {supply} V is not its {report['drop_pct']}%")
-        rows.append(dict(level=level, net=net, signoff_w=report["power_w"], mean_w=mean, peak_w=peak, window=where,
-                         signoff_pct=signoff_pct, scale=ratio, scaled_pct=signoff_pct * ratio))
+        row.update(signoff_w=report["power_w"], signoff_pct=signoff_pct, scale=ratio, scaled_pct=signoff_pct * ratio)
 
     chip = []
     for net, parts in CHIP_NETS.items():
         shares = [next(row for row in rows if (row["level"], row["net"]) == part) for part in parts]
-        total = sum(row["scaled_pct"] for row in shares)
+        judged = all(row["scaled_pct"] is not None for row in shares)
+        total = sum(row["scaled_pct"] for row in shares) if judged else None
+        verdict = "n/a" if not judged else "PASS" if total <= args.limit else "FAIL"
         chip.append(dict(net=net, parts=" + ".join(f"{row['level']} {row['net']}" for row in shares),
-                         pct=total, verdict="PASS" if total <= args.limit else "FAIL"))
+                         pct=total, verdict=verdict))
+
+    def number(value, width, digits):
+        return f"{'n/a':>{width}}" if value is None else f"{value:{width}.{digits}f}"
 
     lines = [f"{'level':9} {'net':6} {'sign-off W':>10} {'mean W':>8} {'peak W':>8}  {'peak window':26} "
              f"{'drop %':>7} {'scale':>6} {'at peak %':>9}"]
     for row in rows:
-        lines.append(f"{row['level']:9} {row['net']:6} {row['signoff_w']:10.4f} {row['mean_w']:8.4f} {row['peak_w']:8.4f}  "
-                     f"{row['window']:26} {row['signoff_pct']:7.3f} {row['scale']:6.3f} {row['scaled_pct']:9.3f}")
+        lines.append(f"{row['level']:9} {row['net']:6} {number(row['signoff_w'], 10, 4)} {row['mean_w']:8.4f} "
+                     f"{row['peak_w']:8.4f}  {row['window']:26} {number(row['signoff_pct'], 7, 3)} "
+                     f"{number(row['scale'], 6, 3)} {number(row['scaled_pct'], 9, 3)}")
     lines.append("")
     lines.append(f"{'supply':6} {'drop %':>7} {'limit %':>7}  {'verdict':7} sum of")
     for row in chip:
-        lines.append(f"{row['net']:6} {row['pct']:7.3f} {args.limit:7.2f}  {row['verdict']:7} {row['parts']}")
+        lines.append(f"{row['net']:6} {number(row['pct'], 7, 3)} {args.limit:7.2f}  {row['verdict']:7} {row['parts']}")
     for line in lines:
         say(line)
 
@@ -598,16 +618,24 @@ def judge(args):
             table = csv.writer(stream)
             table.writerow(["level", "net", "signoff_w", "mean_w", "peak_w", "peak_window", "signoff_drop_pct",
                             "scale", "peak_drop_pct"])
+            def cell(value, form):
+                return "" if value is None else format(value, form)
+
             for row in rows:
-                table.writerow([row["level"], row["net"], f"{row['signoff_w']:.6g}", f"{row['mean_w']:.6g}",
-                                f"{row['peak_w']:.6g}", row["window"], f"{row['signoff_pct']:.4f}",
-                                f"{row['scale']:.4f}", f"{row['scaled_pct']:.4f}"])
+                table.writerow([row["level"], row["net"], cell(row["signoff_w"], ".6g"), f"{row['mean_w']:.6g}",
+                                f"{row['peak_w']:.6g}", row["window"], cell(row["signoff_pct"], ".4f"),
+                                cell(row["scale"], ".4f"), cell(row["scaled_pct"], ".4f")])
             for row in chip:
-                table.writerow(["chip", row["net"], "", "", "", "", "", "", f"{row['pct']:.4f}"])
+                table.writerow(["chip", row["net"], "", "", "", "", "", "", cell(row["pct"], ".4f")])
 
     failed = [row["net"] for row in chip if row["verdict"] == "FAIL"]
+    reasons = []
     if failed:
-        raise Failure(f"{', '.join(failed)} above {args.limit}% at {args.factor} times peak power")
+        reasons.append(f"{', '.join(failed)} above {args.limit}% at {args.factor} times peak power")
+    if unusable:
+        reasons.append(f"{', '.join(unusable)} not judged, their sign-off IR reports cannot be used")
+    if reasons:
+        raise Failure("; ".join(reasons))
     say(f"PASS, every supply within {args.limit}%")
 
 
@@ -634,6 +662,7 @@ def main():
     step.add_argument("--corner", required=True)
     step.add_argument("--factor", type=float, default=PEAK_FACTOR)
     step.add_argument("--limit", type=float, default=LIMIT_PCT)
+    step.add_argument("--agree", type=float, default=5.0, help="percent between IR power and steady mean")
     step.add_argument("--csv")
     step.add_argument("--report")
 
