@@ -93,10 +93,11 @@ def read_signoff(folder, level, corner, macro_cells):
     report = signoff_corner(folder, level, corner)
     try:
         power_mw = float(report["figures"]["power_mw"])
+        macro_mw = float(report["figures"]["macro_power_mw"])
     except (KeyError, TypeError, ValueError):
-        raise Failure(f"the sign-off report of {level} gives no power_mw")
-    if not math.isfinite(power_mw) or power_mw <= 0:
-        raise Failure(f"the sign-off report of {level} gives a power of {power_mw} mW")
+        raise Failure(f"the sign-off report of {level} gives no power_mw or macro_power_mw")
+    if not math.isfinite(power_mw) or power_mw <= 0 or not math.isfinite(macro_mw) or macro_mw < 0:
+        raise Failure(f"the sign-off report of {level} gives {power_mw} mW, {macro_mw} mW of it in macros")
 
     path = os.path.join(folder, level, "power", "instances.tsv")
     models = {cell: [0.0, 0] for cell in macro_cells + [LANE_CELL]}
@@ -110,7 +111,7 @@ def read_signoff(folder, level, corner, macro_cells):
         raise Failure(f"cannot read {path} ({error.strerror})")
     except (KeyError, TypeError, ValueError):
         raise Failure(f"{path}: a row cannot be parsed")
-    return power_mw / 1000.0, {cell: tuple(value) for cell, value in models.items() if value[1]}
+    return power_mw / 1000.0, macro_mw / 1000.0, {cell: tuple(value) for cell, value in models.items() if value[1]}
 
 
 def table(args):
@@ -124,8 +125,8 @@ def table(args):
 
     # Sign-off figures of each level
     signoff = {level: read_signoff(args.signoff, level, args.corner, sorted(estimates)) for level in LEVELS}
-    lane_w, lane_models = signoff["ess_lane"]
-    block_w, top_models = signoff["ess_top"]
+    lane_w, _, lane_models = signoff["ess_lane"]
+    top_w, top_macro_w, top_models = signoff["ess_top"]
     lanes = top_models.get(LANE_CELL, (0.0, 0))[1]
     if lanes != 4:
         raise Failure(f"the top's sign-off lists {lanes} lanes, not 4")
@@ -147,7 +148,20 @@ def table(args):
     def additions(level, models):
         return sum(count * added[level].get(cell, 0.0) for cell, (_, count) in models.items())
 
-    top_own_w = block_w - lanes * lane_w
+    # The top's sign-off counts each lane at its own run's power if it finds
+    # that run, and at nothing otherwise; its macro power tells which
+    counted = top_macro_w - sum(model for cell, (model, _) in top_models.items() if cell != LANE_CELL) \
+        - additions("ess_top", top_models)
+    if abs(counted - lanes * lane_w) <= 0.005 * lanes * lane_w:
+        say(f"the top's sign-off counts each lane at the lane's {1000 * lane_w:.2f} mW")
+    elif abs(counted) <= 0.0005:
+        say(f"the top's sign-off counts its lanes at nothing, so the block adds {lanes} times the lane's "
+            f"{1000 * lane_w:.2f} mW")
+    else:
+        raise Failure(f"the top's sign-off counts its lanes at {1000 * counted:.2f} mW, neither {lanes} times the "
+                      f"lane's {1000 * lane_w:.2f} mW nor nothing")
+    top_own_w = top_w - counted
+    block_w = top_own_w + lanes * lane_w
     rows = [dict(mode="shaped", macros="model + macro_mw", lane=lane_w, top=top_own_w, block=block_w,
                  run="sign-off")]
     lane_estimate = with_estimates(lane_w - additions("ess_lane", lane_models), lane_models)
