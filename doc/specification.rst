@@ -712,13 +712,28 @@ Level              Drop      Why
 ``ess_top``        1.9%      The bump-to-pin path carries the lanes' current.
 =================  ========  ================================================
 
-The lane's macros alone draw 8 x 5 mW + 8 x 3 mW = 64 mW over its
-37,549 um², which is 1.7 W/mm². The IR run uses the macro power estimates of
-the targets table. The workload for power and IR is sustained shaped traffic
-with random indexes. The table load before it is not part of the window,
-because near-idle logic would understate the peak. A grid-only static IR run
-at the estimated power density sized the mesh (run record Top power grid:
-grid-only IR study).
+The power and IR checks run at the target corner (SS, 0.63 V, 100 C). There
+each macro draws its model's power plus the sign-off's ``macro_mw`` for it,
+not the estimates of the targets table. The kit's macro models charge 1.345 pJ
+on every clock edge, about 4.1 mW a clock pin at 1.475 GHz, which is already
+above the estimates of the 256x64 and the 64x64. Adding an estimate would
+count such a macro twice, and the sign-off refuses an entry of zero, so only
+the 64x256 has an entry, the 1 mW that lifts it to its estimate.
+
+===========  ========  ============  =============================================
+Macro        Estimate  ``macro_mw``  Power and IR checks (SS)
+===========  ========  ============  =============================================
+64x256       5 mW      1 mW          about 5.14 mW (4.14 mW of model)
+256x64       3 mW      none          about 4.18 mW
+64x64        2.5 mW    none          8.1 to 8.2 mW, with both clocks running
+===========  ========  ============  =============================================
+
+The lane's macros draw 8 x 5.14 mW + 8 x 4.18 mW = 74.5 mW over its
+37,549 um², which is 2.0 W/mm². The workload for power and IR is sustained
+shaped traffic with random indexes. The table load before it is not part of
+the window, because near-idle logic would understate the peak. A grid-only
+static IR run at the estimated power density sized the mesh (run record Top
+power grid: grid-only IR study).
 
 Domains and grid
 ~~~~~~~~~~~~~~~~
