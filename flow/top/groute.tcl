@@ -52,6 +52,16 @@ check_placement -verbose
 # route of the same database leaves 32.
 global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt
 
+# Repair setup once more on the full route, and reroute only what moved
+# The full route differs from the one that the first repair timed, and a
+# west port path it had left at +12.8 ps read -5.3 ps on it.
+report_stage rerouted
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 # Sum the tracks over capacity in every gcell of each layer
 set grid [[ord::get_db_block] getGCellGrid]
 set columns [llength [$grid getGridX]]

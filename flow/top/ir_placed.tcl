@@ -16,6 +16,8 @@ puts "ir-placed: $::env(IR_DEF)"
 # Use the kit's sheet and cut resistances in ohms, as the grid-only study does
 set ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
           V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+# Make chosen layers nearly lossless when asked, to find each one's share of the drop
+foreach layer [setting IR_LOSSLESS ""] { dict set ohms $layer 1e-4 }
 dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
 
 # Bands of the die, as the grid builds them

@@ -84,12 +84,11 @@ set mesh_pitch [setting MESH_PITCH 3.0]
 set mesh_gap 1.0
 vertical_straps M7 $m7_width $m7_pitch 2.0 $mesh_gap VDD [setting CHANNEL_M7_PITCH 1.35]
 
-# Add second M7 straps over the sign buffer
-# From x = 400 to 500 um each spine strap gets one of its own net a quarter
-# pitch east of it, which halves each net's pitch over the sign-buffer
-# macros and doubles the M6 pairs' vias there. It takes 190 M7 tracks over
-# the spine, as many as the straps already there.
-set m7_region [setting M7_REGION {400.0 500.0}]
+# Add second M7 straps over a stretch of the spine when asked (M7_REGION)
+# Each spine strap there gets one of its own net a quarter pitch east of it.
+# Over x = 400 to 500 um they took 190 M7 tracks that the routes used, and the
+# straps over the sign-buffer macros below replace them.
+set m7_region [setting M7_REGION {}]
 for {set x 2.0} {[llength $m7_region] == 2 && $x + $m7_pitch / 2 + $m7_width <= $die_width} {set x [expr {$x + $m7_pitch}]} {
   foreach {net left} [list VDD $x VSS [expr {$x + $m7_pitch / 2}]] {
     if {$left < [lindex $m7_region 0] || $left > [lindex $m7_region 1]} continue
@@ -102,7 +101,10 @@ for {set x 2.0} {[llength $m7_region] == 2 && $x + $m7_pitch / 2 + $m7_width <= 
 # over each macro, joined to every M6 pair that crosses them, carry a
 # macro's current to the meshes after a short run on M6. A strap that would
 # come near one already drawn is left out.
-set sign_m7_pitch [setting SIGN_M7_PITCH 0]
+set sign_m7_pitch [setting SIGN_M7_PITCH 2.16]
+# The VSS straps among them run on 40 um over the north lanes, past the row
+# of VSS bumps there, beside the lanes' own straps.
+set sign_m7_reach [setting SIGN_M7_REACH 40.0]
 if {$sign_m7_pitch > 0} {
   set m7 [$tech findLayer M7]
   set clearance 0.2
@@ -111,7 +113,7 @@ if {$sign_m7_pitch > 0} {
     foreach wire [[$block findNet $net] getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $m7} continue
-        if {[microns [$box yMin]] > $spine_top || [microns [$box yMax]] < $lane_height} continue
+        if {[microns [$box yMin]] > $spine_top + $sign_m7_reach || [microns [$box yMax]] < $lane_height} continue
         lappend drawn [list [microns [$box xMin]] [microns [$box xMax]]]
       }
     }
@@ -129,7 +131,9 @@ if {$sign_m7_pitch > 0} {
         if {$left - $clearance < $high && $left + $m7_width + $clearance > $low} { set free 0; break }
       }
       if {!$free} continue
-      strap $net M7 $left [expr {$lane_height + $mesh_gap / 2}] [expr {$left + $m7_width}] [expr {$spine_top - $mesh_gap / 2}]
+      set top [expr {$spine_top - $mesh_gap / 2}]
+      if {$net eq "VSS"} { set top [expr {min($die_height, $spine_top + $sign_m7_reach)}] }
+      strap $net M7 $left [expr {$lane_height + $mesh_gap / 2}] [expr {$left + $m7_width}] $top
       lappend drawn [list $left [expr {$left + $m7_width}]]
       incr added
     }
@@ -166,13 +170,26 @@ define_pdn_grid -macro -cells ess_lane -name lane -voltage_domains CORE
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 # Sign buffer macros: their M4 pins meet M5 straps of their own
-# Each macro draws about 9 mW through thin M4 pin stripes, and at the spine's
-# 2.16 um strap pitch the drop along the stripes to the vias was most of the
-# top's worst drop, so the straps over the macros are 2.5 times denser.
-define_pdn_grid -macro -cells $sign_macro -name sign -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid sign -layer M5 -width [setting SIGN_M5_WIDTH 0.12] -spacing 0.072 -pitch 0.864 -offset 0.3 -nets {VDD VSS}
-add_pdn_connect -grid sign -layers {M4 M5}
-add_pdn_connect -grid sign -layers {M5 M6}
+# Each macro draws about 8 mW through thin M4 pin stripes, so the straps over
+# the macros are 2.5 times denser than the spine's, and on the two east macros
+# 0.216 um wide. The west macro keeps 0.12 um straps: the through traffic is
+# heaviest there, and wider straps over it left M6 beside it over capacity.
+# The grid covers the macros alone, since straps in a halo overflowed M2 in
+# the strips above and below them.
+set narrow_count [setting SIGN_M5_NARROW 1]
+set sign_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [instances_of $sign_macro]]
+set sign_grids [dict create narrow {} wide {}]
+foreach inst $sign_insts {
+  dict lappend sign_grids [expr {[incr rank] <= $narrow_count ? "narrow" : "wide"}] \
+    [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
+}
+foreach {name width} [list narrow 0.12 wide [setting SIGN_M5_WIDTH 0.216]] {
+  if {![llength [dict get $sign_grids $name]]} continue
+  define_pdn_grid -macro -instances [dict get $sign_grids $name] -name sign_$name -voltage_domains CORE -halo [lrepeat 4 [setting SIGN_HALO 0]]
+  add_pdn_stripe -grid sign_$name -layer M5 -width $width -spacing 0.072 -pitch 0.864 -offset 0.3 -nets {VDD VSS}
+  add_pdn_connect -grid sign_$name -layers {M4 M5}
+  add_pdn_connect -grid sign_$name -layers {M5 M6}
+}
 
 pdngen -dont_add_pins
 

@@ -9,7 +9,7 @@ empty :=
 space := $(empty) $(empty)
 # outline and grid settings that the stages read from the environment
 TOP_OUTLINE  = $(foreach name,CHANNEL_WIDTH SPINE_HEIGHT,$(name)=$($(name)))
-TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE M7_REGION SIGN_M7_PITCH SIGN_M5_WIDTH SPINE_VSS_BUMPS,$(name)=$(subst $(space),_,$($(name))))
+TOP_GRID     = $(foreach name,MESH_WIDTH MESH_PITCH M7_PITCH CHANNEL_M7_PITCH BUMP_PITCH BUMP_SIZE M7_REGION SIGN_M7_PITCH SIGN_M7_REACH SIGN_M5_WIDTH SIGN_M5_NARROW SIGN_HALO SPINE_VSS_BUMPS,$(name)=$(subst $(space),_,$($(name))))
 
 .PHONY: floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top ir-grid-top picture-top picture-routed-top picture-groute-top
 
@@ -93,7 +93,7 @@ IR_LANE_MW      ?= 146.3
 IR_TOTAL_MW     ?= 631.3
 IR_PLACED_ENV    = IR_STAGE=$(IR_PLACED_STAGE) IR_DEF=$(TOP_DIR)/$(IR_PLACED_STAGE).def IR_OUT=$(IR_PLACED_OUT) \
                    IR_LANE_MW=$(IR_LANE_MW) IR_TOTAL_MW=$(IR_TOTAL_MW) \
-                   $(foreach name,IR_BUMPS IR_BUMP_SWAP IR_M7_REGION IR_M7_REGION_X IR_M7_MACRO_PITCH IR_SIGN_MACRO_MW IR_ACTIVITY IR_ACTIVITY_SCOPE IR_POWER_FILE IR_SUPPLY,$(name)="$($(name))")
+                   $(foreach name,IR_BUMPS IR_BUMP_SWAP IR_M7_REGION IR_M7_REGION_X IR_M7_MACRO_PITCH IR_SIGN_MACRO_MW IR_ACTIVITY IR_ACTIVITY_SCOPE IR_POWER_FILE IR_SUPPLY IR_LOSSLESS,$(name)="$($(name))")
 
 .PHONY: ir-placed-top
 ir-placed-top:
