@@ -448,7 +448,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
+ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top

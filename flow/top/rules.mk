@@ -132,3 +132,33 @@ runs/ess_top_groute.png: $(TOP_DIR)/groute_gcells.txt flow/congestion_picture.py
 	@cat $(TOP_LOGS)/congestion.log
 
 picture-groute-top: runs/ess_top_groute.png
+
+# bump map of the top
+$(TOP_DIR)/bumps.csv: $(TOP_DIR)/pdn.odb
+
+runs/ess_top_bumps.png: $(TOP_DIR)/bumps.csv $(TOP_DIR)/groute_gcells.txt flow/bump_picture.py flow/congestion_picture.py
+	@mkdir -p $(TOP_LOGS)
+	@$(NICE) python3 flow/bump_picture.py --width 700 --out $@ $(TOP_DIR)/bumps.csv $(TOP_DIR)/groute_gcells.txt \
+	  > $(TOP_LOGS)/bumps.log 2>&1 || { cat $(TOP_LOGS)/bumps.log; exit 1; }
+	@cat $(TOP_LOGS)/bumps.log
+
+picture-bumps-top: runs/ess_top_bumps.png
+
+# The bump picture must refuse an unknown net, a bump off the die, a line it
+# cannot parse and a missing bump list.
+BUMP_CASES := tests/cases/bump_picture
+bump-picture-test:
+	@mkdir -p $(BUILD)
+	@for case in net:"unknown net VDDX" outside:"VDD_S bump at (96.0, 40.0) um of 10.0 um leaves the die" \
+	    unparsed:"cannot parse 'VDD,80.0 60.0,10.0'" missing:"cannot read"; do \
+	  name=$${case%%:*}; expect=$${case#*:}; log=$(BUILD)/bump_picture_$$name.log; \
+	  echo "bump-picture-test: bumps_$$name.csv must fail"; \
+	  if python3 flow/bump_picture.py --out $(BUILD)/bump_picture_$$name.png \
+	      $(BUMP_CASES)/bumps_$$name.csv $(BUMP_CASES)/groute_gcells.txt > $$log 2>&1; then \
+	    cat $$log; echo "bump-picture-test: bumps_$$name.csv passed"; exit 1; fi; \
+	  grep "^bumps: FAIL" $$log | grep -qF "$$expect" || \
+	    { cat $$log; echo "bump-picture-test: no failure '$$expect'"; exit 1; }; \
+	done
+	@echo "bump-picture-test: every bad bump list was rejected"
+
+.PHONY: picture-bumps-top bump-picture-test
