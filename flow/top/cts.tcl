@@ -407,10 +407,14 @@ proc port_lead {side} {
   }
   expr {$sum / $count - $means($side)}
 }
+# Routing the west half's long branch makes it lead the mean by 31 to 35 ps
+# more at sign-off than here, against a window of 33.9 ps, and the east half
+# by about 11 ps more, so the west half is aimed 15 ps behind the mean.
+set port_aim {west -15 east 8}
 foreach side {west east} {
   set head [dict get $port_heads $side]
   lassign [$head getLocation] head_x head_y
-  for {set delays 0} {$delays < 16 && [port_lead $side] > 8} {incr delays} {
+  for {set delays 0} {$delays < 16 && [port_lead $side] > [dict get $port_aim $side]} {incr delays} {
     insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$head getName]/A] \
       -location [list [expr {[microns $head_x] + 1.5 * ($delays + 1)}] [expr {[microns $head_y] - 1.0}]] \
       -buffer_name clkdly_ports_$side -net_name clknet_dly_ports_$side
