@@ -171,12 +171,11 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 # Sign buffer macros: their M4 pins meet M5 straps of their own
 # Each macro draws about 8 mW through thin M4 pin stripes, so the straps over
-# the macros are 2.5 times denser than the spine's, and on the two east macros
-# 0.216 um wide. The west macro keeps 0.12 um straps: the through traffic is
-# heaviest there, and wider straps over it left M6 beside it over capacity.
-# The grid covers the macros alone, since straps in a halo overflowed M2 in
-# the strips above and below them.
-set narrow_count [setting SIGN_M5_NARROW 1]
+# the macros are 2.5 times denser than the spine's and 0.216 um wide. The grid
+# covers the macros alone, since straps in a halo overflowed M2 in the strips
+# above and below them. SIGN_M5_NARROW gives the westmost macros 0.12 um
+# straps instead; with the west one so, its drop was the top's worst.
+set narrow_count [setting SIGN_M5_NARROW 0]
 set sign_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [instances_of $sign_macro]]
 set sign_grids [dict create narrow {} wide {}]
 foreach inst $sign_insts {
