@@ -241,20 +241,32 @@ so every power-up needs the table load again.
 Power per mode
 ~~~~~~~~~~~~~~
 
-Only the shaped mode's power has been measured, by the sign-off's power check
-at TT on the window of sustained shaped traffic with random indexes that the
-bench's workload run marks. The SRAM macros' share comes from their typical
-views, so these figures are estimates.
+The block's power at SS (0.63 V, 100 C) in each mode is given below for one
+lane, for the top's own cells and macros, and for the block with its four
+lanes (run record Power of each mode). The shaped rows come from the
+sign-off's power checks on the bench's steady shaped window, the others from
+``make power-modes`` on the same final netlists. Each macro counts at its kit
+model plus the sign-off's ``macro_mw``, or in the rows marked "estimates" at
+the specification's estimate, and in shift at the ``tck`` rate that it
+receives. Glitches are left out. In bypass the lanes' leakage is left out, as
+VDD_S is off; a lane leaks 2.6 mW with VDD_S up. The macro models are
+themselves estimates, so every figure is one.
 
-=================  ==============  ==========================================
-Mode               Power (TT)      Run
-=================  ==============  ==========================================
-shaped, ess_top    707.2 mW        power check of the top, which counts each
-                                   of the four lanes at the lane's figure
-shaped, ess_lane   158.7 mW        power check of the lane
-bypass             not measured    none
-shift, capture     not measured    none
-=================  ==============  ==========================================
+=======  ======  ======================  ========  =======  =======  ====================================
+Mode     Corner  Macros                  ess_lane  ess_top  Block    Run
+=======  ======  ======================  ========  =======  =======  ====================================
+shaped   SS      model + ``macro_mw``    98.5      57.5     451.4    sign-off power checks of both levels
+shaped   SS      estimates               88.0      40.4     392.2    the same, each macro at its estimate
+bypass   SS      model + ``macro_mw``    off       54.9     54.9     ``make power-modes``
+bypass   SS      estimates               off       38.2     38.2     ``make power-modes``
+shift    SS      model + ``macro_mw``,   10.3      5.0      46.2     ``make power-modes``
+                 at ``tck``
+shift    SS      estimates, at ``tck``   7.6       3.5      34.1     ``make power-modes``
+=======  ======  ======================  ========  =======  =======  ====================================
+
+Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
+lanes. The bypass rows take every cycle valid with random data, the heaviest
+bypass traffic; idle cycles draw less.
 
 Clocks
 ------
