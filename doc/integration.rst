@@ -249,7 +249,7 @@ sign-off's power checks on the bench's steady shaped window, the others from
 model plus the sign-off's ``macro_mw``, or in the rows marked "estimates" at
 the specification's estimate, and in shift at the ``tck`` rate that it
 receives. Glitches are left out. In bypass the lanes' leakage is left out, as
-VDD_S is off; a lane leaks 2.6 mW with VDD_S up. The macro models are
+VDD_S is off, and a lane leaks 2.6 mW with VDD_S up. The macro models are
 themselves estimates, so every figure is one.
 
 =======  ======  ======================  ========  =======  =======  ====================================
@@ -266,7 +266,7 @@ shift    SS      estimates, at ``tck``   7.6       3.5      34.1     ``make powe
 
 Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
 lanes. The bypass rows take every cycle valid with random data, the heaviest
-bypass traffic; idle cycles draw less.
+bypass traffic, and idle cycles draw less.
 
 Clocks
 ------
