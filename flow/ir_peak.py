@@ -551,9 +551,11 @@ def judge(args):
     top_vss = max((top_own(window) + lanes_sum(window), window) for window in chosen)
     peaks[("ess_top", "VSS")] = (top_vss[0], at(top_vss[1]), top_own("mean") + lanes_sum("mean"))
 
-    # Scale each level's sign-off drop to 1.25 times its net's peak. The
-    # sign-off's IR run must carry the steady window's power, or the scale
-    # means nothing; a report that cannot be used leaves its supply unjudged.
+    # Scale each level's sign-off drop by 1.25 times its net's peak over the
+    # steady mean, both from these sessions, so that their parasitics, which
+    # are not the sign-off's, cancel. The sign-off's IR run must carry the
+    # steady window's power, or the ratio does not apply to its drop. A report
+    # that cannot be used leaves its supply unjudged.
     for level in ("ess_lane", "ess_top"):
         signoff_corner(args.signoff, level, args.corner)
     rows = []
@@ -579,7 +581,7 @@ def judge(args):
             say(f"FAIL {failure}")
             unusable.append(f"{level} {net}")
             continue
-        ratio = args.factor * peak / report["power_w"]
+        ratio = args.factor * peak / mean
         row.update(signoff_w=report["power_w"], signoff_pct=signoff_pct, scale=ratio, scaled_pct=signoff_pct * ratio)
 
     chip = []
