@@ -6,11 +6,11 @@ allows a static drop of 3% on VDD, VDD_S and VSS at 1.25 times the shaped
 mode's peak power with random indexes, and the drops of the lane and the top
 add. Each level's sign-off solves its grid at the workload's power only.
 ``make ir-peak`` measures the peak on the final netlists and scales the
-sign-off drops to it. This record is its first run, on the final layouts in
-``build/`` at the time: those that the flow wrote at commit 8e71ad6, whose
-whole sign-off runs are in ``signoff_runs.rst``. A new floorplan will replace
-them, and you then rerun ``make ir-peak`` after ``make signoff-lane
-signoff-top``; nothing here has to be edited by hand.
+sign-off drops to it. Its first run, on the layouts of commit 8e71ad6, and its
+run in the whole sign-off of commit 2b551a0 took power at TT. Since the
+corrected limits the sign-off takes power and IR at SS, and so does ``make
+ir-peak`` (section At the sign-off's corner). You rerun it after ``make
+signoff-lane signoff-top``; nothing here has to be edited by hand.
 
 Method
 ------
@@ -38,24 +38,34 @@ and the whole block, by toggles weighted with the pin count of each net. The
 three busiest windows of each ranking (18 windows in all) and the whole steady
 window (``mean``) get an activity file for every pin of each level. A session
 of the router, in OpenROAD's commands (``flow/ir_peak.tcl``), reads each
-level's final netlist, its TT parasitics, the typical libraries and the
-level's constraints in the shaped mode, and takes ``report_power`` for each
-file: 76 lane windows (four lanes) and 19 top windows. The lanes' own boxes
-are taken out of the top's figure. As in the sign-off's power run, each macro
-counts with its typical Liberty power plus the specification's estimate for
-IR (64 mW a lane, 7.5 mW for the three sign-buffer macros).
+level's final netlist, its SS parasitics, the slow libraries (with the
+lane's SS view at the top) and the level's constraints in the shaped mode,
+and takes ``report_power`` for each file: 76 lane windows (four lanes) and 19
+top windows. The lanes' own boxes are taken out of the top's figure. As in the
+sign-off's power check, each macro counts with its model's power (its typical
+view, the only one) plus its ``macro_mw`` entry in the level's limits: 1 mW on
+each 64x256 (8 mW a lane) and nothing on the 256x64 and the 64x64, which have
+no entry. An entry that is not a number above zero fails the run, and so do
+limits whose power corner is not SS. The first two runs below counted each
+macro at its model plus the specification's estimate (64 mW a lane, 7.5 mW
+for the three sign-buffer macros), at TT.
 
 ``flow/ir_peak.py judge`` reads the worst drop and the power of each net from
 the sign-off's IR reports (``build/signoff/LEVEL/ir/NET.log``, or another
 folder with ``IR_PEAK_SIGNOFF``) and scales the drop by 1.25 times the peak
-over that net's power. The peak of a net is the busiest window of what it
-feeds: one lane on the lane's VDD and VSS, the top's own cells on the top's
-VDD, the four lanes on VDD_S, and all of it on the top's VSS. The lane's VDD
-is the top's VDD_S, so VDD_S and VSS each add the two levels, and VDD is the
-top's alone.
+over the steady window's mean, both from these sessions, so that their own
+parasitics cancel. Each level's sign-off report must show its power check at
+SS, and each IR report must carry the steady window's power within 5% of this
+run's mean, or the ratio would not apply to its drop. A report that fails
+either leaves its supply unjudged and fails the run. The first two runs below
+divided the peak by the IR report's power instead. The peak of a net is the
+busiest window of what it feeds: one lane on the lane's VDD and VSS, the top's
+own cells on the top's VDD, the four lanes on VDD_S, and all of it on the
+top's VSS. The lane's VDD is the top's VDD_S, so VDD_S and VSS each add the
+two levels, and VDD is the top's alone.
 
-Results
--------
+First run (TT, commit 8e71ad6)
+------------------------------
 
 Power per net (W), from ``build/ir_peak/ir_peak.csv``:
 
@@ -146,9 +156,13 @@ Run time
 
 3 min 56 s for both levels on at most four threads: the simulation 63 s,
 reading the 476 MB dump 81 s, the activity files 11 s, the lane's power 68 s
-and the top's 10 s. ``make ir-peak-test`` (in CI) feeds the judgement a top
-VDD_S report without its report section and a set of reports whose VSS adds
-to 3.22% at the peak; both must fail.
+and the top's 10 s. ``make ir-peak-test`` (in CI) feeds the judgement six bad
+inputs, each with limits of its own in ``tests/cases/ir_peak``: a top VDD_S
+report without its report section, reports whose VSS adds to 3.12% at the
+peak, a lane sign-off whose power ran at TT, a top whose VDD_S report carries
+no power and whose VSS report only the top's own 0.0505 W, and lane limits
+with ``macro_mw.fakeram7_64x256`` given as the text "1.0" and as 0. Each must
+fail on its own reason.
 
 What this does not cover
 ------------------------
@@ -158,14 +172,14 @@ What this does not cover
   the drop at the east end may grow by more or less than the net's total; only
   a solution of the grid at the peak's own instance powers would tell.
 * Activity comes from a simulation without delays, so glitch power is left
-  out, as in the sign-off. The macros' power is the specification's estimate.
+  out, as in the sign-off. The macros' power is the kit's model plus
+  ``macro_mw``, an estimate.
 * One traffic file (``shaped_random``) and one seed. The sign-off's reports
-  give drops and powers to three digits, so the scales are good to about
-  0.5%.
+  give drops to three digits, so the figures are good to about 0.5%.
 * Dynamic drop within a frame is not analysed.
 
-Final layouts
--------------
+Final layouts (TT)
+------------------
 
 ``make signoff`` in a clean clone of commit 2b551a0 ran ``make ir-peak`` on
 the final layouts, whose sign-off now takes power over the bench's steady
@@ -182,3 +196,72 @@ VSS      3.841%    3.00%    FAIL      ess_lane VSS + ess_top VSS
 
 The top's VSS drop at the window (2.79%) is listed in ``signoff/pending``;
 this check follows it.
+
+At the sign-off's corner (SS)
+-----------------------------
+
+The corrected limits (commit b521891) take the sign-off's power and IR to SS
+and count each macro once, and ``make ir-peak`` now runs its sessions at SS
+as well. It ran on the layouts of commit 2b551a0 in the build folder
+``/var/cache/heaven-ess/hp/build``, with the flow of commit 477f2f5, against
+two sign-off runs at SS with the corrected limits on the same layouts: the
+lane's whole sign-off (SIGNOFF PASS, 98.48 mW) and the top's power and IR
+checks (451.36 mW, each lane counted at the lane's 98.48 mW), copied into
+``signoff/`` of that folder.
+
+Power per net (W) and drop in percent of 0.63 V, from ``ir_peak.csv``:
+
+=========  =====  ========  ===========  ======  ==========================  ========  =====  =======
+Level      Net    Sign-off  Steady mean  Peak    Peak window                 Sign-off  Scale  At peak
+=========  =====  ========  ===========  ======  ==========================  ========  =====  =======
+ess_lane   VDD    0.0985    0.0989       0.0995  u_lane2, w321 at 28,004 ns  0.243     1.258  0.305
+ess_lane   VSS    0.0985    0.0989       0.0995  u_lane2, w321 at 28,004 ns  0.257     1.258  0.323
+ess_top    VDD    0.0575    0.0584       0.0594  w164 at 27,472 ns           1.635     1.270  2.076
+ess_top    VDD_S  0.394     0.3956       0.3973  w114 at 27,302 ns           0.325     1.255  0.408
+ess_top    VSS    0.451     0.4541       0.4560  w338 at 28,062 ns           2.603     1.255  3.268
+=========  =====  ========  ===========  ======  ==========================  ========  =====  =======
+
+The scale is 1.25 times the peak over the steady mean. Against the run of the
+same layouts at TT:
+
+=======  ===============================  ==========  ==========  =====  =======
+Supply   Sum                              TT, before  SS, after   Limit  Verdict
+=======  ===============================  ==========  ==========  =====  =======
+VDD      ess_top VDD                      2.232       2.076       3.00   PASS
+VDD_S    ess_lane VDD + ess_top VDD_S     0.846       0.714       3.00   PASS
+VSS      ess_lane VSS + ess_top VSS       3.841       3.591       3.00   FAIL
+=======  ===============================  ==========  ==========  =====  =======
+
+The run ends with::
+
+  ir-peak: VDD      2.076    3.00  PASS    ess_top VDD
+  ir-peak: VDD_S    0.714    3.00  PASS    ess_lane VDD + ess_top VDD_S
+  ir-peak: VSS      3.591    3.00  FAIL    ess_lane VSS + ess_top VSS
+  ir-peak: FAIL VSS above 3.0% at 1.25 times peak power
+
+A lane now draws 98.5 mW rather than 158.7 mW, most of it because its
+macros count once (74.5 mW against 130.5 mW), and the rest because its cells
+draw less at 0.63 V. The block draws 451.4 mW rather than 707.2 mW. The
+drops fall less than the power, since the top's VSS drop gathers at the sign
+buffer, whose three macros still draw 8.1 to 8.2 mW each. The ratios of peak
+to mean stay at 1.255 to 1.270, so VSS still misses by 0.59 points. For VSS to
+pass at the peak, the top's VSS drop at the workload must be at most
+(3% - 0.323%) / 1.255 = 2.13%, against 2.60% now and the specification's
+1.9%.
+
+A first top run at SS, made while the lane had only a run of its power and IR
+checks, counted the lanes at nothing (its report: "the power of
+fakeregfile_64x64, ess_lane is only what Liberty and power.macro_mw state"),
+and solved VDD_S at 0 W and VSS at the top's own 57.5 mW. ``make ir-peak``
+refused both of its reports, VDD_S for its zero power and VSS as 87% from the
+steady window's 0.4541 W, judged VDD alone and failed. The top's run above
+followed the lane's whole sign-off.
+
+The sessions' steady means stand 0.4% (lane) and 1.7% (top's own) above the
+sign-off's power. The difference lies in the cells' switching power: the
+sessions read the flow's SS parasitics, which at the top hold 7.8% more
+capacitance than the sign-off's own extraction (run record Hand-off views).
+The ratio of peak to mean is taken within the sessions, so it does not carry
+that difference. The run took 4 min 13 s on three cores: the simulation 66 s,
+reading the dump 87 s, the lane's power 77 s and the top's 9 s.
+
