@@ -433,7 +433,7 @@ include flow/power_modes.mk
 # them failed, and names them.
 SIGNOFF_STEPS := final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
-                 check-floorplan check-slack vt-share ir-peak
+                 check-floorplan check-slack vt-share ir-peak power-modes
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
 	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
