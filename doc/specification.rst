@@ -747,14 +747,15 @@ four lanes to one VDD_S net.
 Layer      Top's grid
 =========  ===================================================================
 M1, M2     The kit's rails in the spine and the channels.
-M5         Pairs of 0.12 um straps at a 2.16 um pitch in the spine, and at
-           0.864 um over the sign buffer's macros, where they meet the
-           macros' M4 pins.
+M5         Pairs of 0.12 um straps at a 2.16 um pitch in the spine, and
+           pairs of 0.216 um straps at 0.864 um over the sign buffer's
+           macros alone, where they meet the macros' M4 pins.
 M6         Pairs of 0.288 um straps at an 8.64 um pitch in the spine.
 M7         Pairs of 0.544 um straps at a 10.8 um pitch over the lanes and the
-           spine, and at 1.35 um on VDD in the channels. Over the spine from
-           x = 400 to 500 um a second strap of each net stands a quarter pitch
-           east of the first.
+           spine, and at 1.35 um on VDD in the channels. Over each sign-buffer
+           macro further pairs at a 2.16 um pitch, clear of the others, join
+           every M6 pair that crosses them. Their VSS straps run on 40 um
+           over the north lanes, past the lanes' VSS bumps.
 M8, M9     Meshes of 0.96 um straps in pairs (power, VSS) at a 3.0 um pitch,
            M8 across and M9 up the die. A power strap is VDD over the spine
            and VDD_S over the lanes, with a 1 um gap where it changes net. The
@@ -762,9 +763,13 @@ M8, M9     Meshes of 0.96 um straps in pairs (power, VSS) at a 3.0 um pitch,
            join the four lanes in metal.
 =========  ===================================================================
 
-The sign buffer's three macros draw about 8.2 mW each through thin M4 pin
-stripes near the spine's east end (power check of the whole sign-off of commit
-2b551a0), where the top's drop gathers, so M5 and M7 are denser over them.
+The sign buffer's three macros draw about 8.2 mW each at SS (13 mA at
+0.63 V) through thin M4 pin stripes near the spine's east end, where the
+top's drop gathers. M6 over the west macro carries the spine's west-to-east
+traffic at its capacity, so the grid adds no M6 there. The current rises from
+the pins through wide M5 to the M6 pairs and leaves them after a short run
+into the dense M7 over each macro, which takes it to the meshes (run record
+Top power grid: the VSS drop at the sign buffer).
 
 Bumps
 ~~~~~
