@@ -70,9 +70,10 @@ va         m7r at a 1.62 um pitch                           1.33%   1.86%   0.33
 m7w5       m7, M5 straps 0.216 um on every macro            1.13%   1.75%   0.33%   10 (M2 7, M4 2,
                                                                                     M6 1) *             +18.1 ps *
 vb         m7r and 0.216 um M5 on every macro, no halo      1.13%   1.62%   0.33%   3 (M6 3)            +53.1 ps
+           (chosen)
 vc         vb at a 1.62 um pitch                            1.10%   1.64%   0.33%
 vd         vc with 0.12 um M5 on the west macro             1.10%   1.64%   0.33%
-vf         vb with 0.12 um M5 on the west macro (chosen)    1.13%   1.70%   0.33%   3 (M2 1, M6 2)      +7.0 ps
+vf         vb with 0.12 um M5 on the west macro             1.13%   1.70%   0.33%   3 (M2 1, M6 2)      +7.0 ps
 vg         vf with the grid's 1 um halo                                             3 (M2 1, M4 1,
                                                                                     M6 1)               +59.4 ps
 =========  ===============================================  ======  ======  ======  ==================  ==========
@@ -85,15 +86,31 @@ moves a bump.
 Chosen grid
 -----------
 
-Variant vf is the flow's grid from commit 831b3ac (``flow/top/pdn.tcl``): M7
-pairs every 2.16 um over each sign-buffer macro in the spine (18 straps),
-whose VSS straps run on 40 um over the north lanes past their VSS bumps; M5
-straps of 0.216 um over the two east macros and 0.12 um over the west one; no
-grid halo around the macros; and no second M7 straps over x = 400 to 500 um,
-which returns their 190 tracks. The default settings rebuild vf's grid stage
-byte for byte.
+Variant vf was built first and signed off whole (layout of the flow at
+commit 831b3ac). Its drop passed on VSS at 1.86%, with VDD at 1.09% and
+VDD_S at 0.33%, but the worst VSS point was the west macro (11.7 mV, against
+10.5 mV at the other two), the one left with narrow M5, and its global route
+was no better for it. The same run failed the clocks check on the west port
+registers' window (43.8 ps against 33.9 ps at SS), which the clock-tree
+stage now meets by aiming that half 15 ps behind the mean (commit 6593b0d).
 
-SIGNOFF_AFTER
+Variant vb is the flow's grid from commit 9b14fa5 (``flow/top/pdn.tcl``): M7
+pairs every 2.16 um over each sign-buffer macro in the spine (18 straps),
+whose VSS straps run on 40 um over the north lanes past their VSS bumps;
+M5 straps of 0.216 um over the macros alone (no grid halo); and no second M7
+straps over x = 400 to 500 um, which returns their 190 tracks. Its whole
+sign-off on the layout of that commit's flow:
+
+==========================  ==========  ==========  ==========
+Sign-off at SS              VDD         VDD_S       VSS
+==========================  ==========  ==========  ==========
+release 1.0 layout          1.63%       0.33%       2.61%
+vf (commit 831b3ac)         1.09%       0.33%       1.86%
+vb (commit 9b14fa5)         1.10%       0.33%       1.67%
+==========================  ==========  ==========  ==========
+
+In vb the three macros read 10.1, 10.5 and 10.4 mV of VSS drop, and the
+worst VDD point, 6.9 mV, lies at the east macro.
 
 Global route
 ------------
@@ -104,8 +121,10 @@ west-to-east traffic must cross it on M6 while M2 and M4 beside it are at 99%
 of their capacity across the spine's cut. Every variant that reaches the
 drop target leaves 1 to 3 tracks over on M6 at the macro's west and east
 edges and on M2 or M4 at its corners, and m7, whose VSS misses at 2.02%, was
-the one run with none. The second repair round on the full route, added with
-this grid, brings setup at that stage from -5.3 ps to +7.0 ps.
+the one run with none. The chosen grid's global route ends with 2 tracks
+over (M2 1 below the middle macro, M6 1 at the west macro's east edge),
+which stays listed. The second repair round on the full route, added with
+this grid, brings setup at that stage from -5.3 ps to +20.9 ps.
 
 Not covered
 -----------
