@@ -7,7 +7,9 @@ limits, errors and mode changes, and for the budgets. A second round then
 worked further cases through the corrected plan (rows S1 to S6). Each later
 change to the architecture got the same review, from reviewers given only the
 requirements and the change: the plan's revision after the first full pass
-(rows R14 to R18) and the floorplan change that followed it (rows F1 to F6).
+(rows R14 to R18), the floorplan change that followed it (rows F1 to F6) and
+the revision at release 1.0 (rows R19 to R23, with the release's own findings
+in rows R24 to R29).
 Each row gives a failing case, its severity, the fix now in the Heaven-ESS
 specification, the Heaven-ESS interface or the Heaven-ESS integration notes,
 and the test or run that covers it. Where the whole sign-off of commit
@@ -339,3 +341,144 @@ reviewed from the requirements and the change alone.
        y = 200.07 um on the row grid.
      - The top's floorplan stage (make floorplan-top), which rounds the
        spine to whole rows
+
+Revision at release 1.0
+-----------------------
+
+The plan's revision at release 1.0 (power and drop at SS with each macro
+counted once, the top's VSS drop at its cause, views in every mode) was
+reviewed from the requirements and the revision alone (rows R19 to R23). The
+release itself gave six findings of its own (rows R24 to R29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - With no corner given, the power check ran at TT (0.7 V, 25 C). A
+       macro's power is fixed in mW, so at 0.63 V its current is 11% higher
+       and its drop as a share of the supply 23% higher, and leakage at
+       100 C is several times the typical figure.
+     - high
+     - Both levels' limits set the power corner to SS, and make ir-peak
+       takes its peak over mean ratio at SS from the slow cells, the SS
+       parasitics and the lane's SS view (specification, Power grid and IR
+       drop).
+     - The power and ir checks of both whole sign-offs (make signoff-lane,
+       make signoff-top) and make ir-peak in make signoff. At SS the lane
+       reads 0.243% on VDD_S and 0.257% on VSS, and the top 1.10% on VDD,
+       0.33% on VDD_S and 1.67% on VSS (layout of commit 9b14fa5)
+   * - R20
+     - The bump rows stand at 0, ±50, ±100 and ±150 um from the spine's
+       centre line on a die 350.2 um tall. Shifted by 25 um they would leave
+       60 sites instead of 70, and the lanes' outer macros would lie beyond
+       the last row.
+     - high
+     - The bump array stays. A VSS bump in the spine's row was studied and
+       not kept, since VDD has bumps in that row alone: over the east macros
+       it raised VDD to 4.68% in the grid study.
+     - make ir-placed-top on each variant, with the bump count per net and
+       the lanes' outer edges (runs, Top power grid: the VSS drop at the
+       sign buffer)
+   * - R21
+     - M6 and M2 overflow by 2 tracks beside the first sign-buffer macro, so
+       M6 straps there add nothing, and a variant ranked on drop alone shows
+       its overflow only after routing.
+     - high
+     - No M6 is added. M7 pairs every 2.16 um over each macro carry its
+       current from the M6 pairs after a short run, the VSS ones continue
+       40 um over the north lanes, and the macros' M5 straps are 0.216 um
+       wide. The second M7 straps over x = 400 to 500 um are gone, which
+       returns their 190 tracks. Each variant was taken through a global
+       route.
+     - The global route of the chosen grid (make groute-top, overflow per
+       layer) and the routing check of the top's whole sign-off. The global
+       route ends 2 tracks over (M2 1, M6 1, listed) and the detailed route
+       with no marker
+   * - R22
+     - The power check runs one mode with every supply on and counts each
+       lane at its own shaped run, so a bypass figure from it would include
+       about 0.4 W of lanes that are off, and the macros' figures are
+       shaped-mode figures at 14.75 times the ``tck`` rate of scan shift.
+     - medium
+     - Bypass and shift power come from the project's own power run on a
+       workload of each mode, with the lanes left out in bypass and each
+       macro scaled to its clock in shift; what is left out is stated.
+     - make power-modes (runs, Power of each mode) and the integration
+       notes' power table
+   * - R23
+     - The IR-at-peak script read each level's added macro power from its
+       limits and stopped when a level had none, which the corrected limits
+       give the top. The sign-off refuses an entry of 0.
+     - medium
+     - A macro with no entry adds nothing. An entry that is not a number
+       above zero still fails the run.
+     - make ir-peak in make signoff and make ir-peak-test, whose cases
+       include an unreadable entry
+   * - R24
+     - The power check adds ``macro_mw`` to what the kit's macro model
+       already charges (1.345 pJ a clock edge). With the specification's
+       estimates as ``macro_mw``, every macro was counted twice: 9.15 mW a
+       count macro, 7.19 mW a subsequence macro and 10.6 mW a sign-buffer
+       macro, about 64 mW of each lane's 158.7 mW.
+     - high
+     - Each macro draws at least its estimate and is counted once: 1 mW
+       over the 64x256's model, nothing added to the 256x64 or the 64x64
+       (specification, Power grid and IR drop).
+     - The power check of both whole sign-offs: a lane draws 98.5 mW at SS,
+       74.5 mW of it in its 16 macros
+   * - R25
+     - Power and drop at TT, as R19.
+     - high
+     - As R19.
+     - As R19
+   * - R26
+     - The Liberty views were written in the shaped mode, where the scan
+       inputs are held at 0, so the top's ``scan_in`` pins and the lane's
+       ``scan_in``, ``scan_en`` and ``test_mode`` carried no arc. The DSP
+       could not time its scan chains into the block, and the top's
+       test-mode sign-off timed no path into a lane's scan inputs.
+     - medium
+     - A Liberty view for every mode and corner at both levels, each in a
+       session of its own. The sign-off configuration takes one lane view a
+       corner for every mode, so the top's test-mode sign-off still reads
+       the lane's shaped view, and the flat run checks the paths into the
+       lanes' scan inputs (integration notes, Views).
+     - make views-check (every port that a mode's sign-off times carries an
+       arc in that mode's view) and make flat-timing
+   * - R27
+     - The top's views timed the test modes' setup at SS 12.2 ps below the
+       sign-off, and the shaped mode's 10.0 ps below, because they carried
+       the router's extraction, which holds 7.8% more net capacitance than
+       the sign-off's.
+     - medium
+     - The top's Liberty, SPEF and SDC views are written from the top
+       sign-off's own extraction, after a check that it read the same
+       stream. The tolerance stays at 10 ps.
+     - make views-check in make signoff (runs, Hand-off views)
+   * - R28
+     - The flat run and the sign-off read output budgets from opposite
+       arrivals of the reference register's clock, 19 to 22 ps apart on
+       ``pwr_vdds_en`` at 8e71ad6 and 45.1 ps at 2b551a0.
+     - medium
+     - The flat run's reading is the conservative one for setup and for
+       hold, and it now never takes the setup edge after the reference's
+       mean or the hold edge before it. Every output meets its budget under
+       it (interface, Port timing).
+     - make flat-timing, which fails on an output that misses its budget,
+       and make flat-reference-test (runs, Flat timing)
+   * - R29
+     - The placed-top IR study put the largest share of the VSS drop in the
+       M6 pairs over the sign buffer and the path through the meshes to VSS
+       bumps 46 um away, and no grid tried had touched either.
+     - high
+     - As R21. Lossless-layer runs of the study located the rest of the
+       drop, and eleven variants were ranked before one was routed.
+     - The ir check of the top's whole sign-off and make ir-peak (runs, Top
+       power grid: the VSS drop at the sign buffer). VSS passes at 1.67%
+       against 1.9%

@@ -5,8 +5,8 @@ Release 1.0 left the top's VSS drop open at the three sign-buffer macros
 (``fakeregfile_64x64``). With power and drop now taken at SS (0.63 V, 100 C)
 and each macro counted once, the release's own layout (commit 2b551a0) still
 misses: its sign-off power and ir checks, run on that layout with the lane's
-whole sign-off at SS beside it, read VSS at SIGNOFF_BEFORE_VSS, VDD at
-SIGNOFF_BEFORE_VDD and VDD_S at SIGNOFF_BEFORE_VDDS against 1.9%. The drop
+whole sign-off at SS beside it, read VSS at 2.61%, VDD at 1.63% and VDD_S at
+0.33% against 1.9%. The drop
 gathers at the macros, each of which draws 8.1 to 8.2 mW (its model's
 figure, 13 mA at 0.63 V) through M4 pin stripes 0.096 um wide.
 
