@@ -112,6 +112,20 @@ vb (commit 9b14fa5)         1.10%       0.33%       1.67%
 In vb the three macros read 10.1, 10.5 and 10.4 mV of VSS drop, and the
 worst VDD point, 6.9 mV, lies at the east macro.
 
+The study's own estimate of the whole power (``make ir-placed-top`` at the
+placed and clock-tree stages, SS, the lanes at 98.5 mW each and 451.7 mW in
+all, data inputs toggling in a fifth of the cycles) ranks the two layouts
+the same way, and reads higher than the sign-off:
+
+=====================  =====  ======  ======  ======
+Layout                 Stage  VDD     VDD_S   VSS
+=====================  =====  ======  ======  ======
+release 1.0 grid       place  2.49%   0.33%   3.75%
+release 1.0 grid       cts    3.01%   0.33%   4.51%
+vb (commit 9b14fa5)    place  1.67%   0.33%   2.33%
+vb (commit 9b14fa5)    cts    2.01%   0.33%   2.77%
+=====================  =====  ======  ======  ======
+
 Global route
 ------------
 

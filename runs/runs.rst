@@ -64,6 +64,14 @@ Run  Level     Change                                    Stage        WNS (ps)  
 48   ess_top   whole sign-off of run 47, commit 62d6153  sign-off     pass      0          -5.7      --               --         signoff_runs.rst
 49   ess_top   bypass constraints taken back, lane pads  final        +0.1      0          +15.1     0 markers        --         signoff_runs.rst
 50   both      make signoff, clean clone of 2b551a0      sign-off     +10.1     0          +5.1      0 DRC            61.6%      signoff_runs.rst
+51   ess_lane  whole sign-off at SS, macros counted once sign-off     +15.0     0          +5.1      0 DRC            61.9%      signoff_runs.rst
+52   ess_top   M7 pairs over sign macros (m7)            global rt.   +9.9      0          +1.7      0 tracks         --         ess_top_vss_grid.rst
+53   ess_top   m7, 0.216 um M5 on every macro (m7w5)     global rt.   +18.1     0          -2.1      10 tracks        --         ess_top_vss_grid.rst
+54   ess_top   vf: west macro 0.12 um M5, second repair  global rt.   +7.0      0          -4.0      3 tracks         --         ess_top_vss_grid.rst
+55   ess_top   whole sign-off of run 54, commit 831b3ac  sign-off     --        --         --        --               --         signoff_runs.rst
+56   ess_top   vb: every macro 0.216 um, west tree aim   global rt.   +20.9     0          +1.9      2 tracks         --         ess_top_vss_grid.rst
+57   ess_top   run 56 routed                             final        +7.7      0          +15.2     0 markers        --         ess_top_vss_grid.rst
+58   ess_top   whole sign-off of run 57, commit 9b14fa5  sign-off     +0.7      0          +7.4      0 DRC            --         signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
@@ -87,6 +95,11 @@ on seven ends that the flow had read as met: the top's stages read the modes
 one after another into one session, and the bypass mode's cut lanes and held
 clamps stayed in force for the modes read after it, so no repair saw a path
 from a lane. Run 49 takes them back before each mode.
+
+Runs 51 to 58 are the revision at release 1.1, with power and drop at SS.
+Run 55 passed the drop (VSS 1.86%) but failed the clocks check on the west
+port registers' window (43.8 ps against 33.9 ps), and its worst VSS point was
+the west macro with narrow M5; runs 56 to 58 fix both.
 
 Runs 15 to 19 are the integration run (``make ci``) of commit d0ed5df. In
 run 17 the hold figure is the worst over the modes and both corners: the
