@@ -11,7 +11,7 @@ registers and budgets, and the Heaven-ESS specification for the function and
 the derivation of the sizes.
 
 Figures below that come from a layout are from the whole sign-off of commit
-2b551a0, which builds both levels from a clean checkout and signs off the
+17376ed, which builds both levels from a clean checkout and signs off the
 final layouts (``make signoff``, run record Whole sign-off runs). A figure
 from another run names it.
 
@@ -125,7 +125,8 @@ Domains and the UPF
 
 The spine and the channels are on VDD and always on. The four lanes are on
 VDD_S, which the board's regulator removes in bypass mode. VSS is common, and
-both supplies are 0.7 V, so there are no level shifters.
+both supplies are nominally 0.7 V (0.63 V at SS), so there are no level
+shifters.
 
 ==========  =================================  ======  ==========================
 Domain      Elements                           Supply  In bypass
@@ -168,15 +169,17 @@ y (um)      Over                         Bumps
 ==========  ===========================  ==========================================
 
 No bump falls in the channel. ``make pdn-top`` writes the same list to
-``build/ess_top/bumps.csv``. The block's drop budget is 3% at 1.25 times
+``build/ess_top/bumps.csv``, and ``make picture-bumps-top`` draws the map
+(``runs/ess_top_bumps.png``). The block's drop budget is 3% at 1.25 times
 shaped-mode peak power, counted from these bumps with ideal supplies at them
 (0.5% in each lane and 1.9% in the top at the workload's power), so the drop
-in the package and in whatever feeds the bumps comes on top of it. At the
-workload's power the top reads 1.72% on VDD, 0.43% on VDD_S and 2.79% on VSS,
-and each lane 0.246% on VDD_S and 0.261% on VSS. Scaled to 1.25 times the
-peak power of the workload's five-cycle windows (``make ir-peak``, run record
-Static IR drop at peak power), the block reads 2.23% on VDD, 0.85% on VDD_S
-and 3.84% on VSS, so its VSS drop is open (section Open).
+in the package and in whatever feeds the bumps comes on top of it. Power and
+drop are taken at SS (0.63 V, 100 C). At the workload's power the top reads
+1.10% on VDD, 0.33% on VDD_S and 1.67% on VSS, and each lane 0.243% on VDD_S
+and 0.257% on VSS. Scaled to 1.25 times the peak power of the workload's
+five-cycle windows (``make ir-peak``, run record Static IR drop at peak
+power), the block reads 1.39% on VDD, 0.71% on VDD_S and 2.42% on VSS,
+within the 3% budget.
 
 Regulator handshake
 ~~~~~~~~~~~~~~~~~~~
@@ -255,11 +258,11 @@ themselves estimates, so every figure is one.
 =======  ======  ======================  ========  =======  =======  ====================================
 Mode     Corner  Macros                  ess_lane  ess_top  Block    Run
 =======  ======  ======================  ========  =======  =======  ====================================
-shaped   SS      model + ``macro_mw``    98.5      57.5     451.4    sign-off power checks of both levels
-shaped   SS      estimates               88.0      40.4     392.2    the same, each macro at its estimate
-bypass   SS      model + ``macro_mw``    off       54.9     54.9     ``make power-modes``
-bypass   SS      estimates               off       38.2     38.2     ``make power-modes``
-shift    SS      model + ``macro_mw``,   10.3      5.0      46.2     ``make power-modes``
+shaped   SS      model + ``macro_mw``    98.5      57.8     451.7    sign-off power checks of both levels
+shaped   SS      estimates               88.0      40.7     392.5    the same, each macro at its estimate
+bypass   SS      model + ``macro_mw``    off       55.4     55.4     ``make power-modes``
+bypass   SS      estimates               off       38.7     38.7     ``make power-modes``
+shift    SS      model + ``macro_mw``,   10.3      5.1      46.2     ``make power-modes``
                  at ``tck``
 shift    SS      estimates, at ``tck``   7.6       3.5      34.1     ``make power-modes``
 =======  ======  ======================  ========  =======  =======  ====================================
@@ -313,10 +316,10 @@ check of the top's whole sign-off (the mean that each port skew item reports).
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      556.3   429.2   356.3
-``cfg_clk``     shaped, bypass                      561.9   416.2   329.8
-``tck``         shaped, bypass (TAP only)           341.7   252.1   201.3
-``tck``         shift, capture (every register)     582.3   442.1   362.9
+``clk_core``    shaped, bypass                      558.4   425.7   350.2
+``cfg_clk``     shaped, bypass                      564.8   418.8   332.0
+``tck``         shaped, bypass (TAP only)           347.2   256.5   205.2
+``tck``         shift, capture (every register)     584.0   438.0   356.2
 ==============  ==================================  ======  ======  ======
 
 The lane's own figure, for flat timing of the hierarchy, is 242.6 ps at SS,
@@ -553,7 +556,10 @@ The SRAM macros have a typical timing view only, which every corner times
 with a 10% derate. Every figure on a path into or out of a macro (the lanes'
 tables, the sign buffer) is therefore an estimate, and so are the Liberty
 views where such a path sets an arc. The macros' power comes from the same
-views, and the IR runs take the specification's estimate for each macro.
+views. The power and IR checks charge each macro its model's figure at SS,
+with 1 mW added to each 64x256 so that none draws less than the
+specification's estimate (Heaven-ESS specification, section Power grid and IR
+drop).
 
 The top is built and signed off with each lane as its abstract and its timing
 views. The top's placement, routing and DRC see the lane's abstract, its IR
@@ -566,22 +572,20 @@ levels.
 Open
 ----
 
-* The block is not signed off. In the whole sign-off of commit 2b551a0 the
-  lane passes, and the top passes every check but ir: its static drop on VSS
-  is 2.79% against 1.9%, at the sign buffer's macros, which draw about
-  8.2 mW each (VDD 1.72% and VDD_S 0.43% pass). At 1.25 times peak power the
-  block's VSS drop is 3.84% against 3%, so ``make ir-peak`` fails as well.
-* In the same run the views check missed its 10 ps tolerance on the top's
-  setup slack in the shift and capture modes at SS (1,795.1 ps with the views
-  against 1,807.3 ps at the sign-off). Every other comparison of the views
-  with the sign-off passed.
-* The Liberty views carry the shaped mode only, so the test modes'
-  insertion is given in this document.
+* The top's global route ends 2 tracks over capacity (M2 1 below the middle
+  sign-buffer macro, M6 1 at the west macro's east edge). Over the west macro
+  every M6 track carries the spine's through traffic. The detailed route of
+  the same database ends with no marker, and the sign-off's routing and DRC
+  checks pass.
+* The top's setup margin at SS is 0.7 ps, on ``west_frame`` into its port
+  register, which hangs on the east half's port tree.
+* The top's own sign-off reads the lane's shaped Liberty view in every mode,
+  so the paths into a lane's scan inputs are checked by the flat run alone
+  (section Views).
 * The placer may put a north or south pin on M7, but the abstract is cut
   open on M4 to M6 only, so such a pin would stay covered. In the final
   layout every north and south pin is on M5.
 * ``scan_en`` has no timing budget, and the block gives no figure for the
   time it takes to settle.
-* The power of the bypass and test modes has not been measured.
 * The regulator handshake has no time-out in RAMP and DISCHARGE, and a loss
   of VDD_S while the lanes are on is not detected.

@@ -653,7 +653,10 @@ Port registers         Two trees, one for each end of the spine (west and
                        to the spine's chain where its arrival lands nearest
                        the mean. The two ends are 500 um apart, too far
                        for one tree to hold every port register within
-                       the window.
+                       the window. Routing adds 31 to 35 ps of lead to the
+                       west tree after this stage, so the west half is
+                       delayed to 15 ps behind the mean, the east half to
+                       within 8 ps ahead of it.
 Lane clock gates       Trunk from the centre to each end of the spine, each gate
                        beside its lane's clock pin.
 Sign buffer macros     A buffer under the nearest spine leaf.
@@ -675,8 +678,7 @@ the muxes, so the TAP's branch is delayed until its port registers sit within
 5% of the ``tck`` period (500 ps) of the test modes' mean register arrival.
 The flow brings them to less than 250 ps ahead of the spine at SS in the shift
 mode, which leaves room at the other corners. In the whole sign-off of commit
-2b551a0 they lead the test modes' mean by at most 246 ps at SS and 164 ps at
-FF. The ``cfg_clk`` tree is delayed to match the spine in the shift mode,
+17376ed they lead the test modes' mean by at most 244.5 ps at SS. The ``cfg_clk`` tree is delayed to match the spine in the shift mode,
 because scan and capture paths cross between the two trees.
 
 In the test modes the block's ports are driven and captured by the DSP's own

@@ -13,6 +13,12 @@ for setup and FF cells for hold, with both checks reported at each corner.
 The script is ``flow/flat/timing.tcl`` and the make rules are in
 ``flow/flat/rules.mk``.
 
+In ``make signoff`` from a clean clone of commit 17376ed every mode and corner
+passed: shaped setup +7.3 ps at SS and hold +15.4 ps at FF, outputs +31.2 ps
+of setup and +41.7 ps of hold under the conservative reading (section
+Reading the output budgets), and the test modes' hold +12.6 ps (shift, FF).
+The rest of this record comes from the layouts of commit 2b551a0.
+
 Running it
 ----------
 

@@ -64,6 +64,25 @@ own cells on the top's VDD, the four lanes on VDD_S, and all of it on the
 top's VSS. The lane's VDD is the top's VDD_S, so VDD_S and VSS each add the
 two levels, and VDD is the top's alone.
 
+Release run (SS, commit 17376ed)
+--------------------------------
+
+In ``make signoff`` from a clean clone of commit 17376ed (run record Whole
+sign-off runs, Release run), on the top with the grid over the sign buffer:
+
+=========  =====  ==========  ======  ======  =======  =====  =======
+Level      Net    Sign-off W  Mean W  Peak W  Drop %   Scale  At peak
+=========  =====  ==========  ======  ======  =======  =====  =======
+ess_lane   VDD    0.0985      0.0989  0.0995  0.243    1.258  0.305
+ess_lane   VSS    0.0985      0.0989  0.0995  0.257    1.258  0.323
+ess_top    VDD    0.0578      0.0588  0.0598  1.097    1.271  1.394
+ess_top    VDD_S  0.3940      0.3956  0.3973  0.325    1.255  0.408
+ess_top    VSS    0.4520      0.4544  0.4564  1.667    1.255  2.092
+=========  =====  ==========  ======  ======  =======  =====  =======
+
+The block reads 1.394% on VDD, 0.714% on VDD_S (lane VDD and top VDD_S) and
+2.416% on VSS (lane and top), each within 3%, and the run passes.
+
 First run (TT, commit 8e71ad6)
 ------------------------------
 

@@ -62,6 +62,27 @@ top, bypass       30.7   24.2    54.9
 top, shift        3.0    2.0     5.0
 ================  =====  ======  ======
 
+Release run
+-----------
+
+``make power-modes`` in ``make signoff`` from a clean clone of commit 17376ed,
+on the top with the grid over the sign buffer (the lane is unchanged), in mW
+at SS:
+
+=======  ======================  ========  =======  =======
+Mode     Macros                  ess_lane  ess_top  Block
+=======  ======================  ========  =======  =======
+shaped   model + ``macro_mw``    98.5      57.8     451.7
+shaped   estimates               88.0      40.7     392.5
+bypass   model + ``macro_mw``    off       55.4     55.4
+bypass   estimates               off       38.7     38.7
+shift    model + ``macro_mw``    10.3      5.1      46.2
+shift    estimates               7.6       3.5      34.1
+=======  ======================  ========  =======  =======
+
+The project's own shaped run read 98.9 and 58.8 mW against the sign-off's
+98.5 and 57.8 mW, within the 2% check.
+
 Method
 ------
 

@@ -149,6 +149,16 @@ ps of setup, +1.3 ps of hold in capture) lies in the reference pins: the SDC
 views name the register nearest the mean at SS, where the sign-off picks one
 at each corner.
 
+Release run
+-----------
+
+In ``make signoff`` from a clean clone of commit 17376ed, ``make
+views-check`` passed every comparison. The top's views read its sign-off's
+worst setup and hold to within 1.6 ps in every mode and corner (shaped at SS
+0.9 ps against 0.7 ps, capture hold at FF 7.3 ps against 7.4 ps), and every
+port that a mode's sign-off times carries an arc in that mode's view at both
+levels.
+
 What is compared
 ----------------
 
