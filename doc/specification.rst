@@ -687,7 +687,7 @@ scan flops, on a test clock that the DSP balances to the block's published
 against the test modes' mean, and hold is closed inside the block. At FF in
 scan capture, hold at the west port registers asks for a delay ahead of them
 of 5% of their insertion plus the 8 ps uncertainty, about 26 ps at the test
-modes' mean of 363 ps (whole sign-off of commit 2b551a0). The 358 ps of
+modes' mean of 356 ps (whole sign-off of commit 17376ed). The 358 ps of
 shaped-mode input setup pays for it once the west pins and port registers
 sit close to the spine.
 

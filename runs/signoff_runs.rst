@@ -1,6 +1,252 @@
 Whole sign-off runs
 ===================
 
+Runs at release 1.1
+-------------------
+
+From commit b521891 on, the limits take power and drop at SS (0.63 V,
+100 C) and count each macro once (1 mW over the 64x256's model, no entry for
+the 256x64 and 64x64). Each level was run whole, one at a time, from a clean
+worktree with ``-j 6`` to ``-j 10`` and ``--record``. Those worktrees had
+no lock folder beside them, so their lock check reads N/A; the release run
+below checks the lock. Notes are left out.
+
+ess_lane: SIGNOFF PASS (commit b521891, layout of 2b551a0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+28 minutes on 6 cores. The layout is release 1.0's. The first whole run
+failed the record check alone (power 98.477 mW recorded as 158.73 mW), and
+this second one recorded the new figures. Setup +15.0 ps and hold +5.1 ps;
+drop 0.243% on VDD and 0.257% on VSS; 98.5 mW at SS, of which the 16 macros
+draw 74.5 mW (each count macro 5.15 mW, each subsequence macro 4.19 mW).
+
+::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/signoff/ess_lane
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 32 s
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    7 of 7 items passed, 46 s
+  PASS  grid         7 of 7 items passed, 51 s
+  PASS  design       14 of 14 items passed, 65 s
+  PASS  lvs          7 of 7 items passed, 211 s
+  PASS  crossings    6 of 6 items passed, 328 s
+  PASS  equiv        6 of 6 items passed, 356 s
+  PASS  macros       11 of 11 items passed, 411 s
+  PASS  rtl          6 of 6 items passed, 452 s
+  PASS  parasitics   3 of 3 items passed, 485 s
+  PASS  electrical   19 of 19 items passed, 485 s
+  PASS  corners      14 of 14 items passed, 486 s
+  PASS  slack        72 of 72 items passed, 487 s
+  PASS  routing      6 of 6 items passed, 921 s
+  PASS  bench        14 of 14 items passed, 952 s
+  PASS  coverage     4 of 4 items passed, 1121 s
+  PASS  power        3 of 3 items passed, 1144 s
+  PASS  exceptions   3 of 3 items passed, 1257 s
+  PASS  clocks       15 of 15 items passed, 1257 s
+  PASS  constrained  26 of 26 items passed, 1257 s
+  PASS  sdc          29 of 29 items passed, 1258 s
+  PASS  gatesim      22 of 22 items passed, 1419 s
+  PASS  ir           2 of 2 items passed, 1438 s
+  PASS  drc          3 of 3 items passed, 1532 s
+  PASS  mutants      2 of 2 items passed, 1666 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ess_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top's power and ir checks on release 1.0's layout, with this lane run
+beside it (``--only power,ir``): 451.4 mW, VDD 1.63%, VDD_S 0.33% and VSS
+2.61%, so VSS still failed at SS. A first such run, made while the lane had
+only a partial run, counted the lanes at 0 mW (VSS 2.43% from the top's own
+current), since a hardened block's power comes from its own whole run.
+
+ess_top: grid vf (commit 831b3ac), stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout with M7 over the sign buffer (run 55). The ir check passed
+on VSS (1.86%, VDD 1.09%, VDD_S 0.33%) and failed only because the pending
+row for it no longer matched a failure. The clocks check failed on the
+west port registers' window:
+
+::
+
+  FAIL  clocks       28 of 32 items passed, 815 s
+        fail port_skew/shaped/SS/clk_core: 0.043754 ns (at most 0.033895), u_datapath.u_west_port.data_q[79]$_DFF_P_/CLK at 0.5154, mean 0.5591; 576 of 1157 port registers over
+
+The run was stopped after these checks, since both findings changed the
+layout (commit 6593b0d aims the west tree 15 ps behind the mean, commit
+9b14fa5 widens the west macro's M5).
+
+ess_top: grid vb (commit 9b14fa5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+29 minutes on 10 cores (run 58). Every check passed except ir, whose only
+failure was the pending row for the VSS drop, which no longer failed: VDD
+1.10%, VDD_S 0.33% and VSS 1.67% against 1.9%. Setup +0.7 ps (shaped and
+bypass at SS, ``west_frame`` into its port register) and hold +7.4 ps
+(capture at FF); the port registers within 8.7 ps of the ``clk_core`` mean
+(window 33.9 ps); 451.7 mW; 0 DRC violations (474,959 stock-class markers);
+mutants 100% and 100%. Commit 82a6f0f removes the row. The release run below
+rebuilt this layout byte for byte (the same final DEF and stream).
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 31 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  structure    7 of 7 items passed, 36 s
+  PASS  design       14 of 14 items passed, 46 s
+  PASS  equiv        6 of 6 items passed, 98 s
+  PASS  grid         9 of 9 items passed, 114 s
+  PASS  parasitics   3 of 3 items passed, 226 s
+  PASS  electrical   25 of 25 items passed, 249 s
+  PASS  slack        90 of 90 items passed, 251 s
+  PASS  corners      17 of 17 items passed, 251 s
+  PASS  crossings    25 of 25 items passed, 255 s
+  PASS  macros       11 of 11 items passed, 306 s
+  PASS  rtl          6 of 6 items passed, 319 s
+  PASS  bench        16 of 16 items passed, 396 s
+  PASS  coverage     6 of 6 items passed, 398 s
+  PASS  gatesim      22 of 22 items passed, 408 s
+  PASS  lvs          7 of 7 items passed, 461 s
+  PASS  power        5 of 5 items passed, 486 s
+  PASS  exceptions   3 of 3 items passed, 503 s
+  PASS  clocks       32 of 32 items passed, 503 s
+  PASS  constrained  33 of 33 items passed, 503 s
+  PASS  sdc          40 of 40 items passed, 505 s
+  PASS  routing      6 of 6 items passed, 525 s
+  FAIL  ir           3 of 4 items passed, 741 s
+  PASS  mutants      2 of 2 items passed, 1233 s
+  PASS  drc          3 of 3 items passed, 1642 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL ess_top (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Release run (commit 17376ed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 17376ed
+beside the lock folder, with an empty build folder, took 81 minutes and
+ended ``signoff: every step passed``. It rebuilt the top byte for byte as
+the vb run above (the same final DEF and stream) and the lane as release
+1.0's (the same stream, sha256 318bc8c5c000). Both levels give SIGNOFF PASS,
+the lock check included.
+
+::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/signoff/ess_lane
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 26 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  structure    7 of 7 items passed, 35 s
+  PASS  grid         7 of 7 items passed, 40 s
+  PASS  equiv        6 of 6 items passed, 62 s
+  PASS  design       14 of 14 items passed, 62 s
+  PASS  crossings    6 of 6 items passed, 125 s
+  PASS  rtl          6 of 6 items passed, 138 s
+  PASS  lvs          7 of 7 items passed, 165 s
+  PASS  parasitics   3 of 3 items passed, 205 s
+  PASS  electrical   19 of 19 items passed, 206 s
+  PASS  slack        72 of 72 items passed, 206 s
+  PASS  corners      14 of 14 items passed, 206 s
+  PASS  macros       11 of 11 items passed, 249 s
+  PASS  coverage     4 of 4 items passed, 272 s
+  PASS  bench        14 of 14 items passed, 368 s
+  PASS  exceptions   3 of 3 items passed, 575 s
+  PASS  constrained  26 of 26 items passed, 575 s
+  PASS  clocks       15 of 15 items passed, 576 s
+  PASS  sdc          29 of 29 items passed, 576 s
+  PASS  routing      6 of 6 items passed, 752 s
+  PASS  power        3 of 3 items passed, 909 s
+  PASS  gatesim      22 of 22 items passed, 1051 s
+  PASS  drc          3 of 3 items passed, 1082 s
+  PASS  ir           2 of 2 items passed, 1103 s
+  PASS  mutants      2 of 2 items passed, 1186 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ess_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+::
+
+  signoff 1.6d: ess_top (block, asap7); logs in build/signoff/ess_top
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 31 s
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  design       14 of 14 items passed, 50 s
+  PASS  grid         9 of 9 items passed, 137 s
+  PASS  equiv        6 of 6 items passed, 219 s
+  PASS  parasitics   3 of 3 items passed, 243 s
+  PASS  electrical   25 of 25 items passed, 248 s
+  PASS  slack        90 of 90 items passed, 250 s
+  PASS  corners      17 of 17 items passed, 253 s
+  PASS  crossings    25 of 25 items passed, 255 s
+  PASS  macros       11 of 11 items passed, 308 s
+  PASS  rtl          6 of 6 items passed, 341 s
+  PASS  lvs          7 of 7 items passed, 434 s
+  PASS  bench        16 of 16 items passed, 443 s
+  PASS  power        5 of 5 items passed, 452 s
+  PASS  coverage     6 of 6 items passed, 452 s
+  PASS  routing      6 of 6 items passed, 561 s
+  PASS  gatesim      22 of 22 items passed, 570 s
+  PASS  clocks       32 of 32 items passed, 639 s
+  PASS  constrained  33 of 33 items passed, 639 s
+  PASS  exceptions   3 of 3 items passed, 640 s
+  PASS  sdc          40 of 40 items passed, 641 s
+  PASS  ir           3 of 3 items passed, 744 s
+  PASS  mutants      2 of 2 items passed, 1503 s
+  PASS  drc          3 of 3 items passed, 1793 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       21 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS ess_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks in the same run:
+
+============================  ==========================================================
+Step                          Result
+============================  ==========================================================
+views, views-check            PASS: every view within 1.6 ps of its level's sign-off
+                              (top shaped SS setup 0.9 ps against 0.7 ps), every port
+                              that a mode times carries an arc in that mode's view
+sims                          PASS, each deliberate fault caught
+sims-netlist                  scan through every chain and the power sequence on the
+                              final netlists PASS, each deliberate fault caught
+flat-timing                   PASS in every mode: shaped setup +7.3 ps at SS, outputs
+                              +31.2 ps setup and +41.7 ps hold under the conservative
+                              reading, hold +12.6 ps (shift, FF)
+equiv-lane-final,             the routed netlists proved equal to the RTL
+equiv-top-final
+scan-independence-lane, -top  PASS
+check-floorplan               PASS
+check-slack                   every stage met: top global route +20.9 ps, final +7.7 ps
+vt-share                      lane 16.3%, top 16.0% SLVT (at most 32%)
+ir-peak                       PASS at SS: VDD 1.394%, VDD_S 0.714%, VSS 2.416% (3%)
+power-modes                   shaped 451.7 mW (estimates 392.5), bypass 55.4 mW
+                              (38.7), shift 46.2 mW (34.1)
+============================  ==========================================================
+
+
+
 Runs on the 3:2 outline
 -----------------------
 
