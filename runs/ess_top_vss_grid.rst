@@ -144,7 +144,9 @@ Not covered
 -----------
 
 The variants were ranked on the lanes' and sign-buffer macros' current alone
-at the power grid stage; the chosen one was checked with the whole power of
-the final layout by the sign-off. Current density, dynamic drop and
+at the power grid stage; only the release 1.0 grid and the chosen one were
+run at the placed and clock-tree stages, and the chosen one was checked with
+the whole power of the final layout by the sign-off. Six of the thirteen
+variants were taken through a global route. Current density, dynamic drop and
 decoupling were not analysed. Moving the sign buffer in x, or widening the
 west macro's M5 with M6 freed first, was not tried.
