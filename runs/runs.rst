@@ -72,6 +72,8 @@ Run  Level     Change                                    Stage        WNS (ps)  
 56   ess_top   vb: every macro 0.216 um, west tree aim   global rt.   +20.9     0          +1.9      2 tracks         --         ess_top_vss_grid.rst
 57   ess_top   run 56 routed                             final        +7.7      0          +15.2     0 markers        --         ess_top_vss_grid.rst
 58   ess_top   whole sign-off of run 57, commit 9b14fa5  sign-off     +0.7      0          +7.4      0 DRC            --         signoff_runs.rst
+59   both      make signoff, clean clone of 17376ed      sign-off     +0.7      0          +5.1      0 DRC            61.9%      signoff_runs.rst
+60   both      signoff run --release, commit 17376ed     sign-off     pass      0          pass      0 DRC            --         signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
@@ -96,7 +98,7 @@ one after another into one session, and the bypass mode's cut lanes and held
 clamps stayed in force for the modes read after it, so no repair saw a path
 from a lane. Run 49 takes them back before each mode.
 
-Runs 51 to 58 are the revision at release 1.1, with power and drop at SS.
+Runs 51 to 60 are the revision at release 1.1, with power and drop at SS.
 Run 55 passed the drop (VSS 1.86%) but failed the clocks check on the west
 port registers' window (43.8 ps against 33.9 ps), and its worst VSS point was
 the west macro with narrow M5; runs 56 to 58 fix both.

@@ -247,6 +247,95 @@ power-modes                   shaped 451.7 mW (estimates 392.5), bypass 55.4 mW
 
 
 
+Release bars (commit 17376ed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, ``signoff run --release`` ran on each level in the
+same clone, one after the other, with ``-j 12`` and its own ``--out``
+(``build/signoff_release/NAME``), the top beside the lane's whole run of the
+release run. Both give SIGNOFF PASS with nothing open, the record check
+comparing every figure with the release run's ``runs/signoff.csv``
+(21 of 21 items at the lane, 23 of 23 at the top). The lane took 13 minutes
+and the top 19.
+
+::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/signoff_release/ess_lane
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  size         2 of 2 items passed, 30 s
+  PASS  structure    7 of 7 items passed, 33 s
+  PASS  grid         7 of 7 items passed, 33 s
+  PASS  design       14 of 14 items passed, 54 s
+  PASS  crossings    6 of 6 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 96 s
+  PASS  parasitics   3 of 3 items passed, 104 s
+  PASS  electrical   19 of 19 items passed, 105 s
+  PASS  corners      14 of 14 items passed, 105 s
+  PASS  slack        72 of 72 items passed, 105 s
+  PASS  lvs          7 of 7 items passed, 117 s
+  PASS  macros       11 of 11 items passed, 163 s
+  PASS  bench        14 of 14 items passed, 175 s
+  PASS  rtl          6 of 6 items passed, 245 s
+  PASS  coverage     4 of 4 items passed, 329 s
+  PASS  routing      6 of 6 items passed, 448 s
+  PASS  constrained  26 of 26 items passed, 520 s
+  PASS  clocks       15 of 15 items passed, 520 s
+  PASS  exceptions   3 of 3 items passed, 520 s
+  PASS  sdc          29 of 29 items passed, 520 s
+  PASS  drc          3 of 3 items passed, 583 s
+  PASS  gatesim      22 of 22 items passed, 600 s
+  PASS  mutants      2 of 2 items passed, 645 s
+  PASS  power        3 of 3 items passed, 706 s
+  PASS  ir           2 of 2 items passed, 825 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS ess_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+  signoff 1.6d: ess_top (block, asap7); logs in build/signoff_release/ess_top
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  size         2 of 2 items passed, 24 s
+  PASS  structure    7 of 7 items passed, 28 s
+  PASS  design       14 of 14 items passed, 35 s
+  PASS  equiv        6 of 6 items passed, 63 s
+  PASS  grid         9 of 9 items passed, 74 s
+  PASS  bench        16 of 16 items passed, 159 s
+  PASS  parasitics   3 of 3 items passed, 169 s
+  PASS  rtl          6 of 6 items passed, 172 s
+  PASS  electrical   25 of 25 items passed, 197 s
+  PASS  slack        90 of 90 items passed, 198 s
+  PASS  corners      17 of 17 items passed, 201 s
+  PASS  crossings    25 of 25 items passed, 204 s
+  PASS  macros       11 of 11 items passed, 206 s
+  PASS  power        5 of 5 items passed, 249 s
+  PASS  gatesim      22 of 22 items passed, 261 s
+  PASS  coverage     6 of 6 items passed, 273 s
+  PASS  clocks       32 of 32 items passed, 360 s
+  PASS  constrained  33 of 33 items passed, 360 s
+  PASS  exceptions   3 of 3 items passed, 361 s
+  PASS  sdc          40 of 40 items passed, 364 s
+  PASS  lvs          7 of 7 items passed, 372 s
+  PASS  routing      6 of 6 items passed, 412 s
+  PASS  ir           3 of 3 items passed, 450 s
+  PASS  mutants      2 of 2 items passed, 827 s
+  PASS  drc          3 of 3 items passed, 1098 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ess_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Runs on the 3:2 outline
 -----------------------
 
