@@ -217,3 +217,8 @@ checked by DRC or routed, and their cost to the spine's vertical routing was
 counted in tracks only. Dynamic drop, current density and decoupling were not
 analysed. The activity is a default one, and the workload's activity was not
 read into a placed stage, whose names partly differ from the final netlist's.
+
+The grids that this study left untried (M7 straight over the sign-buffer
+macros, a VSS bump in the spine's row, wider M5 over the macros) were tried
+at SS for release 1.1, in the run record Top power grid: the VSS drop at the
+sign buffer.
