@@ -284,12 +284,20 @@ Addr     Name          Access  Fields
 0x01     MODE          RW      [0] shaped: requested mode (0 bypass, 1 shaped), reset 0.
                                RO: [1] active: mode in force at the west port.
                                [2] draining: shaped frames still in flight.
-0x02     POWER         RW      [0] on: requested state of the lanes, reset 0.
+0x02     POWER         RW      [0] on: requested state of the lanes, reset 0. Cleared by a
+                               supply loss and by a RAMP time-out.
+                               [23:16] ramp_limit: RAMP time-out in units of 2^14 cycles
+                               (11.1 us), reset 180 (2.0 ms). 0 sets no time-out.
+                               [31:24] discharge_limit: DISCHARGE time-out in units of 2^16
+                               cycles (44.4 us), reset 255 (11.3 ms). 0 sets no time-out.
                                RO: [7:4] sequencer state (see Power).
                                [8] lanes_on: the lanes are powered, out of reset and out of
                                isolation.
 0x03     STATUS        W1C     [0] framing: a framing error was seen.
                                [1] bist_refused: a BIST start was refused.
+                               [2] supply_lost: ``pwr_vdds_good`` fell in states 2 to 8.
+                               [3] ramp_timeout: RAMP timed out.
+                               [4] discharge_timeout: DISCHARGE timed out.
 0x04     DROPS         RO      [15:0] frames dropped at mode changes, saturating.
                                Any write clears it.
 0x05     BOUND_ERR     W1C     [8k+e] engine e of lane k flagged a bound error.
@@ -298,7 +306,8 @@ Addr     Name          Access  Fields
                                Read: [0] busy, [1] owned by the register port,
                                [2] owned by the TAP.
 0x09     BIST_SIGN     RO      [2:0] done, [10:8] fail, for sign-buffer macros 0 to 2.
-0x0C+k   BIST_LANEk    RO      [15:0] done, [31:16] fail, for lane k's macros 0 to 15.
+0x0C+k   BIST_LANEk    RO      [15:0] done, [31:16] fail, for lane k's macros 0 to 15. All
+                               ones when a supply loss ended the lane's run.
 0x10     TBL_CTRL      RW      [0] open: the table window is open, reset 0.
 0x11     TBL_ADDR      RW      [7:0] word, [8] table (0 count, 1 subsequence), [11:9] engine,
                                [12] all engines, [14:13] lane, [15] all lanes,
@@ -308,20 +317,34 @@ Addr     Name          Access  Fields
 0x18+i   TBL_DATAi     RW      Slice i (0 to 7) of the staging register, bits [32i+31:32i].
 =======  ============  ======  ==================================================================
 
+A write sets every RW field of its register. A STATUS event in the same cycle
+as a write that clears its bit wins, and so does a supply loss or a RAMP
+time-out over a write of POWER.on.
+
+The rules below that admit work for the lanes read whether the lanes are
+ready: the sequencer is in ON (POWER.lanes_on is 1) and the synchronized
+``pwr_vdds_good`` is 1. The lanes stop being ready in the cycle in which the
+synchronized flag is first seen low, one cycle before POWER.lanes_on falls, so
+an access that reaches the core in that cycle is already refused.
+
 Rules that refuse an access (``reg_err``):
 
-* MODE: any write while BIST runs; writing shaped = 1 unless POWER.lanes_on
-  is 1 and TBL_CTRL.open is 0.
+* MODE: any write while BIST runs; writing shaped = 1 unless the lanes are
+  ready and TBL_CTRL.open is 0.
 * POWER: any write while BIST runs or while TBL_CTRL.open is 1; writing on = 0
   while MODE.shaped, MODE.active or MODE.draining is 1.
 * BIST_CTRL: a start that the BIST arbiter refuses (see Test). STATUS.bist_refused
   is set as well.
 * TBL_CTRL: writing open = 1 unless MODE.shaped, MODE.active and MODE.draining
-  are 0, POWER.lanes_on is 1 and no BIST runs.
+  are 0, the lanes are ready and no BIST runs.
 * TBL_CMD and TBL_DATAi: any access while BIST runs, TBL_CTRL.open is 0 or
-  POWER.lanes_on is 0; a count-table word above 63; an engine number at or
-  above the engines fitted, unless TBL_ADDR[12] is set.
+  the lanes are not ready; a count-table word above 63; an engine number at or
+  above the engines fitted, unless TBL_ADDR[12] is set. A table access that
+  waits for the lanes ends with ``reg_err`` and ``reg_rdata`` 0 when the lanes
+  stop being ready, and TBL_ADDR is not stepped.
 * Any access while the core is in reset (see Resets).
+
+While the lanes are not ready, MODE.shaped and TBL_CTRL.open are held at 0.
 
 Table window
 ~~~~~~~~~~~~
@@ -352,9 +375,10 @@ target, and the sequencer moves through its states one step at a time.
 State  Name         Outputs and exit
 =====  ===========  ====================================================================
 0      OFF          ``pwr_vdds_en`` 0, isolation on, lane reset on, lane clocks off.
-                    Leaves for 1 when POWER.on is 1.
+                    Leaves for 1 when POWER.on is 1 and STATUS.supply_lost and
+                    STATUS.ramp_timeout are 0.
 1      RAMP         ``pwr_vdds_en`` 1. Leaves for 2 when the synchronized
-                    ``pwr_vdds_good`` is 1.
+                    ``pwr_vdds_good`` is 1, or for 9 on the RAMP time-out.
 2      SETTLE       waits 64 cycles.
 3      CLOCK        lane clocks on, lane reset still on, 16 cycles.
 4      RELEASE      lane reset off, 8 cycles.
@@ -363,18 +387,103 @@ State  Name         Outputs and exit
 7      RESET        lane reset on, clocks running, 16 cycles.
 8      STOP         lane clocks off, 4 cycles.
 9      DISCHARGE    ``pwr_vdds_en`` 0. Leaves for 0 when the synchronized
-                    ``pwr_vdds_good`` is 0.
+                    ``pwr_vdds_good`` is 0, at least 8 cycles after entry.
 =====  ===========  ====================================================================
 
-A change of POWER.on during states 1 to 4 or 6 to 9 takes effect once the
-sequencer reaches state 5 or 0. A core reset puts the sequencer in state 9 with ``pwr_vdds_en`` 0, so a
-power-up never accepts a ``pwr_vdds_good`` from before the last power-down.
-In test mode ``pwr_vdds_en`` is held at 1 and isolation follows
-``pwr_vdds_good`` (on while it is 0).
+In states 2 to 8 the synchronized ``pwr_vdds_good`` must stay 1. In the
+cycle in which it is seen 0 the sequencer sets STATUS.supply_lost, clears
+POWER.on and goes to state 9 at the next edge, with isolation on, lane reset
+on, lane clocks off and ``pwr_vdds_en`` 0 together. A change of POWER.on
+during states 1 to 4 or 6 to 9 takes effect once the sequencer reaches state
+5 or 0. A core reset puts the sequencer in state 9 with ``pwr_vdds_en`` 0, so
+a power-up never accepts a ``pwr_vdds_good`` from before the last power-down.
 
-Isolation forces every lane output to 0 on the always-on side. After power-up
-the tables hold no valid data, so software loads them (and may run BIST first)
-before it selects shaped mode.
+Isolation forces every lane output to 0 on the always-on side. Outside test
+mode the clamps close on the sequencer's isolation and also, at once, when
+``pwr_vdds_good`` falls, whatever the state. A fall of the pin is held until
+the sequencer has taken isolation over (at the latest when it enters state
+9), so a low pulse of any length keeps the clamps closed, is seen by the
+synchronizer and, in states 2 to 8, is a supply loss in full. Only the
+sequencer opens the clamps again, on entering state 5. In test mode
+``pwr_vdds_en`` is held at 1 and isolation follows ``pwr_vdds_good`` alone
+(on while it is 0).
+
+After power-up the tables hold no valid data, so software loads them (and may
+run BIST first) before it selects shaped mode.
+
+Time-outs
+~~~~~~~~~
+
+RAMP and DISCHARGE each count from the cycle of entry, and a time-out occurs
+exactly POWER.ramp_limit times 2^14 cycles, or POWER.discharge_limit times
+2^16 cycles, after entry, unless the state was left first. A limit of 0 sets
+no time-out. The units elapsed are compared with the field as each unit
+ends, so a value written above the units already elapsed takes effect in the
+current visit, and one at or below them from the next visit.
+
+* RAMP time-out: the sequencer sets STATUS.ramp_timeout, clears POWER.on and
+  goes to state 9 with ``pwr_vdds_en`` 0. The reset value, 2.0 ms, covers a
+  regulator that brings VDD_S into range within 1.5 ms of ``pwr_vdds_en``.
+* DISCHARGE time-out: the sequencer sets STATUS.discharge_timeout and stays
+  in state 9 with ``pwr_vdds_en`` 0 until it sees ``pwr_vdds_good`` low, as
+  without a time-out, so it never accepts a ``pwr_vdds_good`` left high. The
+  bit only reports and blocks nothing. The reset value, 11.3 ms, covers a
+  discharge of VDD_S into lanes that are in reset and unclocked, which draw
+  only leakage (see the integration notes for the board's part).
+
+Supply faults
+~~~~~~~~~~~~~
+
+STATUS.supply_lost and STATUS.ramp_timeout each clear POWER.on, and while
+either is 1 the sequencer stays in state 0, so the block never retries a
+power-up by itself. A POWER write with on = 1 is accepted meanwhile and takes
+effect once both bits are 0. STATUS.discharge_timeout blocks nothing.
+
+Let the pin fall between the clock edges that begin cycles p and p+1. The
+clamps close in cycle p. The synchronized flag is first seen low in cycle
+p+2 (p+3 if the fall is too close to the edge), and from that cycle the lanes
+are not ready:
+
+* a MODE, TBL_CTRL, TBL_CMD, TBL_DATAi or BIST_CTRL access that reaches the
+  core side in that cycle or later is refused as the rules above say;
+* MODE.shaped and TBL_CTRL.open read 0 from the next cycle, and the
+  distributor changes to bypass at the next frame boundary, as after a write
+  of shaped = 0;
+* a table access in progress ends with ``reg_err``;
+* a lane BIST in progress ends: the lanes in its mask read all done and fail
+  bits set in BIST_LANEk, BIST_CTRL.busy falls once the sign buffer's run (if
+  in the mask) has ended, and the TAP's any-fail and all-done bits follow.
+  A lane run that had ended before the fall keeps its results until the next
+  start.
+
+The east port keeps its frame timing. ``east_valid`` and ``east_frame`` follow
+the rules of a change from shaped to bypass mode (section Mode changes), with
+MODE.shaped cleared in cycle p+3 (p+4), and bypass frames dropped in the
+drain window add to DROPS as in any such change. Shaped frames already
+accepted leave in full, with their signs exact, but every label of lane k in
+an east beat from cycle p+6-k on carries amplitude code 0, because the clamps
+hold that lane's outputs at 0. ``east_data`` is known in every cycle.
+
+The board must lower ``pwr_vdds_good`` at least 5 ns before VDD_S leaves its
+range, so that the clamps have closed before any lane output becomes
+unreliable. BOUND_ERR and PARITY_ERR collect the lanes' error pulses, so they
+are unreliable if VDD_S leaves its range before the clamps close. The
+recovery below clears them.
+
+In states 0, 1 and 9 a low pulse is no fault. In state 1 it delays the exit,
+and in state 9 the sequencer takes it as the fall that it waits for.
+
+Recovery
+~~~~~~~~
+
+After a supply loss or a RAMP time-out, software:
+
+#. waits until POWER reads state 0;
+#. writes STATUS with bits [4:0] set, BOUND_ERR and PARITY_ERR with all ones,
+   and DROPS, to clear them;
+#. writes POWER.on = 1 with the time-out fields and waits for POWER.lanes_on;
+#. runs BIST if it wants it, loads the tables and selects shaped mode, as
+   after any power-up.
 
 Test
 ----
@@ -390,7 +499,7 @@ overwrites the tables.
 
 One arbiter takes starts from BIST_CTRL and from the TAP. A start is accepted
 only when no BIST runs, MODE.shaped, MODE.active and MODE.draining are 0,
-TBL_CTRL.open is 0, the mask is not empty, and POWER.lanes_on is 1 if any
+TBL_CTRL.open is 0, the mask is not empty, and the lanes are ready if any
 lane is in the mask. The starter owns BIST until every controller in its mask
 is done. When both ports start in the same cycle, the register port wins and
 the TAP's start is refused. A refused start sets STATUS.bist_refused, which
@@ -450,6 +559,16 @@ once the reset is released, after the core has finished any earlier access.
 
 ``trst_n`` alone: the TAP goes to Test-Logic-Reset with IDCODE selected. A BIST
 started by the TAP runs to its end.
+
+During a supply fault the resets act as follows. ``rst_n`` clears the cause
+bits and POWER with the rest of the core, and puts the sequencer in state 9.
+It then leaves for state 0 once ``pwr_vdds_good`` is seen low, however long
+the discharge takes. A fault seen in the same cycle as the reset is lost with
+it and leaves no cause bit, while the clamps stay closed as long as the pin
+is low. ``cfg_rst_n`` and ``trst_n`` change nothing in the sequencer, the
+cause bits or the clamps. An access ended by ``cfg_rst_n`` during a fault gets
+no acknowledge, as at any other time, and a lane BIST started by the TAP ends
+as the section Power says whether or not ``trst_n`` is asserted.
 
 Lane ports
 ----------

@@ -395,7 +395,57 @@ The sequencer leaves DISCHARGE only when it has seen the synchronized
 ``pwr_vdds_good`` low, and a core reset puts it there with ``pwr_vdds_en`` at
 0. A power-up therefore never accepts a ``pwr_vdds_good`` that was left high
 by the previous power-down, and never releases isolation onto a lane whose
-supply has not ramped.
+supply has not ramped. DISCHARGE lasts at least 8 cycles, which covers the
+three cycles that the synchronizer and the fall hold (below) take to show a
+pin that has risen again, so a short pulse that sent the sequencer there is
+not mistaken for the discharge.
+
+Supply faults
+~~~~~~~~~~~~~
+
+The regulator can fail in three ways that the sequencer must survive: VDD_S
+never rises, never falls, or falls while the lanes are powered. RAMP and
+DISCHARGE therefore each have a time-out, and ``pwr_vdds_good`` is watched
+from SETTLE to STOP. The states, fields and cause bits are given in the
+Heaven-ESS interface (section Power).
+
+A loss of VDD_S makes every lane output unreliable, and the synchronizer
+shows the fall only two to three cycles later. The clamps therefore close on
+the pin itself. Outside test mode the isolation enable is the OR of the
+sequencer's isolation register, the inverted pin and a fall hold: a flip-flop
+that the low pin sets asynchronously and that clears only on a clock edge
+at which the sequencer's isolation register is set. The hold keeps the clamps
+closed after a pulse too short for the synchronizer to sample, and it also
+holds the synchronizer's input low, so every fall in states 2 to 8 is seen
+and handled as a loss. The pin's path into the clamps is an asynchronous
+crossing of its own. The board gives the clamps time by lowering
+``pwr_vdds_good`` at least 5 ns before VDD_S leaves its range, about seven
+cycles, against a path from the pin through the isolation buffers to the
+clamps of well under one cycle.
+
+Work that the spine admits for the lanes (shaped mode, the table window, a
+table access, a lane BIST) is admitted only while the lanes are ready: the
+sequencer is in ON and the synchronized flag is 1. That level falls in the
+first cycle in which the flag is seen low, one cycle ahead of the registered
+``lanes_on``, so no access can pass the refusal rules in that cycle and then
+wait for a lane that is already isolated and unclocked. While it is false the
+register file holds MODE.shaped and the table window at 0 and ends a waiting
+table access with ``reg_err``, and the BIST arbiter ends the lanes' part of a
+run. The clamps show a lane's busy and done bits as 0 from the fall of the
+pin, which the arbiter would take for the end of a run. It therefore records a
+lane run as ended only when busy falls with every done bit set, and marks any
+other run of the last mask as failed when the lanes stop being ready.
+
+The time-out units are 2^14 cycles (11.1 us) for RAMP and 2^16 cycles
+(44.4 us) for DISCHARGE, counted by one 16-bit timer and an 8-bit count of
+units that restart on entry to either state. RAMP's reset value (180 units,
+2.0 ms) leaves a third over the 1.5 ms in which the board must bring VDD_S
+into range. In DISCHARGE the lanes are in reset and unclocked and draw only
+leakage, so without an active discharge in the regulator VDD_S falls far
+more slowly than it rose. DISCHARGE's reset value is the largest, 255 units
+(11.3 ms), above the 10 ms in which the board must bring VDD_S out of its
+range. A slower discharge is no fault: its cause bit only reports, and the
+sequencer still waits for the pin.
 
 Power intent
 ~~~~~~~~~~~~
@@ -410,7 +460,7 @@ PD_LANE     the four ``ess_lane`` instances       VDD_S, VSS      off
 ==========  ====================================  ==============  ===========
 
 The isolation strategy covers all outputs of PD_LANE, clamps it to 0 on the
-PD_TOP side under the sequencer's isolation enable, and names the clamps that
+PD_TOP side under the isolation enable (``isolate``), and names the clamps that
 the RTL already contains, so the implementation inserts no isolation cells of
 its own. Both supplies are 0.7 V, so no level shifters are needed. There is no
 retention, because you reload the tables after every power-up, and no power
