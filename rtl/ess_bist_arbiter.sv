@@ -17,9 +17,10 @@ module ess_bist_arbiter (
   input  logic        mode_active,
   input  logic        draining,
   input  logic        tbl_open,
-  input  logic        lanes_on,
+  input  logic        lanes_ready,
 
   input  logic [3:0]  lane_busy,
+  input  logic [63:0] lane_done,
   input  logic [63:0] lane_fail,
   input  logic        sign_busy,
   input  logic [2:0]  sign_fail,
@@ -32,7 +33,8 @@ module ess_bist_arbiter (
   output logic        reg_refused,
   output logic        refused_event,
   output logic        any_fail,
-  output logic        all_done
+  output logic        all_done,
+  output logic [3:0]  lane_aborted
 );
 
   logic       tap_toggle_sync;
@@ -53,6 +55,8 @@ module ess_bist_arbiter (
   logic       next_owner_reg;
   logic       next_owner_tap;
   logic       fail_seen;
+  logic [3:0] lane_ended;
+  logic [3:0] lane_finished;
 
   // Bring the TAP's start toggle over from tck
   ess_sync u_tap_sync (
@@ -67,8 +71,8 @@ module ess_bist_arbiter (
 
   // Check a start against traffic, the window and power
   assign idle_traffic = !mode_shaped && !mode_active && !draining && !tbl_open && !busy;
-  assign reg_allowed = idle_traffic && reg_mask != 5'd0 && (lanes_on || reg_mask[3:0] == 4'd0);
-  assign tap_allowed = idle_traffic && tap_mask != 5'd0 && (lanes_on || tap_mask[3:0] == 4'd0);
+  assign reg_allowed = idle_traffic && reg_mask != 5'd0 && (lanes_ready || reg_mask[3:0] == 4'd0);
+  assign tap_allowed = idle_traffic && tap_mask != 5'd0 && (lanes_ready || tap_mask[3:0] == 4'd0);
   assign reg_accept = reg_start && reg_allowed;
 
   // Hold a TAP start over any other register access, and refuse it against a register start
@@ -81,13 +85,20 @@ module ess_bist_arbiter (
   assign next_owner_reg = reg_accept || (owner_reg && pending != 5'd0);
   assign next_owner_tap = tap_accept || (owner_tap && pending != 5'd0);
 
-  // Gather the fail bits of the last mask
+  // Gather the fail bits of the last mask; a lane BIST ended by a supply loss has failed
   always_comb begin
     fail_seen = last_mask[4] && sign_fail != 3'd0;
     for (int lane = 0; lane < 4; lane++)
-      if (last_mask[lane] && lane_fail[16*lane +: 16] != 16'd0)
+      if (last_mask[lane] && (lane_fail[16*lane +: 16] != 16'd0 || lane_aborted[lane]))
         fail_seen = 1'b1;
   end
+
+  // A lane's run has ended in full when its busy falls with every done bit set. The clamps
+  // show busy and done at 0 once the supply pin falls, so a run cut off there never counts.
+  always_comb
+    for (int lane = 0; lane < 4; lane++)
+      lane_finished[lane] = pending[lane] && seen_busy[lane] && !controller_busy[lane]
+                            && lane_done[16*lane +: 16] == 16'hFFFF;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -105,12 +116,16 @@ module ess_bist_arbiter (
       refused_event <= 1'b0;
       any_fail <= 1'b0;
       all_done <= 1'b0;
+      lane_ended <= 4'd0;
+      lane_aborted <= 4'd0;
     end
     else if (scan_en) begin
       {tap_toggle_last, tap_pending, owner_reg, owner_tap, busy, pending, seen_busy, last_mask,
-       lane_start, sign_start, reg_refused, refused_event, any_fail, all_done} <=
+       lane_start, sign_start, reg_refused, refused_event, any_fail, all_done, lane_ended,
+       lane_aborted} <=
         {tap_pending, owner_reg, owner_tap, busy, pending, seen_busy, last_mask,
-         lane_start, sign_start, reg_refused, refused_event, any_fail, all_done, sync_scan_out};
+         lane_start, sign_start, reg_refused, refused_event, any_fail, all_done, lane_ended,
+         lane_aborted, sync_scan_out};
     end
     else begin
       tap_toggle_last <= tap_toggle_sync;
@@ -131,10 +146,19 @@ module ess_bist_arbiter (
         seen_busy <= 5'd0;
         lane_start <= reg_accept ? reg_mask[3:0] : tap_mask[3:0];
         sign_start <= reg_accept ? reg_mask[4] : tap_mask[4];
+        lane_ended <= 4'd0;
+        lane_aborted <= 4'd0;
+      end
+      else if (!lanes_ready) begin
+        // The lanes have lost their supply or are off: end their runs, marked as failed
+        seen_busy <= {seen_busy[4] | (pending[4] & controller_busy[4]), 4'd0};
+        pending <= {pending[4] & ~(seen_busy[4] & ~controller_busy[4]), 4'd0};
+        lane_aborted <= lane_aborted | (last_mask[3:0] & ~lane_ended);
       end
       else begin
         seen_busy <= seen_busy | (pending & controller_busy);
         pending <= pending & ~(seen_busy & ~controller_busy);
+        lane_ended <= lane_ended | lane_finished;
       end
 
       reg_refused <= reg_start && !reg_accept;

@@ -83,6 +83,14 @@ module ess_control #(
   logic        bist_refused;
   logic [3:0]  power_state;
   logic        lanes_on;
+  logic        lanes_ready;
+  logic        supply_lost;
+  logic        ramp_timeout;
+  logic        discharge_timeout;
+  logic        fault_block;
+  logic [7:0]  ramp_limit;
+  logic [7:0]  discharge_limit;
+  logic [3:0]  lane_aborted;
 
   logic        reg_exec;
   logic        bist_start;
@@ -191,6 +199,13 @@ module ess_control #(
     .drop_event         (drop_event),
     .power_state        (power_state),
     .lanes_on           (lanes_on),
+    .lanes_ready        (lanes_ready),
+    .supply_lost        (supply_lost),
+    .ramp_timeout       (ramp_timeout),
+    .discharge_timeout  (discharge_timeout),
+    .fault_block        (fault_block),
+    .ramp_limit         (ramp_limit),
+    .discharge_limit    (discharge_limit),
     .reg_exec           (reg_exec),
     .bist_start         (bist_start),
     .bist_mask          (bist_mask),
@@ -203,6 +218,7 @@ module ess_control #(
     .sign_fail          (sign_bist_fail),
     .lane_done          (lane_bist_done),
     .lane_fail          (lane_bist_fail),
+    .lane_aborted       (lane_aborted),
     .tbl_req            (tbl_req),
     .tbl_op             (tbl_op),
     .tbl_slice          (tbl_slice),
@@ -220,21 +236,28 @@ module ess_control #(
 
   // Lane power sequencer
   ess_power_seq u_power_seq (
-    .clk           (clk_core),
-    .rst_n         (rst_core_n),
-    .test_mode     (test_mode),
-    .test_rst_n    (rst_n),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in[13]),
-    .scan_out      (power_scan_out),
-    .power_on      (power_on),
-    .pwr_vdds_good (pwr_vdds_good),
-    .pwr_vdds_en   (pwr_vdds_en),
-    .isolate       (isolate),
-    .lane_rst_n    (lane_rst_n),
-    .lane_clock_en (lane_clock_en),
-    .state         (power_state),
-    .lanes_on      (lanes_on)
+    .clk               (clk_core),
+    .rst_n             (rst_core_n),
+    .test_mode         (test_mode),
+    .test_rst_n        (rst_n),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in[13]),
+    .scan_out          (power_scan_out),
+    .power_on          (power_on),
+    .fault_block       (fault_block),
+    .ramp_limit        (ramp_limit),
+    .discharge_limit   (discharge_limit),
+    .pwr_vdds_good     (pwr_vdds_good),
+    .pwr_vdds_en       (pwr_vdds_en),
+    .isolate           (isolate),
+    .lane_rst_n        (lane_rst_n),
+    .lane_clock_en     (lane_clock_en),
+    .state             (power_state),
+    .lanes_on          (lanes_on),
+    .lanes_ready       (lanes_ready),
+    .supply_lost       (supply_lost),
+    .ramp_timeout      (ramp_timeout),
+    .discharge_timeout (discharge_timeout)
   );
 
   // Memory BIST arbiter
@@ -253,8 +276,9 @@ module ess_control #(
     .mode_active   (mode_active),
     .draining      (draining),
     .tbl_open      (tbl_open),
-    .lanes_on      (lanes_on),
+    .lanes_ready   (lanes_ready),
     .lane_busy     (lane_bist_busy),
+    .lane_done     (lane_bist_done),
     .lane_fail     (lane_bist_fail),
     .sign_busy     (sign_bist_busy),
     .sign_fail     (sign_bist_fail),
@@ -266,7 +290,8 @@ module ess_control #(
     .reg_refused   (bist_reg_refused),
     .refused_event (bist_refused_event),
     .any_fail      (bist_any_fail),
-    .all_done      (bist_all_done)
+    .all_done      (bist_all_done),
+    .lane_aborted  (lane_aborted)
   );
 
   // Test access port

@@ -29,6 +29,13 @@ module ess_reg_core #(
   input  logic         drop_event,
   input  logic [3:0]   power_state,
   input  logic         lanes_on,
+  input  logic         lanes_ready,
+  input  logic         supply_lost,
+  input  logic         ramp_timeout,
+  input  logic         discharge_timeout,
+  output logic         fault_block,
+  output logic [7:0]   ramp_limit,
+  output logic [7:0]   discharge_limit,
 
   output logic         reg_exec,
   output logic         bist_start,
@@ -42,6 +49,7 @@ module ess_reg_core #(
   input  logic [2:0]   sign_fail,
   input  logic [63:0]  lane_done,
   input  logic [63:0]  lane_fail,
+  input  logic [3:0]   lane_aborted,
 
   output logic [3:0]   tbl_req,
   output logic [1:0]   tbl_op,
@@ -59,6 +67,11 @@ module ess_reg_core #(
 );
 
   localparam logic [31:0] ID = 32'h4553_5301;
+
+  // Time-outs after rst_n: RAMP 180 units of 2^14 cycles (2.0 ms), DISCHARGE 255 units of
+  // 2^16 cycles (11.3 ms)
+  localparam logic [7:0] RAMP_LIMIT_RESET = 8'd180;
+  localparam logic [7:0] DISCHARGE_LIMIT_RESET = 8'd255;
 
   localparam logic [2:0] WAIT_LOW   = 3'd0;
   localparam logic [2:0] IDLE       = 3'd1;
@@ -99,7 +112,7 @@ module ess_reg_core #(
   logic        cmd_fetch;
   logic        write;
 
-  logic [1:0]  status;
+  logic [4:0]  status;
   logic [15:0] drops;
   logic [16:0] window_addr;
   logic [31:0] bound_err;
@@ -125,6 +138,8 @@ module ess_reg_core #(
   logic [31:0] read_data;
   logic [31:0] lane_status;
   logic        table_done;
+  logic        table_abort;
+  logic        lane_fault;
   logic [3:0]  table_ack;
   logic [3:0]  table_nack;
   logic [31:0] table_rdata;
@@ -184,10 +199,10 @@ module ess_reg_core #(
                                 || sel_bound || sel_parity || sel_bist_ctrl || sel_bist_sign
                                 || sel_bist_lane || sel_tbl_ctrl || sel_tbl_addr || sel_tbl_cmd
                                 || sel_tbl_data);
-  assign refuse_mode = bist_busy || (wdata[0] && !(lanes_on && !tbl_open));
+  assign refuse_mode = bist_busy || (wdata[0] && !(lanes_ready && !tbl_open));
   assign refuse_power = bist_busy || tbl_open || (!wdata[0] && !traffic_stopped);
-  assign refuse_open = wdata[0] && !(traffic_stopped && lanes_on && !bist_busy);
-  assign refuse_table = !tbl_open || !lanes_on || bist_busy || word_bad || engine_bad
+  assign refuse_open = wdata[0] && !(traffic_stopped && lanes_ready && !bist_busy);
+  assign refuse_table = !tbl_open || !lanes_ready || bist_busy || word_bad || engine_bad
                         || (sel_tbl_cmd && write && !cmd_commit && !cmd_fetch);
   assign refuse = refuse_unlisted
                   || (sel_mode && write && refuse_mode)
@@ -206,12 +221,13 @@ module ess_reg_core #(
   assign bist_mask = wdata[4:0];
 
   // Select the read data
+  // A lane BIST ended by a supply loss reads every done and fail bit set
   always_comb
     case (addr[1:0])
-      2'd0:    lane_status = {lane_fail[15:0], lane_done[15:0]};
-      2'd1:    lane_status = {lane_fail[31:16], lane_done[31:16]};
-      2'd2:    lane_status = {lane_fail[47:32], lane_done[47:32]};
-      default: lane_status = {lane_fail[63:48], lane_done[63:48]};
+      2'd0:    lane_status = {lane_fail[15:0], lane_done[15:0]} | {32{lane_aborted[0]}};
+      2'd1:    lane_status = {lane_fail[31:16], lane_done[31:16]} | {32{lane_aborted[1]}};
+      2'd2:    lane_status = {lane_fail[47:32], lane_done[47:32]} | {32{lane_aborted[2]}};
+      default: lane_status = {lane_fail[63:48], lane_done[63:48]} | {32{lane_aborted[3]}};
     endcase
 
   always_comb begin
@@ -221,9 +237,9 @@ module ess_reg_core #(
     if (sel_mode)
       read_data = {29'd0, draining, mode_active, mode_shaped};
     if (sel_power)
-      read_data = {23'd0, lanes_on, power_state, 3'd0, power_on};
+      read_data = {discharge_limit, ramp_limit, 7'd0, lanes_on, power_state, 3'd0, power_on};
     if (sel_status)
-      read_data = {30'd0, status};
+      read_data = {27'd0, status};
     if (sel_drops)
       read_data = {16'd0, drops};
     if (sel_bound)
@@ -271,7 +287,9 @@ module ess_reg_core #(
     else
       table_rdata <= tbl_rdata[32*window_addr[14:13] +: 32];
 
-  assign table_done = state == TABLE_WAIT && pending == 4'd0;
+  // A table access waits for the lanes only while they are ready; otherwise it ends with reg_err
+  assign table_abort = state == TABLE_WAIT && !lanes_ready;
+  assign table_done = state == TABLE_WAIT && lanes_ready && pending == 4'd0;
 
   // Step the access
   always_ff @(posedge clk or negedge rst_n)
@@ -331,7 +349,14 @@ module ess_reg_core #(
           core_ack <= 1'b1;
         end
         TABLE_WAIT:
-          if (table_done) begin
+          if (table_abort) begin
+            state <= ACK;
+            core_ack <= 1'b1;
+            pending <= 4'd0;
+            commit_after <= 1'b0;
+            step_after <= 1'b0;
+          end
+          else if (table_done) begin
             if (commit_after && !table_err) begin
               pending <= addressed_lanes;
               commit_after <= 1'b0;
@@ -370,6 +395,10 @@ module ess_reg_core #(
     end
     else if (state == BIST_WAIT)
       core_err <= bist_reg_refused;
+    else if (table_abort) begin
+      core_err <= 1'b1;
+      core_rdata <= 32'd0;
+    end
     else if (state == TABLE_WAIT && table_read && table_ack != 4'd0)
       core_rdata <= table_rdata;
     else if (table_done && !(commit_after && !table_err)) begin
@@ -415,27 +444,45 @@ module ess_reg_core #(
       tbl_op <= OP_COMMIT;
 
   // Hold the control registers and the sticky status
+  assign lane_fault = supply_lost || ramp_timeout;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mode_shaped <= 1'b0;
       power_on <= 1'b0;
       tbl_open <= 1'b0;
-      status <= 2'd0;
+      status <= 5'd0;
+      ramp_limit <= RAMP_LIMIT_RESET;
+      discharge_limit <= DISCHARGE_LIMIT_RESET;
       drops <= 16'd0;
     end
     else if (scan_en)
-      {mode_shaped, power_on, tbl_open, status, drops} <=
-        {power_on, tbl_open, status, drops, scan_in[4]};
+      {mode_shaped, power_on, tbl_open, status, ramp_limit, discharge_limit, drops} <=
+        {power_on, tbl_open, status, ramp_limit, discharge_limit, drops, scan_in[4]};
     else begin
-      if (write_mode)
+      // Shaped mode and the table window end while the lanes are not ready
+      if (!lanes_ready)
+        mode_shaped <= 1'b0;
+      else if (write_mode)
         mode_shaped <= wdata[0];
-      if (write_power)
+      if (lane_fault)
+        power_on <= 1'b0;
+      else if (write_power)
         power_on <= wdata[0];
-      if (write_open)
+      if (write_power) begin
+        ramp_limit <= wdata[23:16];
+        discharge_limit <= wdata[31:24];
+      end
+      if (!lanes_ready)
+        tbl_open <= 1'b0;
+      else if (write_open)
         tbl_open <= wdata[0];
 
       status[0] <= framing_event || (status[0] && !(write_ok && sel_status && wdata[0]));
       status[1] <= bist_refused_event || (status[1] && !(write_ok && sel_status && wdata[1]));
+      status[2] <= supply_lost || (status[2] && !(write_ok && sel_status && wdata[2]));
+      status[3] <= ramp_timeout || (status[3] && !(write_ok && sel_status && wdata[3]));
+      status[4] <= discharge_timeout || (status[4] && !(write_ok && sel_status && wdata[4]));
 
       if (write_ok && sel_drops)
         drops <= {15'd0, drop_event};
@@ -444,6 +491,9 @@ module ess_reg_core #(
     end
 
   assign bist_refused = status[1];
+
+  // A supply loss or a RAMP time-out keeps the sequencer in OFF until software clears its bit
+  assign fault_block = status[2] || status[3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
