@@ -148,7 +148,7 @@ module lanes_off_tb;
     errors_before = errors;
     expect_access(0, 8'h00, 0, 32'h4553_5301, 0);
     expect_access(0, 8'h01, 0, 32'h0, 0);
-    expect_access(0, 8'h02, 0, 32'h0, 0);
+    expect_access(0, 8'h02, 0, 32'hFFB4_0000, 0);
     expect_access(0, 8'h04, 0, 32'h0, 0);
     expect_access(0, 8'h05, 0, 32'h0, 0);
     expect_access(0, 8'h06, 0, 32'h0, 0);

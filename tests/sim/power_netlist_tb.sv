@@ -71,6 +71,7 @@ module power_netlist_tb;
   localparam logic [7:0] TBL_DATA_ADDR  = 8'h18;
 
   localparam logic [31:0] CHIP_ID = 32'h4553_5301;
+  localparam logic [31:0] POWER_RESET = 32'hFFB4_0000;
   localparam int MAX_BEATS        = 4096;
   localparam int SHAPED_LATENCY   = 30;
   localparam int BYPASS_LATENCY   = 5;
@@ -581,9 +582,9 @@ module power_netlist_tb;
   endtask
 
   // Registers that must read known and clamped while the lanes are off
-  task automatic check_off_registers(string text);
+  task automatic check_off_registers(string text, logic [31:0] power);
     reg_expect(ID_ADDR, CHIP_ID, '1, {text, ": ID"});
-    reg_expect(POWER_ADDR, 32'h0, '1, {text, ": POWER"});
+    reg_expect(POWER_ADDR, power, '1, {text, ": POWER"});
     reg_expect(MODE_ADDR, 32'h0, '1, {text, ": MODE"});
     reg_expect(BOUND_ADDR, 32'h0, '1, {text, ": BOUND_ERR"});
     reg_expect(PARITY_ADDR, 32'h0, '1, {text, ": PARITY_ERR"});
@@ -629,7 +630,7 @@ module power_netlist_tb;
     checking = 1'b1;
     note("resets released, checking outputs");
     reg_expect(ID_ADDR, CHIP_ID, '1, "ID after reset");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after reset");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
 
     // Power up, load, shaped traffic
     power_up("first power-up");
@@ -641,7 +642,7 @@ module power_netlist_tb;
     // Back to bypass and power down
     set_mode(1'b0);
     power_down("power-down");
-    check_off_registers("lanes off");
+    check_off_registers("lanes off", 32'h0);
     run_case("bypass_random", 60, BYPASS_LATENCY);
 
     // Core reset with the lanes off
@@ -654,7 +655,7 @@ module power_netlist_tb;
     repeat (12)
       @(negedge clk_core);
     note("core reset with the lanes off");
-    check_off_registers("after the core reset");
+    check_off_registers("after the core reset", POWER_RESET);
 
     // Power up again, BIST, reload, traffic
     power_up("second power-up");
