@@ -27,7 +27,7 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 scan_link:scan_tb:scan \
                 scan_lane_reset:scan_tb:scan
 
-.PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-scan-netlist sim-scan-netlist-test \
+.PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
 
 # Run testbench $(2) from source root $(3) on the files of list $(4), logging to $(5).log, with
@@ -89,7 +89,27 @@ sim-scan:
 sim-scan-lane:
 	$(call sim_bench,scan_lane,scan_lane_tb,scan-lane,$(SIM_RTL) tests/sim/scan_lane_tb.sv,$(SIM_LENGTHS_ARG))
 
-sims: sim-lanes-off sim-xcheck sim-scan sim-scan-lane
+# Supply faults on the RTL, with the lane wrapped by tests/sim/power_lane.sv and its macros
+# losing their words with VDD_S. $(call power_fault_lane,folder) writes the renamed lane and
+# the macro models into folder, and $(call power_fault_files,folder) lists the run's files.
+SIM_FAULT_DIR      := $(SIM_DIR)/power_fault
+SIM_FAULT_LIMIT    ?= 900
+SIM_FAULT_MACROS   := rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
+
+define power_fault_lane
+python3 tests/sim/lane_supply.py --bench power_fault_tb --out $(1) --netlist rtl/ess_lane.sv --memories $(SIM_FAULT_MACROS)
+endef
+
+power_fault_files = $(filter-out rtl/ess_lane.sv $(SIM_FAULT_MACROS),$(SIM_RTL)) $(1)/lane_core.v $(1)/memories_vdds.sv \
+                    tests/sim/power_lane.sv tests/sim/power_fault_probes.sv tests/sim/power_fault_tb.sv
+
+sim-power-fault: SIM_TIME_LIMIT = $(SIM_FAULT_LIMIT)
+sim-power-fault:
+	$(sim_cells_found)
+	@$(call power_fault_lane,$(SIM_FAULT_DIR))
+	$(call sim_bench,power_fault,power_fault_tb,power-fault,$(call power_fault_files,$(SIM_FAULT_DIR)))
+
+sims: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault
 
 # Rewrite the stored scan responses from the testbench's scan run on the RTL
 SCAN_RESPONSE ?= tests/cases/scan_response.hex
