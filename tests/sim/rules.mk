@@ -21,11 +21,14 @@ SIM_SCAN_LENGTHS ?= tests/cases/scan_lengths.txt
 # A run that hangs fails after this many seconds
 SIM_TIME_LIMIT ?= 300
 
-# Each fault is name:testbench:prefix, with its patch in tests/faults/name.patch
+# Each fault is name:testbench:prefix, with its patch in tests/faults/name.patch, and may end
+# in :plusarg for the run. The supply-fault bench runs only its pulse cases there, which the
+# RTL passes, so that the fault is caught by its own effect.
 SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 xcheck_reset:xcheck_tb:xcheck \
                 scan_link:scan_tb:scan \
-                scan_lane_reset:scan_tb:scan
+                scan_lane_reset:scan_tb:scan \
+                power_fall_hold:power_fault_tb:power-fault:only=pulse_between,pulse_across
 
 .PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
@@ -234,14 +237,19 @@ check-sims-catch-faults:
 	@test -n '$(SIM_FOUR_STATE)' || { echo "catch-faults: SIM_FOUR_STATE names no simulator"; exit 1; }
 	$(sim_cells_found)
 	@for fault in $(SIM_FAULTS); do \
-	  name=$${fault%%:*}; rest=$${fault#*:}; bench=$${rest%%:*}; prefix=$${rest#*:}; \
+	  name=$${fault%%:*}; rest=$${fault#*:}; bench=$${rest%%:*}; prefix=$${rest#*:}; plusarg=; \
+	  case $$prefix in *:*) plusarg=+$${prefix#*:}; prefix=$${prefix%%:*};; esac; \
 	  root=$(SIM_DIR)/faults/$$name; out=$(abspath $(SIM_DIR))/faults/$$name/$$bench; \
 	  echo "catch-faults: $$name must fail $$bench"; \
 	  rm -rf $$root; mkdir -p $$root/tests; \
 	  cp -r rtl $$root/; cp -r tests/sim tests/cases $$root/tests/; \
 	  patch -s -d $$root -p1 < tests/faults/$$name.patch || \
 	    { echo "catch-faults: tests/faults/$$name.patch does not apply"; exit 1; }; \
-	  printf '%s\n' $(SIM_RTL) tests/sim/$$bench.sv > $$out.f; \
+	  if [ $$bench = power_fault_tb ]; then \
+	    (cd $$root && $(call power_fault_lane,lane)) || exit 1; \
+	    printf '%s\n' $(call power_fault_files,lane) > $$out.f; \
+	  else printf '%s\n' $(SIM_RTL) tests/sim/$$bench.sv > $$out.f; fi; \
+	  if [ -n "$$plusarg" ]; then echo "$$plusarg" >> $$out.f; fi; \
 	  $(call sim_run,$$prefix,$$bench,$$root,$$out.f,$$out); \
 	  if [ "$$status" = 0 ] || ! grep -q "^$$prefix: FAIL" $$out.log; then \
 	    tail -20 $$out.log; echo "catch-faults: $$name was not caught"; exit 1; fi; \
