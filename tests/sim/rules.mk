@@ -213,13 +213,33 @@ $(call netlists_found,$(NETLIST_TOP) $(NETLIST_LANE),$(1))
   --memories rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv
 endef
 
+# The supply-fault cases on the same netlists, with the spine's registers probed by name.
+# $(call fault_netlist,top netlist,probe folder) writes the lane files and the probes, and
+# $(call fault_netlist_files,top netlist,probe folder) lists the run's files.
+SIM_FAULT_NETLIST_DIR := $(SIM_DIR)/power_fault_netlist
+SIM_FAULT_BAD_DIR     := $(SIM_DIR)/power_fault_netlist_bad
+SIM_FAULT_PULSES      := only=pulse_between,pulse_across
+
+define fault_netlist
+@python3 tests/sim/lane_supply.py --bench power_fault_tb --out $(SIM_FAULT_NETLIST_DIR) --netlist $(NETLIST_LANE) \
+  --memories $(SIM_FAULT_MACROS)
+@python3 tests/sim/netlist_probes.py $(1) $(2)/power_fault_probes.sv
+endef
+
+fault_netlist_files = $(1) $(SIM_FAULT_NETLIST_DIR)/lane_core.v $(SIM_FAULT_NETLIST_DIR)/memories_vdds.sv \
+                      tests/sim/power_lane.sv rtl/models/fakeregfile_64x64.sv $(SIM_GATE_CELLS) \
+                      $(2)/power_fault_probes.sv tests/sim/power_fault_tb.sv
+
 sim-power-netlist: SIM_TIME_LIMIT = $(SIM_POWER_LIMIT)
 sim-power-netlist: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist)
 	$(call sim_bench,power_netlist,power_netlist_tb,power-netlist,$(NETLIST_TOP) $(SIM_POWER_FILES))
+	$(call fault_netlist,$(NETLIST_TOP),$(SIM_FAULT_NETLIST_DIR))
+	$(call sim_bench,power_fault_netlist,power_fault_tb,power-fault,$(call fault_netlist_files,$(NETLIST_TOP),$(SIM_FAULT_NETLIST_DIR)))
 
-# The top netlist with one isolation clamp always open must fail. The clamp's
-# enable is the input whose net has the most pins, since repair may swap them.
+# The top netlist with one isolation clamp always open must fail, in the power run and in the
+# supply-fault run's pulse cases, which the good netlists pass. The clamp's enable is the
+# input whose net has the most pins, since repair may swap them.
 sim-power-netlist-test: SIM_TIME_LIMIT = $(SIM_POWER_LIMIT)
 sim-power-netlist-test: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist-test)
@@ -227,6 +247,8 @@ sim-power-netlist-test: $(SIM_GATE_CELLS)
 	@python3 tests/sim/netlist_fault.py --instance '$(SIM_POWER_BAD_CLAMP)' \
 	  --pin A,B --value "1'b1" $(NETLIST_TOP) $(SIM_POWER_BAD)
 	$(call sim_bench_fails,power_netlist_bad,power_netlist_tb,power-netlist,$(SIM_POWER_BAD) $(SIM_POWER_FILES))
+	$(call fault_netlist,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR))
+	$(call sim_bench_fails,power_fault_netlist_bad,power_fault_tb,power-fault,$(call fault_netlist_files,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR)),$(SIM_FAULT_PULSES))
 
 # The netlist runs, each with its bad input, one at a time because the power runs share their lane files
 sims-netlist: sim-scan-netlist sim-scan-netlist-test sim-power-netlist sim-power-netlist-test
