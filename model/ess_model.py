@@ -1,15 +1,12 @@
 #!/usr/bin/env python3
-"""Heaven-ESS reference model.
-
-Builds the count and subsequence tables, unranks and ranks shaping indexes,
-and gives the east beats that ess_top drives for a west stream in shaped and
-bypass mode. Run with --self-test to check the model against itself.
-"""
+"""Heaven-ESS reference model."""
 
 import argparse
 import random
 import sys
-from functools import lru_cache
+from bisect import bisect_right
+from collections import namedtuple
+from functools import lru_cache, partial
 from itertools import product
 
 AMPLITUDES = (1, 3, 5, 7)
@@ -38,6 +35,23 @@ SHAPED_LATENCY = 30
 BYPASS_LATENCY = 5
 GRID = 5
 HOLD_OFF = 15
+
+OFF, RAMP, SETTLE, CLOCK, RELEASE, ON, ISOLATE, RESET, STOP, DISCHARGE = range(10)
+STATE_NAMES = ("OFF", "RAMP", "SETTLE", "CLOCK", "RELEASE", "ON", "ISOLATE", "RESET", "STOP", "DISCHARGE")
+STATE_OUTPUTS = (  # pwr_vdds_en, isolation, lane reset, lane clock enable
+    (0, 1, 1, 0), (1, 1, 1, 0), (1, 1, 1, 0), (1, 1, 1, 1), (1, 1, 0, 1),
+    (1, 0, 0, 1), (1, 1, 0, 1), (1, 1, 1, 1), (1, 1, 1, 0), (0, 1, 1, 0))
+DWELL = {SETTLE: 64, CLOCK: 16, RELEASE: 8, ISOLATE: 4, RESET: 16, STOP: 4}
+DISCHARGE_MIN = 8
+RAMP_UNIT = 1 << 14
+DISCHARGE_UNIT = 1 << 16
+RAMP_LIMIT_RESET = 180
+DISCHARGE_LIMIT_RESET = 255
+SUPPLY_LOST = 1 << 2
+RAMP_TIMEOUT = 1 << 3
+DISCHARGE_TIMEOUT = 1 << 4
+CLAMP_OFFSET = 6
+FOREVER = float("inf")
 
 
 def energy(codes):
@@ -375,6 +389,210 @@ def beat_hex(beat):
     return "%0145x" % ((valid << (WORD_BITS + 1)) | (frame << WORD_BITS) | data)
 
 
+def loss_east(west, fall, count_words=None, subseq_words=None, late=False, clamp_offset=CLAMP_OFFSET):
+    """East beats of a shaped stream when pwr_vdds_good falls in cycle fall.
+
+    The stream starts in shaped mode with the grid unlocked. MODE.shaped reads
+    0 from fall + 3 (fall + 4 when late). Returns the east beats and DROPS.
+    """
+    complete, events = frame_grid(west)
+    cleared = fall + (4 if late else 3)
+    if any(abs(cycle - cleared) < 2 * BEATS for cycle, _ in events):
+        raise ValueError("framing event near the change at %d" % cleared)
+
+    # change at the next frame boundary, drain behind the last shaped frame
+    # A marker sampled in the first cycle of MODE.shaped = 0 is taken as bypass.
+    change = cleared
+    for start in complete:
+        if start < cleared < start + BEATS:
+            change = start + BEATS
+    shaped = [start for start in complete if start < change]
+    first_pass = max([change] + [start + SHAPED_LATENCY for start in shaped[-1:]])
+    drops = sum(valid and frame for valid, frame, _ in west[change:first_pass])
+
+    east = shaped_east(west[:change] + [(0, 0, 0)] * (len(west) - change), count_words, subseq_words)
+    bypass = bypass_east([(0, 0, 0)] * first_pass + west[first_pass:])
+
+    # clamp each lane's amplitude codes from its own cycle on
+    for cycle, (valid, frame, data) in enumerate(east):
+        if not valid:
+            east[cycle] = bypass[cycle]
+            continue
+        for lane in range(LANES):
+            if cycle >= fall + clamp_offset - lane:
+                data &= ~sum(3 << (3 * label) for label in range(48 * lane, 48 * lane + 48))
+        east[cycle] = (valid, frame, data)
+        if bypass[cycle][0]:
+            raise ValueError("bypass beat overlaps a shaped beat at %d" % cycle)
+    return east, min(drops, 0xFFFF)
+
+
+# power sequencer
+
+Power = namedtuple("Power", "state vdds_en isolation lane_reset clock_enable lanes_on ready on status "
+                            "ramp_limit discharge_limit")
+
+
+class Sequencer:
+    """Power sequencer registers, stepped one clk_core cycle at a time."""
+
+    def __init__(self, ramp_unit=RAMP_UNIT, discharge_unit=DISCHARGE_UNIT):
+        self.ramp_unit = ramp_unit
+        self.discharge_unit = discharge_unit
+        self.reset()
+
+    def reset(self):
+        self.state = DISCHARGE
+        self.age = 0
+        self.on = 0
+        self.ramp_limit = RAMP_LIMIT_RESET
+        self.discharge_limit = DISCHARGE_LIMIT_RESET
+        self.status = 0
+
+    def record(self, good):
+        lanes_on = int(self.state == ON)
+        return Power(self.state, *STATE_OUTPUTS[self.state], lanes_on, int(lanes_on and good), self.on,
+                     self.status, self.ramp_limit, self.discharge_limit)
+
+    def blocked(self):
+        return self.status & (SUPPLY_LOST | RAMP_TIMEOUT)
+
+    def time_left(self):
+        """Cycles before the last one of this visit to RAMP or DISCHARGE, None without a time-out."""
+        if self.state == RAMP:
+            end = self.ramp_limit * self.ramp_unit
+        elif self.state == DISCHARGE:
+            end = self.discharge_limit * self.discharge_unit
+        else:
+            return None
+        return end - 1 - self.age if end > self.age else None
+
+    def quiet(self, good):
+        """Cycles from now in which, without writes, only the age moves."""
+        state = self.state
+        if SETTLE <= state <= STOP and not good:
+            return 0
+        if state == OFF:
+            return 0 if self.on and not self.blocked() else FOREVER
+        if state == ON:
+            return FOREVER if self.on else 0
+        if state in DWELL:
+            return DWELL[state] - 1 - self.age
+        if state == RAMP and good:
+            return 0
+        waits = [self.time_left()]
+        if state == DISCHARGE and not good:
+            waits.append(max(0, DISCHARGE_MIN - 1 - self.age))
+        return min((wait for wait in waits if wait is not None), default=FOREVER)
+
+    def step(self, good, power=None, clear=0):
+        """Record of this cycle, then the registers after its closing edge."""
+        record = self.record(good)
+        state = self.state
+        after = state
+        event = 0
+        if SETTLE <= state <= STOP and not good:
+            after, event = DISCHARGE, SUPPLY_LOST
+        elif state == OFF:
+            if self.on and not self.blocked():
+                after = RAMP
+        elif state == RAMP:
+            if good:
+                after = SETTLE
+            elif self.time_left() == 0:
+                after, event = DISCHARGE, RAMP_TIMEOUT
+        elif state == ON:
+            if not self.on:
+                after = ISOLATE
+        elif state == DISCHARGE:
+            if not good and self.age >= DISCHARGE_MIN - 1:
+                after = OFF
+            elif self.time_left() == 0:
+                event = DISCHARGE_TIMEOUT
+        elif self.age == DWELL[state] - 1:
+            after = state + 1
+
+        # let an event win over a write in the same cycle
+        self.status &= ~clear
+        if power is not None:
+            self.on, self.ramp_limit, self.discharge_limit = power
+        self.status |= event
+        if event & (SUPPLY_LOST | RAMP_TIMEOUT):
+            self.on = 0
+        self.age = self.age + 1 if after == state else 0
+        self.state = after
+        return record
+
+
+class Trace:
+    """Per-cycle records, kept as the cycles in which they change."""
+
+    def __init__(self):
+        self.cycles = []
+        self.records = []
+
+    def add(self, cycle, record):
+        if not self.records or record != self.records[-1]:
+            self.cycles.append(cycle)
+            self.records.append(record)
+
+    def __getitem__(self, cycle):
+        return self.records[bisect_right(self.cycles, cycle) - 1]
+
+    def first(self, test, start=0):
+        """First cycle from start whose record passes test, None if none."""
+        index = bisect_right(self.cycles, start) - 1
+        for cycle, record in zip(self.cycles[index:], self.records[index:]):
+            if test(record):
+                return max(cycle, start)
+        return None
+
+    def changes(self, field):
+        """(cycle, value) of one field wherever it changes."""
+        found = []
+        for cycle, record in zip(self.cycles, self.records):
+            value = getattr(record, field)
+            if not found or value != found[-1][1]:
+                found.append((cycle, value))
+        return found
+
+
+def run_sequencer(length, events, sequencer=None):
+    """Sequencer records for cycles 0 to length - 1, starting as after a core reset.
+
+    events holds (cycle, name, value). "good" (the synchronized pwr_vdds_good)
+    and "reset" (the core reset) are levels from that cycle on, 0 until set.
+    "power" (on, ramp_limit, discharge_limit) and "status" (the bits written
+    1) are writes that take effect at the end of that cycle.
+    """
+    sequencer = sequencer or Sequencer()
+    inputs = {}
+    for cycle, name, value in events:
+        inputs.setdefault(cycle, {})[name] = value
+    marks = sorted(cycle for cycle in inputs if cycle < length) + [length]
+    good = reset = 0
+    trace = Trace()
+    cycle = 0
+    while cycle < length:
+        now = inputs.get(cycle, {})
+        good = now.get("good", good)
+        reset = now.get("reset", reset)
+        span = marks[bisect_right(marks, cycle)] - cycle
+        if reset:
+            sequencer.reset()
+            trace.add(cycle, sequencer.record(good))
+        elif "power" in now or "status" in now or not sequencer.quiet(good):
+            trace.add(cycle, sequencer.step(good, now.get("power"), now.get("status", 0)))
+            span = 1
+        else:
+            # skip the cycles in which only the age moves
+            span = min(span, sequencer.quiet(good))
+            trace.add(cycle, sequencer.record(good))
+            sequencer.age += span
+        cycle += span
+    return trace
+
+
 # self-test
 
 def log(text):
@@ -412,7 +630,156 @@ def check_tables(count_words, subseq_words, indexes):
     return faults
 
 
-def self_test():
+def power_up_events(limits=(180, 255)):
+    # reset, on = 1 at 20, pwr_vdds_good seen at 100: RAMP 22, SETTLE 101, ON 189
+    return [(0, "reset", 1), (4, "reset", 0), (20, "power", (1,) + limits), (100, "good", 1)]
+
+
+def sequencer_checks(make=Sequencer):
+    """Sequencer runs against cycle counts taken from the interface; returns (name, good, detail)."""
+    results = []
+
+    def check(name, good, detail=""):
+        results.append((name, bool(good), detail))
+
+    # walk up and down once
+    events = power_up_events() + [(300, "power", (0, 180, 255)), (400, "good", 0)]
+    trace = run_sequencer(500, events, make())
+    states = trace.changes("state")
+    want = [(0, 9), (12, 0), (22, 1), (101, 2), (165, 3), (181, 4), (189, 5), (302, 6), (306, 7), (322, 8),
+            (326, 9), (401, 0)]
+    check("power-up and power-down states", states == want, str(states))
+    outputs = {field: trace.changes(field) for field in ("vdds_en", "clock_enable", "lane_reset", "isolation", "lanes_on")}
+    want = {"vdds_en": [(0, 0), (22, 1), (326, 0)], "clock_enable": [(0, 0), (165, 1), (322, 0)],
+            "lane_reset": [(0, 1), (181, 0), (306, 1)], "isolation": [(0, 1), (189, 0), (302, 1)],
+            "lanes_on": [(0, 0), (189, 1), (302, 0)]}
+    check("power-up and power-down outputs", outputs == want, str(outputs))
+
+    # time out RAMP at the reset value, then stay OFF until ramp_timeout is cleared
+    timeout = 22 + 180 * 16384
+    events = [(0, "reset", 1), (4, "reset", 0), (20, "power", (1, 180, 255)),
+              (timeout + 20, "power", (1, 180, 255)), (timeout + 100, "status", RAMP_TIMEOUT)]
+    trace = run_sequencer(timeout + 200, events, make())
+    check("reset values 180 and 255", trace[4][9:] == (180, 255), str(trace[4][9:]))
+    at = trace.first(lambda record: record.state == DISCHARGE, 22)
+    check("RAMP time-out 180 x 2^14 cycles after entry",
+          at == timeout and trace[at].status == RAMP_TIMEOUT and not trace[at].on and not trace[at].vdds_en,
+          "DISCHARGE at %s, expected %d" % (at, timeout))
+    states = trace.changes("state")[-3:]
+    check("ramp_timeout keeps OFF", states == [(timeout, 9), (timeout + 8, 0), (timeout + 102, 1)]
+          and trace[timeout + 21].on, "states %s" % states)
+
+    # time out RAMP at 3 units, and never at limit 0
+    trace = run_sequencer(22 + 400 * 16384, [(0, "reset", 1), (4, "reset", 0), (20, "power", (1, 3, 0))], make())
+    at = trace.first(lambda record: record.state == DISCHARGE, 22)
+    check("RAMP time-out 3 x 2^14 cycles after entry", at == 22 + 3 * 16384, "at %s" % at)
+    trace = run_sequencer(22 + 400 * 16384, [(0, "reset", 1), (4, "reset", 0), (20, "power", (1, 0, 0))], make())
+    check("no RAMP time-out at limit 0", trace.first(lambda record: record.state != RAMP, 22) is None)
+
+    # time out DISCHARGE at 3 units, written during the visit
+    events = [(0, "reset", 1), (0, "good", 1), (4, "reset", 0), (10, "power", (0, 180, 3))]
+    trace = run_sequencer(4 + 400 * 65536, events, make())
+    at = trace.first(lambda record: record.status, 4)
+    check("DISCHARGE time-out 3 x 2^16 after entry",
+          at == 4 + 3 * 65536 and trace[at].status == DISCHARGE_TIMEOUT and trace[at].state == DISCHARGE,
+          "at %s" % at)
+
+    # write a limit at or below the elapsed units
+    events = [(0, "reset", 1), (0, "good", 1), (4, "reset", 0), (4 + 2 * 65536, "power", (0, 180, 2))]
+    trace = run_sequencer(4 + 400 * 65536, events, make())
+    check("no time-out at a limit already elapsed",
+          trace.first(lambda record: record.status, 4) is None)
+
+    # lose the supply in every state from SETTLE to STOP
+    entries = {SETTLE: 101, CLOCK: 165, RELEASE: 181, ON: 189, ISOLATE: 302, RESET: 306, STOP: 322}
+    for state, entry in entries.items():
+        loss = entry + 2
+        events = power_up_events() + [(loss, "good", 0), (loss + 20, "power", (1, 180, 255)),
+                                      (loss + 40, "status", SUPPLY_LOST), (loss + 50, "good", 1)]
+        if state >= ISOLATE:
+            events.append((300, "power", (0, 180, 255)))
+        if state == ON:
+            events.append((loss, "power", (1, 180, 255)))
+        trace = run_sequencer(loss + 200, events, make())
+        after = Power(DISCHARGE, 0, 1, 1, 0, 0, 0, 0, SUPPLY_LOST, 180, 255)
+        good = (trace[loss].state == state and trace[loss + 1] == after and trace[loss + 8].state == DISCHARGE
+                and trace[loss + 9].state == OFF and trace[loss + 41].state == OFF and trace[loss + 41].on
+                and trace[loss + 42].state == RAMP and trace[loss + 51].state == SETTLE)
+        check("supply loss in %s (state %d)" % (STATE_NAMES[state], state), good,
+              "states %s" % trace.changes("state")[-7:])
+        if state == ON:
+            check("loss wins over a POWER write of on = 1", trace[loss + 1].on == 0)
+            check("lanes not ready a cycle before lanes_on",
+                  trace[loss - 1][5:7] == (1, 1) and trace[loss][5:7] == (1, 0) and trace[loss + 1][5:7] == (0, 0))
+
+    # take low pulses in OFF and DISCHARGE as no fault
+    events = [(0, "reset", 1), (0, "good", 1), (4, "reset", 0), (30, "good", 0), (31, "good", 1), (40, "good", 0),
+              (41, "good", 1)]
+    trace = run_sequencer(100, events, make())
+    check("low pulses in DISCHARGE and OFF are no fault",
+          trace.changes("state") == [(0, 9), (31, 0)] and not any(record.status for record in trace.records))
+
+    # reset with the lanes on, discharge slowly, power up again
+    timeout = 253 + 255 * 65536
+    fall = timeout + 1000
+    events = power_up_events() + [(250, "reset", 1), (253, "reset", 0), (fall, "good", 0),
+                                  (fall + 10, "power", (1, 180, 255)), (fall + 20, "good", 1)]
+    trace = run_sequencer(fall + 200, events, make())
+    check("core reset with the lanes on",
+          trace[249].lanes_on and trace[250] == Power(DISCHARGE, 0, 1, 1, 0, 0, 0, 0, 0, 180, 255))
+    check("DISCHARGE time-out 255 x 2^16 after reset",
+          trace.first(lambda record: record.status, 250) == timeout and trace[fall].state == DISCHARGE,
+          "at %s" % trace.first(lambda record: record.status, 250))
+    check("power-up with discharge_timeout set",
+          trace.changes("state")[-6:] == [(fall + 1, 0), (fall + 12, 1), (fall + 21, 2), (fall + 85, 3),
+                                          (fall + 101, 4), (fall + 109, 5)] and trace[fall + 109].lanes_on and trace[fall + 109].status == DISCHARGE_TIMEOUT,
+          str(trace.changes("state")[-6:]))
+
+    # lose a fault seen in the same cycle as a core reset
+    events = power_up_events() + [(250, "reset", 1), (250, "good", 0), (253, "reset", 0)]
+    trace = run_sequencer(400, events, make())
+    check("fault in a reset cycle leaves no cause bit",
+          trace.changes("state")[-2:] == [(250, 9), (261, 0)] and not any(record.status for record in trace.records))
+    return results
+
+
+def loss_checks(west, reference, predict):
+    """A loss with the pin falling in cycle 60 of back-to-back frames; returns (name, good, detail)."""
+    fall = 60
+    east, drops = predict(west, fall)
+    valids = [cycle for cycle, beat in enumerate(east) if beat[0]]
+    frames = [cycle for cycle, beat in enumerate(east) if beat[1]]
+    results = [("loss east valid and frame bits",
+                valids == list(range(30, 105)) and frames == list(range(30, 105, 5)), "valid %s" % valids[-12:]),
+               ("loss DROPS 5 (markers 65 to 85)", drops == 5, "DROPS %d" % drops)]
+
+    # compare each label with the beat that leaves without the loss
+    signs = sum(4 << (3 * label) for label in range(LABELS))
+    wrong = []
+    for cycle in range(30, 95):
+        data = east[cycle][2]
+        if (data ^ reference[cycle][2]) & signs:
+            wrong.append("signs at %d" % cycle)
+        for lane in range(LANES):
+            amplitudes = sum(3 << (3 * label) for label in range(48 * lane, 48 * lane + 48))
+            want = 0 if cycle >= fall + 6 - lane else reference[cycle][2] & amplitudes
+            if data & amplitudes != want:
+                wrong.append("lane %d at %d" % (lane, cycle))
+    results.append(("loss labels, lane k code 0 from p + 6 - k", not wrong, ", ".join(wrong[:6])))
+    bypass = all(east[cycle] == (1,) + tuple(west[cycle - 5][1:]) for cycle in range(95, 105))
+    results.append(("loss bypass beats from west 90", bypass, ""))
+    late, _ = predict(west, fall, late=True)
+    results.append(("loss seen a cycle late leaves the same beats", late == east, ""))
+    return results
+
+
+BREAKS = {
+    "ramp-unit": {"make_sequencer": partial(Sequencer, ramp_unit=1 << 13)},
+    "lane-offset": {"predict_loss": partial(loss_east, clamp_offset=5)},
+}
+
+
+def self_test(make_sequencer=Sequencer, predict_loss=loss_east):
     failed = []
 
     def check(name, good, detail=""):
@@ -512,6 +879,34 @@ def self_test():
         for beat in range(BEATS) for lane in range(LANES) for engine in range(4, ENGINES) for position in range(POSITIONS))
     check("engines beyond ENGINES give amplitude code 0", unused)
 
+    # run the sequencer
+    for name, good, detail in sequencer_checks(make_sequencer):
+        check(name, good, "" if good else detail)
+
+    # lose the supply under back-to-back frames
+    west = []
+    for _ in range(20):
+        indexes = [generator.getrandbits(INDEX_BITS) for _ in range(LANES * ENGINES)]
+        for beat in range(BEATS):
+            data = generator.getrandbits(LABELS)
+            if beat < LANES:
+                for engine in range(ENGINES):
+                    data |= indexes[ENGINES * beat + engine] << (LABELS + INDEX_BITS * engine)
+            west.append((1, int(beat == 0), data))
+    west += [(0, 0, 0)] * 40
+    reference = shaped_east(west, count_words, subseq_words)
+    for name, good, detail in loss_checks(west, reference, predict_loss):
+        check(name, good, "" if good else detail)
+
+    # catch a wrong RAMP unit and a wrong clamp offset
+    for name, results in (
+            ("RAMP unit 2^13", sequencer_checks(BREAKS["ramp-unit"]["make_sequencer"])),
+            ("clamp offset 5", loss_checks(west, reference, BREAKS["lane-offset"]["predict_loss"]))):
+        caught = [result[0] for result in results if not result[1]]
+        for caught_name in caught:
+            log("  %s: %s fails" % (name, caught_name))
+        check("%s caught" % name, caught, "%d of %d checks fail" % (len(caught), len(results)))
+
     log("MODEL %s" % ("FAIL" if failed else "PASS"))
     return not failed
 
@@ -520,6 +915,8 @@ def main():
     parser = argparse.ArgumentParser(description="Heaven-ESS reference model")
     parser.add_argument("--self-test", action="store_true", help="check the model and exit")
     parser.add_argument("--unrank", type=lambda text: int(text, 0), help="print the block of one index")
+    parser.add_argument("--break", dest="broken", choices=sorted(BREAKS),
+                        help="run the self-test on a model with this fault, which it must catch")
     arguments = parser.parse_args()
     if arguments.unrank is not None:
         for segment, value in enumerate(unrank_arith(arguments.unrank)):
@@ -529,7 +926,7 @@ def main():
         return 0
     if arguments.self_test:
         try:
-            return 0 if self_test() else 1
+            return 0 if self_test(**BREAKS.get(arguments.broken, {})) else 1
         except Exception as error:
             log("self-test crashed: %r" % error)
             log("MODEL FAIL")
