@@ -32,14 +32,21 @@ scheme = "synchroniser"
 from = ["pwr_vdds_good"]
 to = ["u_control.u_power_seq.u_vdds_good_sync.meta"]
 modes = ["shaped", "bypass"]
-reason = "The power sequencer samples pwr_vdds_good through u_vdds_good_sync, two flops on clk_core, and acts only on the synchronized flag"
+reason = "The power sequencer samples pwr_vdds_good through u_vdds_good_sync, two flops on clk_core, and acts only on the synchronized flag. The first stage takes the pin ANDed with the inverted fall hold (u_power_seq.loss_hold), which holds a fall of the pin until the sequencer isolates"
 
 [[crossing]]
 scheme = "other"
 from = ["pwr_vdds_good"]
 to = ["u_datapath.u_realign0.stage_q", "u_datapath.u_realign1.stage_q", "u_datapath.u_realign2.stage_q", "u_datapath.u_realign3.stage_q", "u_control.u_reg_core.*", "u_control.u_bist_arbiter.*"]
 modes = ["shaped", "bypass"]
-reason = "Test-mode select only. The sequencer drives isolate from !pwr_vdds_good only while test_mode is 1, and synthesis builds that select as an OA222 whose consensus term case analysis does not cut. With test_mode at 0 the clamps, and the lane outputs behind them, follow isolate_reg alone"
+reason = "Isolation on the pin. A fall of pwr_vdds_good closes the lane clamps at once, ahead of the synchronizer, because the lanes' outputs become unreliable as VDD_S leaves its range. The registers behind the clamps then take 0, a constant, for as long as the clamps stay closed, and the fall hold keeps them closed until the sequencer isolates. The board lowers the pin at least 5 ns before VDD_S leaves its range. The pin's rise never opens the clamps, which only the sequencer's isolate_reg opens, on a clk_core edge"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_vdds_good"]
+to = ["u_control.u_power_seq.loss_hold"]
+modes = ["shaped", "bypass"]
+reason = "Fall hold. A low pwr_vdds_good sets u_power_seq.loss_hold asynchronously, so that a pulse too short for the synchronizer still keeps the clamps closed and reaches the synchronizer. The hold clears only on a clk_core edge at which isolate_reg is 1, and its D input then equals 0 whatever the pin does, so a release of the set near the edge leaves no state but 0 or a held 1, both of which keep isolation on. Its output reaches the synchronizer's first stage and the clamps only"
 
 [[crossing]]
 scheme = "static"
@@ -72,7 +79,7 @@ reason = "Read data and error are written with or before core_ack and held until
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_reg_cfg.addr", "u_control.u_reg_cfg.wdata"]
-to = ["u_control.u_reg_core.core_rdata", "u_control.u_reg_core.core_err", "u_control.u_reg_core.core_ack", "u_control.u_reg_core.state", "u_control.u_reg_core.pending", "u_control.u_reg_core.table_err", "u_control.u_reg_core.table_read", "u_control.u_reg_core.commit_after", "u_control.u_reg_core.step_after", "u_control.u_reg_core.tbl_req", "u_control.u_reg_core.tbl_slice", "u_control.u_reg_core.tbl_wdata", "u_control.u_reg_core.mode_shaped", "u_control.u_reg_core.power_on", "u_control.u_reg_core.tbl_open", "u_control.u_reg_core.status", "u_control.u_reg_core.window_addr", "u_control.u_reg_core.bound_err", "u_control.u_reg_core.parity_err", "u_control.u_bist_arbiter.*"]
+to = ["u_control.u_reg_core.core_rdata", "u_control.u_reg_core.core_err", "u_control.u_reg_core.core_ack", "u_control.u_reg_core.state", "u_control.u_reg_core.pending", "u_control.u_reg_core.table_err", "u_control.u_reg_core.table_read", "u_control.u_reg_core.commit_after", "u_control.u_reg_core.step_after", "u_control.u_reg_core.tbl_req", "u_control.u_reg_core.tbl_slice", "u_control.u_reg_core.tbl_wdata", "u_control.u_reg_core.mode_shaped", "u_control.u_reg_core.power_on", "u_control.u_reg_core.tbl_open", "u_control.u_reg_core.status", "u_control.u_reg_core.ramp_limit", "u_control.u_reg_core.discharge_limit", "u_control.u_reg_core.window_addr", "u_control.u_reg_core.bound_err", "u_control.u_reg_core.parity_err", "u_control.u_bist_arbiter.*"]
 modes = ["shaped", "bypass"]
 reason = "u_reg_cfg loads addr and wdata with the request and changes them only at the next accepted request, once the core's busy flag has fallen. The core reads them only in state EXEC, which follows the synchronized request (u_req_sync), through the register writes, table operations and BIST start that EXEC enables"
 
@@ -101,10 +108,10 @@ reason = "The five MBIST status bits each cross to tck through their own two-flo
 # Scan outputs in the functional modes
 [[crossing]]
 scheme = "other"
-from = ["u_control.u_power_seq.isolate_reg", "u_lane1.scan_out", "u_lane3.scan_out"]
+from = ["u_control.u_power_seq.isolate_reg", "u_control.u_power_seq.loss_hold", "u_lane1.scan_out", "u_lane3.scan_out"]
 to = ["scan_out"]
 modes = ["shaped", "bypass"]
-reason = "scan_out carries chain data only while scan_en shifts on tck, and nothing samples it in the functional modes. The chain ends of lanes 1 and 3 reach it through their isolation clamps, which isolate_reg drives"
+reason = "scan_out carries chain data only while scan_en shifts on tck, and nothing samples it in the functional modes. The chain ends of lanes 1 and 3 reach it through their isolation clamps, which isolate_reg and the fall hold drive"
 
 # Address decode of the register port
 [[crossing]]
