@@ -196,23 +196,41 @@ Event                                  Timing
 =====================================  ==========================================
 ``pwr_vdds_en`` rises                  when the sequencer enters RAMP after a
                                        POWER write with on = 1
-``pwr_vdds_good`` rises                once VDD_S is in range; the block waits
-                                       for it without a time limit
+``pwr_vdds_good`` rises                once VDD_S is in range, within 1.5 ms of
+                                       ``pwr_vdds_en`` rising; the block gives up
+                                       after POWER.ramp_limit (2.0 ms after reset)
 Lanes out of isolation                 88 ``clk_core`` cycles (about 60 ns) after
                                        the synchronized ``pwr_vdds_good``
                                        (SETTLE 64, CLOCK 16, RELEASE 8)
 ``pwr_vdds_en`` falls                  24 ``clk_core`` cycles (about 16 ns) after
                                        the sequencer leaves ON on a POWER write
                                        with on = 0 (ISOLATE 4, RESET 16, STOP 4)
-``pwr_vdds_good`` falls                once VDD_S is out of range; the block
-                                       waits for it in DISCHARGE without a time
-                                       limit
+``pwr_vdds_good`` falls                once VDD_S is out of range, within 10 ms of
+                                       ``pwr_vdds_en`` falling; the block waits
+                                       for it in DISCHARGE however long it takes,
+                                       and reports a wait beyond
+                                       POWER.discharge_limit (11.3 ms after reset)
+``pwr_vdds_good`` falls unasked        at least 5 ns before VDD_S leaves its range
 =====================================  ==========================================
 
-The sequencer reads ``pwr_vdds_good`` only in RAMP and DISCHARGE, so the block
-does not see a loss of VDD_S while the lanes are on. A core reset (``rst_n``)
-puts the sequencer in DISCHARGE with ``pwr_vdds_en`` at 0, so the regulator
-removes VDD_S on every core reset. The regulator must keep VDD_S off while
+The board's regulator must meet three requirements. It raises
+``pwr_vdds_good`` within 1.5 ms of ``pwr_vdds_en``. With ``pwr_vdds_en`` low
+and the lanes in reset and unclocked, VDD_S must leave its range within
+10 ms; the lanes then draw only leakage, so a regulator without an output
+discharge may need a bleed resistor on a large VDD_S capacitance. On a fault
+of its own it lowers ``pwr_vdds_good`` at least 5 ns before VDD_S leaves its
+range, because the block closes the lane clamps on that edge, before the lane
+outputs become unreliable.
+
+A fall of ``pwr_vdds_good`` while the lanes are powered (states 2 to 8) is a
+supply loss. The clamps close at once, the sequencer isolates, resets and
+stops the lanes, drops ``pwr_vdds_en`` and waits in DISCHARGE, and it sets
+STATUS.supply_lost and clears POWER.on. A RAMP time-out drops
+``pwr_vdds_en`` the same way and sets STATUS.ramp_timeout. While either bit
+is set the block stays in OFF and never requests VDD_S by itself. A
+DISCHARGE time-out only sets STATUS.discharge_timeout. A core reset
+(``rst_n``) puts the sequencer in DISCHARGE with ``pwr_vdds_en`` at 0, so the
+regulator removes VDD_S on every core reset. The regulator must keep VDD_S off while
 VDD is down, since ``pwr_vdds_en`` is not driven then. In test mode
 ``pwr_vdds_en`` is held at 1 and isolation follows ``pwr_vdds_good``
 directly, so ``test_mode`` must be 0 while VDD comes up, or VDD_S is requested
@@ -240,6 +258,25 @@ through the register port on ``cfg_clk``. To power up:
 To power down, write MODE.shaped = 0, wait until MODE.active and
 MODE.draining read 0, and write POWER.on = 0. The tables are lost with VDD_S,
 so every power-up needs the table load again.
+
+A POWER write sets the time-out fields with POWER.on, so write them back with
+every write (their reset values are 180 for RAMP and 255 for DISCHARGE).
+
+After a supply fault (STATUS.supply_lost or STATUS.ramp_timeout), the lanes'
+tables are lost and shaped frames that were in flight left with wrong
+amplitudes (Heaven-ESS interface, section Supply faults). To recover:
+
+#. Wait until POWER reads state 0 (OFF).
+#. Write STATUS with bits [4:0] set, BOUND_ERR and PARITY_ERR with all ones,
+   and DROPS, to clear them.
+#. Power up as above: POWER.on = 1, BIST if you want it, the table load,
+   then MODE.shaped = 1.
+
+Until both cause bits are cleared the block ignores POWER.on, so firmware
+that retries a power-up must clear them first. STATUS.discharge_timeout
+means that VDD_S took longer than POWER.discharge_limit to fall. It blocks
+nothing, but a regulator that never lowers ``pwr_vdds_good`` keeps the block
+in DISCHARGE, where only a core reset or the pin's fall moves it.
 
 Power per mode
 ~~~~~~~~~~~~~~
@@ -587,5 +624,3 @@ Open
   layout every north and south pin is on M5.
 * ``scan_en`` has no timing budget, and the block gives no figure for the
   time it takes to settle.
-* The regulator handshake has no time-out in RAMP and DISCHARGE, and a loss
-  of VDD_S while the lanes are on is not detected.
