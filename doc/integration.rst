@@ -276,7 +276,7 @@ Until both cause bits are cleared the block ignores POWER.on, so firmware
 that retries a power-up must clear them first. STATUS.discharge_timeout
 means that VDD_S took longer than POWER.discharge_limit to fall. It blocks
 nothing, but a regulator that never lowers ``pwr_vdds_good`` keeps the block
-in DISCHARGE, where only a core reset or the pin's fall moves it.
+in DISCHARGE until the pin falls, and a core reset does not change that.
 
 Power per mode
 ~~~~~~~~~~~~~~
