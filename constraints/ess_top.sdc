@@ -169,8 +169,9 @@ if {$test_clocks} {
 
 # Asynchronous inputs
 # The resets are asserted at any time and released through synchronizers, and
-# pwr_vdds_good enters through a synchronizer, so each input is bounded from
-# its port rather than timed against a clock. The bound is one clk_core period
+# pwr_vdds_good enters through a synchronizer and closes the lane clamps
+# directly, so each input is bounded from its port rather than timed against
+# a clock. The bound is one clk_core period
 # in the functional modes. In the test modes the reset pins reach every
 # register directly, so they get half a tck period.
 set async_bound [expr {$test_clocks ? $tck_period / 2 : $core_period}]
