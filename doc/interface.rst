@@ -387,7 +387,8 @@ State  Name         Outputs and exit
 7      RESET        lane reset on, clocks running, 16 cycles.
 8      STOP         lane clocks off, 4 cycles.
 9      DISCHARGE    ``pwr_vdds_en`` 0. Leaves for 0 when the synchronized
-                    ``pwr_vdds_good`` is 0, at least 8 cycles after entry.
+                    ``pwr_vdds_good`` is 0, and at least 8 cycles after entry
+                    from another state (at once after a core reset).
 =====  ===========  ====================================================================
 
 In states 2 to 8 the synchronized ``pwr_vdds_good`` must stay 1. In the
@@ -457,9 +458,11 @@ are not ready:
   start.
 
 The east port keeps its frame timing. ``east_valid`` and ``east_frame`` follow
-the rules of a change from shaped to bypass mode (section Mode changes), with
-MODE.shaped cleared in cycle p+3 (p+4), and bypass frames dropped in the
-drain window add to DROPS as in any such change. Shaped frames already
+the rules of a change from shaped to bypass mode (section Mode changes).
+MODE.shaped reads 0 from cycle p+3 (p+4), and the distributor, which samples
+the request one cycle later, takes a frame whose beat 0 it samples in cycle
+p+4 (p+5) or later in bypass mode. Bypass frames dropped in the drain window
+add to DROPS as in any such change. Shaped frames already
 accepted leave in full, with their signs exact, but every label of lane k in
 an east beat from cycle p+6-k on carries amplitude code 0, because the clamps
 hold that lane's outputs at 0. ``east_data`` is known in every cycle.
