@@ -444,6 +444,7 @@ class Sequencer:
     def reset(self):
         self.state = DISCHARGE
         self.age = 0
+        self.from_reset = True
         self.on = 0
         self.ramp_limit = RAMP_LIMIT_RESET
         self.discharge_limit = DISCHARGE_LIMIT_RESET
@@ -482,7 +483,7 @@ class Sequencer:
             return 0
         waits = [self.time_left()]
         if state == DISCHARGE and not good:
-            waits.append(max(0, DISCHARGE_MIN - 1 - self.age))
+            waits.append(0 if self.from_reset else max(0, DISCHARGE_MIN - 1 - self.age))
         return min((wait for wait in waits if wait is not None), default=FOREVER)
 
     def step(self, good, power=None, clear=0):
@@ -505,7 +506,7 @@ class Sequencer:
             if not self.on:
                 after = ISOLATE
         elif state == DISCHARGE:
-            if not good and self.age >= DISCHARGE_MIN - 1:
+            if not good and (self.from_reset or self.age >= DISCHARGE_MIN - 1):
                 after = OFF
             elif self.time_left() == 0:
                 event = DISCHARGE_TIMEOUT
@@ -520,6 +521,7 @@ class Sequencer:
         if event & (SUPPLY_LOST | RAMP_TIMEOUT):
             self.on = 0
         self.age = self.age + 1 if after == state else 0
+        self.from_reset = self.from_reset and after == state
         self.state = after
         return record
 
@@ -646,7 +648,7 @@ def sequencer_checks(make=Sequencer):
     events = power_up_events() + [(300, "power", (0, 180, 255)), (400, "good", 0)]
     trace = run_sequencer(500, events, make())
     states = trace.changes("state")
-    want = [(0, 9), (12, 0), (22, 1), (101, 2), (165, 3), (181, 4), (189, 5), (302, 6), (306, 7), (322, 8),
+    want = [(0, 9), (5, 0), (22, 1), (101, 2), (165, 3), (181, 4), (189, 5), (302, 6), (306, 7), (322, 8),
             (326, 9), (401, 0)]
     check("power-up and power-down states", states == want, str(states))
     outputs = {field: trace.changes(field) for field in ("vdds_en", "clock_enable", "lane_reset", "isolation", "lanes_on")}
@@ -739,7 +741,7 @@ def sequencer_checks(make=Sequencer):
     events = power_up_events() + [(250, "reset", 1), (250, "good", 0), (253, "reset", 0)]
     trace = run_sequencer(400, events, make())
     check("fault in a reset cycle leaves no cause bit",
-          trace.changes("state")[-2:] == [(250, 9), (261, 0)] and not any(record.status for record in trace.records))
+          trace.changes("state")[-2:] == [(250, 9), (254, 0)] and not any(record.status for record in trace.records))
     return results
 
 
