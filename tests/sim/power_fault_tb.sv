@@ -98,6 +98,7 @@ module power_fault_tb;
   localparam realtime FALL_TIME  = 150ns;
   localparam realtime LEAD_MIN   = 5ns;
   localparam realtime LEAD       = 20ns;
+  localparam int      LOSS_BEAT  = 1000;
 
   // Write the smallest nonzero limits, one unit each (RAMP 11.1 us, DISCHARGE 44.4 us), so that
   // each time-out case ends within a short run. The regulator model ramps in 120 ns and
@@ -472,30 +473,30 @@ module power_fault_tb;
     if (checking && !$isunknown(probe.state))
       resets[probe.state]++;
 
-  // DISCHARGE leaves for OFF when the flag is seen low, once it has lasted 8 cycles. A visit
-  // starts on entry, or when a core reset has passed its synchronizer.
-  int  visit_start = 0;
+  // DISCHARGE leaves for OFF when the flag is seen low, once it has lasted 8 cycles after an
+  // entry from another state, or at once after a core reset has passed its synchronizer
+  int  exit_due = 0;
   int  late_cycles = 0;
   int  late_visits = 0;
   int  late_worst = 0;
   int  lag = 0;
 
   always @(posedge rst_n)
-    visit_start = half + 3;
+    exit_due = half + 2;
 
   always @(middle)
     if (checking) begin
-      if (state_now == DISCHARGE && state_before != DISCHARGE && entered > visit_start)
-        visit_start = entered;
+      if (state_now == DISCHARGE && state_before != DISCHARGE && !reset_since_middle)
+        exit_due = entered + 7;
       if (state_before == DISCHARGE && state_now == DISCHARGE && flag_before === 1'b0 && rst_n === 1'b1 &&
-          half - 1 - visit_start >= 7) begin
+          half - 1 >= exit_due) begin
         lag++;
         late_cycles++;
         if (lag == 1) begin
           late_visits++;
           if (late_visits <= 3)
-            note($sformatf("DISCHARGE stays with the flag seen low in cycle %0d, visit from cycle %0d",
-                           half - 1, visit_start));
+            note($sformatf("DISCHARGE stays with the flag seen low in cycle %0d, exit due from cycle %0d",
+                           half - 1, exit_due));
         end
         if (lag > late_worst)
           late_worst = lag;
@@ -852,6 +853,30 @@ module power_fault_tb;
     return count;
   endfunction
 
+  // The reference model's east beats of a run with a loss, which the rules above must give too
+  logic [579:0] east_loss [MAX_BEATS];
+
+  task automatic read_loss_case(input string name, input int length);
+    string file;
+    int    differ;
+
+    file = {case_dir, "/", name, "_east.hex"};
+    for (int beat = 0; beat < MAX_BEATS; beat++)
+      east_loss[beat] = 'x;
+    $readmemh(file, east_loss);
+    if ($isunknown(east_loss[length - 1]) || !$isunknown(east_loss[length]))
+      fail($sformatf("cannot read %0d beats from %s", length, file));
+    differ = 0;
+    for (int beat = 0; beat < length; beat++)
+      if (east_loss[beat][577:0] !== east_expected(beat, length, LOSS_BEAT)) begin
+        differ++;
+        if (differ <= 4)
+          fail($sformatf("%s beat %0d differs from the interface's rules for a fall in beat %0d", file, beat,
+                         LOSS_BEAT));
+      end
+    note($sformatf("%s: %0d beats, %0d differ from the interface's rules", file, length, differ));
+  endtask
+
   task automatic compare_traffic(input string name, input int cut, input int length, input int loss);
     int mismatches;
     int valid_beats;
@@ -863,9 +888,10 @@ module power_fault_tb;
     for (int beat = 0; beat < length; beat++) begin
       logic [577:0] want;
 
-      want = east_expected(beat, cut, loss);
+      want = loss >= 0 ? east_loss[beat][577:0] : east_want[beat][577:0];
       valid_beats += east_seen[beat][577] === 1'b1;
-      if (loss >= 0 && want[577] && want !== east_want[beat][577:0])
+      if (loss >= 0 && want[577] && want[576:0] !== east_want[beat][576:0] &&
+          beat < (loss + 2) / FRAME_BEATS * FRAME_BEATS + SHAPED_LATENCY + FRAME_BEATS)
         zeroed++;
       if (east_seen[beat][577:0] !== want) begin
         mismatches++;
@@ -1367,6 +1393,7 @@ module power_fault_tb;
     int          fall;
     int          entry;
     int          asserted;
+    int          released;
     int          off;
 
     // rst_n while DISCHARGE waits for a slow fall after a pulse
@@ -1389,7 +1416,10 @@ module power_fault_tb;
       if (state_now != DISCHARGE || pwr_vdds_good !== 1'b1)
         fail($sformatf("state %0d with the pin %b before the fall", state_now, pwr_vdds_good));
       wait (pwr_vdds_good === 1'b0);
+      fall = half;
       wait_state(OFF, 100, "after the slow fall", entry);
+      if (entry > fall + 4)
+        fail($sformatf("pin fell in cycle %0d, OFF only from cycle %0d", fall, entry));
       reg_expect(STATUS_ADDR, 32'h0, '1, "STATUS after rst_n");
       reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after rst_n");
       fall_time = FALL_TIME;
@@ -1408,10 +1438,13 @@ module power_fault_tb;
         fail($sformatf("state %0d, STATUS %b at rst_n", state_now, probe.status));
       cycles(2);
       rst_n = 1'b1;
+      released = half;
       wait_state(OFF, 100, case_name, off);
-      if (off - asserted < 8)
-        fail($sformatf("DISCHARGE from the reset in cycle %0d to OFF in cycle %0d, less than 8 cycles", asserted, off));
-      note($sformatf("rst_n in cycle %0d, OFF from cycle %0d", asserted, off));
+
+      // The reset and the flag each pass a two-stage synchronizer
+      if (off > released + 5)
+        fail($sformatf("rst_n released in cycle %0d with the pin low, OFF only from cycle %0d", released, off));
+      note($sformatf("rst_n from cycle %0d to %0d, OFF from cycle %0d", asserted, released, off));
       reg_expect(STATUS_ADDR, 32'h0, '1, "STATUS after the reset");
       reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after the reset");
       reg_write(POWER_ADDR, power_value(1'b0, OFF));
@@ -1558,6 +1591,7 @@ module power_fault_tb;
   // A core reset with the lanes on, then a discharge slower than the time-out, written within
   // the reset's first unit, and a power-up that completes
   task automatic case_reset_slow_fall();
+    int fall;
     int asserted;
     int released;
     int timeout_cycle;
@@ -1588,7 +1622,10 @@ module power_fault_tb;
       if (state_now != DISCHARGE || pwr_vdds_good !== 1'b1)
         fail($sformatf("state %0d with the pin %b at the time-out", state_now, pwr_vdds_good));
       wait (pwr_vdds_good === 1'b0);
+      fall = half;
       wait_state(OFF, 100, "after the slow fall", entry);
+      if (entry > fall + 4)
+        fail($sformatf("pin fell in cycle %0d, OFF only from cycle %0d", fall, entry));
       reg_expect(STATUS_ADDR, 32'h10, '1, "STATUS after the slow fall");
       fall_time = FALL_TIME;
       power_up("power-up after the slow fall");
@@ -1681,14 +1718,14 @@ module power_fault_tb;
     int    fall;
     int    drops;
 
-    if (start_case("loss_traffic", "a loss in ON with shaped traffic, VDD_S out of range 5 ns after the pin")) begin
+    if (start_case("loss_traffic", "shaped_random with the pin falling in beat 1000 and VDD_S out of range 5 ns later")) begin
       power_up("power-up");
       load_tables("load");
       set_mode(1'b1);
       length = read_case("shaped_random");
-      cut = 100;
-      loss = 57;
-      length = cut + SHAPED_LATENCY + 2 * FRAME_BEATS;
+      cut = length;
+      loss = LOSS_BEAT;
+      read_loss_case("shaped_random_loss", length);
       fork
         run_traffic(cut, length);
         begin
@@ -1700,7 +1737,7 @@ module power_fault_tb;
           check_loss(fall, "loss with traffic");
         end
       join
-      compare_traffic("shaped_random with a loss", cut, length, loss);
+      compare_traffic("shaped_random_loss", cut, length, loss);
       check_lost(case_name, 5'b00100);
       drops = drops_expected(cut, loss);
       reg_expect(DROPS_ADDR, drops, 32'hFFFF, "DROPS");
