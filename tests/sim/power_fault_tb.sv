@@ -180,6 +180,7 @@ module power_fault_tb;
   int      state_before = DISCHARGE;
   int      entered = 0;
   bit      reset_since_middle = 1'b0;
+  bit      reset_seen = 1'b0;
   bit      fell_since_on = 1'b1;
 
   always @(posedge clk_core)
@@ -195,6 +196,8 @@ module power_fault_tb;
       entered = half;
     if (state_now == ON && state_before != ON)
       fell_since_on = 1'b0;
+    reset_seen = reset_since_middle;
+    reset_since_middle = 1'b0;
     ->middle;
   end
 
@@ -407,7 +410,7 @@ module power_fault_tb;
           if (reset_n !== (state_now inside {RELEASE, ON, ISOLATE}))
             fail($sformatf("lane %0d reset %b in state %0d", lane, !reset_n, state_now));
           clocked = lane_edges[lane] != edges_before[lane];
-          if (!reset_since_middle && state_before >= 0 && clocked != (state_before inside {[CLOCK:RESET]}))
+          if (!reset_seen && state_before >= 0 && clocked != (state_before inside {[CLOCK:RESET]}))
             fail($sformatf("lane %0d clock edge %0d at the end of a cycle in state %0d", lane, clocked,
                            state_before));
           edges_before[lane] = lane_edges[lane];
@@ -428,7 +431,6 @@ module power_fault_tb;
         fail("east_data or east_frame not 0 while east_valid is 0");
       if (rst_n === 1'b0 && east_valid !== 1'b0)
         fail("east_valid during a core reset");
-      reset_since_middle = 1'b0;
     end
 
   always @(negedge cfg_clk)
@@ -455,7 +457,7 @@ module power_fault_tb;
     if (checking && state_now >= 0) begin
       if (state_now != state_before || state_visits[state_now] == 0)
         state_visits[state_now]++;
-      if (state_before >= 0 && state_now != state_before && !reset_since_middle) begin
+      if (state_before >= 0 && state_now != state_before && !reset_seen) begin
         transitions[state_before][state_now]++;
         if (state_now == DISCHARGE && state_before inside {[SETTLE:STOP]} && flag_before === 1'b0)
           losses[state_before]++;
@@ -486,7 +488,7 @@ module power_fault_tb;
 
   always @(middle)
     if (checking) begin
-      if (state_now == DISCHARGE && state_before != DISCHARGE && !reset_since_middle)
+      if (state_now == DISCHARGE && state_before != DISCHARGE && !reset_seen)
         exit_due = entered + 7;
       if (state_before == DISCHARGE && state_now == DISCHARGE && flag_before === 1'b0 && rst_n === 1'b1 &&
           half - 1 >= exit_due) begin
