@@ -1,0 +1,142 @@
+Supply-fault simulations
+========================
+
+``make sim-power-fault`` runs the RTL through the supply faults of release
+1.2 in four states, and ``make sims`` includes it. The lane is wrapped by
+``tests/sim/power_lane.sv`` as in the netlist power run, so that a regulator
+model in the testbench can take VDD_S away. The model lowers
+``pwr_vdds_good`` first and takes VDD_S out of range after a lead of 20 ns
+(5 ns, the stated minimum, in the traffic case). From then on the lanes'
+outputs are X, their 64 macros lose every word and X is shifted through all
+32 lane chains. The regulator has faults of its own: a supply that never
+rises, one that never falls, and one that falls after 60 us, beyond the
+DISCHARGE time-out.
+
+The run writes the smallest nonzero limits into POWER, one unit each (RAMP
+11.1 us, DISCHARGE 44.4 us), so that each time-out case ends within a short
+run. Every ``clk_core`` cycle it checks ``pwr_vdds_en``, lanes_on,
+isolation, the lane resets and the lane clock edges against the sequencer's
+state, that the clamps hold every lane output at 0 while isolation is on and
+stay closed from any fall of the pin until the sequencer is in ON again, that
+every register with a reset in the sequencer, register core, BIST arbiter,
+distributor and east port is known, and that the east port is known and 0
+without ``east_valid``. The registers are read through hierarchical probes
+(``tests/sim/power_fault_probes.sv``).
+
+You run a subset with ``+only=NAME,NAME`` in the simulator's arguments. On
+the netlists, ``make sim-power-netlist`` runs all cases as a second run,
+with the probes written from the top netlist by
+``tests/sim/netlist_probes.py``::
+
+    make sim-power-netlist NETLIST_TOP=build/ess_top/synth.v NETLIST_LANE=build/ess_lane/final.v
+
+Results
+-------
+
+The RTL is that of commit 8227344, which main at 07e777f leaves unchanged.
+The netlists are the top synthesized from it (15,940 instances) and the
+released lane of release 1.1 (``final.v``), whose RTL release 1.2 leaves
+unchanged. The RTL run takes
+23 s of wall time for 202 us (298,413 cycles), and the netlist run 87 to 95 s.
+Both runs give the same result in every case.
+
+======================  ==================================================================  ======
+Case                    What happens                                                        Result
+======================  ==================================================================  ======
+ramp_timeout            VDD_S never rises: RAMP ends exactly 1 unit after entry, then a     PASS
+                        limit written in a visit's second unit waits for the next visit,
+                        one written above the units elapsed ends RAMP at 3 units, and a
+                        power-up asked for while blocked starts in the first cycle after
+                        STATUS is cleared and completes
+pulse_between           200 ps low pulse between two edges, in ON                           PASS
+pulse_across            300 ps low pulse across an edge, in ON                              PASS
+loss_settle             pin falls 20 cycles into SETTLE                                     PASS
+loss_clock              pin falls 5 cycles into CLOCK                                       PASS
+loss_release            pin falls 2 cycles into RELEASE                                     PASS
+loss_isolate            pin falls in the second cycle of ISOLATE                            PASS
+loss_reset              pin falls 5 cycles into RESET                                       PASS
+loss_stop               pin falls in the second cycle of STOP                               PASS
+loss_access             POWER read in flight across the fall                                PASS
+same_cycle_mode         MODE.shaped = 1 decided in the first cycle with the flag low        PASS
+same_cycle_open         TBL_CTRL.open = 1, the same                                         PASS
+same_cycle_data         TBL_DATA0 write, the same                                           PASS
+same_cycle_bist         lane BIST start, the same                                           PASS
+same_cycle_power        POWER.on = 1, the same: the loss wins                               PASS
+loss_table              pin falls when a slice 7 write reaches the lanes                    PASS
+bist_kept               lane BIST ended, then a loss                                        FAIL
+loss_bist               loss 300 cycles into a BIST of lanes and sign buffer                PASS
+rst_during_fault        ``rst_n`` in DISCHARGE after a pulse, 2 us discharge                FAIL
+rst_same_cycle          ``rst_n`` in the cycle the loss is first seen                       FAIL
+cfg_rst_during_fault    ``cfg_rst_n`` on an access in flight during a fault                 PASS
+cfg_rst_same_cycle      ``cfg_rst_n`` in the cycle the loss is first seen                   PASS
+trst_during_fault       ``trst_n`` during a fault that cut off a lane BIST of the TAP       PASS
+trst_same_cycle         ``trst_n`` in the cycle the loss is first seen                      PASS
+pulse_discharge         200 ps pulse in DISCHARGE with the pin left high                    FAIL
+pulse_off               200 ps pulse in OFF                                                 PASS
+pulse_ramp              150 ps pulse just after the pin rose in RAMP                        PASS
+discharge_timeout       VDD_S never falls: DISCHARGE times out after 1 unit and waits       PASS
+reset_slow_fall         ``rst_n`` with the lanes on, 60 us discharge, power-up              FAIL
+loss_traffic            ``shaped_random``, pin falling in beat 1000, 5 ns lead              PASS
+recovery                clear, power up, BIST, reload, ``shaped_extreme``                   PASS
+discharge_exit          every visit of DISCHARGE leaves when the flag is seen low           FAIL
+======================  ==================================================================  ======
+
+In the traffic case all 2,030 east beats match
+``tests/cases/shaped_random_loss_east.hex`` from the reference model, which
+the testbench also derives from the interface's rules. 32 beats carry clamped
+amplitudes and DROPS reads 5. The same-cycle cases find the request's first
+synchronizer stage rising and drop the pin in that cycle, and the log shows
+each access decided in the first cycle with the flag low::
+
+    power-fault: same_cycle_mode: access to 0x01 decided in cycle 73613, the first with the flag low; err 1
+
+The sequencer entered every state and took every transition of the
+interface's table, including the seven of release 1.2 into DISCHARGE (a loss
+in each of SETTLE to STOP, and the RAMP time-out), two RAMP and two DISCHARGE
+time-outs, and 331 cycles held in OFF by a cause bit. States 10 to 15 are
+unused codes.
+
+A deliberate fault, ``tests/faults/power_fall_hold.patch``, takes the fall
+hold out of the isolation enable. ``make check-sims-catch-faults`` runs the
+two pulse cases on it, which the RTL passes, and both fail::
+
+    power-fault: ERROR pulse_between: isolation 0 in state 5, pin fallen since ON 1
+
+``make sim-power-netlist-test`` also runs the pulse cases on the netlist with
+one clamp tied open, and they fail with ``lane outputs pass the closed
+clamps``.
+
+Listed misses
+-------------
+
+Three behaviours of the RTL differ from the Heaven-ESS interface. The run
+fails on them until the RTL changes.
+
+A lane run that ended before the fall does not keep its results (section
+Supply faults). BIST_LANEk reads the lane's done and fail bits through the
+clamps, which read 0 after the fall::
+
+    power-fault: ERROR bist_kept: BIST_LANE0 after the loss: 0x0c reads 0x00000000, expected 0x0000ffff (mask 0xffffffff)
+
+DISCHARGE does not leave when the flag is seen low (section Power). It leaves
+only in a cycle in which its dwell count is 0, and the count keeps counting
+down and wraps every 64 cycles. A low pulse in DISCHARGE is therefore missed
+unless it falls on that cycle, and the exit after a slow fall or a core reset
+lags by up to 63 cycles::
+
+    power-fault: ERROR pulse_discharge: state 9, STATUS 00000 after the pulse
+    power-fault: ERROR rst_same_cycle: rst_n released in cycle 88928 with the pin low, OFF only from cycle 88995
+    power-fault: ERROR rst_during_fault: pin fell in cycle 88476, OFF only from cycle 88512
+    power-fault: ERROR reset_slow_fall: pin fell in cycle 251026, OFF only from cycle 251057
+    power-fault: ERROR discharge_exit: DISCHARGE stayed after the flag was seen low in 10 visits, 357 cycles in all, up to 62 in one
+
+Not checked
+-----------
+
+- Timing and metastability. The runs are zero-delay, so a fall close to an
+  edge is always seen two cycles later, never three.
+- Test mode, where isolation follows the pin alone.
+- Time-out limits above 3 units and the saturation of the unit count.
+- A supply loss during a TAP start of the sign buffer, and BOUND_ERR and
+  PARITY_ERR events while VDD_S leaves its range, which the 5 ns lead rules
+  out.
