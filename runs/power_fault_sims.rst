@@ -36,9 +36,9 @@ Results
 The RTL is that of commit 8227344, which main at 07e777f leaves unchanged.
 The netlists are the top synthesized from it (15,940 instances) and the
 released lane of release 1.1 (``final.v``), whose RTL release 1.2 leaves
-unchanged. The RTL run takes
-23 s of wall time for 202 us (298,413 cycles), and the netlist run 87 to 95 s.
-Both runs give the same result in every case.
+unchanged. The RTL run takes 23 s of wall time for 202 us (298,413 cycles),
+and the netlist run 87 to 95 s. Both runs give the same result in every
+case.
 
 ======================  ==================================================================  ======
 Case                    What happens                                                        Result
@@ -109,7 +109,7 @@ clamps``.
 Listed misses
 -------------
 
-Three behaviours of the RTL differ from the Heaven-ESS interface. The run
+Two behaviours of the RTL differ from the Heaven-ESS interface. The run
 fails on them until the RTL changes.
 
 A lane run that ended before the fall does not keep its results (section
