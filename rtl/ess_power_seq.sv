@@ -102,7 +102,7 @@ module ess_power_seq (
 
   always_comb begin
     next_state = state;
-    next_count = count - 6'd1;
+    next_count = count_done ? 6'd0 : count - 6'd1;
     case (state)
       OFF:       if (power_on && !fault_block) next_state = RAMP;
       RAMP:      if (vdds_good) next_state = SETTLE;
