@@ -454,8 +454,8 @@ are not ready:
 * a lane BIST in progress ends: the lanes in its mask read all done and fail
   bits set in BIST_LANEk, BIST_CTRL.busy falls once the sign buffer's run (if
   in the mask) has ended, and the TAP's any-fail and all-done bits follow.
-  A lane run that had ended before the fall keeps its results until the next
-  start.
+  A lane run that had ended in full before the fall is not marked, and its
+  BIST_LANEk reads 0 while the lanes are off, as after any power-down.
 
 The east port keeps its frame timing. ``east_valid`` and ``east_frame`` follow
 the rules of a change from shaped to bypass mode (section Mode changes).
