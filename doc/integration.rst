@@ -469,13 +469,13 @@ to them (``tests/cases/scan_lengths.txt``).
 =====  ======  =====  ======  =====  ======  =====  ======
 Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
 =====  ======  =====  ======  =====  ======  =====  ======
-0      1,887   4      1,882   8      1,905   12     1,880
-1      1,894   5      1,878   9      1,901   13     1,886
-2      1,897   6      1,889   10     1,888   14     1,890
+0      1,887   4      1,901   8      1,905   12     1,880
+1      1,894   5      1,878   9      1,901   13     1,911
+2      1,897   6      1,889   10     1,888   14     1,898
 3      1,888   7      1,888   11     1,882   15     1,880
 =====  ======  =====  ======  =====  ======  =====  ======
 
-The longest chain takes 1,905 ``tck`` cycles, 19.05 us at 10 ns, to load.
+The longest chain takes 1,911 ``tck`` cycles, 19.11 us at 10 ns, to load.
 Each lane's eight chains hold 803 to 810 flops of these.
 
 Budgets for your scan logic

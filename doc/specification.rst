@@ -492,7 +492,7 @@ synchronizer's output by its pin, holds ``pwr_vdds_en`` at 1 and keeps
 isolation on while ``pwr_vdds_good`` is 0. Test entry requires VDD_S to be up.
 The length of each chain comes from the RTL. A lane's eight chains hold about
 800 flops each (chain 0 also holds the lane's reset synchronizer), and the
-top's 16 chains hold 1,878 to 1,905 each, lanes included, as the scan runs of
+top's 16 chains hold 1,878 to 1,911 each, lanes included, as the scan runs of
 the testbench and of ``make sim-scan`` measure them.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) crosses clock trees on one

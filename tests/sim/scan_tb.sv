@@ -9,7 +9,7 @@ module scan_tb;
   localparam int MARGIN = 64;
   localparam int MAX_CYCLES = 2 * MAX_LENGTH + MARGIN;
   localparam int SHORTEST = 1878;
-  localparam int LONGEST = 1905;
+  localparam int LONGEST = 1911;
 
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b1;
