@@ -21,6 +21,7 @@ module ess_tb;
 
   localparam logic [31:0] CHIP_ID   = 32'h4553_5301;
   localparam logic [31:0] TAP_ID    = 32'h1E55_0001;
+  localparam logic [31:0] POWER_RESET = 32'hFFB4_0000;
   localparam int SHAPED_LATENCY     = 30;
   localparam int BYPASS_LATENCY     = 5;
   localparam int MAX_BEATS          = 4096;
@@ -560,12 +561,12 @@ module ess_tb;
 
   // power and modes
   task automatic power_up();
-    reg_write(POWER_ADDR, 32'h1);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
     reg_wait(POWER_ADDR, 32'h0000_0151, 32'h0000_01F1, 200, "lanes on after power-up");
   endtask
 
   task automatic power_down();
-    reg_write(POWER_ADDR, 32'h0);
+    reg_write(POWER_ADDR, POWER_RESET);
     reg_wait(POWER_ADDR, 32'h0000_0000, 32'h0000_01F1, 200, "lanes off after power-down");
   endtask
 
@@ -1027,7 +1028,7 @@ module ess_tb;
     figure("shaped_latency_cycles", worst);
     if (worst > 40) fail($sformatf("shaped latency %0d above 40", worst));
 
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS after clean traffic");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after clean traffic");
     reg_expect(DROPS_ADDR, 32'h0, 32'hFFFF, "DROPS after clean traffic");
     reg_expect(BOUND_ADDR, 32'h0, '1, "BOUND_ERR after good tables");
     reg_expect(PARITY_ADDR, 32'h0, '1, "PARITY_ERR after good tables");
@@ -1042,7 +1043,7 @@ module ess_tb;
     note("bypass: lanes off, random valid/frame pattern");
     reg_expect(ID_ADDR, CHIP_ID, '1, "ID");
     reg_expect(MODE_ADDR, 32'h0, '1, "MODE after reset");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after reset");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
     reg_expect(DROPS_ADDR, 32'h0, '1, "DROPS after reset");
     reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "TBL_CTRL after reset");
     if (pwr_vdds_en !== 1'b0) fail("pwr_vdds_en high with the lanes off");
@@ -1066,19 +1067,19 @@ module ess_tb;
     figure("bypass_latency_cycles", worst);
     if (worst != BYPASS_LATENCY) fail($sformatf("bypass latency %0d, expected %0d", worst, BYPASS_LATENCY));
     if (pwr_vdds_en !== 1'b0) fail("pwr_vdds_en rose during bypass traffic");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after bypass traffic");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after bypass traffic");
     reg_expect(DROPS_ADDR, 32'h0, '1, "DROPS after bypass traffic");
 
     // framing errors in bypass only set the status bit
     frame_library();
     reg_write(STATUS_ADDR, 32'h3);
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS cleared");
     clear_stream(120);
     for (int f = 0; f < 20; f++) put_frame(5 * f, f);
     want_bypass(0, 120);
     play(120);
     check_stream("bypass frames", 120, "");
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS.framing after clean bypass frames");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after clean bypass frames");
     bypass_framing();
   endtask
 
@@ -1100,11 +1101,11 @@ module ess_tb;
     want_bypass(0, 140);
     play(140);
     check_stream("bypass framing", 140, "bypass framing: every beat passed");
-    reg_expect(STATUS_ADDR, 32'h1, 32'h3, "STATUS.framing after bypass framing errors");
-    reg_write(STATUS_ADDR, 32'h2);
-    reg_expect(STATUS_ADDR, 32'h1, 32'h3, "STATUS.framing kept by a write of bit 1");
+    reg_expect(STATUS_ADDR, 32'h1, 32'h1F, "STATUS.framing after bypass framing errors");
+    reg_write(STATUS_ADDR, 32'h1E);
+    reg_expect(STATUS_ADDR, 32'h1, 32'h1F, "STATUS.framing kept by a write of bits 4:1");
     reg_write(STATUS_ADDR, 32'h1);
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS.framing cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.framing cleared");
   endtask
 
   // mode changes: search the change cycle that explains what left
@@ -1220,8 +1221,8 @@ module ess_tb;
     check_stream("shaped traffic across rst_n", 200, "traffic stopped by rst_n and resumed in bypass");
     reg_expect(MODE_ADDR, 32'h0, '1, "MODE after core reset");
     reg_read(POWER_ADDR, data);
-    if (data[8:0] !== 9'h090 && data[8:0] !== 9'h000)
-      fail($sformatf("POWER 0x%08h after core reset, expected state 9 or 0 with the lanes off", data));
+    if ((data & ~32'h90) !== POWER_RESET)
+      fail($sformatf("POWER 0x%08h after core reset, expected 0x%08h in state 9 or 0", data, POWER_RESET));
     reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "TBL_CTRL after core reset");
     reg_expect(STATUS_ADDR, 32'h0, '1, "STATUS after core reset");
     reg_expect(BIST_CTRL_ADDR, 32'h0, '1, "BIST_CTRL after core reset");
@@ -1656,7 +1657,7 @@ module ess_tb;
     real write_ns;
     real write_ack_ns;
     note("power: sequencer states and the VDD_S handshake");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after reset");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
 
     // power-up: states climb 1 to 5, lanes on only after the counts
     reg_write(POWER_ADDR, 32'h1);
@@ -1731,7 +1732,7 @@ module ess_tb;
     repeat (10) @(negedge clk_core);
     rst_n = 1'b1;
     repeat (10) @(negedge clk_core);
-    reg_expect(POWER_ADDR, 32'h90, '1, "POWER after core reset");
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h90, '1, "POWER after core reset");
     reg_write(POWER_ADDR, 32'h1);
     while (pwr_vdds_good === 1'b1) begin
       reg_read(POWER_ADDR, data);
