@@ -117,6 +117,8 @@ module ess_tb;
   real    good_fall_ns = 0.0;
   real    en_rise_ns = 0.0;
   real    en_fall_ns = 0.0;
+  int     en_rise_cycle = 0;
+  int     en_fall_cycle = 0;
   real    req_ns = 0.0;
   real    ack_ns = 0.0;
   int     req_cycle = 0;
@@ -202,10 +204,16 @@ module ess_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-  // VDD_S regulator: follows pwr_vdds_en after rise_ns or fall_ns
+  // VDD_S regulator: follows pwr_vdds_en after rise_ns or fall_ns, unless a fault holds the pin
+  bit     supply_hold = 1'b0;
+  bit     supply_dropped = 1'b0;
+
   always begin
     #1;
-    if (pwr_vdds_en === 1'b1) begin
+    if (supply_hold) begin
+      en_high_ns = 0;
+      en_low_ns = 0;
+    end else if (pwr_vdds_en === 1'b1) begin
       en_low_ns = 0;
       if (en_high_ns < rise_ns) en_high_ns = en_high_ns + 1;
       else if (!pwr_vdds_good) begin
@@ -220,6 +228,41 @@ module ess_tb;
         good_fall_ns = $realtime;
       end
     end
+  end
+
+  // regulator faults: the pin held low or high, a low pulse, and a fall that lasts until
+  // the sequencer drops pwr_vdds_en
+  task automatic supply_force(input bit level);
+    supply_hold = 1'b1;
+    pwr_vdds_good = level;
+    if (level) good_rise_ns = $realtime;
+    else good_fall_ns = $realtime;
+  endtask
+
+  task automatic supply_release();
+    supply_hold = 1'b0;
+  endtask
+
+  task automatic supply_pulse(input real width_ns);
+    logic level;
+    bit held;
+    level = pwr_vdds_good;
+    held = supply_hold;
+    supply_force(1'b0);
+    #(width_ns);
+    pwr_vdds_good = level;
+    supply_hold = held;
+  endtask
+
+  task automatic supply_drop();
+    supply_force(1'b0);
+    supply_dropped = 1'b1;
+  endtask
+
+  always begin
+    wait (supply_dropped && pwr_vdds_en === 1'b0);
+    supply_dropped = 1'b0;
+    supply_hold = 1'b0;
   end
 
   // checks and reporting
@@ -239,6 +282,10 @@ module ess_tb;
       fail($sformatf("%s: read 0x%08h, expected 0x%08h (mask 0x%08h)", text, got, want, mask));
   endfunction
 
+  function automatic void check_true(input bit good, input string text);
+    if (!good) fail(text);
+  endfunction
+
   function automatic void note(input string text);
     $display("[%0.1f ns] %s", $realtime, text);
   endfunction
@@ -256,8 +303,14 @@ module ess_tb;
         fail("pwr_vdds_en unknown");
     end
     if (judge_core && !test_mode) begin
-      if (pwr_vdds_en === 1'b1 && last_en === 1'b0) en_rise_ns = $realtime;
-      if (pwr_vdds_en === 1'b0 && last_en === 1'b1) en_fall_ns = $realtime;
+      if (pwr_vdds_en === 1'b1 && last_en === 1'b0) begin
+        en_rise_ns = $realtime;
+        en_rise_cycle = core_cycle;
+      end
+      if (pwr_vdds_en === 1'b0 && last_en === 1'b1) begin
+        en_fall_ns = $realtime;
+        en_fall_cycle = core_cycle;
+      end
       last_en = pwr_vdds_en;
     end
     rst_seen_high = rst_n;
@@ -560,6 +613,23 @@ module ess_tb;
   endtask
 
   // power and modes
+  // step to the middle of a core cycle
+  task automatic wait_cycle(input int cycle);
+    do @(negedge clk_core);
+    while (core_cycle < cycle);
+  endtask
+
+  // wait up to 200 cycles for pwr_vdds_en, then let the output monitor log the edge
+  task automatic wait_enable(input logic level);
+    int n;
+    n = 0;
+    while (pwr_vdds_en !== level && n < 200) begin
+      @(negedge clk_core);
+      n++;
+    end
+    #0.1;
+  endtask
+
   task automatic power_up();
     reg_write(POWER_ADDR, POWER_RESET | 32'h1);
     reg_wait(POWER_ADDR, 32'h0000_0151, 32'h0000_01F1, 200, "lanes on after power-up");
@@ -1648,6 +1718,15 @@ module ess_tb;
     note("bist: length of a sign-buffer BIST and of a lane BIST, to the clk_core cycle");
     bist_length(5'h10, SIGN_BIST_CYCLES, "sign-buffer BIST");
     bist_length(5'h0F, LANE_BIST_CYCLES, "lane BIST");
+
+    // a lane run restarted after a pass and ended by a supply loss reads all ones
+    note("bist: lane BIST restarted after a pass, ended by a supply loss");
+    reg_write(BIST_CTRL_ADDR, 32'h0000_000F);
+    repeat (100) @(negedge clk_core);
+    supply_drop();
+    bist_wait_reg("lane BIST ended by a supply loss");
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, 32'hFFFF_FFFF, '1, $sformatf("BIST_LANE%0d after a loss ended a restarted run", k));
   endtask
 
   // test: power sequence
@@ -1754,6 +1833,108 @@ module ess_tb;
     reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 400, "state 0 after a power-down during power-up");
     if (en_rise_ns < write_ns || en_fall_ns < en_rise_ns + 112 * core_period_ns)
       fail("power-down during power-up did not pass through state 5");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after power cycles with no fault");
+    power_faults();
+  endtask
+
+  // Time-outs use limits of 1 unit, the smallest: a RAMP time-out then takes 2^14 cycles and a
+  // DISCHARGE time-out 2^16, which the runs can afford, where the reset values would take
+  // millions of cycles.
+  task automatic power_faults();
+    logic [31:0] data;
+    int release_cycle;
+    note("power: RAMP time-out, the pin held low, ramp_limit 1 written after entry");
+    supply_force(1'b0);
+    reg_write(POWER_ADDR, 32'h1);
+    wait_enable(1'b1);
+    repeat (200) @(negedge clk_core);
+    reg_write(POWER_ADDR, 32'h0201_0001);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS in RAMP before the time-out");
+    while (pwr_vdds_en === 1'b1 && core_cycle < en_rise_cycle + 20000) @(negedge clk_core);
+    #0.1;
+    check_true(pwr_vdds_en === 1'b0 && en_fall_cycle - en_rise_cycle == 16384,
+               $sformatf("RAMP time-out: pwr_vdds_en high for %0d cycles, expected 16384",
+                         pwr_vdds_en === 1'b0 ? en_fall_cycle - en_rise_cycle : core_cycle - en_rise_cycle));
+
+    // The regulator comes up late, just after the time-out. DISCHARGE counts its units from its
+    // own entry, so discharge_limit 2 gives no time-out in the 2^16 - 2^14 cycles that would
+    // end a unit had the count of RAMP run on.
+    supply_force(1'b1);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS.ramp_timeout after a RAMP time-out");
+    wait_cycle(en_fall_cycle + 49152 + 40);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS in DISCHARGE after a RAMP time-out, the pin high");
+    reg_expect(POWER_ADDR, 32'h0201_0090, '1, "POWER after a RAMP time-out: on cleared, state 9 while the pin is high");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high in DISCHARGE after a RAMP time-out");
+
+    // A limit of 1, above the units elapsed, takes effect in this visit, and POWER.on = 1 waits
+    // for OFF. The flag falls in the last cycle of the unit, so DISCHARGE is left before the
+    // time-out would occur.
+    reg_write(POWER_ADDR, 32'h0101_0001);
+    wait_cycle(en_fall_cycle + 65533);
+    supply_force(1'b0);
+    reg_wait(POWER_ADDR, 32'h0101_0001, '1, 20, "POWER in OFF after the discharge that followed a RAMP time-out");
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS after a fall seen in the last cycle of a DISCHARGE unit");
+
+    // the block stays in OFF, with POWER.on written, until ramp_timeout is cleared
+    supply_release();
+    reg_write(STATUS_ADDR, 32'h17);
+    repeat (100) @(negedge clk_core);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS.ramp_timeout kept by a write of the other bits");
+    reg_expect(POWER_ADDR, 32'h0101_0001, '1, "POWER held in state 0 by STATUS.ramp_timeout");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high while STATUS.ramp_timeout is set");
+
+    // a low pulse in OFF is no fault
+    supply_force(1'b1);
+    repeat (4) @(negedge clk_core);
+    supply_pulse(0.3);
+    repeat (8) @(negedge clk_core);
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS after a low pulse in OFF");
+    reg_write(STATUS_ADDR, 32'h8);
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, "lanes on once STATUS.ramp_timeout is cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.ramp_timeout cleared");
+
+    // DISCHARGE time-out: a core reset with the lanes on, the pin left high, and limits of 1
+    // written after the reset together with a power-up that waits for the discharge
+    note("power: DISCHARGE time-out after a core reset with the lanes on, the pin held high");
+    supply_force(1'b1);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk_core);
+    rst_n = 1'b1;
+    release_cycle = core_cycle;
+    repeat (10) @(negedge clk_core);
+    reg_write(POWER_ADDR, 32'h0101_0001);
+    wait_cycle(release_cycle + 65536 - 80);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS in DISCHARGE before the time-out");
+    wait_cycle(release_cycle + 65536 + 40);
+    reg_expect(STATUS_ADDR, 32'h10, 32'h1F, "STATUS.discharge_timeout after a DISCHARGE time-out");
+    reg_expect(POWER_ADDR, 32'h0101_0091, '1, "POWER after a DISCHARGE time-out: state 9, on kept");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high after a DISCHARGE time-out");
+
+    // The discharge, then a power-up whose flag rises in the last cycle of RAMP, which is left
+    // before the time-out occurs. A pin that rises after a fall takes three cycles through the
+    // fall hold and the synchronizer.
+    supply_force(1'b0);
+    wait_enable(1'b1);
+    wait_cycle(en_rise_cycle + 16380);
+    supply_force(1'b1);
+    reg_wait(POWER_ADDR, 32'h0101_0151, '1, 100, "lanes on after pwr_vdds_good in the last cycle of RAMP");
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h10, 32'h1F, "STATUS.discharge_timeout kept through the power-up");
+    reg_write(STATUS_ADDR, 32'h10);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.discharge_timeout cleared");
+
+    // a low pulse in DISCHARGE is the fall that the sequencer waits for
+    note("power: low pulse in DISCHARGE with the pin held high");
+    supply_force(1'b1);
+    reg_write(POWER_ADDR, POWER_RESET);
+    reg_wait(POWER_ADDR, 32'h090, 32'h1F1, 20, "state 9 after a power-down");
+    repeat (20) @(negedge clk_core);
+    supply_pulse(0.3);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 10, "state 0 after a low pulse in DISCHARGE");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after a low pulse in DISCHARGE");
+    supply_release();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "state 0 after the pin falls");
   endtask
 
   // one write of TBL_ADDR raised by hand; cycles counts cfg_clk cycles up to reg_ack
