@@ -88,12 +88,12 @@
       "+test=modes",
       "+test=framing",
       "+test=resets",
-      "+test=extreme",
       "+test=tables",
       "+test=bist",
       "+test=power",
       "+test=scan",
-      "+test=tap"
+      "+test=tap",
+      "+test=supply"
     ]
   },
   "spec": "doc/specification.rst",

@@ -750,7 +750,7 @@ module ess_tb;
 
   // stream service: one process builds, plays and compares streams
   localparam int S_READ = 0, S_PLAY = 1, S_COMPARE = 2, S_LIBRARY = 3, S_CLEAR = 4, S_FRAME = 5,
-                 S_SHAPED = 6, S_BYPASS = 7, S_FILLER = 8, S_PREDICT = 9, S_RESET = 10;
+                 S_SHAPED = 6, S_BYPASS = 7, S_FILLER = 8, S_PREDICT = 9, S_RESET = 10, S_CLAMP = 11;
   bit    stream_go = 1'b0;
   int    stream_cmd = 0;
   int    stream_a = 0;
@@ -773,6 +773,7 @@ module ess_tb;
       S_FILLER:  west_beats[stream_a] = {2'b00, 1'b1, 1'b0, {18{$urandom}}};
       S_PREDICT: stream_result = predict_beats(stream_a, stream_b, stream_c);
       S_RESET:   reset_beats(stream_a, stream_b, stream_c);
+      S_CLAMP:   clamp_beats(stream_a, stream_b);
       default:   fail("bad stream command");
     endcase
     stream_go = 1'b0;
@@ -910,7 +911,7 @@ module ess_tb;
 
   function automatic void want_shaped_beats(input int at, input int frame);
     for (int m = 0; m < 5; m++)
-      east_want[at + SHAPED_LATENCY + m] = {2'b00, 1'b1, m == 0, lib_east[frame][m]};
+      east_want[at + SHAPED_LATENCY + m] = {2'b01, 1'b1, m == 0, lib_east[frame][m]};
   endfunction
 
   function automatic void want_bypass_beats(input int from, input int to);
@@ -951,6 +952,16 @@ module ess_tb;
       else if (j < last + 9) east_want[j] = east_seen[j];
       else if (west_beats[j - BYPASS_LATENCY][577]) east_want[j] = west_beats[j - BYPASS_LATENCY];
       else east_want[j] = '0;
+  endfunction
+
+  // shaped east beats after a supply fall in stream cycle fall: lane k's labels carry
+  // amplitude code 0 from cycle fall + 6 - k on, because the clamps hold its outputs at 0
+  function automatic void clamp_beats(input int fall, input int length);
+    for (int j = 0; j < length; j++)
+      if (east_want[j][578])
+        for (int k = 0; k < 4; k++)
+          if (j >= fall + 6 - k)
+            for (int n = 48 * k; n < 48 * k + 48; n++) east_want[j][3*n +: 2] = 2'b00;
   endfunction
 
   // callers' side
@@ -1016,6 +1027,11 @@ module ess_tb;
     int bad;
     compare_stream(name, length, 1, bad);
     if (bad == 0 && passed != "") note(passed);
+  endtask
+
+  task automatic clamp_window(input int fall, input int length);
+    int unused;
+    stream_command(S_CLAMP, fall, length, 0, "", unused);
   endtask
 
   task automatic reset_window(input int first, input int last, input int length);
@@ -1937,6 +1953,373 @@ module ess_tb;
     reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "state 0 after the pin falls");
   endtask
 
+  // test: supply faults
+  // Cycle distance from the first cfg_clk edge of a locked request to the cycle in which the
+  // core takes it, found by find_reach
+  int reach = -1;
+
+  // An access with cfg_clk locked to clk_core, so that the core takes it a fixed number of
+  // cycles after start_cycle, the core cycle of the first cfg_clk edge of the request
+  task automatic locked_start(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                              output int start_cycle);
+    cfg_lock = 2;
+    repeat (4) @(posedge cfg_clk);
+    reg_start(we, addr, wdata, 0, 1'b0, '0, '0, "");
+    @(posedge reg_req);
+    @(posedge cfg_clk);
+    start_cycle = core_cycle;
+  endtask
+
+  task automatic locked_finish(output logic [31:0] rdata, output logic err);
+    reg_finish(rdata, err);
+    cfg_lock = 0;
+  endtask
+
+  // a fall in the middle of the current cycle: a pulse of width_ns, or with width 0 a fall held
+  // until the sequencer drops pwr_vdds_en
+  task automatic supply_fall(input real width_ns);
+    if (width_ns > 0.0) supply_pulse(width_ns);
+    else supply_drop();
+  endtask
+
+  // Drop the supply in ON while a locked access is under way, the pin falling in cycle
+  // start + distance, and check that pwr_vdds_en falls at the third edge after the fall
+  task automatic loss_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                             input int distance, input real width_ns, input string text,
+                             output logic [31:0] rdata, output logic err);
+    int start_cycle, fall_cycle;
+    locked_start(we, addr, wdata, start_cycle);
+    wait_cycle(start_cycle + distance);
+    fall_cycle = core_cycle;
+    supply_fall(width_ns);
+    locked_finish(rdata, err);
+    wait_enable(1'b0);
+    check_true(en_fall_cycle == fall_cycle + 3,
+               $sformatf("%s: pwr_vdds_en fell %0d cycles after the cycle of the pin's fall, expected 3",
+                         text, en_fall_cycle - fall_cycle));
+  endtask
+
+  // back to ON after a loss: state 0, cause bits cleared, POWER.on written with the time-outs
+  task automatic supply_return(input string text);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, {text, ": state 0 after the loss"});
+    reg_write(STATUS_ADDR, 32'h1F);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, {text, ": lanes on after the recovery"});
+  endtask
+
+  // A POWER read whose pin falls distance cycles after its start: it sees the lanes on in the
+  // cycle in which the loss is first seen and off from the next. The search walks the distance
+  // until the read changes, and sets reach so that an access taken in the loss's first cycle
+  // starts with the pin falling at reach - 2.
+  task automatic find_reach();
+    logic [31:0] data, last, seen_off, seen_on;
+    logic err;
+    int distance, step, found;
+    note("supply: POWER read across a loss in ON, to place accesses on the cycle of the loss");
+    distance = 1;
+    found = -1;
+    loss_access(1'b0, POWER_ADDR, '0, distance, 0.0, "supply: POWER read across a loss", data, err);
+    supply_return("supply: POWER read across a loss");
+    step = data[8] ? -1 : 1;
+    for (int n = 0; n < 8 && found < 0; n++) begin
+      last = data;
+      distance = distance + step;
+      loss_access(1'b0, POWER_ADDR, '0, distance, n % 2 ? 0.3 : 0.0, "supply: POWER read across a loss", data, err);
+      supply_return("supply: POWER read across a loss");
+      if (data[8] !== last[8]) found = step > 0 ? distance - 1 : distance;
+    end
+    if (found < 0) begin
+      fail("supply: no read across a loss saw POWER.lanes_on change");
+      return;
+    end
+    seen_off = step > 0 ? last : data;
+    seen_on = step > 0 ? data : last;
+    check_equal("supply: POWER read in the cycle after the loss is first seen", seen_off,
+                POWER_RESET | 32'h090, '1);
+    check_equal("supply: POWER read in the cycle in which the loss is first seen", seen_on,
+                POWER_RESET | 32'h151, '1);
+    reach = found + 3;
+    note($sformatf("supply: a locked access reaches the core %0d cycles after its start", reach));
+  endtask
+
+  // an access taken in the first cycle in which the loss is seen
+  task automatic loss_refused(input logic [7:0] addr, input logic [31:0] wdata, input real width_ns,
+                              input string text);
+    logic [31:0] data;
+    logic err;
+    loss_access(1'b1, addr, wdata, reach - 2, width_ns, text, data, err);
+    check_true(err === 1'b1, $sformatf("%s: not refused", text));
+  endtask
+
+  // a locked power-down, optionally with a low pulse in cycle take + pulse_at, where take is
+  // the cycle in which the core takes the write
+  task automatic locked_power_down(input int pulse_at, input string text);
+    logic [31:0] data;
+    logic err;
+    int start_cycle, take;
+    locked_start(1'b1, POWER_ADDR, POWER_RESET, start_cycle);
+    take = start_cycle + reach;
+    if (pulse_at >= 0) begin
+      wait_cycle(take + pulse_at);
+      supply_pulse(0.4);
+    end
+    locked_finish(data, err);
+    check_true(err === 1'b0, $sformatf("%s: power-down refused", text));
+    wait_enable(1'b0);
+    if (pulse_at < 0)
+      check_true(en_fall_cycle == take + 26,
+                 $sformatf("%s: pwr_vdds_en fell %0d cycles after the write was taken, expected 26", text,
+                           en_fall_cycle - take));
+    else
+      check_true(en_fall_cycle == take + pulse_at + 3,
+                 $sformatf("%s: pwr_vdds_en fell %0d cycles after the pulse, expected 3", text,
+                           en_fall_cycle - take - pulse_at));
+  endtask
+
+  // a power-up whose pin the test raises in cycle rise, with a low pulse in cycle rise + pulse_at
+  task automatic pulsed_power_up(input int pulse_at, input string text);
+    int rise;
+    supply_force(1'b0);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    repeat (20) @(negedge clk_core);
+    check_true(pwr_vdds_en === 1'b1, $sformatf("%s: pwr_vdds_en low after POWER.on", text));
+    supply_force(1'b1);
+    rise = core_cycle;
+    wait_cycle(rise + pulse_at);
+    supply_pulse(0.4);
+    wait_enable(1'b0);
+    check_true(en_fall_cycle == rise + pulse_at + 3,
+               $sformatf("%s: pwr_vdds_en fell %0d cycles after the pulse, expected 3", text,
+                         en_fall_cycle - rise - pulse_at));
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, {text, ": STATUS.supply_lost"});
+    supply_return(text);
+  endtask
+
+  task automatic test_supply();
+    logic [31:0] data;
+    logic [7:0] status;
+    logic [3:0] ir_out;
+    logic err;
+    int start_cycle, take, length, fall, change, drops, bad, best, best_bad;
+    note("supply: losses of VDD_S in every watched state, refusals on the loss's first cycle, recovery");
+    frame_library();
+
+    // A quick regulator and cfg_clk at 2 ns keep the many recoveries short; the accesses that
+    // meet a loss are locked to clk_core instead.
+    rise_ns = 10;
+    fall_ns = 10;
+    cfg_half_ns = 1.0;
+    power_up();
+    find_reach();
+    if (reach < 0) return;
+
+    // a power-down with no fault, timed from the cycle of the write
+    locked_power_down(-1, "supply: locked power-down");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after a power-down with no fault");
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after the power-down");
+    power_up();
+
+    // accesses taken in the first cycle in which the loss is seen
+    note("supply: accesses taken in the first cycle of a loss");
+    loss_refused(MODE_ADDR, 32'h1, 0.0, "supply: MODE.shaped = 1 on the loss's first cycle");
+    reg_expect(MODE_ADDR, 32'h0, 32'h7, "supply: MODE after a refused shaped write");
+    supply_return("supply: MODE write");
+    loss_refused(TBL_CTRL_ADDR, 32'h1, 0.3, "supply: TBL_CTRL.open = 1 on the loss's first cycle");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after a refused open");
+    supply_return("supply: TBL_CTRL write");
+    loss_refused(BIST_CTRL_ADDR, 32'h0000_000F, 2.0, "supply: lane BIST start on the loss's first cycle");
+    reg_expect(STATUS_ADDR, 32'h6, 32'h1F, "supply: STATUS after a lane BIST refused by a loss");
+    reg_expect(BIST_CTRL_ADDR, 32'h0, 32'h7, "supply: BIST_CTRL after a refused start");
+    supply_return("supply: BIST start");
+    reg_write(TBL_CTRL_ADDR, 32'h1);
+    reg_write(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+    loss_refused(TBL_DATA_ADDR, 32'h1234_5678, 0.0, "supply: TBL_DATA0 write on the loss's first cycle");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after a loss with the window open");
+    supply_return("supply: TBL_DATA write");
+
+    // a supply loss wins over a write of POWER.on in the same cycle
+    loss_access(1'b1, POWER_ADDR, POWER_RESET | 32'h1, reach - 2, 0.0, "supply: POWER.on = 1 on the loss's first cycle",
+                data, err);
+    check_true(err === 1'b0, "supply: POWER write on the loss's first cycle refused");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after a loss met a write of POWER.on");
+    supply_return("supply: POWER write");
+
+    // a table access that waits for the lanes when they stop being ready
+    note("supply: auto commit in flight when the supply falls");
+    reg_write(TBL_CTRL_ADDR, 32'h1);
+    reg_write(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+    loss_access(1'b1, TBL_DATA_ADDR + 7, 32'h8765_4321, reach - 1, 0.3, "supply: auto commit in flight", data, err);
+    check_true(err === 1'b1, "supply: auto commit in flight not ended with reg_err");
+    reg_expect(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1), '1, "supply: TBL_ADDR after an auto commit ended by a loss");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after an auto commit ended by a loss");
+    supply_return("supply: auto commit");
+
+    // a low pulse in each state of power-down and power-up is a supply loss in full
+    note("supply: low pulses in states 2, 3, 4, 6, 7 and 8");
+    locked_power_down(1, "supply: pulse seen in ISOLATE");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in ISOLATE");
+    supply_return("supply: pulse in ISOLATE");
+    locked_power_down(10, "supply: pulse seen in RESET");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in RESET");
+    supply_return("supply: pulse in RESET");
+    locked_power_down(21, "supply: pulse seen in STOP");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in STOP");
+    supply_return("supply: pulse in STOP");
+    power_down();
+    pulsed_power_up(30, "supply: pulse seen in SETTLE");
+    power_down();
+    pulsed_power_up(72, "supply: pulse seen in CLOCK");
+    power_down();
+    pulsed_power_up(84, "supply: pulse seen in RELEASE");
+
+    // held in OFF until the cause bit is cleared; the sequencer leaves in the cycle after the clear
+    note("supply: held in OFF after a loss until STATUS.supply_lost is cleared");
+    @(negedge clk_core);
+    supply_drop();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss in ON");
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    reg_write(STATUS_ADDR, 32'h1B);
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h1, '1, "supply: POWER.on written while supply_lost blocks");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS.supply_lost kept by a write of the other bits");
+    check_true(pwr_vdds_en === 1'b0, "supply: pwr_vdds_en high while STATUS.supply_lost is set");
+    locked_start(1'b1, STATUS_ADDR, 32'h4, start_cycle);
+    take = start_cycle + reach;
+    locked_finish(data, err);
+    wait_enable(1'b1);
+    check_true(en_rise_cycle == take + 2,
+               $sformatf("supply: pwr_vdds_en rose %0d cycles after the clear of STATUS.supply_lost was taken, expected 2",
+                         en_rise_cycle - take));
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, "supply: lanes on after the cause bit is cleared");
+
+    // a pulse in ON with the pin high again at once: DISCHARGE waits for a real fall
+    note("supply: low pulse in ON, the pin held high after it");
+    supply_force(1'b1);
+    @(negedge clk_core);
+    supply_pulse(0.3);
+    repeat (60) @(negedge clk_core);
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h090, '1, "supply: POWER after a pulse in ON with the pin high again");
+    supply_release();
+    supply_return("supply: pulse in ON");
+
+    // a lane BIST accepted in the cycle before the loss is seen ends as failed
+    loss_access(1'b1, BIST_CTRL_ADDR, 32'h0000_0004, reach - 1, 0.0, "supply: lane BIST start before the loss",
+                data, err);
+    check_true(err === 1'b0, "supply: lane BIST start in the cycle before the loss refused");
+    bist_wait_reg("supply: BIST started before the loss");
+    reg_expect(BIST_LANE_ADDR + 2, 32'hFFFF_FFFF, '1, "supply: BIST_LANE2 after a start just before the loss");
+    supply_return("supply: BIST start before the loss");
+
+    // a lane BIST started by the TAP, ended by a loss while trst_n is asserted
+    note("supply: TAP BIST of lanes 0, 1 and 3 and the sign buffer ended by a loss");
+    tap_logic_reset();
+    tap_shift_ir(4'b1000, ir_out);
+    tap_mbist(4'hB, 1'b1, 1'b1, status);
+    tap_idle(4);
+    reg_expect(BIST_CTRL_ADDR, 32'h5, 32'h7, "supply: BIST_CTRL while the TAP's BIST runs");
+    trst_n = 1'b0;
+    @(negedge clk_core);
+    supply_drop();
+    reg_expect(BIST_CTRL_ADDR, 32'h5, 32'h7, "supply: BIST_CTRL until the sign buffer's run ends");
+    trst_n = 1'b1;
+    bist_wait_reg("supply: BIST ended by a loss");
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, k == 2 ? 32'h0 : 32'hFFFF_FFFF, '1,
+                 $sformatf("supply: BIST_LANE%0d after a loss ended the run", k));
+    reg_expect(BIST_SIGN_ADDR, 32'h0000_0007, 32'h0000_0707, "supply: BIST_SIGN after a loss ended the lane runs");
+    tap_shift_ir(4'b1000, ir_out);
+    tap_mbist(4'h0, 1'b0, 1'b0, status);
+    check_true(status[0] === 1'b0 && status[3] === 1'b1 && status[4] === 1'b1,
+               $sformatf("supply: MBIST status %b after a loss ended the lane runs, expected idle, a fail and all done", status));
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a loss during BIST");
+    supply_return("supply: TAP BIST");
+
+    // a lane run that ended before the fall keeps its results
+    note("supply: lane BIST of lanes 1 and 2 to its end, then a loss");
+    reg_write(BIST_CTRL_ADDR, 32'h0000_0006);
+    bist_wait_reg("supply: lane BIST");
+    bist_expect_pass(4'h6, 1'b0, "supply: lane BIST before a loss");
+    @(negedge clk_core);
+    supply_pulse(0.3);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss after BIST");
+    bist_expect_pass(4'h6, 1'b0, "supply: lane BIST ended before a loss");
+
+    // resets during a fault: cfg_rst_n changes nothing, rst_n clears the cause bits
+    note("supply: cfg_rst_n and rst_n with STATUS.supply_lost set");
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4) @(negedge cfg_clk);
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS.supply_lost after cfg_rst_n");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "supply: POWER after cfg_rst_n during a fault");
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk_core);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after rst_n during a fault");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after rst_n during a fault");
+
+    // recovery as software does it, then shaped traffic
+    note("supply: recovery, table load and shaped traffic");
+    reg_write(STATUS_ADDR, 32'h1F);
+    reg_write(BOUND_ADDR, 32'hFFFF_FFFF);
+    reg_write(PARITY_ADDR, 32'hFFFF_FFFF);
+    reg_write(DROPS_ADDR, 32'h0);
+    power_up();
+    cfg_half_ns = 2.5;
+    rise_ns = 120;
+    fall_ns = 150;
+    load_tables(1'b1);
+    set_mode(1'b1);
+    extreme_checks();
+
+    // A pulse in mid-traffic: frames accepted before it leave with their signs, the lanes' labels
+    // fall to amplitude 0 for good although the pin rises again at once, and the distributor
+    // changes to bypass at a frame boundary
+    note("supply: loss in ON with shaped traffic");
+    reg_write(DROPS_ADDR, 32'h0);
+    length = 200;
+    fall = 62;
+    clear_stream(length);
+    for (int f = 0; f < 36; f++) put_frame(5 * f, (f + 40) % LIB_FRAMES);
+    play_start(length);
+    while (core_cycle - stream_base < fall) @(negedge clk_core);
+    supply_pulse(0.3);
+    play_finish();
+    change = -1;
+    best = -1;
+    best_bad = 1 << 30;
+    for (int x = fall + 3; x <= fall + 10 && change < 0; x++) begin
+      if (west_beats[x][576] !== 1'b1) continue;
+      predict_change(1'b0, length, x, drops);
+      clamp_window(fall, length);
+      compare_stream("supply: loss in shaped traffic", length, 0, bad);
+      if (bad == 0) change = x;
+      else if (bad < best_bad) begin
+        best_bad = bad;
+        best = x;
+      end
+    end
+    if (change < 0) begin
+      fail($sformatf("supply: no change to bypass between stream cycles %0d and %0d explains the east beats; closest is %0d",
+                     fall + 3, fall + 10, best));
+      if (best >= 0) begin
+        predict_change(1'b0, length, best, drops);
+        clamp_window(fall, length);
+        check_stream("supply: loss in shaped traffic", length, "");
+      end
+    end else begin
+      note($sformatf("supply: pin fell in stream cycle %0d, bypass from cycle %0d, %0d drops", fall, change, drops));
+      reg_wait(MODE_ADDR, 32'h0, 32'h7, 20, "supply: MODE after a loss in traffic");
+      reg_expect(DROPS_ADDR, drops, 32'hFFFF, "supply: DROPS after a loss in traffic");
+    end
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a loss in traffic");
+    reg_expect(BOUND_ADDR, 32'h0, '1, "supply: BOUND_ERR after a loss behind closed clamps");
+    reg_expect(PARITY_ADDR, 32'h0, '1, "supply: PARITY_ERR after a loss behind closed clamps");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after a loss in traffic");
+  endtask
+
   // one write of TBL_ADDR raised by hand; cycles counts cfg_clk cycles up to reg_ack
   task automatic raw_write_wait(output int cycles);
     cycles = 0;
@@ -2463,8 +2846,8 @@ module ess_tb;
 
   // run: each test sits in its own process
   int test_id = 0;
-  string test_names [11] = '{"workload", "bypass", "modes", "framing", "resets", "extreme", "tables", "bist",
-                             "power", "scan", "tap"};
+  string test_names [12] = '{"workload", "bypass", "modes", "framing", "resets", "extreme", "tables", "bist",
+                             "power", "scan", "tap", "supply"};
   bit test_done = 1'b0;
 
   initial begin wait (test_id == 1); test_workload(); test_done = 1'b1; end
@@ -2478,6 +2861,7 @@ module ess_tb;
   initial begin wait (test_id == 9); test_power();    test_done = 1'b1; end
   initial begin wait (test_id == 10); test_scan();     test_done = 1'b1; end
   initial begin wait (test_id == 11); test_tap();      test_done = 1'b1; end
+  initial begin wait (test_id == 12); test_supply();   test_done = 1'b1; end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
