@@ -88,6 +88,7 @@
       "+test=modes",
       "+test=framing",
       "+test=resets",
+      "+test=extreme",
       "+test=tables",
       "+test=bist",
       "+test=power",
