@@ -1372,12 +1372,15 @@ module ess_tb;
     bypass_framing();
   endtask
 
-  // test: extreme indexes
+  // test: extreme indexes, after the recovery from a supply loss, then a loss in shaped traffic
   task automatic test_extreme();
+    frame_library();
     power_up();
+    supply_recovery();
     load_tables(1'b1);
     set_mode(1'b1);
     extreme_checks();
+    supply_traffic();
   endtask
 
   task automatic extreme_checks();
@@ -2101,9 +2104,8 @@ module ess_tb;
     logic [7:0] status;
     logic [3:0] ir_out;
     logic err;
-    int start_cycle, take, length, fall, change, drops, bad, best, best_bad;
+    int start_cycle, take;
     note("supply: losses of VDD_S in every watched state, refusals on the loss's first cycle, recovery");
-    frame_library();
 
     // A quick regulator and cfg_clk at 2 ns keep the many recoveries short; the accesses that
     // meet a loss are locked to clk_core instead.
@@ -2259,20 +2261,24 @@ module ess_tb;
     repeat (10) @(negedge clk_core);
     reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after rst_n during a fault");
     reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after rst_n during a fault");
+  endtask
 
-    // recovery as software does it, then shaped traffic
-    note("supply: recovery, table load and shaped traffic");
+  // a loss in ON and the recovery that the interface gives to software
+  task automatic supply_recovery();
+    note("supply: loss in ON, then the recovery of the interface");
+    @(negedge clk_core);
+    supply_drop();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss in ON");
     reg_write(STATUS_ADDR, 32'h1F);
     reg_write(BOUND_ADDR, 32'hFFFF_FFFF);
     reg_write(PARITY_ADDR, 32'hFFFF_FFFF);
     reg_write(DROPS_ADDR, 32'h0);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after the recovery's clear");
     power_up();
-    cfg_half_ns = 2.5;
-    rise_ns = 120;
-    fall_ns = 150;
-    load_tables(1'b1);
-    set_mode(1'b1);
-    extreme_checks();
+  endtask
+
+  task automatic supply_traffic();
+    int length, fall, change, drops, bad, best, best_bad;
 
     // A pulse in mid-traffic: frames accepted before it leave with their signs, the lanes' labels
     // fall to amplitude 0 for good although the pin rises again at once, and the distributor
