@@ -93,7 +93,8 @@
       "+test=bist",
       "+test=power",
       "+test=scan",
-      "+test=tap"
+      "+test=tap",
+      "+test=supply"
     ]
   },
   "spec": "doc/specification.rst",

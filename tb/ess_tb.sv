@@ -21,6 +21,7 @@ module ess_tb;
 
   localparam logic [31:0] CHIP_ID   = 32'h4553_5301;
   localparam logic [31:0] TAP_ID    = 32'h1E55_0001;
+  localparam logic [31:0] POWER_RESET = 32'hFFB4_0000;
   localparam int SHAPED_LATENCY     = 30;
   localparam int BYPASS_LATENCY     = 5;
   localparam int MAX_BEATS          = 4096;
@@ -116,6 +117,8 @@ module ess_tb;
   real    good_fall_ns = 0.0;
   real    en_rise_ns = 0.0;
   real    en_fall_ns = 0.0;
+  int     en_rise_cycle = 0;
+  int     en_fall_cycle = 0;
   real    req_ns = 0.0;
   real    ack_ns = 0.0;
   int     req_cycle = 0;
@@ -201,10 +204,16 @@ module ess_tb;
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
 
-  // VDD_S regulator: follows pwr_vdds_en after rise_ns or fall_ns
+  // VDD_S regulator: follows pwr_vdds_en after rise_ns or fall_ns, unless a fault holds the pin
+  bit     supply_hold = 1'b0;
+  bit     supply_dropped = 1'b0;
+
   always begin
     #1;
-    if (pwr_vdds_en === 1'b1) begin
+    if (supply_hold) begin
+      en_high_ns = 0;
+      en_low_ns = 0;
+    end else if (pwr_vdds_en === 1'b1) begin
       en_low_ns = 0;
       if (en_high_ns < rise_ns) en_high_ns = en_high_ns + 1;
       else if (!pwr_vdds_good) begin
@@ -219,6 +228,41 @@ module ess_tb;
         good_fall_ns = $realtime;
       end
     end
+  end
+
+  // regulator faults: the pin held low or high, a low pulse, and a fall that lasts until
+  // the sequencer drops pwr_vdds_en
+  task automatic supply_force(input bit level);
+    supply_hold = 1'b1;
+    pwr_vdds_good = level;
+    if (level) good_rise_ns = $realtime;
+    else good_fall_ns = $realtime;
+  endtask
+
+  task automatic supply_release();
+    supply_hold = 1'b0;
+  endtask
+
+  task automatic supply_pulse(input real width_ns);
+    logic level;
+    bit held;
+    level = pwr_vdds_good;
+    held = supply_hold;
+    supply_force(1'b0);
+    #(width_ns);
+    pwr_vdds_good = level;
+    supply_hold = held;
+  endtask
+
+  task automatic supply_drop();
+    supply_force(1'b0);
+    supply_dropped = 1'b1;
+  endtask
+
+  always begin
+    wait (supply_dropped && pwr_vdds_en === 1'b0);
+    supply_dropped = 1'b0;
+    supply_hold = 1'b0;
   end
 
   // checks and reporting
@@ -238,6 +282,10 @@ module ess_tb;
       fail($sformatf("%s: read 0x%08h, expected 0x%08h (mask 0x%08h)", text, got, want, mask));
   endfunction
 
+  function automatic void check_true(input bit good, input string text);
+    if (!good) fail(text);
+  endfunction
+
   function automatic void note(input string text);
     $display("[%0.1f ns] %s", $realtime, text);
   endfunction
@@ -255,8 +303,14 @@ module ess_tb;
         fail("pwr_vdds_en unknown");
     end
     if (judge_core && !test_mode) begin
-      if (pwr_vdds_en === 1'b1 && last_en === 1'b0) en_rise_ns = $realtime;
-      if (pwr_vdds_en === 1'b0 && last_en === 1'b1) en_fall_ns = $realtime;
+      if (pwr_vdds_en === 1'b1 && last_en === 1'b0) begin
+        en_rise_ns = $realtime;
+        en_rise_cycle = core_cycle;
+      end
+      if (pwr_vdds_en === 1'b0 && last_en === 1'b1) begin
+        en_fall_ns = $realtime;
+        en_fall_cycle = core_cycle;
+      end
       last_en = pwr_vdds_en;
     end
     rst_seen_high = rst_n;
@@ -559,13 +613,30 @@ module ess_tb;
   endtask
 
   // power and modes
+  // step to the middle of a core cycle
+  task automatic wait_cycle(input int cycle);
+    do @(negedge clk_core);
+    while (core_cycle < cycle);
+  endtask
+
+  // wait up to 200 cycles for pwr_vdds_en, then let the output monitor log the edge
+  task automatic wait_enable(input logic level);
+    int n;
+    n = 0;
+    while (pwr_vdds_en !== level && n < 200) begin
+      @(negedge clk_core);
+      n++;
+    end
+    #0.1;
+  endtask
+
   task automatic power_up();
-    reg_write(POWER_ADDR, 32'h1);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
     reg_wait(POWER_ADDR, 32'h0000_0151, 32'h0000_01F1, 200, "lanes on after power-up");
   endtask
 
   task automatic power_down();
-    reg_write(POWER_ADDR, 32'h0);
+    reg_write(POWER_ADDR, POWER_RESET);
     reg_wait(POWER_ADDR, 32'h0000_0000, 32'h0000_01F1, 200, "lanes off after power-down");
   endtask
 
@@ -679,7 +750,7 @@ module ess_tb;
 
   // stream service: one process builds, plays and compares streams
   localparam int S_READ = 0, S_PLAY = 1, S_COMPARE = 2, S_LIBRARY = 3, S_CLEAR = 4, S_FRAME = 5,
-                 S_SHAPED = 6, S_BYPASS = 7, S_FILLER = 8, S_PREDICT = 9, S_RESET = 10;
+                 S_SHAPED = 6, S_BYPASS = 7, S_FILLER = 8, S_PREDICT = 9, S_RESET = 10, S_CLAMP = 11;
   bit    stream_go = 1'b0;
   int    stream_cmd = 0;
   int    stream_a = 0;
@@ -702,6 +773,7 @@ module ess_tb;
       S_FILLER:  west_beats[stream_a] = {2'b00, 1'b1, 1'b0, {18{$urandom}}};
       S_PREDICT: stream_result = predict_beats(stream_a, stream_b, stream_c);
       S_RESET:   reset_beats(stream_a, stream_b, stream_c);
+      S_CLAMP:   clamp_beats(stream_a, stream_b);
       default:   fail("bad stream command");
     endcase
     stream_go = 1'b0;
@@ -839,7 +911,7 @@ module ess_tb;
 
   function automatic void want_shaped_beats(input int at, input int frame);
     for (int m = 0; m < 5; m++)
-      east_want[at + SHAPED_LATENCY + m] = {2'b00, 1'b1, m == 0, lib_east[frame][m]};
+      east_want[at + SHAPED_LATENCY + m] = {2'b01, 1'b1, m == 0, lib_east[frame][m]};
   endfunction
 
   function automatic void want_bypass_beats(input int from, input int to);
@@ -880,6 +952,16 @@ module ess_tb;
       else if (j < last + 9) east_want[j] = east_seen[j];
       else if (west_beats[j - BYPASS_LATENCY][577]) east_want[j] = west_beats[j - BYPASS_LATENCY];
       else east_want[j] = '0;
+  endfunction
+
+  // shaped east beats after a supply fall in stream cycle fall: lane k's labels carry
+  // amplitude code 0 from cycle fall + 6 - k on, because the clamps hold its outputs at 0
+  function automatic void clamp_beats(input int fall, input int length);
+    for (int j = 0; j < length; j++)
+      if (east_want[j][578])
+        for (int k = 0; k < 4; k++)
+          if (j >= fall + 6 - k)
+            for (int n = 48 * k; n < 48 * k + 48; n++) east_want[j][3*n +: 2] = 2'b00;
   endfunction
 
   // callers' side
@@ -945,6 +1027,11 @@ module ess_tb;
     int bad;
     compare_stream(name, length, 1, bad);
     if (bad == 0 && passed != "") note(passed);
+  endtask
+
+  task automatic clamp_window(input int fall, input int length);
+    int unused;
+    stream_command(S_CLAMP, fall, length, 0, "", unused);
   endtask
 
   task automatic reset_window(input int first, input int last, input int length);
@@ -1027,7 +1114,7 @@ module ess_tb;
     figure("shaped_latency_cycles", worst);
     if (worst > 40) fail($sformatf("shaped latency %0d above 40", worst));
 
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS after clean traffic");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after clean traffic");
     reg_expect(DROPS_ADDR, 32'h0, 32'hFFFF, "DROPS after clean traffic");
     reg_expect(BOUND_ADDR, 32'h0, '1, "BOUND_ERR after good tables");
     reg_expect(PARITY_ADDR, 32'h0, '1, "PARITY_ERR after good tables");
@@ -1042,7 +1129,7 @@ module ess_tb;
     note("bypass: lanes off, random valid/frame pattern");
     reg_expect(ID_ADDR, CHIP_ID, '1, "ID");
     reg_expect(MODE_ADDR, 32'h0, '1, "MODE after reset");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after reset");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
     reg_expect(DROPS_ADDR, 32'h0, '1, "DROPS after reset");
     reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "TBL_CTRL after reset");
     if (pwr_vdds_en !== 1'b0) fail("pwr_vdds_en high with the lanes off");
@@ -1066,19 +1153,19 @@ module ess_tb;
     figure("bypass_latency_cycles", worst);
     if (worst != BYPASS_LATENCY) fail($sformatf("bypass latency %0d, expected %0d", worst, BYPASS_LATENCY));
     if (pwr_vdds_en !== 1'b0) fail("pwr_vdds_en rose during bypass traffic");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after bypass traffic");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after bypass traffic");
     reg_expect(DROPS_ADDR, 32'h0, '1, "DROPS after bypass traffic");
 
     // framing errors in bypass only set the status bit
     frame_library();
     reg_write(STATUS_ADDR, 32'h3);
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS cleared");
     clear_stream(120);
     for (int f = 0; f < 20; f++) put_frame(5 * f, f);
     want_bypass(0, 120);
     play(120);
     check_stream("bypass frames", 120, "");
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS.framing after clean bypass frames");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after clean bypass frames");
     bypass_framing();
   endtask
 
@@ -1100,11 +1187,11 @@ module ess_tb;
     want_bypass(0, 140);
     play(140);
     check_stream("bypass framing", 140, "bypass framing: every beat passed");
-    reg_expect(STATUS_ADDR, 32'h1, 32'h3, "STATUS.framing after bypass framing errors");
-    reg_write(STATUS_ADDR, 32'h2);
-    reg_expect(STATUS_ADDR, 32'h1, 32'h3, "STATUS.framing kept by a write of bit 1");
+    reg_expect(STATUS_ADDR, 32'h1, 32'h1F, "STATUS.framing after bypass framing errors");
+    reg_write(STATUS_ADDR, 32'h1E);
+    reg_expect(STATUS_ADDR, 32'h1, 32'h1F, "STATUS.framing kept by a write of bits 4:1");
     reg_write(STATUS_ADDR, 32'h1);
-    reg_expect(STATUS_ADDR, 32'h0, 32'h3, "STATUS.framing cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.framing cleared");
   endtask
 
   // mode changes: search the change cycle that explains what left
@@ -1220,8 +1307,8 @@ module ess_tb;
     check_stream("shaped traffic across rst_n", 200, "traffic stopped by rst_n and resumed in bypass");
     reg_expect(MODE_ADDR, 32'h0, '1, "MODE after core reset");
     reg_read(POWER_ADDR, data);
-    if (data[8:0] !== 9'h090 && data[8:0] !== 9'h000)
-      fail($sformatf("POWER 0x%08h after core reset, expected state 9 or 0 with the lanes off", data));
+    if ((data & ~32'h90) !== POWER_RESET)
+      fail($sformatf("POWER 0x%08h after core reset, expected 0x%08h in state 9 or 0", data, POWER_RESET));
     reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "TBL_CTRL after core reset");
     reg_expect(STATUS_ADDR, 32'h0, '1, "STATUS after core reset");
     reg_expect(BIST_CTRL_ADDR, 32'h0, '1, "BIST_CTRL after core reset");
@@ -1285,12 +1372,15 @@ module ess_tb;
     bypass_framing();
   endtask
 
-  // test: extreme indexes
+  // test: extreme indexes, after the recovery from a supply loss, then a loss in shaped traffic
   task automatic test_extreme();
+    frame_library();
     power_up();
+    supply_recovery();
     load_tables(1'b1);
     set_mode(1'b1);
     extreme_checks();
+    supply_traffic();
   endtask
 
   task automatic extreme_checks();
@@ -1647,6 +1737,15 @@ module ess_tb;
     note("bist: length of a sign-buffer BIST and of a lane BIST, to the clk_core cycle");
     bist_length(5'h10, SIGN_BIST_CYCLES, "sign-buffer BIST");
     bist_length(5'h0F, LANE_BIST_CYCLES, "lane BIST");
+
+    // a lane run restarted after a pass and ended by a supply loss reads all ones
+    note("bist: lane BIST restarted after a pass, ended by a supply loss");
+    reg_write(BIST_CTRL_ADDR, 32'h0000_000F);
+    repeat (100) @(negedge clk_core);
+    supply_drop();
+    bist_wait_reg("lane BIST ended by a supply loss");
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, 32'hFFFF_FFFF, '1, $sformatf("BIST_LANE%0d after a loss ended a restarted run", k));
   endtask
 
   // test: power sequence
@@ -1656,7 +1755,7 @@ module ess_tb;
     real write_ns;
     real write_ack_ns;
     note("power: sequencer states and the VDD_S handshake");
-    reg_expect(POWER_ADDR, 32'h0, '1, "POWER after reset");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
 
     // power-up: states climb 1 to 5, lanes on only after the counts
     reg_write(POWER_ADDR, 32'h1);
@@ -1731,7 +1830,7 @@ module ess_tb;
     repeat (10) @(negedge clk_core);
     rst_n = 1'b1;
     repeat (10) @(negedge clk_core);
-    reg_expect(POWER_ADDR, 32'h90, '1, "POWER after core reset");
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h90, '1, "POWER after core reset");
     reg_write(POWER_ADDR, 32'h1);
     while (pwr_vdds_good === 1'b1) begin
       reg_read(POWER_ADDR, data);
@@ -1753,6 +1852,478 @@ module ess_tb;
     reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 400, "state 0 after a power-down during power-up");
     if (en_rise_ns < write_ns || en_fall_ns < en_rise_ns + 112 * core_period_ns)
       fail("power-down during power-up did not pass through state 5");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after power cycles with no fault");
+    power_faults();
+  endtask
+
+  // Time-outs use limits of 1 unit, the smallest: a RAMP time-out then takes 2^14 cycles and a
+  // DISCHARGE time-out 2^16, which the runs can afford, where the reset values would take
+  // millions of cycles.
+  task automatic power_faults();
+    logic [31:0] data;
+    int release_cycle;
+    note("power: RAMP time-out, the pin held low, ramp_limit 1 written after entry");
+    supply_force(1'b0);
+    reg_write(POWER_ADDR, 32'h1);
+    wait_enable(1'b1);
+    repeat (200) @(negedge clk_core);
+    reg_write(POWER_ADDR, 32'h0201_0001);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS in RAMP before the time-out");
+    while (pwr_vdds_en === 1'b1 && core_cycle < en_rise_cycle + 20000) @(negedge clk_core);
+    #0.1;
+    check_true(pwr_vdds_en === 1'b0 && en_fall_cycle - en_rise_cycle == 16384,
+               $sformatf("RAMP time-out: pwr_vdds_en high for %0d cycles, expected 16384",
+                         pwr_vdds_en === 1'b0 ? en_fall_cycle - en_rise_cycle : core_cycle - en_rise_cycle));
+
+    // The regulator comes up late, just after the time-out. DISCHARGE counts its units from its
+    // own entry, so discharge_limit 2 gives no time-out in the 2^16 - 2^14 cycles that would
+    // end a unit had the count of RAMP run on.
+    supply_force(1'b1);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS.ramp_timeout after a RAMP time-out");
+    wait_cycle(en_fall_cycle + 49152 + 40);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS in DISCHARGE after a RAMP time-out, the pin high");
+    reg_expect(POWER_ADDR, 32'h0201_0090, '1, "POWER after a RAMP time-out: on cleared, state 9 while the pin is high");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high in DISCHARGE after a RAMP time-out");
+
+    // A limit of 1, above the units elapsed, takes effect in this visit, and POWER.on = 1 waits
+    // for OFF. The flag falls in the last cycle of the unit, so DISCHARGE is left before the
+    // time-out would occur.
+    reg_write(POWER_ADDR, 32'h0101_0001);
+    wait_cycle(en_fall_cycle + 65533);
+    supply_force(1'b0);
+    reg_wait(POWER_ADDR, 32'h0101_0001, '1, 20, "POWER in OFF after the discharge that followed a RAMP time-out");
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS after a fall seen in the last cycle of a DISCHARGE unit");
+
+    // the block stays in OFF, with POWER.on written, until ramp_timeout is cleared
+    supply_release();
+    reg_write(STATUS_ADDR, 32'h17);
+    repeat (100) @(negedge clk_core);
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS.ramp_timeout kept by a write of the other bits");
+    reg_expect(POWER_ADDR, 32'h0101_0001, '1, "POWER held in state 0 by STATUS.ramp_timeout");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high while STATUS.ramp_timeout is set");
+
+    // a low pulse in OFF is no fault
+    supply_force(1'b1);
+    repeat (4) @(negedge clk_core);
+    supply_pulse(0.3);
+    repeat (8) @(negedge clk_core);
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h8, 32'h1F, "STATUS after a low pulse in OFF");
+    reg_write(STATUS_ADDR, 32'h8);
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, "lanes on once STATUS.ramp_timeout is cleared");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.ramp_timeout cleared");
+
+    // DISCHARGE time-out: a core reset with the lanes on, the pin left high, and limits of 1
+    // written after the reset together with a power-up that waits for the discharge
+    note("power: DISCHARGE time-out after a core reset with the lanes on, the pin held high");
+    supply_force(1'b1);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk_core);
+    rst_n = 1'b1;
+    release_cycle = core_cycle;
+    repeat (10) @(negedge clk_core);
+    reg_write(POWER_ADDR, 32'h0101_0001);
+    wait_cycle(release_cycle + 65536 - 80);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS in DISCHARGE before the time-out");
+    wait_cycle(release_cycle + 65536 + 40);
+    reg_expect(STATUS_ADDR, 32'h10, 32'h1F, "STATUS.discharge_timeout after a DISCHARGE time-out");
+    reg_expect(POWER_ADDR, 32'h0101_0091, '1, "POWER after a DISCHARGE time-out: state 9, on kept");
+    check_true(pwr_vdds_en === 1'b0, "pwr_vdds_en high after a DISCHARGE time-out");
+
+    // The discharge, then a power-up whose flag rises in the last cycle of RAMP, which is left
+    // before the time-out occurs. A pin that rises after a fall takes three cycles through the
+    // fall hold and the synchronizer.
+    supply_force(1'b0);
+    wait_enable(1'b1);
+    wait_cycle(en_rise_cycle + 16380);
+    supply_force(1'b1);
+    reg_wait(POWER_ADDR, 32'h0101_0151, '1, 100, "lanes on after pwr_vdds_good in the last cycle of RAMP");
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h10, 32'h1F, "STATUS.discharge_timeout kept through the power-up");
+    reg_write(STATUS_ADDR, 32'h10);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS.discharge_timeout cleared");
+
+    // a low pulse in DISCHARGE is the fall that the sequencer waits for
+    note("power: low pulse in DISCHARGE with the pin held high");
+    supply_force(1'b1);
+    reg_write(POWER_ADDR, POWER_RESET);
+    reg_wait(POWER_ADDR, 32'h090, 32'h1F1, 20, "state 9 after a power-down");
+    repeat (20) @(negedge clk_core);
+    supply_pulse(0.3);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 10, "state 0 after a low pulse in DISCHARGE");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "STATUS after a low pulse in DISCHARGE");
+    supply_release();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "state 0 after the pin falls");
+  endtask
+
+  // test: supply faults
+  // Cycle distance from the first cfg_clk edge of a locked request to the cycle in which the
+  // core takes it, found by find_reach
+  int reach = -1;
+
+  // An access with cfg_clk locked to clk_core, so that the core takes it a fixed number of
+  // cycles after start_cycle, the core cycle of the first cfg_clk edge of the request
+  task automatic locked_start(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                              output int start_cycle);
+    cfg_lock = 2;
+    repeat (4) @(posedge cfg_clk);
+    reg_start(we, addr, wdata, 0, 1'b0, '0, '0, "");
+    @(posedge reg_req);
+    @(posedge cfg_clk);
+    start_cycle = core_cycle;
+  endtask
+
+  task automatic locked_finish(output logic [31:0] rdata, output logic err);
+    reg_finish(rdata, err);
+    cfg_lock = 0;
+  endtask
+
+  // a fall in the middle of the current cycle: a pulse of width_ns, or with width 0 a fall held
+  // until the sequencer drops pwr_vdds_en
+  task automatic supply_fall(input real width_ns);
+    if (width_ns > 0.0) supply_pulse(width_ns);
+    else supply_drop();
+  endtask
+
+  // Drop the supply in ON while a locked access is under way, the pin falling in cycle
+  // start + distance, and check that pwr_vdds_en falls at the third edge after the fall
+  task automatic loss_access(input bit we, input logic [7:0] addr, input logic [31:0] wdata,
+                             input int distance, input real width_ns, input string text,
+                             output logic [31:0] rdata, output logic err);
+    int start_cycle, fall_cycle;
+    locked_start(we, addr, wdata, start_cycle);
+    wait_cycle(start_cycle + distance);
+    fall_cycle = core_cycle;
+    supply_fall(width_ns);
+    locked_finish(rdata, err);
+    wait_enable(1'b0);
+    check_true(en_fall_cycle == fall_cycle + 3,
+               $sformatf("%s: pwr_vdds_en fell %0d cycles after the cycle of the pin's fall, expected 3",
+                         text, en_fall_cycle - fall_cycle));
+  endtask
+
+  // back to ON after a loss: state 0, cause bits cleared, POWER.on written with the time-outs
+  task automatic supply_return(input string text);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, {text, ": state 0 after the loss"});
+    reg_write(STATUS_ADDR, 32'h1F);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, {text, ": lanes on after the recovery"});
+  endtask
+
+  // A POWER read whose pin falls distance cycles after its start: it sees the lanes on in the
+  // cycle in which the loss is first seen and off from the next. The search walks the distance
+  // until the read changes, and sets reach so that an access taken in the loss's first cycle
+  // starts with the pin falling at reach - 2.
+  task automatic find_reach();
+    logic [31:0] data, last, seen_off, seen_on;
+    logic err;
+    int distance, step, found;
+    note("supply: POWER read across a loss in ON, to place accesses on the cycle of the loss");
+    distance = 1;
+    found = -1;
+    loss_access(1'b0, POWER_ADDR, '0, distance, 0.0, "supply: POWER read across a loss", data, err);
+    supply_return("supply: POWER read across a loss");
+    step = data[8] ? -1 : 1;
+    for (int n = 0; n < 8 && found < 0; n++) begin
+      last = data;
+      distance = distance + step;
+      loss_access(1'b0, POWER_ADDR, '0, distance, n % 2 ? 0.3 : 0.0, "supply: POWER read across a loss", data, err);
+      supply_return("supply: POWER read across a loss");
+      if (data[8] !== last[8]) found = step > 0 ? distance - 1 : distance;
+    end
+    if (found < 0) begin
+      fail("supply: no read across a loss saw POWER.lanes_on change");
+      return;
+    end
+    seen_off = step > 0 ? last : data;
+    seen_on = step > 0 ? data : last;
+    check_equal("supply: POWER read in the cycle after the loss is first seen", seen_off,
+                POWER_RESET | 32'h090, '1);
+    check_equal("supply: POWER read in the cycle in which the loss is first seen", seen_on,
+                POWER_RESET | 32'h151, '1);
+    reach = found + 3;
+    note($sformatf("supply: a locked access reaches the core %0d cycles after its start", reach));
+  endtask
+
+  // an access taken in the first cycle in which the loss is seen
+  task automatic loss_refused(input logic [7:0] addr, input logic [31:0] wdata, input real width_ns,
+                              input string text);
+    logic [31:0] data;
+    logic err;
+    loss_access(1'b1, addr, wdata, reach - 2, width_ns, text, data, err);
+    check_true(err === 1'b1, $sformatf("%s: not refused", text));
+  endtask
+
+  // a locked power-down, optionally with a low pulse in cycle take + pulse_at, where take is
+  // the cycle in which the core takes the write
+  task automatic locked_power_down(input int pulse_at, input string text);
+    logic [31:0] data;
+    logic err;
+    int start_cycle, take;
+    locked_start(1'b1, POWER_ADDR, POWER_RESET, start_cycle);
+    take = start_cycle + reach;
+    if (pulse_at >= 0) begin
+      wait_cycle(take + pulse_at);
+      supply_pulse(0.4);
+    end
+    locked_finish(data, err);
+    check_true(err === 1'b0, $sformatf("%s: power-down refused", text));
+    wait_enable(1'b0);
+    if (pulse_at < 0)
+      check_true(en_fall_cycle == take + 26,
+                 $sformatf("%s: pwr_vdds_en fell %0d cycles after the write was taken, expected 26", text,
+                           en_fall_cycle - take));
+    else
+      check_true(en_fall_cycle == take + pulse_at + 3,
+                 $sformatf("%s: pwr_vdds_en fell %0d cycles after the pulse, expected 3", text,
+                           en_fall_cycle - take - pulse_at));
+  endtask
+
+  // a power-up whose pin the test raises in cycle rise, with a low pulse in cycle rise + pulse_at
+  task automatic pulsed_power_up(input int pulse_at, input string text);
+    int rise;
+    supply_force(1'b0);
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    repeat (20) @(negedge clk_core);
+    check_true(pwr_vdds_en === 1'b1, $sformatf("%s: pwr_vdds_en low after POWER.on", text));
+    supply_force(1'b1);
+    rise = core_cycle;
+    wait_cycle(rise + pulse_at);
+    supply_pulse(0.4);
+    wait_enable(1'b0);
+    check_true(en_fall_cycle == rise + pulse_at + 3,
+               $sformatf("%s: pwr_vdds_en fell %0d cycles after the pulse, expected 3", text,
+                         en_fall_cycle - rise - pulse_at));
+    supply_release();
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, {text, ": STATUS.supply_lost"});
+    supply_return(text);
+  endtask
+
+  task automatic test_supply();
+    logic [31:0] data;
+    logic [7:0] status;
+    logic [3:0] ir_out;
+    logic err;
+    int start_cycle, take;
+    note("supply: losses of VDD_S in every watched state, refusals on the loss's first cycle, recovery");
+
+    // A quick regulator and cfg_clk at 2 ns keep the many recoveries short; the accesses that
+    // meet a loss are locked to clk_core instead.
+    rise_ns = 10;
+    fall_ns = 10;
+    cfg_half_ns = 1.0;
+    power_up();
+    find_reach();
+    if (reach < 0) return;
+
+    // a power-down with no fault, timed from the cycle of the write
+    locked_power_down(-1, "supply: locked power-down");
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after a power-down with no fault");
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after the power-down");
+    power_up();
+
+    // accesses taken in the first cycle in which the loss is seen
+    note("supply: accesses taken in the first cycle of a loss");
+    loss_refused(MODE_ADDR, 32'h1, 0.0, "supply: MODE.shaped = 1 on the loss's first cycle");
+    reg_expect(MODE_ADDR, 32'h0, 32'h7, "supply: MODE after a refused shaped write");
+    supply_return("supply: MODE write");
+    loss_refused(TBL_CTRL_ADDR, 32'h1, 0.3, "supply: TBL_CTRL.open = 1 on the loss's first cycle");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after a refused open");
+    supply_return("supply: TBL_CTRL write");
+    loss_refused(BIST_CTRL_ADDR, 32'h0000_000F, 2.0, "supply: lane BIST start on the loss's first cycle");
+    reg_expect(STATUS_ADDR, 32'h6, 32'h1F, "supply: STATUS after a lane BIST refused by a loss");
+    reg_expect(BIST_CTRL_ADDR, 32'h0, 32'h7, "supply: BIST_CTRL after a refused start");
+    supply_return("supply: BIST start");
+    reg_write(TBL_CTRL_ADDR, 32'h1);
+    reg_write(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+    loss_refused(TBL_DATA_ADDR, 32'h1234_5678, 0.0, "supply: TBL_DATA0 write on the loss's first cycle");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after a loss with the window open");
+    supply_return("supply: TBL_DATA write");
+
+    // a supply loss wins over a write of POWER.on in the same cycle
+    loss_access(1'b1, POWER_ADDR, POWER_RESET | 32'h1, reach - 2, 0.0, "supply: POWER.on = 1 on the loss's first cycle",
+                data, err);
+    check_true(err === 1'b0, "supply: POWER write on the loss's first cycle refused");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after a loss met a write of POWER.on");
+    supply_return("supply: POWER write");
+
+    // a table access that waits for the lanes when they stop being ready
+    note("supply: auto commit in flight when the supply falls");
+    reg_write(TBL_CTRL_ADDR, 32'h1);
+    reg_write(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1));
+    loss_access(1'b1, TBL_DATA_ADDR + 7, 32'h8765_4321, reach - 1, 0.3, "supply: auto commit in flight", data, err);
+    check_true(err === 1'b1, "supply: auto commit in flight not ended with reg_err");
+    reg_expect(TBL_ADDR_ADDR, tbl_addr(20, 1'b0, 0, 1'b1, 0, 1'b1, 1'b1), '1, "supply: TBL_ADDR after an auto commit ended by a loss");
+    reg_expect(TBL_CTRL_ADDR, 32'h0, '1, "supply: TBL_CTRL after an auto commit ended by a loss");
+    supply_return("supply: auto commit");
+
+    // a low pulse in each state of power-down and power-up is a supply loss in full
+    note("supply: low pulses in states 2, 3, 4, 6, 7 and 8");
+    locked_power_down(1, "supply: pulse seen in ISOLATE");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in ISOLATE");
+    supply_return("supply: pulse in ISOLATE");
+    locked_power_down(10, "supply: pulse seen in RESET");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in RESET");
+    supply_return("supply: pulse in RESET");
+    locked_power_down(21, "supply: pulse seen in STOP");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a pulse in STOP");
+    supply_return("supply: pulse in STOP");
+    power_down();
+    pulsed_power_up(30, "supply: pulse seen in SETTLE");
+    power_down();
+    pulsed_power_up(72, "supply: pulse seen in CLOCK");
+    power_down();
+    pulsed_power_up(84, "supply: pulse seen in RELEASE");
+
+    // held in OFF until the cause bit is cleared; the sequencer leaves in the cycle after the clear
+    note("supply: held in OFF after a loss until STATUS.supply_lost is cleared");
+    @(negedge clk_core);
+    supply_drop();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss in ON");
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    reg_write(STATUS_ADDR, 32'h1B);
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h1, '1, "supply: POWER.on written while supply_lost blocks");
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS.supply_lost kept by a write of the other bits");
+    check_true(pwr_vdds_en === 1'b0, "supply: pwr_vdds_en high while STATUS.supply_lost is set");
+    locked_start(1'b1, STATUS_ADDR, 32'h4, start_cycle);
+    take = start_cycle + reach;
+    locked_finish(data, err);
+    wait_enable(1'b1);
+    check_true(en_rise_cycle == take + 2,
+               $sformatf("supply: pwr_vdds_en rose %0d cycles after the clear of STATUS.supply_lost was taken, expected 2",
+                         en_rise_cycle - take));
+    reg_wait(POWER_ADDR, 32'h151, 32'h1F1, 100, "supply: lanes on after the cause bit is cleared");
+
+    // a pulse in ON with the pin high again at once: DISCHARGE waits for a real fall
+    note("supply: low pulse in ON, the pin held high after it");
+    supply_force(1'b1);
+    @(negedge clk_core);
+    supply_pulse(0.3);
+    repeat (60) @(negedge clk_core);
+    reg_expect(POWER_ADDR, POWER_RESET | 32'h090, '1, "supply: POWER after a pulse in ON with the pin high again");
+    supply_release();
+    supply_return("supply: pulse in ON");
+
+    // a lane BIST accepted in the cycle before the loss is seen ends as failed
+    loss_access(1'b1, BIST_CTRL_ADDR, 32'h0000_0004, reach - 1, 0.0, "supply: lane BIST start before the loss",
+                data, err);
+    check_true(err === 1'b0, "supply: lane BIST start in the cycle before the loss refused");
+    bist_wait_reg("supply: BIST started before the loss");
+    reg_expect(BIST_LANE_ADDR + 2, 32'hFFFF_FFFF, '1, "supply: BIST_LANE2 after a start just before the loss");
+    supply_return("supply: BIST start before the loss");
+
+    // a lane BIST started by the TAP, ended by a loss while trst_n is asserted
+    note("supply: TAP BIST of lanes 0, 1 and 3 and the sign buffer ended by a loss");
+    tap_logic_reset();
+    tap_shift_ir(4'b1000, ir_out);
+    tap_mbist(4'hB, 1'b1, 1'b1, status);
+    tap_idle(4);
+    reg_expect(BIST_CTRL_ADDR, 32'h5, 32'h7, "supply: BIST_CTRL while the TAP's BIST runs");
+    trst_n = 1'b0;
+    @(negedge clk_core);
+    supply_drop();
+    reg_expect(BIST_CTRL_ADDR, 32'h5, 32'h7, "supply: BIST_CTRL until the sign buffer's run ends");
+    trst_n = 1'b1;
+    bist_wait_reg("supply: BIST ended by a loss");
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, k == 2 ? 32'h0 : 32'hFFFF_FFFF, '1,
+                 $sformatf("supply: BIST_LANE%0d after a loss ended the run", k));
+    reg_expect(BIST_SIGN_ADDR, 32'h0000_0007, 32'h0000_0707, "supply: BIST_SIGN after a loss ended the lane runs");
+    tap_shift_ir(4'b1000, ir_out);
+    tap_mbist(4'h0, 1'b0, 1'b0, status);
+    check_true(status[0] === 1'b0 && status[3] === 1'b1 && status[4] === 1'b1,
+               $sformatf("supply: MBIST status %b after a loss ended the lane runs, expected idle, a fail and all done", status));
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a loss during BIST");
+    supply_return("supply: TAP BIST");
+
+    // a lane run that ended before the fall keeps its results
+    note("supply: lane BIST of lanes 1 and 2 to its end, then a loss");
+    reg_write(BIST_CTRL_ADDR, 32'h0000_0006);
+    bist_wait_reg("supply: lane BIST");
+    bist_expect_pass(4'h6, 1'b0, "supply: lane BIST before a loss");
+    @(negedge clk_core);
+    supply_pulse(0.3);
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss after BIST");
+    bist_expect_pass(4'h6, 1'b0, "supply: lane BIST ended before a loss");
+
+    // resets during a fault: cfg_rst_n changes nothing, rst_n clears the cause bits
+    note("supply: cfg_rst_n and rst_n with STATUS.supply_lost set");
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4) @(negedge cfg_clk);
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS.supply_lost after cfg_rst_n");
+    reg_expect(POWER_ADDR, POWER_RESET, '1, "supply: POWER after cfg_rst_n during a fault");
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk_core);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after rst_n during a fault");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after rst_n during a fault");
+  endtask
+
+  // a loss in ON and the recovery that the interface gives to software
+  task automatic supply_recovery();
+    note("supply: loss in ON, then the recovery of the interface");
+    @(negedge clk_core);
+    supply_drop();
+    reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss in ON");
+    reg_write(STATUS_ADDR, 32'h1F);
+    reg_write(BOUND_ADDR, 32'hFFFF_FFFF);
+    reg_write(PARITY_ADDR, 32'hFFFF_FFFF);
+    reg_write(DROPS_ADDR, 32'h0);
+    reg_expect(STATUS_ADDR, 32'h0, 32'h1F, "supply: STATUS after the recovery's clear");
+    power_up();
+  endtask
+
+  task automatic supply_traffic();
+    int length, fall, change, drops, bad, best, best_bad;
+
+    // A pulse in mid-traffic: frames accepted before it leave with their signs, the lanes' labels
+    // fall to amplitude 0 for good although the pin rises again at once, and the distributor
+    // changes to bypass at a frame boundary
+    note("supply: loss in ON with shaped traffic");
+    reg_write(DROPS_ADDR, 32'h0);
+    length = 200;
+    fall = 62;
+    clear_stream(length);
+    for (int f = 0; f < 36; f++) put_frame(5 * f, (f + 40) % LIB_FRAMES);
+    play_start(length);
+    while (core_cycle - stream_base < fall) @(negedge clk_core);
+    supply_pulse(0.3);
+    play_finish();
+    change = -1;
+    best = -1;
+    best_bad = 1 << 30;
+    for (int x = fall + 3; x <= fall + 10 && change < 0; x++) begin
+      if (west_beats[x][576] !== 1'b1) continue;
+      predict_change(1'b0, length, x, drops);
+      clamp_window(fall, length);
+      compare_stream("supply: loss in shaped traffic", length, 0, bad);
+      if (bad == 0) change = x;
+      else if (bad < best_bad) begin
+        best_bad = bad;
+        best = x;
+      end
+    end
+    if (change < 0) begin
+      fail($sformatf("supply: no change to bypass between stream cycles %0d and %0d explains the east beats; closest is %0d",
+                     fall + 3, fall + 10, best));
+      if (best >= 0) begin
+        predict_change(1'b0, length, best, drops);
+        clamp_window(fall, length);
+        check_stream("supply: loss in shaped traffic", length, "");
+      end
+    end else begin
+      note($sformatf("supply: pin fell in stream cycle %0d, bypass from cycle %0d, %0d drops", fall, change, drops));
+      reg_wait(MODE_ADDR, 32'h0, 32'h7, 20, "supply: MODE after a loss in traffic");
+      reg_expect(DROPS_ADDR, drops, 32'hFFFF, "supply: DROPS after a loss in traffic");
+    end
+    reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a loss in traffic");
+    reg_expect(BOUND_ADDR, 32'h0, '1, "supply: BOUND_ERR after a loss behind closed clamps");
+    reg_expect(PARITY_ADDR, 32'h0, '1, "supply: PARITY_ERR after a loss behind closed clamps");
+    reg_wait(POWER_ADDR, POWER_RESET, '1, 100, "supply: POWER after a loss in traffic");
   endtask
 
   // one write of TBL_ADDR raised by hand; cycles counts cfg_clk cycles up to reg_ack
@@ -2281,8 +2852,8 @@ module ess_tb;
 
   // run: each test sits in its own process
   int test_id = 0;
-  string test_names [11] = '{"workload", "bypass", "modes", "framing", "resets", "extreme", "tables", "bist",
-                             "power", "scan", "tap"};
+  string test_names [12] = '{"workload", "bypass", "modes", "framing", "resets", "extreme", "tables", "bist",
+                             "power", "scan", "tap", "supply"};
   bit test_done = 1'b0;
 
   initial begin wait (test_id == 1); test_workload(); test_done = 1'b1; end
@@ -2296,6 +2867,7 @@ module ess_tb;
   initial begin wait (test_id == 9); test_power();    test_done = 1'b1; end
   initial begin wait (test_id == 10); test_scan();     test_done = 1'b1; end
   initial begin wait (test_id == 11); test_tap();      test_done = 1'b1; end
+  initial begin wait (test_id == 12); test_supply();   test_done = 1'b1; end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
