@@ -2236,7 +2236,7 @@ module ess_tb;
     reg_expect(STATUS_ADDR, 32'h4, 32'h1F, "supply: STATUS after a loss during BIST");
     supply_return("supply: TAP BIST");
 
-    // a lane run that ended before the fall keeps its results
+    // a lane run that ended before the fall is not marked, and reads 0 with the lanes off
     note("supply: lane BIST of lanes 1 and 2 to its end, then a loss");
     reg_write(BIST_CTRL_ADDR, 32'h0000_0006);
     bist_wait_reg("supply: lane BIST");
@@ -2244,7 +2244,12 @@ module ess_tb;
     @(negedge clk_core);
     supply_pulse(0.3);
     reg_wait(POWER_ADDR, 32'h0, 32'h1F1, 100, "supply: state 0 after a loss after BIST");
-    bist_expect_pass(4'h6, 1'b0, "supply: lane BIST ended before a loss");
+    for (int k = 0; k < 4; k++)
+      reg_expect(BIST_LANE_ADDR + k, 32'h0, '1, $sformatf("supply: BIST_LANE%0d after a loss, run ended before it", k));
+    tap_shift_ir(4'b1000, ir_out);
+    tap_mbist(4'h0, 1'b0, 1'b0, status);
+    check_true(status[3] === 1'b0 && status[4] === 1'b1,
+               $sformatf("supply: MBIST status %b after a loss that followed the run, expected no fail and all done", status));
 
     // resets during a fault: cfg_rst_n changes nothing, rst_n clears the cause bits
     note("supply: cfg_rst_n and rst_n with STATUS.supply_lost set");
