@@ -935,14 +935,19 @@ resets        Each reset alone in mid-traffic and in mid-access, an access
               in the first cycle after each reset, and a request held across
               the release of ``cfg_rst_n``, acknowledged at least 4
               ``cfg_clk`` cycles after the quickest plain request.
-extreme       Indexes 0, 2^48 - 1 and shell boundaries.
+extreme       Indexes 0, 2^48 - 1 and shell boundaries, after a supply loss in
+              ON and the recovery, and a short low pulse of
+              ``pwr_vdds_good`` under shaped traffic (clamped labels, change
+              to bypass, DROPS).
 tables        Table load, readback of every lane and engine, refusals, and a
               bad parity bit seen by traffic.
 bist          BIST from both ports, same-cycle starts and every refusal, the
               run lengths of the sign buffer and the lanes to the cycle, then
               traffic again.
-power         Power sequence with a regulator model, including a power-up
-              right after a power-down.
+power         RAMP time-out, blocking in OFF, DISCHARGE time-out after a core
+              reset with the lanes on, and the power sequence with a
+              regulator model, including a power-up right after a
+              power-down.
 scan          Shift through all 16 chains with the functional inputs changing,
               chain lengths, no reset or supply output toggling, a capture
               of a random west word that must reach the shifted-out pattern,
@@ -950,6 +955,9 @@ scan          Shift through all 16 chains with the functional inputs changing,
               after an ``rst_n`` pulse, after a ``cfg_rst_n`` pulse and after
               one capture edge each), which hold the frozen RTL's responses.
 tap           IDCODE, BYPASS and the instruction register's capture value.
+supply        A loss in each state from SETTLE to STOP, accesses and BIST starts
+              in the first cycle with the flag low, a table access and lane
+              BIST ended by a loss, resets during a fault, and blocking in OFF.
 ============  ===================================================================
 
 The sign-off command ``signoff`` judges each level (``ess_lane`` and
@@ -967,6 +975,13 @@ The project's own scripts cover what the command does not measure:
 * A four-state simulation with the lanes off, in which every east output is
   known, the bypass labels are correct and no control output is unknown after
   reset.
+* A four-state simulation of supply faults (``make sim-power-fault``) with a
+  regulator model that can fail to rise, fail to fall, fall slowly, fall in
+  each state and pulse low for less than a cycle, and lane outputs that
+  become unknown 5 ns after the pin falls. Every east output and spine
+  register must stay known, and the east beats of a loss under traffic must
+  equal the reference model's. The final-netlist power run repeats its cases
+  on the routed netlists.
 * A final-netlist run of isolate, off, on, reset, table reload and BIST.
 * Flat timing across the hierarchy.
 * A floorplan check (``make check-floorplan``) that holds the placed design to
