@@ -1,6 +1,6 @@
 # Top routed timing repair and final views
 
-set from_stage route
+set from_stage [expr {[info exists ::env(TOP_FINAL_FROM)] ? $::env(TOP_FINAL_FROM) : "route"}]
 # Hold is repaired at every corner that sign-off times, typical included.
 set top_corners {ss tt ff}
 source [file dirname [info script]]/common.tcl
@@ -125,7 +125,7 @@ proc write_final {} {
 }
 
 # judge the routed top
-foreach corner $top_corners { read_spef -corner $corner $results/route.spef }
+foreach corner $top_corners { read_spef -corner $corner $results/$from_stage.spef }
 set misses [timing_misses routed]
 puts "final: routed top, $misses mode and corner checks missed"
 

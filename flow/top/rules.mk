@@ -3,7 +3,8 @@
 TOP_THREADS ?= 8
 TOP_STAGES  := floorplan pdn place cts groute route final
 TOP_FLOW    := flow/top/common.tcl
-TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+TOP_FINAL_FROM ?= route
+TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
                LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
 empty :=
 space := $(empty) $(empty)
@@ -33,8 +34,10 @@ $(TOP_DIR)/route.key: $(TOP_DIR)/groute.odb FORCE
 	@$(stamp) $@ $(TOP_DIR)/groute.odb $(TOP_SDC) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl flow/top/route.tcl \
 	    $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
-$(TOP_DIR)/final.key: $(TOP_DIR)/route.odb FORCE
-	@$(stamp) $@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_SDC) $(LANE_LIB_TT) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl \
+# The routed repair starts from the detailed route, or from the ECO's
+# (TOP_FINAL_FROM=eco/route).
+$(TOP_DIR)/final.key: $(TOP_DIR)/$(TOP_FINAL_FROM).odb FORCE
+	@$(stamp) $@ $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_DIR)/$(TOP_FINAL_FROM).spef $(TOP_SDC) $(LANE_LIB_TT) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl \
 	    flow/top/final.tcl $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
 $(TOP_DIR)/%.odb: $(TOP_DIR)/%.key
