@@ -214,9 +214,37 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.key
 
 synth-top: $(TOP_NETLIST)
 
+# The released top is release 1.1's routed layout with the functional ECO of
+# the new RTL (flow/eco), so final-top starts the routed repair from the
+# ECO's route. TOP_LAYOUT=flow builds the top from the new RTL instead.
+RELEASE_COMMIT ?= 17376ed
+TOP_LAYOUT     ?= eco
+TOP_FINAL_FROM := $(if $(filter eco,$(TOP_LAYOUT)),eco/route,route)
+
 # The top's own stages. The fragment may use THREADS, NICE, PNR_RUN,
 # PICTURE_RUN, ODB_RUN, TOP_DIR, TOP_NETLIST, TOP_SDC, LANE_LEF and LANE_LIB.
 -include flow/top/rules.mk
+
+# functional ECO of the top
+include flow/eco/rules.mk
+include tools/eco.mk
+ifeq ($(TOP_LAYOUT),eco)
+final-top: $(ECO_DIR)/size.txt
+endif
+
+.PHONY: final-top-flow help
+final-top-flow:
+	@$(MAKE) --no-print-directory final-top TOP_LAYOUT=flow
+
+help:
+	@echo "Released layouts: the lane as built by its flow, and the top as release 1.1's routed"
+	@echo "layout (commit $(RELEASE_COMMIT)) with the functional ECO of the new RTL."
+	@echo "  make eco-base         release 1.1 built by its own flow in $(ECO_BASE_SRC), checked against flow/eco/base.sha256"
+	@echo "  make lane-from-base   the base's lane as this build's, where the lane's stamps hold"
+	@echo "  make final-top        the ECO: patch, checks, placement, incremental route and routed repair"
+	@echo "  make gds-top          the top's stream from the ECO's final DEF"
+	@echo "  make eco-checks       the patched netlist's wrappers, scan inputs and proof against the RTL"
+	@echo "  make final-top-flow   the top built from the new RTL by the whole flow, for comparison only"
 
 # ---------------------------------------------------------------- equivalence
 .PHONY: equiv-lane equiv-top equiv-test
