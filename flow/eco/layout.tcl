@@ -13,8 +13,10 @@ read_top_constraints shaped
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set block [ord::get_db_block]
 
-# keep the rerouted nets off M7
-# The grid's M7 straps stay as they are, and so does every other net's M7 wire.
+# keep the global routes of the touched nets below M7
+# The detailed route may still take M7 for them and shift M7 wires beside
+# them, since a lower top layer there would route every net with M7 wire
+# again. The grid's M7, M8 and M9 stay as they are.
 set_routing_layers -signal M2-M6 -clock M5-M6
 
 # apply the patch as edits of an incremental route
