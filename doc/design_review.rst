@@ -482,3 +482,104 @@ release itself gave six findings of its own (rows R24 to R29).
      - The ir check of the top's whole sign-off and make ir-peak (runs, Top
        power grid: the VSS drop at the sign buffer). VSS passes at 1.67%
        against 1.9%
+
+Revision for release 1.2
+------------------------
+
+The plan's revision for release 1.2 (the sequencer's supply faults, built as
+a functional ECO of release 1.1's routed top) was reviewed once by reading,
+against the requirements and the interface's register and power sections,
+for faults at limits, on errors and at mode changes (rows R30 to R34). Rows
+G1 and G2 are the two gaps of release 1.1's integration notes that the
+release closes, and rows R35 and R36 are what its own runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - RAMP and DISCHARGE wait for ``pwr_vdds_good`` without a time-out, so
+       a regulator that never rises or never falls leaves the sequencer
+       waiting for ever.
+     - high
+     - POWER.ramp_limit and POWER.discharge_limit, STATUS.ramp_timeout and
+       STATUS.discharge_timeout (interface, Time-outs).
+     - make sim-power-fault cases ramp_timeout, discharge_timeout and
+       reset_slow_fall; bench runs power and supply
+   * - G2
+     - A loss of VDD_S while the lanes are powered is not detected, so
+       unpowered lanes stay on the spine with shaped mode in force.
+     - high
+     - A fall in states 2 to 8 is a supply loss: isolation, lane reset and
+       clocks off at once, ``pwr_vdds_en`` dropped, STATUS.supply_lost,
+       POWER.on cleared, blocking in OFF (interface, Supply faults).
+     - make sim-power-fault cases loss_settle to loss_stop and loss_traffic
+       (east beats equal the model's), bench run supply
+   * - R30
+     - Lane outputs are unknown for two to three cycles before a
+       synchronized flag can close the clamps.
+     - high
+     - The clamps close on the inverted pin and on a fall hold that the pin
+       sets asynchronously; only the sequencer opens them. The board lowers
+       the pin at least 5 ns before VDD_S leaves its range.
+     - make sim-power-fault (lead at 5 ns, pulses between and across edges,
+       every spine register known in every cycle) and its deliberate fault
+       power_fall_hold; the netlist power run; crossings entries for the
+       pin
+   * - R31
+     - A discharge time-out sized for the ramp, and blocking OFF, can stop
+       every later power-up.
+     - high
+     - DISCHARGE has its own limit (255 units of 2^16 cycles, 11.3 ms after
+       reset), its bit only reports, and the sequencer still leaves for OFF
+       on the pin's fall.
+     - make sim-power-fault case reset_slow_fall, bench run power (core
+       reset with the lanes on, a slow discharge, a power-up)
+   * - R32
+     - Work for the lanes is still admitted in the cycle in which the loss
+       is first seen.
+     - high
+     - Every admission rule reads the lanes-ready level, false from that
+       cycle; MODE.shaped and the window are held at 0, a table access ends
+       with ``reg_err`` and a lane BIST ends with done and fail set.
+     - make sim-power-fault cases same_cycle_mode, same_cycle_open,
+       same_cycle_data, same_cycle_bist and same_cycle_power; bench run
+       supply
+   * - R33
+     - Stitching new flops by location contradicts the scan written in the
+       RTL.
+     - high
+     - Each new flop's scan multiplexer and chain place are in the RTL, in
+       its module's segment and clock tree. The chain lengths follow from
+       make scan-lengths.
+     - The ECO's check of every register's scan input against the new
+       netlist, equivalence with ``scan_en`` free (eqcheck and the
+       sign-off's equiv and rtl checks), make sim-scan-netlist
+   * - R34
+     - Fan-in cones copied into the base take the isolation clamps with
+       them.
+     - high
+     - A copied cone stops at the kit-cell wrappers and the isolation net
+       and reuses the base's instances; the ECO fails if a wrapper is added
+       or removed.
+     - make eco-wrapper-test (a patch that copies the clamps fails with 132
+       added), the sign-off's structure and crossings checks
+   * - R35
+     - The sequencer's dwell count wrapped after 0, so DISCHARGE left up to
+       63 cycles after the flag was seen low and missed a short low pulse.
+     - medium
+     - The count holds at 0.
+     - make sim-power-fault cases discharge_exit, pulse_discharge and
+       rst_same_cycle, which failed before the fix
+   * - R36
+     - The interface said that a lane BIST that ended before a loss keeps
+       its results, but BIST_LANEk reads the lanes through the clamps.
+     - low
+     - The interface states that such a run is not marked and reads 0 with
+       the lanes off, as after any power-down.
+     - make sim-power-fault case bist_kept, bench run supply
