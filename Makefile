@@ -459,7 +459,7 @@ include flow/power_modes.mk
 # whose top part takes the top sign-off's extraction, and the project's own
 # checks on the final layouts. Every step runs; the target fails if any of
 # them failed, and names them.
-SIGNOFF_STEPS := final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
+SIGNOFF_STEPS := eco-base lane-from-base final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
                  check-floorplan check-slack vt-share ir-peak power-modes
 .PHONY: signoff signoff-lane signoff-top
@@ -476,8 +476,8 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
-    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
+ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
+    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top eco-wrapper-test gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top
 	@echo "ci: PASS"

@@ -1,5 +1,5 @@
-# The crossings list stands in a file of its own.
-include = ["signoff/ess_top.limits.toml", "signoff/ess_top_crossings.toml"]
+# The crossings list and the hold on the ECO's layout (written by make final-top) stand in files of their own.
+include = ["signoff/ess_top.limits.toml", "signoff/ess_top_crossings.toml", "signoff/ess_top_frozen.toml"]
 design = "designs/ess_top.json"
 
 # build folder, for runs on another one (-D build=...)
@@ -114,3 +114,4 @@ reason = "the access state register has six codes, and the other two come only f
 module = "ess_reg_core"
 text = ["if (table_err)"]
 reason = "the register file refuses every table access that a lane would refuse (window closed, lanes off, BIST running, count word above 63), and the open window keeps the engines free of jobs, so no lane refusal reaches this branch"
+

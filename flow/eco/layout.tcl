@@ -175,13 +175,17 @@ foreach name $touched {
 }
 global_route -end_incremental
 puts "eco: [llength $touched] nets touched, $destroyed wires taken out, $moved_clocks clocks moved to a nearer leaf"
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-
-# check rules and antennas on the routed wires
-drt::check_drc -output_file $reports/route_check_drc.rpt
-set stream [open $reports/route_check_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
+# Route again from the wires left while markers remain, since a call stops
+# once its count no longer falls
+set markers 1
+for {set call 1} {$markers && $call <= 6} {incr call} {
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  drt::check_drc -output_file $reports/route_check_drc.rpt
+  set stream [open $reports/route_check_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  puts "eco: detailed route call $call leaves $markers DRC markers"
+}
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 puts "eco: $markers DRC markers, $antennas antenna violations"
 

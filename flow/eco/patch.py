@@ -404,9 +404,11 @@ class Patch:
         return changed, rewired
 
     def siblings(self, instance, clock):
-        """Base registers on the new register's clock net, those of its own module first."""
+        """Base registers on the new register's clock net: those of its own module, else of its
+        top-level unit, else any."""
         net = self.new.net(instance, clock)
         module = register_name(instance).rsplit(".", 1)[0]
+        unit = register_name(instance).split(".", 1)[0]
         found = []
         for load, pin in self.new.loads.get(net, []):
             name = register_name(load)
@@ -414,10 +416,15 @@ class Patch:
                 continue
             if pin not in self.library.clock_pins(self.new.master(load)):
                 continue
-            found.append((not name.startswith(module + "."), self.base_registers[name]))
+            rank = 0 if name.startswith(module + ".") else 1 if name.startswith(unit + ".") else 2
+            found.append((rank, self.base_registers[name]))
         if not found:
             raise PatchError(f"no register of the base shares the clock of {instance}")
-        return [name for _, name in sorted(found)]
+
+        # Keep to the closest group, so that a new register never joins another unit's
+        # branch, such as the port registers' own trees
+        best = min(rank for rank, _ in found)
+        return sorted(name for rank, name in found if rank == best)
 
     # gates, and registers that the new netlist lacks, left without a load
     def sweep(self):

@@ -98,7 +98,7 @@ eco-route-top: $(ECO_DIR)/route.odb
 # size of the ECO against the base
 $(ECO_DIR)/size.txt $(ECO_DIR)/rerouted.txt &: $(TOP_DIR)/final.def $(ECO_DIR)/patch.txt flow/eco/size.py
 	@$(NICE) python3 flow/eco/size.py --base $(ECO_BASE_TOP)/final.def --eco $(TOP_DIR)/final.def --patch $(ECO_DIR)/patch.txt \
-	  --rerouted $(ECO_DIR)/rerouted.txt \
+	  --rerouted $(ECO_DIR)/rerouted.txt --frozen signoff/ess_top_frozen.toml \
 	  --out $(ECO_DIR)/size.txt > $(TOP_LOGS)/eco_size.log 2>&1 || { cat $(TOP_LOGS)/eco_size.log; exit 1; }
 	@cat $(ECO_DIR)/size.txt
 

@@ -15,6 +15,30 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 set routed 1
+
+# After a functional ECO, let the repair resize only the patch's own cells
+# and add buffers, so that the base's cells keep their masters
+if {[info exists ::env(TOP_FINAL_PATCH)]} {
+  set stream [open $::env(TOP_FINAL_PATCH)]
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex $line 0] eq "inst"} { set patched([lindex $line 1]) 1 }
+  }
+  close $stream
+  foreach inst [$block getInsts] {
+    if {![info exists patched([$inst getName])] && ![[$inst getMaster] isFiller]
+        && [[$inst getMaster] getType] eq "CORE"} {
+      lappend base_cells $inst
+    }
+  }
+  puts "final: [array size patched] patched cells free, [llength $base_cells] base cells held"
+}
+
+# hold or free the base's cells; the pads need them free, and add cells only
+proc hold_base {held} {
+  if {![info exists ::base_cells]} return
+  foreach inst $::base_cells { $inst setDoNotTouch $held }
+}
+hold_base 1
 set eco_rounds 3
 # An end that holds by less than the margin is repaired too, so that a small
 # difference between this extraction and sign-off's cannot make it miss.
@@ -139,10 +163,14 @@ while {$misses && $round < $eco_rounds} {
   remove_fillers
   set before [layout_snapshot]
   global_route -start_incremental
+  hold_base 0
   set lane_padded [pad_lane_hold $eco_lane_hold_margin]
+  hold_base 1
   repair_timing -setup
   repair_timing -hold -hold_margin $eco_hold_margin
+  hold_base 0
   set padded [pad_test_hold {shift capture} $eco_test_hold_margin 4]
+  hold_base 1
   # The pads' delay can exceed its estimate on a shaped path; win it back
   # without taking out hold cells or pads.
   repair_timing -setup -skip_buffer_removal

@@ -5,6 +5,7 @@ TOP_STAGES  := floorplan pdn place cts groute route final
 TOP_FLOW    := flow/top/common.tcl
 TOP_FINAL_FROM ?= route
 TOP_ENV      = TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_FINAL_FROM=$(TOP_FINAL_FROM) \
+               $(if $(filter eco/%,$(TOP_FINAL_FROM)),TOP_FINAL_PATCH=$(TOP_DIR)/eco/patch.txt) \
                LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) LANE_VIEWS=corners
 empty :=
 space := $(empty) $(empty)
