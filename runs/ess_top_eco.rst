@@ -7,8 +7,8 @@ unchanged. The released top is release 1.1's routed layout (commit 17376ed)
 with a functional patch, not the flow run on the new RTL. ``make eco-base``
 builds the release by its own flow, ``make lane-from-base`` takes its lane,
 and ``make final-top`` patches, checks, places, routes and repairs it
-(``flow/eco``). Figures are from the run on the RTL of release 1.2 as it
-stood before its commit, on 8 threads.
+(``flow/eco``). Figures are from ``make final-top`` at commit 583e130 on 8
+threads, and from the sign-off's checks on that layout where named.
 
 Run times
 ---------
@@ -30,14 +30,13 @@ routed repair (``final.tcl``)       4.5 min, one round
 Patch
 -----
 
-179 registers are patched, 52 of them new (the sequencer's timer, elapsed
-count and loss hold, the arbiter's lane ended and aborted bits, the limits
-and three status bits of the register core). Their cones copy 948 gates and
-reuse 317 gates of the base whose function and inputs match; 281 register
-pins are rewired and 186 kept, whose cone ends on the signal they already
-read. 619 gates are left without a load and removed. The clamps' isolation
-net has the same parity on both sides, so the copy of the new isolation gate
-drives it directly and no inverter is added.
+179 registers are patched, 52 of them new (the sequencer's timer, unit count
+and fall hold, the arbiter's lane-run flags, and the register core's
+time-out fields and three cause bits). Their cones copy 972 gates and reuse
+301 gates of the base whose function and inputs match; 281 register pins are
+rewired and 186 kept. 633 gates are left without a load and removed. The
+clamps' isolation net has the same parity on both sides, so the copy of the
+new isolation gate drives it directly.
 
 Checks
 ------
@@ -48,82 +47,77 @@ Checks
   removed, 0 of another cell (eco_g_lane_clamp[1].u_clamp.g_bit[8].u_and
   (AND2x2_ASAP7_75t_R), ...)``.
 * (b) all 7,378 register inputs, output ports and macro inputs take in scan
-  mode what the new netlist's take (4,480 of the 4,526 register inputs from
-  one register or port). Release 1.1's netlist fails it at 5 and lacks 52.
-  The final netlist passes too.
-* (c) the patched netlist is proved equal to the new RTL in 6 s, and the
-  final netlist by ``make equiv-top-final`` in 6 s. A patch that leaves the
-  register core's status out is refuted in 35 s, and check (b) names its
-  ``status[0]``, which takes ``drops[15]`` in scan mode where the new netlist
-  takes ``ramp_limit[7]``.
+  mode what the new netlist's take. Release 1.1's netlist fails it at 5 and
+  lacks 52.
+* (c) the patched and the final netlists are proved equal to the new RTL
+  with ``scan_en`` free (6 to 8 s each). A patch that leaves the register
+  core's status out is refuted in 35 s.
+* The sign-off's frozen check passes on the final layout (10 of 10 items):
+  ports, pins, pin order, outline, placement and clock tree against the
+  base's final DEF, and M8, V8 and M9 unchanged, with the 633 removed cells,
+  3 moved cells and 52 new clock sinks listed in
+  ``signoff/ess_top_frozen.toml``, which ``make final-top`` writes.
 
 Layout
 ------
 
-New cells start at the median place of the cells they join, leaving out nets
-of over 40 pins, and are legalized with every other cell locked; 175 of them
-land more than 12 rows away, at most 8.3 um. Each new register takes the leaf
-clock of the nearest register of its clock (35 of 52 moved to a nearer leaf).
-Of 102,653 fill and decap cells, 101,798 go back where they were. The 1,696
-touched nets are routed again with their global routes on M2 to M6; the route
-ends with 0 DRC markers and 0 antenna violations.
+New cells start at the median place of the cells they join and are legalized
+with every other cell locked. Each new register takes the leaf clock of the
+nearest base register of its own module, so none joins a port register's
+tree. 101,747 of 102,653 fill and decap cells go back where they were. The
+1,712 touched nets are routed again, globally on M2 to M6. The detailed
+router stops once its count no longer falls, so it is called again while
+markers remain: 2,261, then 1,564, then 0.
 
-Tried and left out: drawing the new cells to their neighbours' mean packed
-them and left 8,285 markers; feeding each new input from the nearest net of
-the same signal left 2,926; allowing M7 to the global route also ends clean,
-with 305 nets changed on M7 against 292.
-
-After the ECO's route the shaped mode misses setup at SS by 574 ps, on a cone
-whose last gate sits beside its register 170 um east of the rest, and
-capture misses hold at FF by 10 ps. The routed repair closes both in one
-round: it adds 364 buffers, 130 hold buffers, 22 slew buffers and 15
-test-mode pads, resizes 665 cells of the base (most of them to another
-threshold voltage) and routes 2,888 nets again.
-
-Size against the base's final DEF:
+The routed repair may resize only the patch's cells and add buffers: the
+30,649 base cells are held. After the ECO's route the shaped mode misses
+setup at SS (the new registers' reset pins load the core reset's select
+directly) and capture misses hold at FF, and one round of repair with 30
+test-mode pads closes both.
 
 ==================  ====================================================
 Figure              Value
 ==================  ====================================================
-cells added         1,531 (1,000 of the patch, 531 of the repair)
-cells removed       619
-cells resized       665
-cells moved         62 (by the repair's legalization)
-nets rerouted       2,604, besides 1,530 new and 618 removed
+cells added         1,573 (1,024 of the patch, the rest buffers and pads)
+cells removed       633
+cells resized       0
+cells moved         3 (by the legalization of new cells)
+nets rerouted       1,675, besides 1,572 new and 632 removed
 M8, M9              unchanged
-M7                  grid unchanged; 532 signal nets' M7 wire changed
+M7                  grid unchanged; 390 signal nets' M7 wire changed
+DRC, antennas       0 router markers, 0 antenna violations
 ==================  ====================================================
 
-The detailed route takes M7 for touched nets even with their global routes
-below it, and shifts M7 wires beside them: after the ECO's route 292 nets
-differ on M7, 223 of them touched. A lower top layer for the detailed route
-would route every net with M7 wire again.
+A first version let the repair resize base cells (665 of them) and clocked
+new registers from the east port registers' tree. The repair then slowed the
+``west_frame`` input path to mend capture hold, and the sign-off read setup
+at SS as -28.8 ps. Holding the base cells and keeping new registers on their
+own module's branches brought it to -5.0 ps (below).
 
 Timing
 ------
 
-``make final-top``, worst slack in ps:
+``make final-top``, worst slack in ps, against the base's own final report:
 
-=========  ======  ===========  ==========  ==========
+=========  ======  ===========  ==========  ================
 Mode       Corner  Setup        Hold        Base setup, hold
-=========  ======  ===========  ==========  ==========
-shaped     SS      +0.8         +42.9       +7.7, +42.9
-shaped     TT      +113.6       +25.7       +119.3, +25.7
-shaped     FF      +160.7       +15.4       +174.7, +15.4
-bypass     SS      +0.8         +42.9       +7.7, +42.9
-shift      SS      +1,697.9     +34.3       +1,697.7, +31.4
-shift      FF      +2,079.6     +15.2       +2,085.6, +15.2
-capture    SS      +1,697.7     +23.0       +1,697.5, +18.3
-capture    FF      +2,079.6     +15.4       +2,085.5, +15.4
-=========  ======  ===========  ==========  ==========
+=========  ======  ===========  ==========  ================
+shaped     SS      +0.6         +42.9       +7.7, +42.9
+shaped     TT      +111.9       +25.7       +119.3, +25.7
+shaped     FF      +173.0       +15.4       +174.7, +15.4
+bypass     SS      +0.6         +42.9       +7.7, +42.9
+shift      SS      +1,696.1     +34.4       +1,697.7, +31.4
+shift      FF      +2,083.6     +15.2       +2,085.6, +15.2
+capture    SS      +1,695.9     +25.1       +1,697.5, +18.3
+capture    FF      +2,083.5     +15.4       +2,085.5, +15.4
+=========  ======  ===========  ==========  ================
 
-TNS is 0 everywhere. The worst setup path is no longer in the control
-block: it runs from ``west_data[184]`` into the west port register, where
-the repair's hold padding of ends that hold narrowly added a buffer and took
-the slack from +7.7 to +0.8 ps.
-
-.. image:: ess_top_eco.png
-
-``make picture-eco-top``: the patch's new cells and the new and rerouted
-wires on M2 to M6 over the region of the new cells; every other cell and
-wire is left out.
+The sign-off's slack check on this layout reads shaped and bypass setup at
+SS as -5.0 ps, on ``west_frame`` into ``u_west_port.frame_q``, a path that
+the ECO does not change (release 1.1: +0.7 ps). Two things move it. The
+reference of the input budgets, the register clocked nearest the mean
+arrival, is 6.3 ps later (``u_trunk_stage.data_q[83]`` at 603.1 ps against
+``u_realign0.stage_q[213]`` at 596.8 ps), and the rerouted wire after
+``rebuffer7958`` carries 1.7 fF more. The capture clock is 7 ps later, which
+gives part of it back. Hold passes in every mode (+9.8 ps worst). This miss is
+open.
