@@ -24,14 +24,27 @@ if {[info exists ::env(TOP_FINAL_PATCH)]} {
     if {[lindex $line 0] eq "inst"} { set patched([lindex $line 1]) 1 }
   }
   close $stream
+  # The buffers between the west ports and their registers stay free as well:
+  # sign-off counts their budget from the mean register arrival, which the
+  # patch's new sinks move
+  foreach port [get_ports {west_frame west_valid west_data*}] {
+    set net [$block findNet [get_full_name $port]]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set inst [[lindex [$net getITerms] 0] getInst]
+      if {![string match "BUF*" [[$inst getMaster] getName]]} break
+      set patched([$inst getName]) 1
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![info exists patched([$inst getName])] && ![[$inst getMaster] isFiller]
         && [[$inst getMaster] getType] eq "CORE"} {
       lappend base_cells $inst
     }
   }
-  puts "final: [array size patched] patched cells free, [llength $base_cells] base cells held"
+  puts "final: [array size patched] patched cells and west input buffers free, [llength $base_cells] base cells held"
 }
+set eco_setup_margin [expr {[info exists base_cells] ? 8 : 0}]
 
 # hold or free the base's cells; the pads need them free, and add cells only
 proc hold_base {held} {
@@ -166,7 +179,7 @@ while {$misses && $round < $eco_rounds} {
   hold_base 0
   set lane_padded [pad_lane_hold $eco_lane_hold_margin]
   hold_base 1
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   hold_base 0
   set padded [pad_test_hold {shift capture} $eco_test_hold_margin 4]
