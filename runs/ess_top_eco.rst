@@ -7,8 +7,9 @@ unchanged. The released top is release 1.1's routed layout (commit 17376ed)
 with a functional patch, not the flow run on the new RTL. ``make eco-base``
 builds the release by its own flow, ``make lane-from-base`` takes its lane,
 and ``make final-top`` patches, checks, places, routes and repairs it
-(``flow/eco``). Figures are from ``make final-top`` at commit 583e130 on 8
-threads, and from the sign-off's checks on that layout where named.
+(``flow/eco``). Figures are from ``make final-top`` at commit 68659d1 on 8
+threads, and from the sign-off's frozen and slack checks on that layout,
+unless another commit is named.
 
 Run times
 ---------
@@ -78,13 +79,13 @@ test-mode pads closes both.
 ==================  ====================================================
 Figure              Value
 ==================  ====================================================
-cells added         1,573 (1,024 of the patch, the rest buffers and pads)
+cells added         1,652 (1,024 of the patch, the rest buffers and pads)
 cells removed       633
-cells resized       0
-cells moved         3 (by the legalization of new cells)
-nets rerouted       1,675, besides 1,572 new and 632 removed
+cells resized       74 (west input buffers, which the repair may touch)
+cells moved         30 (beside new cells and resized buffers)
+nets rerouted       1,858, besides 1,651 new and 632 removed
 M8, M9              unchanged
-M7                  grid unchanged; 390 signal nets' M7 wire changed
+M7                  grid unchanged; 419 signal nets' M7 wire changed
 DRC, antennas       0 router markers, 0 antenna violations
 ==================  ====================================================
 
@@ -92,32 +93,34 @@ A first version let the repair resize base cells (665 of them) and clocked
 new registers from the east port registers' tree. The repair then slowed the
 ``west_frame`` input path to mend capture hold, and the sign-off read setup
 at SS as -28.8 ps. Holding the base cells and keeping new registers on their
-own module's branches brought it to -5.0 ps (below).
+own module's branches (commit 583e130: 0 resized, 3 moved) brought it to
+-5.0 ps on ``west_frame``. The reference of the input budgets, the register
+clocked nearest the mean arrival, is 6.3 ps later after the ECO
+(``u_trunk_stage.data_q[83]`` at 603.1 ps against
+``u_realign0.stage_q[213]`` at 596.8 ps), which the router's own timing does
+not see. Commit 68659d1 frees the buffers between the west ports and their
+registers and repairs setup with an 8 ps margin, which gives -0.8 ps.
 
 Timing
 ------
 
-``make final-top``, worst slack in ps, against the base's own final report:
+``make final-top``, worst slack in ps (router's timing), against the base's
+own final report:
 
 =========  ======  ===========  ==========  ================
 Mode       Corner  Setup        Hold        Base setup, hold
 =========  ======  ===========  ==========  ================
-shaped     SS      +0.6         +42.9       +7.7, +42.9
-shaped     TT      +111.9       +25.7       +119.3, +25.7
-shaped     FF      +173.0       +15.4       +174.7, +15.4
-bypass     SS      +0.6         +42.9       +7.7, +42.9
-shift      SS      +1,696.1     +34.4       +1,697.7, +31.4
-shift      FF      +2,083.6     +15.2       +2,085.6, +15.2
-capture    SS      +1,695.9     +25.1       +1,697.5, +18.3
-capture    FF      +2,083.5     +15.4       +2,085.5, +15.4
+shaped     SS      +0.4         +42.9       +7.7, +42.9
+shaped     TT      +111.6       +25.7       +119.3, +25.7
+shaped     FF      +172.8       +15.4       +174.7, +15.4
+bypass     SS      +0.4         +42.9       +7.7, +42.9
+shift      SS      +1,696.4     +34.3       +1,697.7, +31.4
+shift      FF      +2,083.8     +15.2       +2,085.6, +15.2
+capture    SS      +1,696.2     +24.6       +1,697.5, +18.3
+capture    FF      +2,083.7     +15.4       +2,085.5, +15.4
 =========  ======  ===========  ==========  ================
 
 The sign-off's slack check on this layout reads shaped and bypass setup at
-SS as -5.0 ps, on ``west_frame`` into ``u_west_port.frame_q``, a path that
-the ECO does not change (release 1.1: +0.7 ps). Two things move it. The
-reference of the input budgets, the register clocked nearest the mean
-arrival, is 6.3 ps later (``u_trunk_stage.data_q[83]`` at 603.1 ps against
-``u_realign0.stage_q[213]`` at 596.8 ps), and the rerouted wire after
-``rebuffer7958`` carries 1.7 fF more. The capture clock is 7 ps later, which
-gives part of it back. Hold passes in every mode (+9.8 ps worst). This miss is
-open.
+SS as -0.8 ps at one endpoint, ``west_data[528]`` into
+``u_west_port.data_q[528]``, a path that the ECO does not change (release
+1.1: +0.7 ps on ``west_frame``), and hold +10.0 ps worst. This miss is open.
