@@ -675,3 +675,45 @@ lock (an unlocked file moved the east budget to the pin), electrical (151
 ports without a buffer, 65 pins over the slew limit on the test controls'
 nets) and hold on lane-to-spine paths at TT and FF, from a lane derate meant
 for a single view. Commits 89d3ec8 and 8e71ad6 mend those.
+
+Runs for release 1.2
+--------------------
+
+Release 1.1 rebuilt. ``git archive 17376ed`` built by its own flow on 8
+threads (lane and top to GDS in 14 minutes) gives the lane stream of the
+release (sha256 318bc8c5c000) and a top DEF of sha256 43f017e2d269, which
+``flow/eco/base.sha256`` records. Whole sign-offs of that build: the lane
+passes 27 checks and the top 27. Each fails only ``record``, against the
+17376ed copy of ``runs/signoff.csv``, which the release run's figures
+replaced after that commit, and the top also ``levels``, which follows the
+lane's verdict. The top reads the release's figures (setup +0.7 ps, hold
++7.4 ps, power 451.7 mW)::
+
+    fail power_mw: 451.7, recorded as 707.16 (within 14.1)
+    SIGNOFF FAIL ess_top (not signed off): 27 passed; failed: levels, record
+
+Function checks of the new RTL (commit 8963168, ``--only
+lock,design,bench,coverage,mutants``)::
+
+    PASS  bench        17 of 17 items passed, 114 s
+    PASS  coverage     6 of 6 items passed, 140 s
+    PASS  mutants      2 of 2 items passed, 755 s
+
+The ECO's layouts (``--only frozen,slack``):
+
+==========  ======================================  ==========  ==================
+Commit      Layout                                  frozen      setup at SS
+==========  ======================================  ==========  ==================
+ea49a89     repair free on every cell               not listed  -28.8 ps
+583e130     base cells held, own clock branches     PASS        -5.0 ps
+68659d1     west input buffers free, 8 ps margin    PASS        -0.8 ps
+==========  ======================================  ==========  ==================
+
+::
+
+    PASS  frozen       10 of 10 items passed, 187 s
+    FAIL  slack        88 of 90 items passed, 331 s
+        fail setup/shaped/SS: -0.000799 ns (at least 0), west_data[528] to u_datapath.u_west_port.data_q[528]$_DFF_P_/D; 1 of 6562 endpoints miss, by 0.000799 ns in all
+
+No whole sign-off of the release 1.2 top and no ``make signoff`` release run
+of release 1.2 were made.
