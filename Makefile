@@ -418,13 +418,17 @@ signoff-early-lane: $(LANE_DIR)/place.def
 signoff-early-top: $(TOP_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_top.toml --early $<
 
+# The released top's global route is the ECO base's, as the ECO routes only
+# the nets that it touches
+TOP_GROUTE_REPORT = $(if $(filter eco,$(TOP_LAYOUT)),$(ECO_BASE_TOP),$(TOP_DIR))/reports/groute_worst_slack.txt
+
 check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane cts $(LANE_DIR)/reports/cts_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane final $(LANE_DIR)/reports/final_worst_slack.txt $(PENDING)
-	sh flow/check_slack.sh ess_top groute $(TOP_DIR)/reports/groute_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_top groute $(TOP_GROUTE_REPORT) $(PENDING)
 	sh flow/check_slack.sh ess_top final $(TOP_DIR)/reports/final_worst_slack.txt $(PENDING)
 
 # The slack check must reject a negative slack that the pending list omits.
