@@ -29,11 +29,30 @@ if {[info exists ::env(TOP_FINAL_PATCH)]} {
   # patch's new sinks move
   foreach port [get_ports {west_frame west_valid west_data*}] {
     set net [$block findNet [get_full_name $port]]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-      set inst [[lindex [$net getITerms] 0] getInst]
+    while {$net ne "NULL"} {
+      set loads [lmap pin [$net getITerms] { if {![$pin isInputSignal]} continue; set pin }]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
       if {![string match "BUF*" [[$inst getMaster] getName]]} break
       set patched([$inst getName]) 1
       set net [[$inst findITerm Y] getNet]
+    }
+  }
+  # So do the buffers that hold pads put ahead of the west port registers'
+  # data pins: after the patch, sign-off read west_data[528] 0.8 ps short at
+  # SS behind four of them, with 36 ps of hold to spare at FF
+  foreach inst [$block getInsts] {
+    if {![string match "u_datapath.u_west_port.*" [$inst getName]]} continue
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} continue
+    set net [$data getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match "BUF*" [[$buffer getMaster] getName]]} break
+      set patched([$buffer getName]) 1
+      set net [[$buffer findITerm A] getNet]
     }
   }
   foreach inst [$block getInsts] {
@@ -44,7 +63,13 @@ if {[info exists ::env(TOP_FINAL_PATCH)]} {
   }
   puts "final: [array size patched] patched cells and west input buffers free, [llength $base_cells] base cells held"
 }
-set eco_setup_margin [expr {[info exists base_cells] ? 8 : 0}]
+# Sign-off's extraction gave west_frame's long input nets up to 25% more
+# capacitance than this one, and read that path 20 ps worse, so after an ECO
+# setup is repaired with a 20 ps margin. Sign-off read the patch's longest
+# path (a lane's BIST fail bit into any_fail) 4 ps worse than this one, so
+# setup counts as missed below 5 ps.
+set eco_setup_margin [expr {[info exists base_cells] ? 20 : 0}]
+set eco_setup_check [expr {[info exists base_cells] ? 5 : 0}]
 
 # hold or free the base's cells; the pads need them free, and add cells only
 proc hold_base {held} {
@@ -52,7 +77,7 @@ proc hold_base {held} {
   foreach inst $::base_cells { $inst setDoNotTouch $held }
 }
 hold_base 1
-set eco_rounds 3
+set eco_rounds 4
 # An end that holds by less than the margin is repaired too, so that a small
 # difference between this extraction and sign-off's cannot make it miss.
 set eco_hold_margin 3
@@ -95,13 +120,59 @@ proc pad_lane_hold {margin} {
   return $count
 }
 
+# After an ECO, a west input whose port register misses the setup margin at
+# SS may still carry the hold buffers that its capture-mode hold at FF once
+# needed. The repair removes none of them, so the widest of them are taken
+# down to BUFx2 of the same threshold voltage, one at a time, and then one
+# of them is taken out, while the end keeps twice the test modes' hold
+# margin at FF in the shaped mode.
+proc trim_west_hold_buffers {setup_margin hold_floor} {
+  set count 0
+  set ends [find_timing_paths -path_delay max -scenes ss -to [get_pins u_datapath.u_west_port.*/D] \
+                -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set data [$::block findITerm [get_full_name $pin]]
+    set wide {}
+    set net [$data getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour]} break
+      if {![regexp {^BUFx2_} $master]} { lappend wide [list $buffer $flavour] }
+      if {[string match hold* [$buffer getName]]} { set last_hold [$buffer getName] }
+      set net [[$buffer findITerm A] getNet]
+    }
+    foreach item $wide {
+      if {[get_property $pin slack_max] >= $setup_margin} break
+      if {[get_property $pin slack_min] < $hold_floor} break
+      lassign $item buffer flavour
+      replace_cell [get_cells [$buffer getName]] [get_lib_cells BUFx2_ASAP7_75t_$flavour]
+      incr count
+    }
+
+    # take out one hold buffer where every one is already at BUFx2
+    if {[info exists last_hold] && [get_property $pin slack_max] < $setup_margin
+        && [get_property $pin slack_min] >= $hold_floor && [$::block findInst $last_hold] ne "NULL"} {
+      remove_buffers $last_hold
+      incr count
+    }
+    unset -nocomplain last_hold
+    puts [format "final: %s setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $count
+}
+
 # count the modes and corners that miss setup at SS, or hold at either corner by the margin
 proc timing_misses {stage} {
   set misses 0
   foreach mode {bypass shift capture shaped} {
     read_top_constraints $mode
     report_mode_timing $stage $mode
-    if {[sta::worst_slack -max -scene ss] < 0} { incr misses }
+    if {[sta::worst_slack -max -scene ss] < $::eco_setup_check} { incr misses }
     set margin [expr {$mode in {shift capture} ? $::eco_test_hold_margin : $::eco_hold_margin}]
     foreach corner $::top_corners {
       if {[sta::worst_slack -min -scene $corner] < $margin} { incr misses }
@@ -187,6 +258,8 @@ while {$misses && $round < $eco_rounds} {
   # The pads' delay can exceed its estimate on a shaped path; win it back
   # without taking out hold cells or pads.
   repair_timing -setup -skip_buffer_removal
+  # after the hold repair, which pads narrow ends by sizing their cells up again
+  set trimmed [expr {[info exists base_cells] ? [trim_west_hold_buffers $eco_setup_margin [expr {2 * $eco_test_hold_margin}]] : 0}]
   # Sign-off holds every net to the slew limit whatever the mode, so the
   # nets that the test controls hold constant are repaired as well.
   unset_case_analysis [get_ports {test_mode scan_en}]
@@ -201,7 +274,7 @@ while {$misses && $round < $eco_rounds} {
   filler_placement $filler_cells
   global_connect
   global_route -end_incremental
-  puts "final: round $round, $padded test-mode pads, $lane_padded pads on the lanes' outputs, [llength $nets] nets to route again"
+  puts "final: round $round, $padded test-mode pads, $lane_padded pads on the lanes' outputs, $trimmed west hold buffers sized down or taken out, [llength $nets] nets to route again"
 
   detailed_route -output_drc $reports/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   write_final
