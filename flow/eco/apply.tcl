@@ -10,8 +10,14 @@ proc db_name {name} {
 
 proc plain_name {name} { string map {\\[ [ \\] ]} $name }
 
+# The base's registers carry escaped brackets at their last level too
+# (data_q\[528\]$_DFF_P_), and a new cell must match them: the timer reads a
+# name with plain brackets back from the sign-off's parasitics as another one.
+proc inst_db_name {name} { string map {[ \\[ ] \\]} [plain_name $name] }
+
 proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
+  set inst [$::block findInst [inst_db_name $name]]
+  if {$inst eq "NULL"} { set inst [$::block findInst [db_name $name]] }
   if {$inst eq "NULL"} { set inst [$::block findInst $name] }
   if {$inst eq "NULL"} { eco_fail "no instance $name in the database" }
   return $inst
@@ -123,7 +129,7 @@ proc apply_patch {path} {
       inst {
         set master [$db findMaster [lindex $words 2]]
         if {$master eq "NULL"} { eco_fail "no cell [lindex $words 2]" }
-        set inst [odb::dbInst_create $::block $master [db_name [lindex $words 1]]]
+        set inst [odb::dbInst_create $::block $master [inst_db_name [lindex $words 1]]]
         if {$inst eq "NULL"} { eco_fail "cannot create [lindex $words 1]" }
         lappend ::eco_created $inst
       }

@@ -21,7 +21,7 @@ set routed 1
 if {[info exists ::env(TOP_FINAL_PATCH)]} {
   set stream [open $::env(TOP_FINAL_PATCH)]
   foreach line [split [read $stream] "\n"] {
-    if {[lindex $line 0] eq "inst"} { set patched([lindex $line 1]) 1 }
+    if {[lindex $line 0] eq "inst"} { set patched([string map {[ \\[ ] \\]} [lindex $line 1]]) 1 }
   }
   close $stream
   # The buffers between the west ports and their registers stay free as well:
