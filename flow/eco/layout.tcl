@@ -129,6 +129,58 @@ foreach clock $eco_clocks {
     [$net getName] [plain_name [$best getName]] [microns $nearest]]
 }
 
+# give each leaf that takes over four new registers a buffer of its own
+# The new registers would otherwise push the leaf's clock slew at TT past
+# the 60 ps limit (18 of them on one leaf gave 69 ps). The buffer copies the
+# leaf's driver and hangs on the same branch net.
+set leaf_loads {}
+foreach clock $eco_clocks {
+  set iterm [lindex $clock 0]
+  dict lappend leaf_loads [[$iterm getNet] getName] $iterm
+}
+set leaf_buffers {}
+dict for {name iterms} $leaf_loads {
+  if {[llength $iterms] <= 4} continue
+  set leaf [$block findNet $name]
+  set driver [[$leaf getFirstOutput] getInst]
+  set branch [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco"]
+  set net [odb::dbNet_create $block "${name}_eco"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [median $xs] [median $ys]
+  $buffer setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  lappend eco_created $buffer
+  lappend touched [$branch getName] $name [$net getName]
+  puts "eco: [llength $iterms] new registers on $name moved to [$net getName]"
+}
+
+# legalize the leaf buffers alone
+if {[llength $leaf_buffers]} {
+  foreach inst $leaf_buffers { set leaf_buffer($inst) 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists leaf_buffer($inst)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+puts "eco: [llength $leaf_buffers] leaf buffers added"
+
 # put the fill back where the new cells left room, and fill the rest anew
 set spans {}
 foreach inst $eco_created {

@@ -122,7 +122,8 @@ def main():
         stream.write("".join(f"{name}\n" for name in sorted(rerouted | new_nets)))
     if args.frozen:
         write_frozen(args.frozen, args.base, removed, moved,
-                     {name for name in added if REGISTER.match(eco_cells[name][0])})
+                     {name for name in added if REGISTER.match(eco_cells[name][0])},
+                     {name for name in added if LEAF_BUFFER.match(name)})
     for layer in HELD_LAYERS:
         if any(held[layer]):
             print(f"eco-size: FAIL {layer} changed: {len(held[layer][0])} grid nets, {len(held[layer][1])} signal nets")
@@ -131,13 +132,15 @@ def main():
 
 
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+# the ECO's own leaf buffers, named after the leaf driver that each copies
+LEAF_BUFFER = re.compile(r"^clkbuf_\S+_eco$")
 
 
 def toml_list(names):
     return "[\n" + "".join(f'  "{name}",\n' for name in sorted(names)) + "]"
 
 
-def write_frozen(path, base, removed, moved, registers):
+def write_frozen(path, base, removed, moved, registers, leaf_buffers):
     """Write the [frozen] section that holds the ECO's layout to its base."""
     plain = lambda names: {name.replace("\\", "") for name in names}
     with open(path, "w") as stream:
@@ -152,8 +155,9 @@ def write_frozen(path, base, removed, moved, registers):
                      f'isolation select, left without a load; the {len(moved)} cells moved were shifted by the '
                      f'legalization of new cells beside them; the {len(registers)} registers added are the new '
                      'flops of the sequencer, register core and BIST arbiter, each a new sink of a leaf buffer of '
-                     'its own module\'s clock tree"\n')
-        stream.write("except = " + toml_list(plain(removed | moved | registers)) + "\n")
+                     f'its own module\'s clock tree; the {len(leaf_buffers)} clock buffers added each copy a leaf '
+                     'buffer on the same branch and take the new registers that would overload that leaf"\n')
+        stream.write("except = " + toml_list(plain(removed | moved | registers | leaf_buffers)) + "\n")
 
 
 if __name__ == "__main__":
