@@ -707,6 +707,8 @@ Commit      Layout                                  frozen      setup at SS
 ea49a89     repair free on every cell               not listed  -28.8 ps
 583e130     base cells held, own clock branches     PASS        -5.0 ps
 68659d1     west input buffers free, 8 ps margin    PASS        -0.8 ps
+834cdaa     every west input buffer free, 20 ps     PASS        +6.1 ps
+            margin, west hold buffers sized down
 ==========  ======================================  ==========  ==================
 
 ::
@@ -715,5 +717,66 @@ ea49a89     repair free on every cell               not listed  -28.8 ps
     FAIL  slack        88 of 90 items passed, 331 s
         fail setup/shaped/SS: -0.000799 ns (at least 0), west_data[528] to u_datapath.u_west_port.data_q[528]$_DFF_P_/D; 1 of 6562 endpoints miss, by 0.000799 ns in all
 
-No whole sign-off of the release 1.2 top and no ``make signoff`` release run
-of release 1.2 were made.
+At commit 834cdaa (the slack check fails only on the two pending rows that
+no longer fail, which that commit removes)::
+
+    PASS  frozen       10 of 10 items passed, 129 s
+    figures: period_ns=0.6779 setup_slack_ns=0.006079 hold_slack_ns=0.010323
+
+Lane, ``signoff run signoff/ess_lane.toml --release`` on the lane that
+``make lane-from-base`` takes from the rebuilt release 1.1 (stream sha256
+318bc8c5c000), with the figures of release 1.1::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ess_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Whole top sign-off of commit 8e34150 (``signoff run signoff/ess_top.toml
+--release``, main build). Every check that reported passed, frozen, slack,
+power, IR, LVS, gatesim and the function checks included, except clocks::
+
+    PASS  frozen       10 of 10 items passed, 230 s
+    PASS  slack        90 of 90 items passed, 684 s
+    PASS  power        5 of 5 items passed, 811 s
+    PASS  lvs          7 of 7 items passed, 1038 s
+    PASS  ir           3 of 3 items passed, 1604 s
+    PASS  gatesim      24 of 24 items passed, 1779 s
+    FAIL  clocks       28 of 32 items passed, 1821 s
+        fail slew/shaped/TT: 68.967 ps (at most 60), u_control.u_power_seq.count[4]$_DFF_PN0_/CLK; 42 of 4548 pins over
+
+The run was stopped before drc, mutants and record reported, since the
+layout that it judged was being replaced. Commit e66f470 gives the leaves
+that took the new registers buffers of their own; the sign-off's slack check
+passes on its layout (90 of 90 items).
+
+Commit e66f470 (``--only frozen,slack,clocks``; frozen failed here only
+because this run read the frozen section of the commit before, which did not
+list the five new leaf buffers; the whole run below reads the regenerated
+one)::
+
+    PASS  slack        90 of 90 items passed, 280 s
+    PASS  clocks       32 of 32 items passed, 1100 s
+    figures: period_ns=0.6779 setup_slack_ns=0.00348 hold_slack_ns=0.009172
+
+Whole top sign-off of commit e66f470 (``signoff run signoff/ess_top.toml
+--release``, main build). 26 checks passed before this record was written;
+drc, mutants, goals, faults and record had not reported::
+
+    PASS  frozen       10 of 10 items passed, 217 s
+    PASS  lvs          7 of 7 items passed, 916 s
+    PASS  gatesim      24 of 24 items passed, 1583 s
+    PASS  clocks       32 of 32 items passed, 1632 s
+    PASS  sdc          40 of 40 items passed, 1636 s
+
+The lane's sign-off report was missing from the build folder during that
+run, so its power and IR checks counted the lanes at 0 W (VDD_S 0.00%).
+Power, IR and levels again with the lane's report in place (``--only
+power,ir,levels``)::
+
+    PASS  power        5 of 5 items passed, 288 s
+    PASS  ir           3 of 3 items passed, 855 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=452.07
+
+IR drop at the workload: VDD 1.10%, VDD_S 0.33%, VSS 1.67%.
+
+No ``make signoff`` release run of release 1.2 from a clean clone was made.
