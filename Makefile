@@ -339,16 +339,16 @@ scan-independence-test:
 # ---------------------------------------------------------------- checks
 CHECK_FLOORPLAN := flow/check_floorplan.tcl
 CHECK_ENV        = MACRO_LEFS="$(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS))"
-TOP_PLACED_DEF  ?= $(TOP_DIR)/place.def
+# The released top has no placement stage of its own: the ECO keeps the
+# base's floorplan, so its final DEF is checked. A missing DEF fails.
+TOP_PLACED_DEF  ?= $(if $(filter eco,$(TOP_LAYOUT)),$(TOP_DIR)/final.def,$(TOP_DIR)/place.def)
 
-check-floorplan: $(LANE_DIR)/place.def
+check-floorplan: $(LANE_DIR)/place.def $(TOP_PLACED_DEF)
 	@$(CHECK_ENV) CHECK_LEVEL=ess_lane CHECK_DEF=$< CHECK_SETTINGS=flow/lane/settings.tcl \
 	  $(ODB_RUN) $(CHECK_FLOORPLAN)
-	@if [ -f $(TOP_PLACED_DEF) ]; then \
-	  $(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SETTINGS=flow/lane/settings.tcl \
+	@$(CHECK_ENV) LANE_LEF=$(LANE_LEF) CHECK_LEVEL=ess_top CHECK_DEF=$(TOP_PLACED_DEF) CHECK_SETTINGS=flow/lane/settings.tcl \
 	  CHECK_PENDING=$(PENDING) \
-	  $(ODB_RUN) $(CHECK_FLOORPLAN); \
-	else echo "check-floorplan: no placed top yet"; fi
+	  $(ODB_RUN) $(CHECK_FLOORPLAN)
 
 # The check must reject a lane whose macros, pins, outline and layers are wrong.
 check-floorplan-test:
@@ -418,13 +418,15 @@ signoff-early-lane: $(LANE_DIR)/place.def
 signoff-early-top: $(TOP_DIR)/place.def
 	$(SIGNOFF) run signoff/ess_top.toml --early $<
 
-# The released top's global route is the ECO base's, as the ECO routes only
-# the nets that it touches
-TOP_GROUTE_REPORT = $(if $(filter eco,$(TOP_LAYOUT)),$(ECO_BASE_TOP),$(TOP_DIR))/reports/groute_worst_slack.txt
+# The released top's placement and global route are the ECO base's, as the
+# ECO places only its new cells and routes only the nets that it touches
+TOP_STAGE_DIR      = $(if $(filter eco,$(TOP_LAYOUT)),$(ECO_BASE_TOP),$(TOP_DIR))
+TOP_PLACE_REPORT   = $(TOP_STAGE_DIR)/reports/place_worst_slack.txt
+TOP_GROUTE_REPORT  = $(TOP_STAGE_DIR)/reports/groute_worst_slack.txt
 
 check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 	sh flow/check_slack.sh ess_lane place $(LANE_DIR)/reports/place_worst_slack.txt $(PENDING)
-	sh flow/check_slack.sh ess_top place $(TOP_DIR)/reports/place_worst_slack.txt $(PENDING)
+	sh flow/check_slack.sh ess_top place $(TOP_PLACE_REPORT) $(PENDING)
 	sh flow/check_slack.sh ess_lane cts $(LANE_DIR)/reports/cts_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane groute $(LANE_DIR)/reports/groute_worst_slack.txt $(PENDING)
 	sh flow/check_slack.sh ess_lane final $(LANE_DIR)/reports/final_worst_slack.txt $(PENDING)
