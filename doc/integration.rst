@@ -10,10 +10,11 @@ one for each polarization. You need the Heaven-ESS interface for the ports,
 registers and budgets, and the Heaven-ESS specification for the function and
 the derivation of the sizes.
 
-Figures below that come from a layout are from the whole sign-off of commit
-17376ed, which builds both levels from a clean checkout and signs off the
-final layouts (``make signoff``, run record Whole sign-off runs). A figure
-from another run names it.
+Figures below that come from a layout are from the release run of release
+1.2, ``make signoff`` in a clean clone of commit b5ccf38, which builds both
+levels from a clean checkout and signs off the final layouts (run record
+Whole sign-off runs, Release run of release 1.2). The lane's layout and
+figures are release 1.1's. A figure from another run names it.
 
 Placement
 ---------
@@ -295,13 +296,13 @@ themselves estimates, so every figure is one.
 =======  ======  ======================  ========  =======  =======  ====================================
 Mode     Corner  Macros                  ess_lane  ess_top  Block    Run
 =======  ======  ======================  ========  =======  =======  ====================================
-shaped   SS      model + ``macro_mw``    98.5      57.8     451.7    sign-off power checks of both levels
-shaped   SS      estimates               88.0      40.7     392.5    the same, each macro at its estimate
-bypass   SS      model + ``macro_mw``    off       55.4     55.4     ``make power-modes``
-bypass   SS      estimates               off       38.7     38.7     ``make power-modes``
-shift    SS      model + ``macro_mw``,   10.3      5.1      46.2     ``make power-modes``
+shaped   SS      model + ``macro_mw``    98.5      58.2     452.1    sign-off power checks of both levels
+shaped   SS      estimates               88.0      41.1     392.9    the same, each macro at its estimate
+bypass   SS      model + ``macro_mw``    off       55.7     55.7     ``make power-modes``
+bypass   SS      estimates               off       39.0     39.0     ``make power-modes``
+shift    SS      model + ``macro_mw``,   10.3      5.2      46.4     ``make power-modes``
                  at ``tck``
-shift    SS      estimates, at ``tck``   7.6       3.5      34.1     ``make power-modes``
+shift    SS      estimates, at ``tck``   7.6       3.7      34.3     ``make power-modes``
 =======  ======  ======================  ========  =======  =======  ====================================
 
 Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
@@ -353,11 +354,18 @@ check of the top's whole sign-off (the mean that each port skew item reports).
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      558.4   425.7   350.2
-``cfg_clk``     shaped, bypass                      564.8   418.8   332.0
-``tck``         shaped, bypass (TAP only)           347.2   256.5   205.2
-``tck``         shift, capture (every register)     584.0   438.0   356.2
+``clk_core``    shaped, bypass                      564.3   430.0   353.4
+``cfg_clk``     shaped, bypass                      564.9   418.9   332.1
+``tck``         shaped, bypass (TAP only)           347.4   256.6   205.3
+``tck``         shift, capture (every register)     590.2   442.5   359.6
 ==============  ==================================  ======  ======  ======
+
+Release 1.2 moves the ``clk_core`` mean by +5.9 ps at SS (release 1.1:
+558.4, 425.7 and 350.2 ps) and the test modes' ``tck`` mean by +6.2 ps
+(584.0, 438.0 and 356.2 ps). The ECO keeps every clock-tree cell, but its
+incremental route rerouted the ``clk_core`` trunk from the clock select to
+the spine's root, whose extracted load rose. Balance to this table's
+figures.
 
 The lane's own figure, for flat timing of the hierarchy, is 242.6 ps at SS,
 182.3 ps at TT and 149.0 ps at FF from its clock pin in every mode (clocks
@@ -614,8 +622,8 @@ Open
   every M6 track carries the spine's through traffic. The detailed route of
   the same database ends with no marker, and the sign-off's routing and DRC
   checks pass.
-* The top's setup margin at SS is 0.7 ps, on ``west_frame`` into its port
-  register, which hangs on the east half's port tree.
+* The top's setup margin at SS is 3.5 ps, on ``west_valid`` into its port
+  register (release 1.1: 0.7 ps on ``west_frame``).
 * The top's own sign-off reads the lane's shaped Liberty view in every mode,
   so the paths into a lane's scan inputs are checked by the flat run alone
   (section Views).

@@ -728,7 +728,9 @@ the muxes, so the TAP's branch is delayed until its port registers sit within
 5% of the ``tck`` period (500 ps) of the test modes' mean register arrival.
 The flow brings them to less than 250 ps ahead of the spine at SS in the shift
 mode, which leaves room at the other corners. In the whole sign-off of commit
-17376ed they lead the test modes' mean by at most 244.5 ps at SS. The ``cfg_clk`` tree is delayed to match the spine in the shift mode,
+17376ed they lead the test modes' mean by at most 244.5 ps at SS, and in
+release 1.2 by 250.6 ps, since the functional ECO's route made the spine's
+tree about 6 ps later (release run of release 1.2). The ``cfg_clk`` tree is delayed to match the spine in the shift mode,
 because scan and capture paths cross between the two trees.
 
 In the test modes the block's ports are driven and captured by the DSP's own
@@ -737,7 +739,7 @@ scan flops, on a test clock that the DSP balances to the block's published
 against the test modes' mean, and hold is closed inside the block. At FF in
 scan capture, hold at the west port registers asks for a delay ahead of them
 of 5% of their insertion plus the 8 ps uncertainty, about 26 ps at the test
-modes' mean of 356 ps (whole sign-off of commit 17376ed). The 358 ps of
+modes' mean of 356 ps (whole sign-off of commit 17376ed; 360 ps in release 1.2). The 358 ps of
 shaped-mode input setup pays for it once the west pins and port registers
 sit close to the spine.
 

@@ -66,14 +66,22 @@ New cells start at the median place of the cells they join and are legalized
 with every other cell locked. Each new register takes the leaf clock of the
 nearest base register of its own module, so none joins a port register's
 tree. 101,747 of 102,653 fill and decap cells go back where they were. The
-1,712 touched nets are routed again, globally on M2 to M6. The detailed
+1,719 touched nets are routed again, globally on M2 to M6. The detailed
 router stops once its count no longer falls, so it is called again while
-markers remain: 2,261, then 1,564, then 0.
+markers remain; at commit e66f470 its first call ends with 0 markers.
+
+The ECO's incremental global route leaves 494 tracks over the adjusted
+capacity on 420 gcell edges, each with free tracks left, so none over the
+layers' real capacity (``eco_route.log``: "all have free tracks"). The
+routed repair's incremental routes leave 393, 102, 55 and then 1 track over
+the adjusted capacity in its four rounds, also with free tracks left, and
+each detailed route after them ends with 0 markers. The base's own global
+route ends 2 tracks over (``signoff/pending``).
 
 The routed repair may resize only the patch's cells, the buffers between
 the west ports and their first gates, and the buffers ahead of the west port
 registers, and may add buffers: the other 27,424 base cells are held. After
-the ECO's route the shaped mode misses setup at SS by 231.8 ps (the new
+the ECO's route the shaped mode misses setup at SS by 226.1 ps (the new
 registers' reset pins load the core reset's select directly) and capture
 misses hold at FF. The repair runs setup with a 20 ps margin. Where a west
 port register still misses that margin, the hold buffers ahead of it are

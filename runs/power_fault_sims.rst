@@ -128,6 +128,13 @@ The interface now states that such a run is not marked and reads 0 with the
 lanes off, and the case expects that. All 32 cases pass on the RTL of commit
 583e130.
 
+In the release run of release 1.2 (``make signoff`` in a clean clone of
+commit b5ccf38, ``runs/signoff_runs.rst``), all 32 cases pass on the RTL
+(``make sims``) and on the released final netlists (``make sims-netlist``:
+the ECO top's ``final.v`` with release 1.1's lane), with 298,048 and
+298,098 cycles checked and no unknown spine register, and every state,
+transition and event of the interface reached.
+
 Not checked
 -----------
 

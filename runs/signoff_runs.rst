@@ -779,4 +779,112 @@ power,ir,levels``)::
 
 IR drop at the workload: VDD 1.10%, VDD_S 0.33%, VSS 1.67%.
 
-No ``make signoff`` release run of release 1.2 from a clean clone was made.
+First ``make signoff`` of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 7ef0908
+(layout of e66f470) with an empty build folder took 75 minutes. It rebuilt release 1.1 (checksums match), took its lane, and built
+the ECO top with the figures of ``runs/ess_top_eco.rst``. Both levels gave
+SIGNOFF PASS (lane 28 checks, top 30 with frozen 10 of 10; record wrote the
+figures now in ``runs/signoff.csv``), and every project step passed but one:
+``check-slack`` failed with ``no report
+build/ess_top/reports/place_worst_slack.txt``, since the ECO top has no
+placement stage of its own, and ``check-floorplan`` had printed ``no placed
+top yet`` and passed without checking the top. Commit b5ccf38 takes the
+placement slack from release 1.1's report, as for the global route, checks
+the top's final DEF, and fails when it is missing; on that build both pass
+(top placement +56.7 ps, channel 11.23 um).
+
+Release run of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean clone of commit b5ccf38 (layout of e66f470)
+with an empty build folder, with ``runs/signoff.csv`` as that commit holds
+it, took 72 minutes and ended ``signoff: every step passed``. The
+layout is the same as that of the first run (the ECO's figures, the top
+stream sha256 923516d4bdc1, the lane's 318bc8c5c000). Both levels give
+SIGNOFF PASS, the record check comparing every figure::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/signoff/ess_lane
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 173 s
+  PASS  slack        72 of 72 items passed, 208 s
+  PASS  clocks       15 of 15 items passed, 690 s
+  PASS  bench        14 of 14 items passed, 861 s
+  PASS  power        3 of 3 items passed, 890 s
+  PASS  drc          3 of 3 items passed, 924 s
+  PASS  gatesim      22 of 22 items passed, 940 s
+  PASS  ir           2 of 2 items passed, 1031 s
+  PASS  mutants      2 of 2 items passed, 1048 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS ess_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+  signoff 1.6d: ess_top (block, asap7); logs in build/signoff/ess_top
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       10 of 10 items passed, 96 s
+  PASS  crossings    26 of 26 items passed, 96 s
+  PASS  equiv        6 of 6 items passed, 120 s
+  PASS  rtl          6 of 6 items passed, 219 s
+  PASS  slack        90 of 90 items passed, 264 s
+  PASS  bench        17 of 17 items passed, 307 s
+  PASS  power        5 of 5 items passed, 388 s
+  PASS  lvs          7 of 7 items passed, 428 s
+  PASS  gatesim      24 of 24 items passed, 566 s
+  PASS  clocks       32 of 32 items passed, 620 s
+  PASS  sdc          40 of 40 items passed, 622 s
+  PASS  routing      6 of 6 items passed, 658 s
+  PASS  ir           3 of 3 items passed, 676 s
+  PASS  mutants      2 of 2 items passed, 1447 s
+  PASS  drc          3 of 3 items passed, 1719 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  figures: synth_cells=15945 cell_area_um2=3854.5 wire_length_um=6.572e+05 power_mw=452.07 period_ns=0.6779 setup_slack_ns=0.00348 hold_slack_ns=0.009172 timed_endpoints=33407
+  SIGNOFF PASS ess_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The checks left out above passed too (the whole lists are in each run's
+``report.json``). The top's frozen items: ports, pins, pin order, outline,
+placement, clock tree, M8, V8 and M9 with 0 changes, and no ``except`` name
+without a change. Its IR items: VDD 1.0971%, VDD_S 0.32571% and VSS 1.6713%
+(at most 1.9). Its mutants: 30 of 30 (all) and 19 of 20 (control; the
+survivor holds the unchanged lane table port's request condition at 1).
+
+The project's checks in the same run:
+
+============================  ==========================================================
+Step                          Result
+============================  ==========================================================
+eco-base, lane-from-base      PASS: release 1.1 rebuilt from commit 17376ed in 12 minutes,
+                              top DEF and lane stream match ``flow/eco/base.sha256``
+final-top, gds-top            the ECO of ``runs/ess_top_eco.rst``: 1,826 cells added,
+                              789 removed, 608 resized, 44 moved, 0 router markers
+views, views-check            PASS: the top's worst slack through its views within
+                              2.6 ps of the sign-off's in every mode and corner (shaped
+                              SS setup 3.6 ps against 3.5), the lane's port slack
+                              within 7.9 ps (tolerance 10), every timed port with an
+                              arc in its mode's view
+sims                          PASS, each deliberate fault caught; power-fault 32 of 32
+                              cases
+sims-netlist                  scan through every chain, the power sequence and the 32
+                              supply-fault cases on the final netlists PASS, each
+                              deliberate fault caught
+flat-timing                   PASS in every mode: shaped setup +5.3 ps at SS, outputs
+                              +31.2 ps setup and +40.9 ps hold under the conservative
+                              reading, hold +12.6 ps (shift, FF)
+equiv-lane-final,             the routed netlists proved equal to the RTL
+equiv-top-final
+scan-independence-lane, -top  PASS on the synthesized and the final netlists
+check-floorplan               PASS at both levels, the top on its final DEF (channel
+                              11.23 um, 1.46:1)
+check-slack                   every stage met: top placement +56.7 ps and global
+                              route +20.9 ps (release 1.1's), final +4.4 ps
+vt-share                      lane 16.3%, top 17.6% SLVT (at most 32%)
+ir-peak                       PASS at SS: VDD 1.393%, VDD_S 0.714%, VSS 2.416% (3%)
+power-modes                   shaped 452.1 mW (estimates 392.9), bypass 55.7 mW
+                              (39.0), shift 46.4 mW (34.3)
+============================  ==========================================================
+
+``signoff run --release`` on each level in the same clone had not ended
+when this was written.
