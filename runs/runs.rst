@@ -64,7 +64,7 @@ Run  Level     Change                                    Stage        WNS (ps)  
 48   ess_top   whole sign-off of run 47, commit 62d6153  sign-off     pass      0          -5.7      --               --         signoff_runs.rst
 49   ess_top   bypass constraints taken back, lane pads  final        +0.1      0          +15.1     0 markers        --         signoff_runs.rst
 50   both      make signoff, clean clone of 2b551a0      sign-off     +10.1     0          +5.1      0 DRC            61.6%      signoff_runs.rst
-51   ess_lane  whole sign-off at SS, macros counted once sign-off     +15.0     0          +5.1      0 DRC            61.9%      signoff_runs.rst
+51   ess_lane  whole sign-off at SS, each macro once     sign-off     +15.0     0          +5.1      0 DRC            61.9%      signoff_runs.rst
 52   ess_top   M7 pairs over sign macros (m7)            global rt.   +9.9      0          +1.7      0 tracks         --         ess_top_vss_grid.rst
 53   ess_top   m7, 0.216 um M5 on every macro (m7w5)     global rt.   +18.1     0          -2.1      10 tracks        --         ess_top_vss_grid.rst
 54   ess_top   vf: west macro 0.12 um M5, second repair  global rt.   +7.0      0          -4.0      3 tracks         --         ess_top_vss_grid.rst
@@ -74,6 +74,15 @@ Run  Level     Change                                    Stage        WNS (ps)  
 58   ess_top   whole sign-off of run 57, commit 9b14fa5  sign-off     +0.7      0          +7.4      0 DRC            --         signoff_runs.rst
 59   both      make signoff, clean clone of 17376ed      sign-off     +0.7      0          +5.1      0 DRC            61.9%      signoff_runs.rst
 60   both      signoff run --release, commit 17376ed     sign-off     pass      0          pass      0 DRC            --         signoff_runs.rst
+61   ess_top   ECO, repair free on every cell (ea49a89)  sign-off     -28.8     --         --        --               --         ess_top_eco.rst
+62   ess_top   base cells held, own branches (583e130)   sign-off     -5.0      --         --        --               --         ess_top_eco.rst
+63   ess_top   first west buffer free, 8 ps (68659d1)    sign-off     -0.8      --         --        --               --         ess_top_eco.rst
+64   ess_top   every west buffer free, 20 ps (834cdaa)   sign-off     +6.1      0          +10.3     --               --         ess_top_eco.rst
+65   ess_top   whole sign-off of 8e34150, clocks fail    sign-off     --        --         --        --               --         signoff_runs.rst
+66   ess_top   five leaf clock buffers (e66f470)         sign-off     +3.5      0          +9.2      0 markers        86.5%      ess_top_eco.rst
+67   both      make signoff, clean clone of 7ef0908      sign-off     +3.5      0          +5.1      0 DRC            --         signoff_runs.rst
+68   both      make signoff, clean clone of b5ccf38      sign-off     +3.5      0          +5.1      0 DRC            61.9%      signoff_runs.rst
+69   both      signoff run --release, commit b5ccf38     sign-off     pass      0          pass      0 DRC            --         signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit

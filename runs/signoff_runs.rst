@@ -886,5 +886,31 @@ power-modes                   shaped 452.1 mW (estimates 392.9), bypass 55.7 mW
                               (39.0), shift 46.4 mW (34.3)
 ============================  ==========================================================
 
-``signoff run --release`` on each level in the same clone had not ended
-when this was written.
+Release bars of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release run, ``signoff run --release`` ran on each level in the
+same clone, one after the other, with ``-j 8`` and its own ``--out``
+(``build/signoff_release/NAME``), the top beside the lane's whole run of the
+release run. Both give SIGNOFF PASS with nothing open, the record check
+comparing every figure with ``runs/signoff.csv``. The lane took 20 minutes
+and the top 33::
+
+  signoff 1.6d: ess_lane (block, asap7); logs in build/signoff_release/ess_lane
+  PASS  mutants      2 of 2 items passed, 1176 s
+  PASS  ir           2 of 2 items passed, 1197 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS ess_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+  signoff 1.6d: ess_top (block, asap7); logs in build/signoff_release/ess_top
+  PASS  frozen       10 of 10 items passed, 109 s
+  PASS  slack        90 of 90 items passed, 307 s
+  PASS  clocks       32 of 32 items passed, 725 s
+  PASS  ir           3 of 3 items passed, 926 s
+  PASS  mutants      2 of 2 items passed, 1645 s
+  PASS  drc          3 of 3 items passed, 1963 s
+  PASS  record       23 of 23 items passed, 0 s
+  figures: period_ns=0.6779 setup_slack_ns=0.00348 hold_slack_ns=0.009172 power_mw=452.07
+  SIGNOFF PASS ess_top: 31 passed; not applicable: antenna, rebuilt, faults
