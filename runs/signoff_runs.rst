@@ -802,8 +802,10 @@ Release run of release 1.2
 with an empty build folder, with ``runs/signoff.csv`` as that commit holds
 it, took 72 minutes and ended ``signoff: every step passed``. The
 layout is the same as that of the first run (the ECO's figures, the top
-stream sha256 923516d4bdc1, the lane's 318bc8c5c000). Both levels give
-SIGNOFF PASS, the record check comparing every figure::
+stream sha256 923516d4bdc1, the lane's 318bc8c5c000), and every figure that
+both runs print is the same; the README's tables and its section Release 1.2
+give this run's figures. Both levels give SIGNOFF PASS, the record check
+comparing every figure::
 
   signoff 1.6d: ess_lane (block, asap7); logs in build/signoff/ess_lane
   PASS  lock         2 of 2 items passed, 0 s
