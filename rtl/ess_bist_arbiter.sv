@@ -26,6 +26,7 @@ module ess_bist_arbiter (
   input  logic [2:0]  sign_fail,
   output logic [3:0]  lane_start,
   output logic        sign_start,
+  output logic        sign_pending,
 
   output logic        busy,
   output logic        owner_reg,
@@ -168,5 +169,6 @@ module ess_bist_arbiter (
     end
 
   assign scan_out = tap_toggle_last;
+  assign sign_pending = pending[4];
 
 endmodule

@@ -36,11 +36,13 @@ module ess_control #(
   input  logic         framing_event,
   input  logic         drop_event,
   output logic         sign_bist_start,
+  output logic         sign_bist_pending,
   input  logic         sign_bist_busy,
   input  logic [2:0]   sign_bist_done,
   input  logic [2:0]   sign_bist_fail,
 
   output logic         isolate,
+  output logic         lanes_ready,
   output logic [3:0]   lane_rst_n,
   output logic [3:0]   lane_clock_en,
   output logic [3:0]   tbl_req,
@@ -83,7 +85,6 @@ module ess_control #(
   logic        bist_refused;
   logic [3:0]  power_state;
   logic        lanes_on;
-  logic        lanes_ready;
   logic        supply_lost;
   logic        ramp_timeout;
   logic        discharge_timeout;
@@ -284,6 +285,7 @@ module ess_control #(
     .sign_fail     (sign_bist_fail),
     .lane_start    (lane_bist_start),
     .sign_start    (sign_bist_start),
+    .sign_pending  (sign_bist_pending),
     .busy          (bist_busy),
     .owner_reg     (bist_owner_reg),
     .owner_tap     (bist_owner_tap),

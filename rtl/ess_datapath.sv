@@ -25,9 +25,11 @@ module ess_datapath (
   output logic         framing_event,
   output logic         drop_event,
   input  logic         sign_bist_start,
+  input  logic         sign_bist_pending,
   output logic         sign_bist_busy,
   output logic [2:0]   sign_bist_done,
-  output logic [2:0]   sign_bist_fail
+  output logic [2:0]   sign_bist_fail,
+  input  logic         lanes_ready
 );
 
   logic [575:0] west_q;
@@ -43,6 +45,11 @@ module ess_datapath (
   logic         trunk2_pass_frame;
   logic [191:0] sign_data;
   logic [95:0]  amp_aligned [4];
+
+  logic         path_enable;
+  logic         sign_enable;
+  logic         sign_clk;
+  logic [3:0]   realign_clk;
 
   logic         bist_active;
   logic         bist_write_en;
@@ -120,16 +127,41 @@ module ess_datapath (
     .idx_valid_q      (idx_valid)
   );
 
-  assign idx_data = trunk2_q[575:192];
+  // Hold the index lines at 0 while the lanes are not ready
+  assign idx_data = trunk2_q[575:192] & {384{lanes_ready}};
+
+  // Clock the shaped path only while it is in use. The sign buffer also runs
+  // from a sign-buffer BIST start until the arbiter sees the run end, since
+  // the start pulse comes while every shaped-path term is 0.
+  assign path_enable = mode_shaped | mode_active | draining;
+  assign sign_enable = path_enable | sign_bist_pending;
+
+  ess_clock_gate u_sign_gate (
+    .clk       (clk),
+    .enable    (sign_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sign_clk)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_realign_gate
+    ess_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (path_enable),
+      .scan_en   (scan_en),
+      .gated_clk (realign_clk[lane])
+    );
+  end
 
   // sign buffer and its BIST
   ess_sign_buffer u_sign_buffer (
-    .clk              (clk),
+    .clk              (sign_clk),
+    .free_clk         (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .control_scan_in  (scan_control[9:8]),
     .control_scan_out (scan_out[9:8]),
     .traffic_run      (idx_run),
+    .data_enable      (sign_enable),
     .write_data       (trunk2_q[191:0]),
     .read_data        (sign_data),
     .bist_active      (bist_active),
@@ -159,7 +191,7 @@ module ess_datapath (
 
   // spine stage and realignment per lane
   ess_realign #(.LANE(0)) u_realign0 (
-    .clk      (clk),
+    .clk      (realign_clk[0]),
     .scan_en  (scan_en),
     .scan_in  (scan_trunk2),
     .scan_out (scan_realign[0]),
@@ -168,7 +200,7 @@ module ess_datapath (
   );
 
   ess_realign #(.LANE(1)) u_realign1 (
-    .clk      (clk),
+    .clk      (realign_clk[1]),
     .scan_en  (scan_en),
     .scan_in  (scan_realign[0]),
     .scan_out (scan_realign[1]),
@@ -177,7 +209,7 @@ module ess_datapath (
   );
 
   ess_realign #(.LANE(2)) u_realign2 (
-    .clk      (clk),
+    .clk      (realign_clk[2]),
     .scan_en  (scan_en),
     .scan_in  (scan_realign[1]),
     .scan_out (scan_realign[2]),
@@ -186,7 +218,7 @@ module ess_datapath (
   );
 
   ess_realign #(.LANE(3)) u_realign3 (
-    .clk      (clk),
+    .clk      (realign_clk[3]),
     .scan_en  (scan_en),
     .scan_in  (scan_realign[2]),
     .scan_out (scan_realign[3]),

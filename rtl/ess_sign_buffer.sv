@@ -2,11 +2,13 @@
 
 module ess_sign_buffer (
   input  logic         clk,
+  input  logic         free_clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [1:0]   control_scan_in,
   output logic [1:0]   control_scan_out,
   input  logic         traffic_run,
+  input  logic         data_enable,
   input  logic [191:0] write_data,
   output logic [191:0] read_data,
   input  logic         bist_active,
@@ -27,6 +29,7 @@ module ess_sign_buffer (
   logic         read_en_q;
   logic         bist_active_q;
   logic         bist_data_q;
+  logic         data_enable_q;
   logic [191:0] ram_data;
 
   // Drive every address and enable pin of the macros from a register of its
@@ -44,7 +47,7 @@ module ess_sign_buffer (
       bist_data_q <= 1'b0;
     end
     else if (scan_en) begin
-      {pointer_q[5:3], write_addr_q, write_en_q, bist_active_q} <= {pointer_q[4:3], write_addr_q, write_en_q, bist_active_q, control_scan_in[0]};
+      {pointer_q[5:3], write_addr_q, write_en_q, bist_active_q} <= {pointer_q[4:3], write_addr_q, write_en_q, bist_active_q, data_enable_q};
       {pointer_q[2:0], read_addr_q, read_en_q, bist_data_q} <= {pointer_q[1:0], read_addr_q, read_en_q, bist_data_q, control_scan_in[1]};
     end
     else if (bist_active) begin
@@ -68,8 +71,18 @@ module ess_sign_buffer (
 
   assign control_scan_out = {pointer_q[2], pointer_q[5]};
 
+  // Register the gate's enable on the free clock, so that the write data
+  // stand still while the macros' clock is stopped
+  always_ff @(posedge free_clk or negedge rst_n)
+    if (!rst_n)
+      data_enable_q <= 1'b0;
+    else if (scan_en)
+      data_enable_q <= control_scan_in[0];
+    else
+      data_enable_q <= data_enable;
+
   // select the BIST background or the signs
-  assign ram_data = bist_active_q ? {192{bist_data_q}} : write_data;
+  assign ram_data = (bist_active_q ? {192{bist_data_q}} : write_data) & {192{data_enable_q}};
 
   // three macros of 64 signs
   for (genvar j = 0; j < 3; j++) begin : g_ram

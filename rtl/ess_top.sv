@@ -50,6 +50,7 @@ module ess_top #(
   logic         framing_event;
   logic         drop_event;
   logic         sign_bist_start;
+  logic         sign_bist_pending;
   logic         sign_bist_busy;
   logic [2:0]   sign_bist_done;
   logic [2:0]   sign_bist_fail;
@@ -57,6 +58,7 @@ module ess_top #(
   logic [15:0]  control_scan_out;
 
   logic         isolate;
+  logic         lanes_ready;
   logic [3:0]   lane_clk;
   logic [3:0]   lane_rst_n;
   logic [3:0]   lane_clock_en;
@@ -130,10 +132,12 @@ module ess_top #(
     .framing_event   (framing_event),
     .drop_event      (drop_event),
     .sign_bist_start (sign_bist_start),
+    .sign_bist_pending (sign_bist_pending),
     .sign_bist_busy  (sign_bist_busy),
     .sign_bist_done  (sign_bist_done),
     .sign_bist_fail  (sign_bist_fail),
     .isolate         (isolate),
+    .lanes_ready     (lanes_ready),
     .lane_rst_n      (lane_rst_n),
     .lane_clock_en   (lane_clock_en),
     .tbl_req         (tbl_req),
@@ -181,9 +185,11 @@ module ess_top #(
     .framing_event   (framing_event),
     .drop_event      (drop_event),
     .sign_bist_start (sign_bist_start),
+    .sign_bist_pending (sign_bist_pending),
     .sign_bist_busy  (sign_bist_busy),
     .sign_bist_done  (sign_bist_done),
-    .sign_bist_fail  (sign_bist_fail)
+    .sign_bist_fail  (sign_bist_fail),
+    .lanes_ready     (lanes_ready)
   );
 
   // Chain i runs through lane 0 then lane 1 (i < 8), or lane 2 then lane 3
