@@ -214,11 +214,12 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.key
 
 synth-top: $(TOP_NETLIST)
 
-# The released top is release 1.1's routed layout with the functional ECO of
-# the new RTL (flow/eco), so final-top starts the routed repair from the
-# ECO's route. TOP_LAYOUT=flow builds the top from the new RTL instead.
+# The released top is built from its RTL by the whole flow. TOP_LAYOUT=eco
+# builds it instead as a functional ECO (flow/eco) on the routed layout of
+# RELEASE_COMMIT, whose rebuild (make eco-base) also gives the lane and the
+# start of the sign-off's frozen check.
 RELEASE_COMMIT ?= 17376ed
-TOP_LAYOUT     ?= eco
+TOP_LAYOUT     ?= flow
 TOP_FINAL_FROM := $(if $(filter eco,$(TOP_LAYOUT)),eco/route,route)
 
 # The top's own stages. The fragment may use THREADS, NICE, PNR_RUN,
@@ -232,19 +233,19 @@ ifeq ($(TOP_LAYOUT),eco)
 final-top: $(ECO_DIR)/size.txt
 endif
 
-.PHONY: final-top-flow help
-final-top-flow:
-	@$(MAKE) --no-print-directory final-top TOP_LAYOUT=flow
+.PHONY: final-top-eco help
+final-top-eco:
+	@$(MAKE) --no-print-directory final-top TOP_LAYOUT=eco
 
 help:
-	@echo "Released layouts: the lane as built by its flow, and the top as release 1.1's routed"
-	@echo "layout (commit $(RELEASE_COMMIT)) with the functional ECO of the new RTL."
+	@echo "Released layouts: the lane of release 1.1 (commit $(RELEASE_COMMIT)), and the top built"
+	@echo "from the RTL by the whole flow."
 	@echo "  make eco-base         release 1.1 built by its own flow in $(ECO_BASE_SRC), checked against flow/eco/base.sha256"
 	@echo "  make lane-from-base   the base's lane as this build's, where the lane's stamps hold"
-	@echo "  make final-top        the ECO: patch, checks, placement, incremental route and routed repair"
-	@echo "  make gds-top          the top's stream from the ECO's final DEF"
-	@echo "  make eco-checks       the patched netlist's wrappers, scan inputs and proof against the RTL"
-	@echo "  make final-top-flow   the top built from the new RTL by the whole flow, for comparison only"
+	@echo "  make final-top        the top: synthesis, floorplan, grid, placement, clock tree, routes and routed repair"
+	@echo "  make gds-top          the top's stream from its final DEF"
+	@echo "  make final-top-eco    the top as a functional ECO on the base's routed layout, for the next functional change"
+	@echo "  make eco-checks       the ECO's patched netlist: wrappers, scan inputs and proof against the RTL"
 
 # ---------------------------------------------------------------- equivalence
 .PHONY: equiv-lane equiv-top equiv-test

@@ -1,4 +1,4 @@
-# The crossings list and the hold on the ECO's layout (written by make final-top) stand in files of their own.
+# The crossings list and the hold on the chip's view of the block stand in files of their own.
 include = ["signoff/ess_top.limits.toml", "signoff/ess_top_crossings.toml", "signoff/ess_top_frozen.toml"]
 design = "designs/ess_top.json"
 

@@ -12,6 +12,9 @@ ECO_MODULES    := flow/eco/cells.py flow/eco/netlist.py
 ECO_LIBS        = $(CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_LIB)
 ECO_LIB_OPTIONS = --cells $(ECO_DIR)/cells.json $(foreach lib,$(ECO_LIBS),--lib $(lib))
 ECO_ENV         = ECO_PATCH=$(ECO_DIR)/patch.txt ECO_WRAPPERS=$(ECO_WRAPPERS)
+# The frozen section that an ECO's layout needs, listing its changes; a
+# release by ECO takes it as signoff/ess_top_frozen.toml.
+ECO_FROZEN     ?= $(ECO_DIR)/frozen.toml
 LANE_KEYS      := synth floorplan pdn place cts groute route final views
 
 .PHONY: eco-base lane-from-base eco-patch eco-checks eco-route-top eco-size eco-wrapper-test picture-eco-top
@@ -98,7 +101,7 @@ eco-route-top: $(ECO_DIR)/route.odb
 # size of the ECO against the base
 $(ECO_DIR)/size.txt $(ECO_DIR)/rerouted.txt &: $(TOP_DIR)/final.def $(ECO_DIR)/patch.txt flow/eco/size.py
 	@$(NICE) python3 flow/eco/size.py --base $(ECO_BASE_TOP)/final.def --eco $(TOP_DIR)/final.def --patch $(ECO_DIR)/patch.txt \
-	  --rerouted $(ECO_DIR)/rerouted.txt --frozen signoff/ess_top_frozen.toml \
+	  --rerouted $(ECO_DIR)/rerouted.txt --frozen $(ECO_FROZEN) \
 	  --out $(ECO_DIR)/size.txt > $(TOP_LOGS)/eco_size.log 2>&1 || { cat $(TOP_LOGS)/eco_size.log; exit 1; }
 	@cat $(ECO_DIR)/size.txt
 

@@ -91,8 +91,26 @@ set port_cells [registers_at [concat \
     [get_fanout -from [get_ports {rst_n pwr_vdds_good}] -endpoints_only -levels 2] \
     [get_fanin -to [get_ports {east_data* east_valid east_frame pwr_vdds_en scan_out*}] -startpoints_only]]]
 
+# list the loads of a gate's clock output
+proc gated_loads {gate} {
+  set loads {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} { lappend loads $load }
+  }
+  return $loads
+}
+proc drives_lane {gate} {
+  foreach load [gated_loads $gate] {
+    if {[[[$load getInst] getMaster] getName] eq "ess_lane"} { return 1 }
+  }
+  return 0
+}
+
 # sort the core clock's loads
+# A gate whose output reaches a lane is a lane gate; the others gate spine
+# branches and are sinks of the spine's tree.
 set gates {}
+set spine_gates {}
 set tables {}
 set port_pins {}
 set spine_loads {}
@@ -100,8 +118,11 @@ foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
   set pin [$inst getName]/[[$iterm getMTerm] getName]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [drives_lane $inst]} {
     lappend gates $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend spine_gates $inst
+    lappend spine_loads $pin
   } elseif {[[$inst getMaster] isBlock]} {
     lappend tables $iterm
   } elseif {[$inst getName] in $port_cells} {
@@ -111,8 +132,39 @@ foreach iterm [$core_net getITerms] {
     lappend spine_loads $pin
   }
 }
+
+# stand each spine gate beside the registers that it clocks
+# The tables behind a gate come off its net until its branch stands, as
+# those on the core net do.
+set gated_nets {}
+set table_net {}
+foreach gate $spine_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [gated_loads $gate] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend tables $load
+      dict set table_net $load $gated
+      continue
+    }
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  replace_cell $gate ICGx4_ASAP7_75t_SL
+  lappend gated_nets [$gated getName]
+  puts [format "cts: gate %s beside its %d registers at (%.1f, %.1f)" [$gate getName] $count \
+    [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+}
+detailed_placement
+
 puts "cts: [llength [dict get $port_pins west]] west and [llength [dict get $port_pins east]] east port registers,\
-  [llength $spine_loads] spine registers, [llength $gates] lane clock gates, [llength $tables] sign tables"
+  [llength $spine_loads] spine registers and gates, [llength $gates] lane clock gates, [llength $spine_gates] spine gates,\
+  [llength $tables] sign tables"
 
 # take the lane gates and the tables off the core net until the register tree stands
 foreach iterm [concat $gates $tables] { $iterm disconnect }
@@ -190,7 +242,7 @@ set east_split [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_
   -location [list [dict get $gate_x east] $spine_middle] -buffer_name clkbuf_lanes_east -net_name clknet_lanes_east]
 
 # build the register trees
-clock_tree_synthesis -clk_nets [concat [lmap net [list $spine_net $cfg_net $tap_net] { $net getName }] $port_nets] \
+clock_tree_synthesis -clk_nets [concat [lmap net [list $spine_net $cfg_net $tap_net] { $net getName }] $port_nets $gated_nets] \
   -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 30 -max_slew 80
 
@@ -210,15 +262,32 @@ foreach inst [$block getInsts] {
 set_net_routing -layers M5-M7 [get_nets $trunk_nets]
 detailed_placement
 
-# clock each table from the net above its nearest spine leaf buffer
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_[$spine_net getName] [$inst getName]]} { lappend leaves $inst }
+# clock each table from the net above its nearest leaf buffer
+# A table behind a gate takes a leaf of the gate's branch, or the gate's own
+# net where the branch has no leaf buffer.
+proc leaves_of {net} {
+  set leaves {}
+  set name [$net getName]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [string range [$inst getName] end-[string length $name] end] eq "_$name"} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
 }
 foreach iterm $tables {
   set table [$iterm getInst]
   set pin_name [[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
+  set home [expr {[dict exists $table_net $iterm] ? [dict get $table_net $iterm] : $spine_net}]
+  set leaves [leaves_of $home]
+  if {![llength $leaves]} {
+    $iterm connect $home
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$table getName]/$pin_name]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_table -net_name clknet_table
+    continue
+  }
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] leaf_x leaf_y
@@ -292,6 +361,57 @@ proc spine_pins {} {
 }
 proc lane_pins {} { get_pins u_lane*/clk_core }
 
+# list the register clock pins below a clock net, through buffers and gates
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+set gate_sinks {}
+foreach gate $spine_gates {
+  dict set gate_sinks [$gate getName] [get_pins [tree_sinks [[$gate findITerm GCLK] getNet]]]
+}
+proc ungated_pins {} {
+  set gated {}
+  dict for {gate pins} $::gate_sinks {
+    foreach pin $pins { dict set gated [get_full_name $pin] 1 }
+  }
+  lmap pin [spine_pins] { if {[dict exists $gated [get_full_name $pin]]} continue; set pin }
+}
+
+# report each gated branch against the ungated spine registers
+proc gate_figures {name} {
+  set ungated [ungated_pins]
+  foreach corner {ss ff} {
+    set reference [mean_arrival $ungated $corner]
+    set reference_spread [spread]
+    foreach gate $::spine_gates {
+      lassign [location_of $gate] x y
+      set mean [mean_arrival [dict get $::gate_sinks [$gate getName]] $corner]
+      puts [format "cts: %s %s gate %s at (%.1f, %.1f), %d registers at %.1f ps (%s), %+.1f ps from the ungated spine's %.1f ps (%s)" \
+        $name $corner [$gate getName] $x $y [llength [dict get $::gate_sinks [$gate getName]]] $mean [spread] \
+        [expr {$mean - $reference}] $reference $reference_spread]
+    }
+  }
+}
+
 # report where each branch lands, the lanes at their registers
 proc clock_figures {name} {
   estimate_parasitics -placement
@@ -316,7 +436,44 @@ proc clock_figures {name} {
     close $stream
   }
 }
+
+# hang each spine gate where its branch lands nearest the ungated registers
+# The gate's delay and its branch's tree put its registers behind the
+# spine's leaves, so the gate takes its clock from the level of the spine's
+# tree above it whose arrival brings its registers' mean nearest the others'.
+estimate_parasitics -placement
+set ungated [ungated_pins]
+foreach gate $spine_gates {
+  set reference [mean_arrival $ungated ss]
+  set clock_pin [$gate findITerm CLK]
+  set candidates {}
+  set net [$clock_pin getNet]
+  while {1} {
+    lappend candidates $net
+    set driver [net_driver $net]
+    if {$driver eq "" || $driver eq $spine_head || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set best ""
+  foreach net $candidates {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival [dict get $gate_sinks [$gate getName]] ss] - $reference}]
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "cts: gate %s on %s, %d levels tried, its registers %+.1f ps from the ungated ones at SS" \
+    [$gate getName] [$best getName] [llength $candidates] $best_offset]
+}
+detailed_placement
+
 clock_figures built
+gate_figures built
 
 # balance the west lanes against the east ones, then the spine against the lane registers, at SS
 # The lanes' own insertion puts their registers after the spine's, so LVT
@@ -488,6 +645,7 @@ puts [format "cts: %d delay cells ahead of the TAP's tree, TAP registers lead th
 
 read_top_constraints shaped
 clock_figures balanced
+gate_figures balanced
 
 # report timing in one mode
 proc timing_figures {name} {
@@ -527,6 +685,7 @@ puts "cts: $hold_cells hold cells"
 
 # report every mode, the shaped mode last
 clock_figures repaired
+gate_figures repaired
 foreach mode {bypass shift capture shaped} {
   read_top_constraints $mode
   timing_figures ${mode}_repaired

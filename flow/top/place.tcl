@@ -29,13 +29,24 @@ set_io_pin_constraint -region top:$channel_range \
 set_io_pin_constraint -region bottom:$channel_range \
   -pin_names [ports_matching {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}]
 
-# Place the cells once without the pins, then the pins, then the cells again
-# The spine's cells fill about 15% of it. At a target density of 0.6 the
-# control logic packed at the channel's mouth and the trunk under the sign
-# buffer, where M2 and M4 overflowed, so the target spreads them.
+# Place the cells once without the pins, then the pins where release 1.1
+# has them, then the cells again
+# The chip holds the block's pins, so they are repeated from release 1.1's
+# layout rather than placed again. Placed with the pins from the start, the
+# cells gathered at the spine's middle and the global route overflowed by
+# 1,258 tracks. The spine's cells fill about 15% of it. At a target density
+# of 0.6 the control logic packed at the channel's mouth and the trunk under
+# the sign buffer, where M2 and M4 overflowed, so the target spreads them.
 set place_density 0.35
 global_placement -skip_io -density $place_density
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+proc pin_box {name layer x0 y0 x1 y1} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus PLACED
+}
+source [file dirname [info script]]/pins.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer every port that meets logic

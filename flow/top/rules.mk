@@ -22,7 +22,7 @@ $(TOP_DIR)/pdn.key: $(TOP_DIR)/floorplan.odb FORCE
 	@$(stamp) $@ $(TOP_DIR)/floorplan.odb $(TOP_FLOW) flow/top/pdn.tcl -- $(TOP_GRID) $(TOOL_VERSIONS)
 
 $(TOP_DIR)/place.key: $(TOP_DIR)/pdn.odb FORCE
-	@$(stamp) $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/top/place.tcl -- $(TOP_THREADS) $(TOOL_VERSIONS)
+	@$(stamp) $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/top/place.tcl flow/top/pins.tcl -- $(TOP_THREADS) $(TOOL_VERSIONS)
 
 $(TOP_DIR)/cts.key: $(TOP_DIR)/place.odb $(LANE_LIB) $(LANE_LIB_FF) FORCE
 	@$(stamp) $@ $(TOP_DIR)/place.odb $(TOP_SDC) $(LANE_LIB) $(LANE_LIB_FF) $(TOP_FLOW) flow/top/timing.tcl flow/top/cts.tcl \
@@ -53,6 +53,12 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.odb
 $(TOP_DIR)/groute.def $(TOP_DIR)/groute.guide $(TOP_DIR)/groute_gcells.txt: $(TOP_DIR)/groute.odb
 $(TOP_DIR)/route.def $(TOP_DIR)/route.spef: $(TOP_DIR)/route.odb
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(foreach corner,ss tt ff,$(TOP_DIR)/final_$(corner).spef): $(TOP_DIR)/final.odb
+
+# Rewrite the pin placement from release 1.1's final top, which make eco-base builds
+.PHONY: top-pins
+top-pins:
+	@test -f $(ECO_BASE_TOP)/final.def || { echo "top-pins: FAIL no $(ECO_BASE_TOP)/final.def; make eco-base first"; exit 1; }
+	python3 flow/top/pins.py $(ECO_BASE_TOP)/final.def --label "release 1.1's final top (make eco-base)" --out flow/top/pins.tcl
 
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
