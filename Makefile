@@ -468,7 +468,7 @@ include flow/power_modes.mk
 # them failed, and names them.
 SIGNOFF_STEPS := eco-base lane-from-base final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
-                 check-floorplan check-slack vt-share ir-peak power-modes
+                 check-floorplan check-slack vt-share ir-peak power-modes power-groups
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane:
 	$(SIGNOFF) run signoff/ess_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -483,7 +483,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test scan-independence-test flat-reference-test \
+ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test power-groups-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top eco-wrapper-test gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top

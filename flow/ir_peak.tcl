@@ -14,13 +14,13 @@ proc fail {reason} {
 
 # Check every input before reading any
 set inputs [concat $libs $netlist]
-if {$task eq "power"} {
+if {$task in {power groups}} {
   set spef $::env(IR_PEAK_SPEF)
   set sdc $::env(IR_PEAK_SDC)
   set listing $::env(IR_PEAK_LIST)
   lappend inputs $spef $sdc $listing
 } elseif {$task ne "map"} {
-  fail "task must be map or power, not '$task'"
+  fail "task must be map, power or groups, not '$task'"
 }
 foreach path $inputs {
   if {$path eq "" || ![file readable $path]} { fail "missing [expr {$path eq "" ? "(empty name)" : $path}]" }
@@ -102,10 +102,16 @@ proc power_total {instances} {
   return $sum
 }
 
+# The macros' clock split holds pins, which would carry into a second window
+set entries [read [set file [open $listing]]]
+if {$task eq "groups" && [llength $entries] != 3} {
+  fail "groups takes one activity file, and $listing lists [expr {[llength $entries] / 3}]"
+}
+
 # Report the power of each window, less the boxes whose own level covers them
 set scopes_checked {}
 set windows 0
-foreach {scope window saif} [read [set file [open $listing]]] {
+foreach {scope window saif} $entries {
   if {[catch {read_saif -scope $scope $saif} error]} { fail "could not read $saif: $error" }
 
   # Check once a scope that every pin has the file's activity or, on a clock
@@ -127,6 +133,66 @@ foreach {scope window saif} [read [set file [open $listing]]] {
 
   set total [power_total {}]
   set boxed [expr {[llength $boxes] ? [power_total $boxes] : 0.0}]
+
+  # Write the power of every instance but the boxes, each macro's clock part,
+  # and every pin and port with its net, from which the groups are traced
+  if {$task eq "groups"} {
+    puts $stream [format "total\t%s\t%s\t%.6e" $scope $window [expr {$total - $boxed}]]
+    set leaves {}
+    set cells [dict create]
+    foreach instance [get_cells *] {
+      if {[$instance liberty_cell] eq "NULL"} continue
+      set name [get_full_name $instance]
+      set cell [get_property $instance ref_name]
+      dict set cells $name $cell
+      if {$instance in $boxes} {
+        puts $stream "box\t$name\t$cell"
+      } else {
+        lappend leaves $instance
+      }
+      foreach pin [get_pins -quiet -of_objects $instance] {
+        set net [$pin net]
+        if {$net eq "NULL" || [$pin is_pwr_gnd]} continue
+        puts $stream "pin\t$name\t[get_property $pin lib_pin_name]\t[get_property $pin direction]\t[get_property $pin is_clock]\t[get_full_name $net]"
+      }
+    }
+    foreach port [get_ports *] {
+      set net [get_nets -quiet -of_objects $port]
+      if {![llength $net]} continue
+      puts $stream "port\t[get_full_name $port]\t[get_property $port direction]\t[get_full_name $net]"
+    }
+
+    # Instance power, names unescaped
+    tee -quiet -variable text [list report_power -instances $leaves -digits 6 -format json]
+    set pattern {"name": "([^"]*)",\s*"internal": (\S+),\s*"switching": (\S+),\s*"leakage": (\S+),\s*"total": (\S+)\s*\}}
+    set count 0
+    foreach {-> name internal switching leakage sum} [regexp -all -inline $pattern $text] {
+      set name [string map {\\ {}} $name]
+      if {![dict exists $cells $name]} { fail "report_power names an unknown instance $name" }
+      puts $stream "instance\t$name\t[dict get $cells $name]\t$internal\t$switching\t$leakage\t$sum"
+      incr count
+    }
+    if {$count != [llength $leaves]} { fail "report_power gave $count of [llength $leaves] instances" }
+
+    # Hold every data input of the macros, so that their internal power is
+    # that of the clock pins alone. One call for all pins, since each call
+    # takes a third of a second.
+    set held [concat {*}[dict values $macros]]
+    if {![llength $held]} { fail "no macro to split into clock and data" }
+    set data_pins {}
+    foreach pin [get_pins -quiet -of_objects $held] {
+      if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [get_property $pin is_clock]} continue
+      if {[get_property $pin direction] eq "input"} { lappend data_pins $pin }
+    }
+    set_power_activity -pins $data_pins -density 0
+    tee -quiet -variable text [list report_power -instances $held -digits 6 -format json]
+    foreach {-> name internal} [regexp -all -inline {"name": "([^"]*)",\s*"internal": (\S+),} $text] {
+      puts $stream "macro_clock\t[string map {\\ {}} $name]\t$internal"
+    }
+    incr windows
+    continue
+  }
+
   puts $stream [format "power %s %s %.6e" $scope $window [expr {$total - $boxed}]]
 
   # Give each macro type's model power and the mean toggle rate of its clock
@@ -147,4 +213,8 @@ foreach {scope window saif} [read [set file [open $listing]]] {
 close $file
 close $stream
 if {!$windows} { fail "$listing lists no activity file" }
-puts "ir-peak: $level power of $windows windows in $out, [expr {[clock seconds] - $started}] s"
+if {$task eq "groups"} {
+  puts "ir-peak: $level power of each instance in $out, [expr {[clock seconds] - $started}] s"
+} else {
+  puts "ir-peak: $level power of $windows windows in $out, [expr {[clock seconds] - $started}] s"
+}

@@ -98,3 +98,55 @@ power-modes-test:
 	    { cat $$log; echo "power-modes-test: no failure '$$expect'"; exit 1; }; \
 	done
 	@echo "power-modes-test: both bad inputs were rejected"
+
+# Power of the top by group, from a power-modes run
+.PHONY: power-groups power-groups-test
+
+POWER_GROUPS_DIR   := $(BUILD)/power_groups
+POWER_GROUPS_LISTS  = $(POWER_MODES_DIR)/bypass_ess_top_saifs.txt $(POWER_MODES_DIR)/shaped_ess_top_saifs.txt
+POWER_GROUPS_POWER  = $(POWER_MODES_DIR)/power_top_bypass.txt $(POWER_MODES_DIR)/power_top_shaped.txt
+power_groups_top = $(call ir_peak_session,groups,ess_top,$(POWER_GROUPS_DIR)/groups_$(1).txt,$(IR_PEAK_TOP_NETLIST),$(IR_PEAK_TOP_LIBS),$(IR_PEAK_TOP_SPEF),$(TOP_SDC),$(POWER_MODES_DIR)/$(1)_ess_top_saifs.txt,$(TOP_MACROS),ess_lane,$(1))
+
+# Run one mode's session into its log: $(call power_groups_session,mode)
+define power_groups_session
+@$(call power_groups_top,$(1)) > $(POWER_GROUPS_DIR)/groups_$(1).log 2>&1 || \
+  { grep -h "^ir-peak:" $(POWER_GROUPS_DIR)/groups_$(1).log || tail -5 $(POWER_GROUPS_DIR)/groups_$(1).log; exit 1; }
+@grep -h "^ir-peak: .*power of" $(POWER_GROUPS_DIR)/groups_$(1).log
+endef
+
+# The power-modes run is an input, not a prerequisite, so that a missing one
+# fails instead of starting the simulations.
+power-groups:
+	@for file in $(IR_PEAK_TOP_NETLIST) $(IR_PEAK_TOP_SPEF) $(IR_PEAK_LANE_VIEW) $(POWER_GROUPS_LISTS) $(POWER_GROUPS_POWER); do \
+	  test -f $$file || { echo "power-groups: FAIL, no $$file"; exit 1; }; done
+	@for saif in $$(awk '{ print $$3 }' $(POWER_GROUPS_LISTS)); do \
+	  test -f $$saif || { echo "power-groups: FAIL, no $$saif"; exit 1; }; done
+	@rm -rf $(POWER_GROUPS_DIR)
+	@mkdir -p $(POWER_GROUPS_DIR)
+
+	@echo "power-groups: power of each instance at $(IR_PEAK_CORNER) (logs $(POWER_GROUPS_DIR)/groups_*.log)"
+	$(call power_groups_session,bypass)
+	$(call power_groups_session,shaped)
+
+	@python3 flow/power_groups.py --groups bypass=$(POWER_GROUPS_DIR)/groups_bypass.txt shaped=$(POWER_GROUPS_DIR)/groups_shaped.txt \
+	  --power $(POWER_GROUPS_POWER) --csv $(POWER_GROUPS_DIR)/power_groups.csv > $(POWER_GROUPS_DIR)/power_groups.txt; \
+	  status=$$?; cat $(POWER_GROUPS_DIR)/power_groups.txt; exit $$status
+
+# The split must give each instance of a small top its expected group, and
+# refuse groups that fall 0.19% short of the session's total.
+POWER_GROUPS_CASES := tests/cases/power_groups
+power-groups-test:
+	@mkdir -p $(BUILD)
+	@echo "power-groups-test: groups_bypass.txt must pass with the expected groups"
+	@python3 flow/power_groups.py --groups bypass=$(POWER_GROUPS_CASES)/groups_bypass.txt \
+	  --power $(POWER_GROUPS_CASES)/power_top.txt --csv $(BUILD)/power_groups_case.csv > $(BUILD)/power_groups_case.log 2>&1 || \
+	  { cat $(BUILD)/power_groups_case.log; echo "power-groups-test: groups_bypass.txt failed"; exit 1; }
+	@diff $(POWER_GROUPS_CASES)/expected.csv $(BUILD)/power_groups_case.csv || \
+	  { echo "power-groups-test: the groups differ from expected.csv"; exit 1; }
+	@echo "power-groups-test: groups_short.txt must fail"
+	@if python3 flow/power_groups.py --groups bypass=$(POWER_GROUPS_CASES)/groups_short.txt \
+	    --power $(POWER_GROUPS_CASES)/power_top.txt > $(BUILD)/power_groups_short.log 2>&1; then \
+	  cat $(BUILD)/power_groups_short.log; echo "power-groups-test: groups_short.txt passed"; exit 1; fi
+	@grep "^power-groups: FAIL" $(BUILD)/power_groups_short.log | grep -F "beyond 0.1%" || \
+	  { cat $(BUILD)/power_groups_short.log; echo "power-groups-test: no failure 'beyond 0.1%'"; exit 1; }
+	@echo "power-groups-test: the good case passed and the short one was rejected"

@@ -174,3 +174,128 @@ Run time
 
 About 8 minutes on three cores: the three simulations 93, 22 and 92 s, the
 activity of the three dumps about 3 minutes, and the five power sessions 25 s.
+
+Bypass power by group, release 1.2
+----------------------------------
+
+``make power-groups`` splits the top's power in bypass and in the shaped
+mode into the groups below, from an existing ``make power-modes`` run. This
+record is ``make BUILD=<folder> THREADS=4 power-groups`` on the release
+run build of commit b5ccf38: the folder links
+the release run's ``ess_top``, ``ess_lane``, ``signoff`` and the files of its
+``power_modes``, whose activity lists are rewritten to the folder because the
+run named its own clone's paths. The session is the power session of ``make
+power-modes`` with the same inputs (``flow/ir_peak.tcl``, task ``groups``),
+and it writes the power of every instance and the pins of every net, which
+``flow/power_groups.py`` sums by group. Power at SS in mW, the macros at their
+model and without ``macro_mw``, lanes left out:
+
+==  =================================  ======  ========  =========  =======  ======  =====
+#   Group                              Cells   Internal  Switching  Leakage  Total   Share
+==  =================================  ======  ========  =========  =======  ======  =====
+1   sign macros, clock pins            3       23.803    0.000      0.000    23.803  42.7%
+2   sign macros, data pins             44      0.000     0.000      0.387    0.387   0.7%
+3   sign buffer registers and logic    482     0.152     0.325      0.004    0.481   0.9%
+4   sign BIST controller               437     0.072     0.000      0.004    0.076   0.1%
+5   realignment and spine              3,370   1.367     0.000      0.014    1.380   2.5%
+6   east port and mode mux             5,738   3.742     2.709      0.036    6.487   11.6%
+7   trunk stages 1 and 2               6,413   4.284     4.395      0.127    8.806   15.8%
+8   distributor control                125     0.046     0.007      0.001    0.055   0.1%
+9   west port                          6,444   3.178     2.532      0.043    5.753   10.3%
+10  control                            3,559   0.581     0.000      0.096    0.677   1.2%
+11  clock tree                         416     1.204     2.449      0.011    3.664   6.6%
+12  nets into the lanes                5,289   1.117     2.823      0.227    4.167   7.5%
+13  other                              341     0.000     0.000      0.000    0.000   0.0%
+\   sum                                32,658  39.546    15.241     0.949    55.735
+==  =================================  ======  ========  =========  =======  ======  =====
+
+The groups must add up to the session's own total and to the figure of the
+``power-modes`` run within 0.1%, or the run fails. They do::
+
+  power-groups: bypass: the groups add up to 55.7354 mW, this session's total gives 55.7354 mW (+0.0000%)
+  power-groups: bypass: the groups add up to 55.7354 mW, .../power_modes/power_top_bypass.txt gives 55.7354 mW (+0.0000%)
+  power-groups: shaped: the groups add up to 59.1960 mW, this session's total gives 59.1960 mW (-0.0000%)
+  power-groups: shaped: the groups add up to 59.1960 mW, .../power_modes/power_top_shaped.txt gives 59.1960 mW (-0.0000%)
+
+The same groups in both modes, in mW:
+
+==  =================================  ======  ======
+#   Group                              Bypass  Shaped
+==  =================================  ======  ======
+1   sign macros, clock pins            23.803  23.803
+2   sign macros, data pins             0.387   0.831
+3   sign buffer registers and logic    0.481   0.481
+4   sign BIST controller               0.076   0.083
+5   realignment and spine              1.380   3.086
+6   east port and mode mux             6.487   5.977
+7   trunk stages 1 and 2               8.806   8.816
+8   distributor control                0.055   0.072
+9   west port                          5.753   5.753
+10  control                            0.677   0.696
+11  clock tree                         3.664   3.666
+12  nets into the lanes                4.167   5.932
+13  other                              0.000   0.000
+\   sum                                55.735  59.196
+==  =================================  ======  ======
+
+In bypass the three sign-buffer macros draw 43% of the top on their clock
+pins alone, although the bench never reads or writes them. The spine itself,
+west port, trunk stages and east port, draws 21.0 mW. The nets into the lanes
+draw 4.2 mW although the lanes are off: 4.0 mW of it are the 1,991 buffers
+and inverters that carry trunk stage 2's data to the 1,536 ``idx_data`` pins,
+which have no clamp and follow the spine's data every cycle. The realignment
+registers do not toggle in bypass, and their 1.4 mW is internal power at
+their own clock pins. The clock tree's 3.664 mW matches the report's clock
+class.
+
+Grouping
+~~~~~~~~
+
+Only the registers, the macros and a few named cells keep their hierarchy in
+the final netlist, and every gate and repair buffer is named flat. An
+instance is grouped as follows, first rule first:
+
+* A macro is split into its clock part (group 1) and the rest (group 2).
+* Tie cells go to group 13.
+* A hierarchical name gives the group of its block. The distributor's
+  ``data_q`` registers are trunk stage 1 (group 7), and its other registers
+  group 8. Cells named ``clkbuf``, ``clkdly``, ``clkbal`` and ``clkload``, the
+  clock muxes and the lanes' clock gates are the clock tree, and the
+  ``g_lane_clamp`` cells group 12.
+* Any other cell that lies both on a path back from a clock pin and on a path
+  on from a port that feeds a clock pin is the clock tree.
+* A logic gate goes to the group that most of the pins it reaches through
+  gates and buffers belong to: register pins count for the register's group,
+  macro pins for the block that holds the macro, and lane pins and clamps for
+  group 12. A gate that reaches none of these takes its drivers' group.
+* A buffer or inverter whose chain of buffers ends mostly at lane pins or
+  clamps goes to group 12. Otherwise it takes the group of the register,
+  macro or gate that drives its chain. A chain driven by a port or a lane
+  output takes the group of its loads.
+* What is left, such as a buffer on an undriven net, goes to group 13.
+
+The macros' split is made in the session. After the report of every
+instance, every data input of the three macros is held at no activity
+(``set_power_activity``) and the macros are reported again, which leaves
+their internal power to the two clock pins. Group 1 is that figure, and
+group 2 the rest of the macros' power, with the leakage and the read data's
+switching, plus the buffers on the read data. The held report gives each
+macro exactly the internal power of the full one (7.934 mW in bypass), so
+the data pins are charged nothing. The model gives 0.013 pJ a data-pin
+transition, and the 426 data inputs toggle 1.59e11 times a second in bypass
+(the write data follows the spine while the write enable stays low), which the
+model would charge at 2.1 mW for the three macros. Neither these sessions nor
+the sign-off's power check (its instance report gives each macro the same
+7.934 mW of internal power in the shaped mode) count it, so every figure
+here leaves it out.
+
+``make power-groups-test`` runs ``flow/power_groups.py`` on a small top of
+25 instances in ``tests/cases/power_groups``, which must give every group of
+``expected.csv``, and on the same top with one register's power taken out,
+0.19% short of the session's total, which must fail.
+
+Not covered: the shift mode, the lanes' own power, and any check of the
+tracing beyond the small top and the sums. A gate whose loads split between
+groups is counted whole in the larger one.
+
+The run took 18 s: each session 2 s, and the grouping about 7 s a mode.
