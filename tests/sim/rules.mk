@@ -28,9 +28,11 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 xcheck_reset:xcheck_tb:xcheck \
                 scan_link:scan_tb:scan \
                 scan_lane_reset:scan_tb:scan \
-                power_fall_hold:power_fault_tb:power-fault:only=pulse_between,pulse_across
+                power_fall_hold:power_fault_tb:power-fault:only=pulse_between,pulse_across \
+                gate_open:clock_gate_tb:clock-gates \
+                gate_closed:clock_gate_tb:clock-gates
 
-.PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-scan-netlist sim-scan-netlist-test \
+.PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
 
 # Run testbench $(2) from source root $(3) on the files of list $(4), logging to $(5).log, with
@@ -112,7 +114,37 @@ sim-power-fault:
 	@$(call power_fault_lane,$(SIM_FAULT_DIR))
 	$(call sim_bench,power_fault,power_fault_tb,power-fault,$(call power_fault_files,$(SIM_FAULT_DIR)))
 
-sims: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault
+# Clock gates of the shaped path, with the release 1.2 top run beside the working tree's as a
+# reference. The reference is built from git with its modules renamed, and keeps the bench's
+# lane, which both releases share. $(call clock_gate_lane,folder) writes the lane files, and
+# $(call clock_gate_files,lane folder) lists the run's files.
+SIM_CLOCK_GATE_DIR       := $(SIM_DIR)/clock_gates
+SIM_CLOCK_GATE_RELEASE   := b5ccf38
+SIM_CLOCK_GATE_REFERENCE := $(SIM_CLOCK_GATE_DIR)/reference/ess_top_r12.sv
+
+$(SIM_CLOCK_GATE_REFERENCE): tests/sim/release_reference.py
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/source
+	@git archive $(SIM_CLOCK_GATE_RELEASE) rtl | tar -x -C $(@D)/source
+	@python3 tests/sim/release_reference.py --source $(@D)/source --list rtl/top.f --top ess_top --keep ess_lane \
+	  --prefix r12_ --out $@
+
+define clock_gate_lane
+python3 tests/sim/lane_supply.py --bench clock_gate_tb --out $(1) --netlist rtl/ess_lane.sv --memories $(SIM_FAULT_MACROS)
+endef
+
+clock_gate_files = $(filter-out rtl/ess_lane.sv $(SIM_FAULT_MACROS),$(SIM_RTL)) $(1)/lane_core.v $(1)/memories_vdds.sv \
+                   tests/sim/power_lane.sv $(abspath $(SIM_CLOCK_GATE_REFERENCE)) tests/sim/clock_gate_probes.sv \
+                   tests/sim/clock_gate_tb.sv
+
+sim-clock-gates: $(SIM_CLOCK_GATE_REFERENCE)
+	$(sim_cells_found)
+	@$(call clock_gate_lane,$(SIM_CLOCK_GATE_DIR)/lane)
+	$(call sim_bench,clock_gates,clock_gate_tb,clock-gates,$(call clock_gate_files,$(SIM_CLOCK_GATE_DIR)/lane))
+
+check-sims-catch-faults: $(SIM_CLOCK_GATE_REFERENCE)
+
+sims: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates
 
 # Rewrite the stored scan responses from the testbench's scan run on the RTL
 SCAN_RESPONSE ?= tests/cases/scan_response.hex
@@ -270,6 +302,9 @@ check-sims-catch-faults:
 	  if [ $$bench = power_fault_tb ]; then \
 	    (cd $$root && $(call power_fault_lane,lane)) || exit 1; \
 	    printf '%s\n' $(call power_fault_files,lane) > $$out.f; \
+	  elif [ $$bench = clock_gate_tb ]; then \
+	    (cd $$root && $(call clock_gate_lane,lane)) || exit 1; \
+	    printf '%s\n' $(call clock_gate_files,lane) > $$out.f; \
 	  else printf '%s\n' $(SIM_RTL) tests/sim/$$bench.sv > $$out.f; fi; \
 	  if [ -n "$$plusarg" ]; then echo "$$plusarg" >> $$out.f; fi; \
 	  $(call sim_run,$$prefix,$$bench,$$root,$$out.f,$$out); \
