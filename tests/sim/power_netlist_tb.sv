@@ -117,6 +117,8 @@ module power_netlist_tb;
 
   ess_top dut (.*);
 
+  power_netlist_probes probe ();
+
   // clk_core at 678 ps, cfg_clk 5 ns (2 ns for table loads), tck 10 ns
   realtime cfg_half = 2.5ns;
 
@@ -271,6 +273,215 @@ module power_netlist_tb;
       else if (!reg_ack && (reg_err || reg_rdata != '0))
         fail("reg_err or reg_rdata not 0 while reg_ack is low");
     end
+
+  // Gate windows: steady bypass (every gate closed, the held inputs still), shaped mode
+  // (every gate open) and a sign-buffer BIST in bypass (only the sign gate open)
+  localparam int NO_WINDOW = 0;
+  localparam int BYPASS    = 1;
+  localparam int SHAPED    = 2;
+  localparam int SIGN_BIST = 3;
+  localparam int CLOCKS    = 16;
+
+  string   kind_names [4] = '{"none", "steady bypass", "shaped mode", "sign-buffer BIST"};
+
+  // Clock probes: the five gates' GCLK pins (sign, realign 0 to 3), a flop at the end of
+  // each gate's tree, then the wclk and rclk pins of sign macros 0 to 2
+  int      clock_edges [CLOCKS];
+
+  for (genvar gate = 0; gate < 5; gate++) begin : g_gate_edges
+    always @(posedge probe.gated_clock[gate]) clock_edges[gate]++;
+    always @(posedge probe.leaf_clock[gate]) clock_edges[gate + 5]++;
+  end
+
+  for (genvar macro = 0; macro < 3; macro++) begin : g_macro_edges
+    always @(posedge probe.macro_wclk[macro]) clock_edges[macro + 10]++;
+    always @(posedge probe.macro_rclk[macro]) clock_edges[macro + 13]++;
+  end
+
+  function automatic string clock_name(input int index);
+    if (index < 5)
+      return {probe.gate_names[index], " GCLK"};
+    if (index < 10)
+      return {probe.gate_names[index - 5], " leaf ", probe.leaf_names[index - 5]};
+    return $sformatf("sign macro %0d %s", (index - 10) % 3, index < 13 ? "wclk" : "rclk");
+  endfunction
+
+  int           window = NO_WINDOW;
+  string        window_text;
+  int           window_cycles;
+  int           edges_open [CLOCKS];
+  int           clocks_unknown;
+  int           wdata_changes;
+  int           wdata_nonzero;
+  int           ready_unknown;
+  int           held_cycles;
+  int           held_changes;
+  int           held_nonzero;
+  int           ready_cycles;
+  int           ready_changes;
+  logic [191:0] wdata_last;
+  logic [1535:0] index_last;
+  logic         ready_last;
+
+  // totals by kind of window
+  int      kind_windows [4];
+  int      kind_cycles [4];
+  int      kind_edges [4][CLOCKS];
+  int      kind_wdata [4];
+  int      kind_held_cycles [4];
+  int      kind_held_changes [4];
+  int      kind_ready_cycles [4];
+  int      kind_ready_changes [4];
+  int      gate_misses = 0;
+
+  function automatic logic [1535:0] index_lines();
+    return {dut.u_lane3.idx_data, dut.u_lane2.idx_data, dut.u_lane1.idx_data, dut.u_lane0.idx_data};
+  endfunction
+
+  function automatic void gate_fail(string text);
+    gate_misses++;
+    fail(text);
+  endfunction
+
+  always @(posedge clk_core)
+    if (window != NO_WINDOW)
+      window_cycles++;
+
+  // Sample the held inputs in the middle of each cycle. The index lines are held at 0
+  // only while the lanes are not ready, so changes with the lanes ready are counted apart.
+  always @(negedge clk_core)
+    if (window != NO_WINDOW) begin
+      logic [1535:0] index;
+
+      index = index_lines();
+      if ($isunknown({probe.gated_clock, probe.leaf_clock, probe.macro_wclk, probe.macro_rclk}))
+        clocks_unknown++;
+      if (probe.macro_wdata !== wdata_last)
+        wdata_changes++;
+      if (probe.macro_wdata !== '0)
+        wdata_nonzero++;
+      if ($isunknown(probe.lanes_ready))
+        ready_unknown++;
+      else if (probe.lanes_ready == 1'b0) begin
+        held_cycles++;
+        if (index !== '0)
+          held_nonzero++;
+        if (ready_last === 1'b0 && index !== index_last)
+          held_changes++;
+      end
+      else begin
+        ready_cycles++;
+        if (index !== index_last)
+          ready_changes++;
+      end
+      wdata_last = probe.macro_wdata;
+      index_last = index;
+      ready_last = probe.lanes_ready;
+    end
+
+  task automatic open_window(input int kind, input string text);
+    @(negedge clk_core);
+    edges_open = clock_edges;
+    window_text = text;
+    window_cycles = 0;
+    clocks_unknown = 0;
+    wdata_changes = 0;
+    wdata_nonzero = 0;
+    ready_unknown = 0;
+    held_cycles = 0;
+    held_changes = 0;
+    held_nonzero = 0;
+    ready_cycles = 0;
+    ready_changes = 0;
+    wdata_last = probe.macro_wdata;
+    index_last = index_lines();
+    ready_last = probe.lanes_ready;
+    window = kind;
+  endtask
+
+  // Close the window, check its counts and print them
+  task automatic close_window();
+    int    kind;
+    int    edges [CLOCKS];
+    string where;
+    string counts;
+
+    @(negedge clk_core);
+    kind = window;
+    window = NO_WINDOW;
+    where = {kind_names[kind], ", ", window_text};
+    foreach (edges[index])
+      edges[index] = clock_edges[index] - edges_open[index];
+
+    // check the clocks
+    if (window_cycles == 0)
+      gate_fail($sformatf("%s: the window had no clk_core cycle", where));
+    if (clocks_unknown != 0)
+      gate_fail($sformatf("%s: a gated clock unknown in %0d cycles", where, clocks_unknown));
+    for (int index = 0; index < CLOCKS; index++)
+      case (kind)
+        BYPASS:
+          if (edges[index] != 0)
+            gate_fail($sformatf("%s: %0d rising edges in %s", clock_name(index), edges[index], where));
+        SHAPED:
+          if (edges[index] != window_cycles)
+            gate_fail($sformatf("%s: %0d rising edges in %0d cycles of %s", clock_name(index), edges[index],
+                                window_cycles, where));
+        default:
+          if (index % 5 == 0 || index >= 10 ? edges[index] == 0 : edges[index] != 0)
+            gate_fail($sformatf("%s: %0d rising edges in %0d cycles of %s", clock_name(index), edges[index],
+                                window_cycles, where));
+      endcase
+
+    // check the held inputs
+    if (kind == BYPASS && (wdata_changes != 0 || wdata_nonzero != 0))
+      gate_fail($sformatf("sign macro write data: %0d changes, not 0 in %0d cycles of %s", wdata_changes,
+                          wdata_nonzero, where));
+    if (kind == SHAPED && wdata_changes == 0)
+      gate_fail($sformatf("sign macro write data: no change in %s", where));
+    if (ready_unknown != 0)
+      gate_fail($sformatf("lanes ready unknown in %0d cycles of %s", ready_unknown, where));
+    if (held_changes != 0 || held_nonzero != 0)
+      gate_fail($sformatf("idx_data: %0d changes, not 0 in %0d cycles with the lanes not ready in %s", held_changes,
+                          held_nonzero, where));
+
+    counts = "";
+    foreach (edges[index])
+      counts = {counts, $sformatf("%s%0d", index == 0 ? "" : index == 5 || index == 10 ? " | " : " ", edges[index])};
+    note($sformatf("%s: %0d cycles, rising edges %s (GCLK | leaves | macro wclk, rclk)", where, window_cycles,
+                   counts));
+    note($sformatf("%s: write data %0d changes, idx_data %0d changes in %0d cycles with the lanes not ready and %0d in %0d ready",
+                   where, wdata_changes, held_changes, held_cycles, ready_changes, ready_cycles));
+
+    kind_windows[kind]++;
+    kind_cycles[kind] += window_cycles;
+    foreach (edges[index])
+      kind_edges[kind][index] += edges[index];
+    kind_wdata[kind] += wdata_changes;
+    kind_held_cycles[kind] += held_cycles;
+    kind_held_changes[kind] += held_changes;
+    kind_ready_cycles[kind] += ready_cycles;
+    kind_ready_changes[kind] += ready_changes;
+  endtask
+
+  // Totals of every probe, by kind of window
+  task automatic report_gates();
+    for (int kind = BYPASS; kind <= SIGN_BIST; kind++)
+      if (kind_windows[kind] == 0)
+        gate_fail($sformatf("no %s window", kind_names[kind]));
+    note($sformatf("gate windows: %0d steady bypass (%0d cycles), %0d shaped (%0d cycles), %0d sign-buffer BIST (%0d cycles)",
+                   kind_windows[BYPASS], kind_cycles[BYPASS], kind_windows[SHAPED], kind_cycles[SHAPED],
+                   kind_windows[SIGN_BIST], kind_cycles[SIGN_BIST]));
+    for (int index = 0; index < CLOCKS; index++)
+      note($sformatf("probe %s: rising edges %0d in bypass, %0d shaped, %0d sign BIST", clock_name(index),
+                     kind_edges[BYPASS][index], kind_edges[SHAPED][index], kind_edges[SIGN_BIST][index]));
+    note($sformatf("probe sign macro write data: changes %0d in bypass, %0d shaped, %0d sign BIST", kind_wdata[BYPASS],
+                   kind_wdata[SHAPED], kind_wdata[SIGN_BIST]));
+    note($sformatf("probe idx_data: changes %0d in %0d bypass cycles with the lanes not ready, %0d in %0d with them ready",
+                   kind_held_changes[BYPASS], kind_held_cycles[BYPASS], kind_ready_changes[BYPASS],
+                   kind_ready_cycles[BYPASS]));
+    note($sformatf("gate probes: %0d misses", gate_misses));
+  endtask
 
   // Four-phase register access on cfg_clk
   task automatic access(input logic write, input logic [7:0] addr, input logic [31:0] wdata,
@@ -633,14 +844,21 @@ module power_netlist_tb;
     reg_expect(POWER_ADDR, POWER_RESET, '1, "POWER after reset");
 
     // Power up, load, shaped traffic
+    open_window(BYPASS, "reset to the first shaped traffic");
     power_up("first power-up");
     load_tables("first load");
+    close_window();
     set_mode(1'b1);
+    open_window(SHAPED, "shaped_random");
     run_case("shaped_random", FRAME_BEATS * frames, SHAPED_LATENCY);
     check_clean("after the first traffic");
+    close_window();
 
-    // Back to bypass and power down
+    // Back to bypass, traffic with the lanes on, and power down
     set_mode(1'b0);
+    open_window(BYPASS, "lanes on and off, core reset");
+    note("bypass traffic with the lanes on");
+    run_case("bypass_random", 60, BYPASS_LATENCY);
     power_down("power-down");
     check_off_registers("lanes off", 32'h0);
     run_case("bypass_random", 60, BYPASS_LATENCY);
@@ -659,15 +877,23 @@ module power_netlist_tb;
 
     // Power up again, BIST, reload, traffic
     power_up("second power-up");
+    close_window();
+    open_window(SIGN_BIST, "BIST after the second power-up");
     bist_all("after the second power-up");
+    close_window();
+    open_window(BYPASS, "reload");
     load_tables("reload");
+    close_window();
     set_mode(1'b1);
+    open_window(SHAPED, "shaped_extreme");
     run_case("shaped_extreme", 0, SHAPED_LATENCY);
     check_clean("after the second traffic");
+    close_window();
 
     // Core reset with the lanes on: the supply drops at once, and a power-up must wait
     // until the old pwr_vdds_good has fallen
     set_mode(1'b0);
+    open_window(BYPASS, "core reset with the lanes on, early power-up");
     rst_n = 1'b0;
     repeat (4)
       @(negedge clk_core);
@@ -679,6 +905,8 @@ module power_netlist_tb;
       @(negedge clk_core);
     note("core reset with the lanes on");
     power_up_early("power-up after the core reset");
+    close_window();
+    report_gates();
     foreach (lane_edges[lane])
       if (lane_edges[lane] != lane_edges[0])
         fail($sformatf("lane %0d had %0d clock edges, lane 0 had %0d", lane, lane_edges[lane], lane_edges[0]));

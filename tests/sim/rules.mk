@@ -69,7 +69,8 @@ $(sim_cells_found)
  $(call sim_judge,$(3),$(SIM_DIR)/$(1))
 endef
 
-# Run a bench that must fail by its own check: $(call sim_bench_fails,run name,testbench,prefix,files,plusargs)
+# Run a bench that must fail by its own check, and by the error that matches the pattern if
+# one is given: $(call sim_bench_fails,run name,testbench,prefix,files,plusargs,pattern)
 define sim_bench_fails
 @mkdir -p $(SIM_DIR)
 @printf '%s\n' $(4) > $(SIM_DIR)/$(1).f
@@ -77,6 +78,8 @@ define sim_bench_fails
 @$(call sim_run,$(3),$(2),.,$(SIM_DIR)/$(1).f,$(SIM_DIR)/$(1),$(5)); \
  if [ "$$status" = 0 ] || ! grep -q "^$(3): FAIL" $(SIM_DIR)/$(1).log; then \
    tail -20 $(SIM_DIR)/$(1).log; echo "$(3): the fault in $(SIM_DIR)/$(1).f was not caught"; exit 1; fi
+$(if $(6),@grep -q "^$(3): ERROR $(6)" $(SIM_DIR)/$(1).log || \
+  { tail -20 $(SIM_DIR)/$(1).log; echo "$(3): the run did not fail with the error '$(6)'"; exit 1; })
 @echo "$(3): the fault was caught"
 endef
 
@@ -228,15 +231,28 @@ sim-scan-netlist-test: $(SIM_GATE_CELLS)
 	  $(SIM_GATE_CELLS) tests/sim/scan_tb.sv,$(SIM_LENGTHS_ARG))
 
 # Power sequence on the top netlist with four lane netlists, whose macros lose their words
-# with VDD_S
+# with VDD_S, and with the shaped path's gated clocks probed by name. $(call power_probes,top
+# netlist,probe folder) writes the probes, and $(call power_files,top netlist,probe folder)
+# lists the run's files.
 SIM_POWER_DIR   := $(SIM_DIR)/power
 SIM_POWER_LANE  := $(SIM_POWER_DIR)/lane_core.v $(SIM_POWER_DIR)/memories_vdds.sv
-SIM_POWER_FILES  = $(SIM_POWER_LANE) tests/sim/power_lane.sv rtl/models/fakeregfile_64x64.sv $(SIM_GATE_CELLS) \
-                   tests/sim/power_netlist_tb.sv
 SIM_POWER_LIMIT ?= 1800
 SIM_POWER_BAD   := $(SIM_DIR)/netlist/ess_top_clamp_bad.v
 # BIST done bit 0 of lane 0
 SIM_POWER_BAD_CLAMP := g_lane_clamp[0].u_clamp.g_bit[24].u_and
+
+# The sign gate held open, which only the gated-clock probes see
+SIM_GATE_BAD      := $(SIM_DIR)/netlist/ess_top_gate_bad.v
+SIM_GATE_BAD_DIR  := $(SIM_DIR)/power_gate_bad
+SIM_GATE_BAD_ICG  := u_datapath.u_sign_gate.u_icg
+SIM_GATE_BAD_MISS := sign GCLK: [0-9]* rising edges in steady bypass
+
+define power_probes
+@python3 tests/sim/netlist_gate_probes.py $(1) $(2)/power_netlist_probes.sv
+endef
+
+power_files = $(1) $(SIM_POWER_LANE) tests/sim/power_lane.sv rtl/models/fakeregfile_64x64.sv $(SIM_GATE_CELLS) \
+              $(2)/power_netlist_probes.sv tests/sim/power_netlist_tb.sv
 
 # The netlists are not prerequisites, so that a missing one fails the run instead of starting the flow
 define power_lane
@@ -265,20 +281,27 @@ fault_netlist_files = $(1) $(SIM_FAULT_NETLIST_DIR)/lane_core.v $(SIM_FAULT_NETL
 sim-power-netlist: SIM_TIME_LIMIT = $(SIM_POWER_LIMIT)
 sim-power-netlist: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist)
-	$(call sim_bench,power_netlist,power_netlist_tb,power-netlist,$(NETLIST_TOP) $(SIM_POWER_FILES))
+	$(call power_probes,$(NETLIST_TOP),$(SIM_POWER_DIR))
+	$(call sim_bench,power_netlist,power_netlist_tb,power-netlist,$(call power_files,$(NETLIST_TOP),$(SIM_POWER_DIR)))
 	$(call fault_netlist,$(NETLIST_TOP),$(SIM_FAULT_NETLIST_DIR))
 	$(call sim_bench,power_fault_netlist,power_fault_tb,power-fault,$(call fault_netlist_files,$(NETLIST_TOP),$(SIM_FAULT_NETLIST_DIR)))
 
 # The top netlist with one isolation clamp always open must fail, in the power run and in the
 # supply-fault run's pulse cases, which the good netlists pass. The clamp's enable is the
-# input whose net has the most pins, since repair may swap them.
+# input whose net has the most pins, since repair may swap them. The top netlist with the
+# sign gate's ENA pin tied high must fail the power run by its sign GCLK probe.
 sim-power-netlist-test: SIM_TIME_LIMIT = $(SIM_POWER_LIMIT)
 sim-power-netlist-test: $(SIM_GATE_CELLS)
 	$(call power_lane,power-netlist-test)
 	@mkdir -p $(dir $(SIM_POWER_BAD))
 	@python3 tests/sim/netlist_fault.py --instance '$(SIM_POWER_BAD_CLAMP)' \
 	  --pin A,B --value "1'b1" $(NETLIST_TOP) $(SIM_POWER_BAD)
-	$(call sim_bench_fails,power_netlist_bad,power_netlist_tb,power-netlist,$(SIM_POWER_BAD) $(SIM_POWER_FILES))
+	$(call power_probes,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR))
+	$(call sim_bench_fails,power_netlist_bad,power_netlist_tb,power-netlist,$(call power_files,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR)))
+	@python3 tests/sim/netlist_fault.py --cell 'ICG\w+' --instance '$(SIM_GATE_BAD_ICG)' \
+	  --pin ENA --value "1'b1" $(NETLIST_TOP) $(SIM_GATE_BAD)
+	$(call power_probes,$(SIM_GATE_BAD),$(SIM_GATE_BAD_DIR))
+	$(call sim_bench_fails,power_netlist_gate_bad,power_netlist_tb,power-netlist,$(call power_files,$(SIM_GATE_BAD),$(SIM_GATE_BAD_DIR)),,$(SIM_GATE_BAD_MISS))
 	$(call fault_netlist,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR))
 	$(call sim_bench_fails,power_fault_netlist_bad,power_fault_tb,power-fault,$(call fault_netlist_files,$(SIM_POWER_BAD),$(SIM_FAULT_BAD_DIR)),$(SIM_FAULT_PULSES))
 
