@@ -127,7 +127,14 @@ foreach iterm [$core_net getITerms] {
     lappend tables $iterm
   } elseif {[$inst getName] in $port_cells} {
     lassign [$inst getLocation] x y
-    dict lappend port_pins [expr {$x < [dbu $centre_x] ? "west" : "east"}] $pin
+    if {[string match u_datapath.u_west_port.* [$inst getName]]} {
+      set side west
+    } elseif {[string match u_datapath.u_east_port.* [$inst getName]]} {
+      set side east
+    } else {
+      set side [expr {$x < [dbu $centre_x] ? "west" : "east"}]
+    }
+    dict lappend port_pins $side $pin
   } else {
     lappend spine_loads $pin
   }
@@ -181,7 +188,9 @@ proc branch_head {pins name} {
 set spine_head [branch_head $spine_loads clkbuf_spine]
 # The port registers lie at both ends of the spine, 500 um apart, so each
 # half has a tree of its own; one tree over both left 25 west registers
-# 35 ps ahead of the mean.
+# 35 ps ahead of the mean. The west and east port units' registers go to
+# their own half wherever the placer put them, since seven west registers
+# placed past the middle missed the window by 8.6 ps on the east tree.
 set port_heads {}
 foreach side {west east} {
   dict set port_heads $side [branch_head [dict get $port_pins $side] clkbuf_ports_$side]
@@ -564,10 +573,10 @@ proc port_lead {side} {
   }
   expr {$sum / $count - $means($side)}
 }
-# Routing the west half's long branch makes it lead the mean by 31 to 35 ps
-# more at sign-off than here, against a window of 33.9 ps, and the east half
-# by about 11 ps more, so the west half is aimed 15 ps behind the mean.
-set port_aim {west -15 east 8}
+# Routed and extracted, the west half trailed the mean by 4 ps more than
+# here, and by 31.5 ps (36.1 at worst, against a window of 33.9 ps) when it
+# was aimed 15 ps behind, so it is aimed at the mean itself.
+set port_aim {west 0 east 8}
 foreach side {west east} {
   set head [dict get $port_heads $side]
   lassign [$head getLocation] head_x head_y

@@ -38,10 +38,27 @@ proc report_mode_timing {stage mode} {
   report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_${mode}_hold.txt
 }
 
+# The extractor takes each via's resistance from the database, where the
+# technology LEF leaves it at 0, while sign-off gives the cut layers the
+# kit's via resistance first. The same values are set here, read from the
+# kit's wire settings (kilohms there, ohms in the database).
+proc set_via_resistance {} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance ([-0-9.Ee]+)} $text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} { error "no via resistance in $::platform/setRC.tcl" }
+}
+
 # extract the routed top and read the parasitics at both corners
 # The kit's extraction rules hold one process corner, so both corners read
 # the same parasitics.
 proc extract_top {spef} {
+  set_via_resistance
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
