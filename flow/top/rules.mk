@@ -172,3 +172,12 @@ bump-picture-test:
 	@echo "bump-picture-test: every bad bump list was rejected"
 
 .PHONY: picture-bumps-top bump-picture-test
+
+# Clock arrivals of the routed top's gated branches, one corner a session
+.PHONY: clock-figures
+clock-figures: $(TOP_DIR)/final.odb
+	@for corner in ss ff; do \
+	  $(TOP_ENV) CLOCK_CORNER=$$corner $(PNR_RUN:$(THREADS)=2) flow/top/clock_figures.tcl > $(TOP_LOGS)/clock_figures_$$corner.log 2>&1 || \
+	    { tail -20 $(TOP_LOGS)/clock_figures_$$corner.log; exit 1; }; \
+	  grep -h "^clock-figures:" $(TOP_LOGS)/clock_figures_$$corner.log; \
+	done
