@@ -491,7 +491,7 @@ a functional ECO of release 1.1's routed top) was reviewed once by reading,
 against the requirements and the interface's register and power sections,
 for faults at limits, on errors and at mode changes (rows R30 to R34). Rows
 G1 and G2 are the two gaps of release 1.1's integration notes that the
-release closes, and rows R35 and R36 are what its own runs found.
+release closes, and rows E1 and E2 are what its own runs found.
 
 .. list-table::
    :header-rows: 1
@@ -569,17 +569,72 @@ release closes, and rows R35 and R36 are what its own runs found.
        or removed.
      - make eco-wrapper-test (a patch that copies the clamps fails with 132
        added), the sign-off's structure and crossings checks
-   * - R35
+   * - E1
      - The sequencer's dwell count wrapped after 0, so DISCHARGE left up to
        63 cycles after the flag was seen low and missed a short low pulse.
      - medium
      - The count holds at 0.
      - make sim-power-fault cases discharge_exit, pulse_discharge and
        rst_same_cycle, which failed before the fix
-   * - R36
+   * - E2
      - The interface said that a lane BIST that ended before a loss keeps
        its results, but BIST_LANEk reads the lanes through the clamps.
      - low
      - The interface states that such a run is not marked and reads 0 with
        the lanes off, as after any power-down.
      - make sim-power-fault case bist_kept, bench run supply
+
+Revision for release 1.3
+------------------------
+
+The plan's revision for release 1.3 (clock gates and still inputs on the
+units that the bypass mode does not use) was reviewed once by reading,
+against the requirements, the interface's mode-change, BIST and power
+sections, release 1.2's power record and the RTL of the datapath, the sign
+buffer and its BIST controller, the BIST arbiter and the register core. The
+drain window, the sign buffer's reads after its gate reopens, a reset in
+mid-drain and the east port's select over unknown realignment data were
+worked through and found sound. Rows R35 to R37 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - A sign-buffer BIST is accepted only while MODE.shaped, active and
+       draining are 0, so behind a gate on the shaped-path enable the
+       controller never sees its start, the arbiter's pending bit never
+       clears, and BIST_CTRL.busy stays set until ``rst_n``.
+     - high
+     - The sign gate is also open while the arbiter's registered
+       sign-buffer start is pending, and the sign BIST controller stays
+       ungated.
+     - make sim-clock-gates cases bist_register, bist_tap and the three
+       resets in the cycle that the gate opens; the sign-buffer BIST window
+       of make sim-power-netlist on the final netlist (only the sign gate
+       opens); the sign-off's bench BIST runs
+   * - R36
+     - With the clock gates alone, bypass stays near 29.7 mW against the
+       30 mW target, since the macros' write data and the lanes' index
+       lines still switch with the random bypass words.
+     - medium
+     - The sign field into the macros is ANDed with the gate's registered
+       enable, and the index lines into the lanes with lanes_ready.
+     - make power-groups before and after (runs, Bypass power by group) and
+       make power-modes; the held-input probes of make sim-clock-gates and
+       make sim-power-netlist
+   * - R37
+     - A new register that holds the index lines, without a reset and
+       behind a closed gate, leaves the lanes' inputs unknown while they
+       are powered in SETTLE, CLOCK and RELEASE, and one in series adds a
+       cycle of shaped latency.
+     - medium
+     - AND gates after trunk stage 2 with lanes_ready, which has a reset.
+       No register is added and the latency is unchanged.
+     - make sim-clock-gates cases reset and power_up (every index line
+       known from ``rst_n``); the sign-off's bench (latencies 34 and 5)

@@ -286,28 +286,93 @@ The block's power at SS (0.63 V, 100 C) in each mode is given below for one
 lane, for the top's own cells and macros, and for the block with its four
 lanes (run record Power of each mode). The shaped rows come from the
 sign-off's power checks on the bench's steady shaped window, the others from
-``make power-modes`` on the same final netlists. Each macro counts at its kit
+``make power-modes`` on the same final netlists. Release 1.3 stops the sign
+buffer and the realignment outside shaped mode (Heaven-ESS specification,
+section Clock gating of the shaped path), and its figures come from the same
+runs on the top built again from its RTL. The lane is release 1.1's in both
+releases, so it has one column. Each macro counts at its kit
 model plus the sign-off's ``macro_mw``, or in the rows marked "estimates" at
 the specification's estimate, and in shift at the ``tck`` rate that it
 receives. Glitches are left out. In bypass the lanes' leakage is left out, as
 VDD_S is off, and a lane leaks 2.6 mW with VDD_S up. The macro models are
 themselves estimates, so every figure is one.
 
-=======  ======  ======================  ========  =======  =======  ====================================
-Mode     Corner  Macros                  ess_lane  ess_top  Block    Run
-=======  ======  ======================  ========  =======  =======  ====================================
-shaped   SS      model + ``macro_mw``    98.5      58.2     452.1    sign-off power checks of both levels
-shaped   SS      estimates               88.0      41.1     392.9    the same, each macro at its estimate
-bypass   SS      model + ``macro_mw``    off       55.7     55.7     ``make power-modes``
-bypass   SS      estimates               off       39.0     39.0     ``make power-modes``
-shift    SS      model + ``macro_mw``,   10.3      5.2      46.4     ``make power-modes``
-                 at ``tck``
-shift    SS      estimates, at ``tck``   7.6       3.7      34.3     ``make power-modes``
-=======  ======  ======================  ========  =======  =======  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 8 17 8 17 18
+
+   * - Mode
+     - Macros
+     - ``ess_lane``
+     - ``ess_top``, 1.2
+     - ``ess_top``, 1.3
+     - Block, 1.2
+     - Block, 1.3
+     - Run
+   * - shaped
+     - model + ``macro_mw``
+     - 98.5
+     - 58.2
+     - 64.7
+     - 452.1
+     - 458.6
+     - sign-off power checks of both levels
+   * - shaped
+     - estimates
+     - 88.0
+     - 41.1
+     - not measured
+     - 392.9
+     - not measured
+     - the same, each macro at its estimate
+   * - bypass
+     - model + ``macro_mw``
+     - off
+     - 55.7
+     - not measured
+     - 55.7
+     - not measured
+     - ``make power-modes``
+   * - bypass
+     - estimates
+     - off
+     - 39.0
+     - not measured
+     - 39.0
+     - not measured
+     - ``make power-modes``
+   * - shift
+     - model + ``macro_mw``, at ``tck``
+     - 10.3
+     - 5.2
+     - not measured
+     - 46.4
+     - not measured
+     - ``make power-modes``
+   * - shift
+     - estimates, at ``tck``
+     - 7.6
+     - 3.7
+     - not measured
+     - 34.3
+     - not measured
+     - ``make power-modes``
 
 Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
 lanes. The bypass rows take every cycle valid with random data, the heaviest
-bypass traffic, and idle cycles draw less.
+bypass traffic, and idle cycles draw less. The Heaven-ESS specification
+(section Power of each mode) splits the bypass figure between the sign
+buffer's macros and the top's cells, and its section Targets gives the limit
+of each mode.
+
+For the DSP's power budget in bypass, take the block's bypass figure at SS
+with the macros at their model (55.7 mW in release 1.2; release 1.3 aims at
+30 mW at most, and its figure on the final layout is not measured yet), and add the lanes' leakage, which that figure leaves out:
+2.6 mW a lane with VDD_S up, 10.4 mW for the four. VDD_S is up in bypass
+while the sequencer waits in DISCHARGE, where the lanes are in reset and
+unclocked for up to the board's 10 ms. Lanes left powered in bypass (for the
+table load before shaped mode, or after shaped mode without a power-down) are
+clocked and draw more than their leakage, which these figures do not give.
 
 Clocks
 ------
@@ -477,7 +542,7 @@ to them (``tests/cases/scan_lengths.txt``).
 =====  ======  =====  ======  =====  ======  =====  ======
 Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
 =====  ======  =====  ======  =====  ======  =====  ======
-0      1,887   4      1,901   8      1,905   12     1,880
+0      1,887   4      1,901   8      1,906   12     1,880
 1      1,894   5      1,878   9      1,901   13     1,911
 2      1,897   6      1,889   10     1,888   14     1,898
 3      1,888   7      1,888   11     1,882   15     1,880

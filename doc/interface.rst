@@ -254,6 +254,63 @@ Bypass to shaped. Frames accepted from the change on are shaped. The last
 bypass beat leaves before the first shaped beat, and ``east_valid`` is 0 in
 the gap. No frame is dropped.
 
+Clock gating
+~~~~~~~~~~~~
+
+Outside shaped mode the block stops the clocks of the spine units that carry
+only shaped frames. Their gates open in the cycle after MODE.shaped is written
+to 1 and close once MODE.shaped, MODE.active and MODE.draining are all 0,
+after the last shaped beat has left the east port, and a supply loss that
+forces bypass closes them the same way. The sign buffer is also clocked
+during a sign-buffer BIST run, from its start until the BIST arbiter has seen
+the run end. Nothing at the ports or in the registers changes with the
+gating. The latencies, the mode-change rules, DROPS, BIST and the behaviour
+under supply faults are those of release 1.2, cycle for cycle, as this page
+gives them.
+
+A stopped register keeps its value, and its asynchronous reset still acts.
+The registers that bypass leaves unclocked are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - Registers
+     - Count
+     - Held while stopped
+   * - Sign buffer: pointer, write address and read address
+     - 18
+     - their values at the last clock edge before the gate closed, or 0, 0
+       and 40 after ``rst_n``
+   * - Sign buffer: write enable, read enable, BIST select and BIST
+       background
+     - 4
+     - their values at the last clock edge before the gate closed, or 0
+       after ``rst_n``
+   * - Sign buffer macros, 64 words of 64 bits each
+     - 3 macros
+     - the words last written
+   * - Spine stage and realignment of lane 0
+     - 384
+     - unknown until the first shaped traffic, as they have no reset, then
+       the lane's clamped outputs from the last clock edges before the gate
+       closed
+   * - Spine stage and realignment of lane 1
+     - 288
+     - as for lane 0
+   * - Spine stage and realignment of lane 2
+     - 192
+     - as for lane 0
+   * - Spine stage and realignment of lane 3
+     - 96
+     - as for lane 0
+
+The east port takes the realignment only inside a shaped window, so no
+unknown reaches ``east_data``, a status register or a lane input. The sign
+macros' write data are held at 0 while the sign buffer is stopped, and the
+index lines into the lanes (``idx_data``) while the lanes are not ready.
+Neither hold adds a cycle.
+
 Register port
 -------------
 
@@ -632,4 +689,5 @@ indexes in cycle c + 21 + m, for m = 0 to 4. The top raises ``idx_valid`` for
 one cycle per accepted shaped frame (beat k for lane k), so pulses are a
 multiple of 5 cycles apart, or at least 15 cycles apart after a framing error.
 Engines beyond the number fitted give amplitude code 0. In cycles that carry no
-segment, ``amp_data`` is unspecified, and the top does not use it.
+segment, ``amp_data`` is unspecified, and the top does not use it. While the
+lanes are not ready (section Registers) the top holds ``idx_data`` at 0.

@@ -256,6 +256,10 @@ Clock muxes                Select ``tck`` for the ``clk_core`` and ``cfg_clk``
                            the die centre.
 Lane clock gates           One kit ICG cell per lane, enabled by the
                            sequencer, with its test enable on ``scan_en``.
+Shaped-path clock gates    One kit ICG cell for the sign buffer and one for
+                           each lane's spine stage and realignment, open
+                           while the shaped path is in use, with the test
+                           enable on ``scan_en``.
 Reset synchronizers        One for each reset, replaced by the reset pin in
                            test mode.
 =========================  ===================================================
@@ -274,6 +278,88 @@ and their valid bits already in the control pipeline.
 Every SRAM, clock gate, clock mux, synchronizer, isolation clamp and lockup
 latch sits behind a small wrapper module that instantiates the kit cell or
 macro by name.
+
+Clock gating of the shaped path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign buffer, the spine stages and the realignment carry only shaped
+frames. Outside shaped mode their clocks are stopped, and the inputs that
+bypass traffic would still toggle are held at 0, to lower the power of bypass
+mode (section Power of each mode). Each gate is a kit ICG cell behind the
+clock-gate wrapper (``ess_clock_gate``), like the lane gates, with its test
+enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_datapath.u_sign_gate``
+     - the sign buffer: its three macros, its pointer, its two address
+       registers and its four enable and BIST registers (22 flops)
+     - path enable or the sign-buffer pending bit
+   * - ``u_datapath.g_realign_gate[k].u_gate``, k = 0 to 3
+     - the spine stage and realignment of lane k (``u_datapath.u_realign<k>``),
+       384, 288, 192 and 96 flops for k = 0 to 3, without reset
+     - path enable
+
+The sign buffer's BIST controller stays on the free ``clk_core`` tree. It is
+about 48 flops, and there it never misses its one-cycle start pulse. A
+controller behind a closed gate would miss the start, and BIST_CTRL.busy
+would then stay 1 until ``rst_n``. The west port, trunk stages 1 and 2, the
+distributor, the merge and the east port, the register file, the sequencer,
+the BIST arbiter, the TAP and the synchronizers also stay on their trees.
+
+The path enable is MODE.shaped (the request), MODE.active or MODE.draining.
+Each term is a register output, so a gate opens in the cycle after
+MODE.shaped is written to 1, at least one cycle before the first shaped beat
+reaches a register behind it. It closes after the drain, once the last
+shaped beat has left the east port. A supply loss that forces bypass closes
+the gates by the same rules.
+
+A sign-buffer BIST start is accepted only while the shaped path is idle, so
+the sign gate has its own term. The BIST arbiter sets a sign-buffer pending
+bit in the cycle in which it registers a sign-buffer start, from the register
+port or the TAP, and clears it once it has seen the controller's busy rise
+and fall. The sign gate's enable is the path enable or this bit, which keeps
+the macros and the registers that drive their pins clocked for the whole run.
+
+In the shift mode every gate passes the clock. In capture each gate follows
+its functional enable, which comes from scan flops.
+
+The inputs that still toggle in bypass are held at 0 by AND gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Inputs
+     - Held at 0 by
+     - Source of the hold
+   * - write data of the three sign macros (the BIST background or the sign
+       field of trunk stage 2), 192 bits
+     - ``data_enable_q``, the sign gate's enable registered on the free
+       clock, with a reset
+     - one new flop in the sign buffer's scan segment, on chain 8
+   * - ``idx_data`` into the four lanes (the index field of trunk stage 2),
+       384 bits
+     - the sequencer's lanes-ready bit (``lanes_on`` and the synchronized
+       ``pwr_vdds_good``, both registers with a reset)
+     - no new flop
+
+The index lines are therefore 0 whenever the lanes are not ready, and known
+from reset. Neither hold adds a stage, so the latencies and the throughput
+stay as before (34 cycles shaped, 5 bypass, 192 labels a cycle).
+
+A gated register keeps its value while its clock is stopped, and its
+asynchronous reset still acts. The sign buffer's registers have a reset.
+The realignment has none, so it holds unknown values until the first shaped
+traffic. The merge takes it only inside a shaped window, so no unknown
+reaches an east output, a status register or a lane input. What each group
+holds while stopped is listed in the Heaven-ESS interface (section Clock
+gating).
 
 Register port crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +385,8 @@ Clocks and resets
 Clock         Period                Enters at    Drives
 ============  ====================  ===========  ==========================================
 ``clk_core``  677.9 ps, 1.475 GHz   north edge   datapath, spine control, BIST, and the
-                                                 lanes through their clock gates
+                                                 lanes, the sign buffer and the
+                                                 realignment through their clock gates
 ``cfg_clk``   5 ns, 200 MHz         north edge   cfg side of the register port
 ``tck``       10 ns, 100 MHz        south edge   TAP, and every scan flop in test mode
 ============  ====================  ===========  ==========================================
@@ -347,7 +434,9 @@ Modes
 Mode      ``test_mode``, ``scan_en``  Supplies             What runs
 ========  ==========================  ===================  ==========================
 shaped    0, 0                        VDD and VDD_S on     everything
-bypass    0, 0                        VDD_S off            the spine, lanes isolated
+bypass    0, 0                        VDD_S off            the spine without the sign
+                                                           buffer and realignment,
+                                                           lanes isolated
 shift     1, 1                        VDD and VDD_S on     ``tck`` on every scan flop
 capture   1, 0                        VDD and VDD_S on     one ``tck`` edge through
                                                            the functional logic
@@ -466,6 +555,34 @@ its own. Both supplies are 0.7 V, so no level shifters are needed. There is no
 retention, because you reload the tables after every power-up, and no power
 switch, because the board's regulator removes VDD_S on ``pwr_vdds_en``.
 
+Power of each mode
+~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the block drew 55.7 mW in bypass at SS with the macros at their
+model (``make power-modes``). The sign buffer's three macros took 24.2 mW of
+it on ``clk_core``, because their models charge every clock edge whether or
+not they are read, and the top's cells about 31 mW. Release 1.3 stops the
+sign buffer and the realignment outside shaped mode and holds the sign
+macros' write data and the lanes' index lines at 0 (section Clock gating of
+the shaped path). The lane is unchanged.
+
+=======  ==================================  ===========  ==================
+Mode     Macros                              Release 1.2  Release 1.3
+=======  ==================================  ===========  ==================
+shaped   model + ``macro_mw``                452.1        458.6
+bypass   model + ``macro_mw``                55.7         not measured
+shift    model + ``macro_mw``, at ``tck``    46.4         not measured
+=======  ==================================  ===========  ==================
+
+Figures are in mW for the block with its four lanes at SS (0.63 V, 100 C).
+The shaped figures come from the sign-off's power checks on the bench's steady
+shaped window, the others from ``make power-modes`` on the same final
+netlists. The bypass figures take every cycle valid with random data and
+leave out the lanes' leakage, as VDD_S is off. The limits for both modes are
+given under Targets. The Heaven-ESS integration notes (section Power per mode) give
+the split between the lanes and the top, and the figures with each macro at
+its estimate.
+
 Test
 ----
 
@@ -484,8 +601,9 @@ and 3 (for i >= 8). A lockup latch, clocked by the launching flop's clock,
 sits wherever a chain leaves one clock tree for another. Every lane chain ends
 in one, and the top puts one where its chain leaves the ``clk_core`` tree for
 the ``cfg_clk`` tree and again before the first lane. The clock gates are kit
-ICG cells whose test enable is ``scan_en``, which keeps the lane clocks
-running during shift.
+ICG cells whose test enable is ``scan_en``, which keeps the lane clocks and
+the shaped path's gated branches running during shift. In capture each gate
+follows its functional enable, which comes from scan flops.
 
 Test mode routes ``tck`` to both functional trees, replaces each reset
 synchronizer's output by its pin, holds ``pwr_vdds_en`` at 1 and keeps
@@ -572,7 +690,8 @@ register.
 
 Bypass takes the west port register, the two trunk stages, the mode mux
 register and the east port register, 5 cycles against the limit of 6. Both
-latencies are fixed.
+latencies are fixed. The clock gates and the holds on the sign macros' write
+data and on ``idx_data`` add no stage to either.
 
 Floorplan
 ---------
@@ -709,12 +828,70 @@ Port registers         Two trees, one for each end of the spine (west and
                        within 8 ps ahead of it.
 Lane clock gates       Trunk from the centre to each end of the spine, each gate
                        beside its lane's clock pin.
-Sign buffer macros     A buffer under the nearest spine leaf.
+Shaped-path gates      Each gate at the root of its branch, beside its
+                       registers, with a tree of its own below it. The gate
+                       hangs from the level of the spine's tree that brings
+                       its registers' mean arrival nearest that of the
+                       ungated spine registers.
+Sign buffer macros     A buffer under the nearest leaf of the sign gate's
+                       branch.
 ``cfg_clk`` registers  Tree of their own, delayed to match the spine in the
                        shift mode.
 TAP registers          Head of their own beside them on ``tck``, delayed in the
                        test modes (below).
 =====================  =========================================================
+
+The shaped path's five gates (section Clock gating of the shaped path) are
+placed at the mean position of the registers that each clocks. Hung from the
+spine's head, a gate's own delay and its branch's tree would put its
+registers behind the spine's leaves. Each gate is therefore tried on every
+level of the spine's tree above its clock pin, up to the head, and stays on
+the level at which its registers' mean arrival at SS lands nearest the mean
+of the ungated spine registers. Release 1.3 builds the top again from its RTL
+by the whole flow, with release 1.2's floorplan, pins, pin order, bump map
+and grid, so the gated branches are part of a new clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Gate
+     - Clock at the gate, SS (ps)
+     - Registers' mean, SS (ps)
+     - Against the ungated spine, SS (ps)
+     - Against the ungated spine, FF (ps)
+   * - ``u_sign_gate``
+     - 459.5
+     - 541.5
+     - -13.3
+     - -2.9
+   * - ``g_realign_gate[0]``
+     - 467.4
+     - 587.5
+     - +32.7
+     - +28.5
+   * - ``g_realign_gate[1]``
+     - 462.2
+     - 575.7
+     - +20.9
+     - +19.2
+   * - ``g_realign_gate[2]``
+     - 451.6
+     - 539.2
+     - -15.5
+     - -9.4
+   * - ``g_realign_gate[3]``
+     - 396.2
+     - 520.1
+     - -34.6
+     - -12.8
+
+Arrivals count from the ``clk_core`` pin in the shaped mode on the final
+layout with the flow's parasitics (``make clock-figures``), and a register's arrival is the midpoint of its early and late
+arrival. The ungated spine registers are the top's ``clk_core`` registers
+outside the port registers and the gated branches. A positive figure puts the
+gate's registers after them. Their mean is 554.7 ps at
+SS and 339.8 ps at FF.
 
 A lane's registers sit behind its clock pin by the lane's own insertion, which
 the top reads from the lane's timing view. The spine's chain is lengthened
@@ -895,6 +1072,9 @@ IR drop                3% on VDD, VDD_S and VSS at 1.25 times peak power, 0.5% i
                        the lane and 1.9% in the top at the workload's power
 Bumps                  50 um pitch, VDD_S over the lanes only
 Macro power for IR     3 mW per 256x64, 5 mW per 64x256, 2.5 mW per 64x64
+Power                  at SS with the macros at their model: bypass at most
+                       30 mW, shaped at most 456.6 mW (release 1.2's 452.1 mW
+                       plus 1%)
 Cells                  lane 130,000, top 64,000 at most
 =====================  ==========================================================
 
