@@ -80,25 +80,28 @@ Whole sign-off of commit a91b467's layout
 -----------------------------------------
 
 ``make signoff-top`` in the build of this session, without ``--record``,
-with the lane's whole sign-off at SIGNOFF PASS (29 checks) beside it. Its
-drc check was still running when this record was written, and its record
-check must fail until a run with ``--record`` writes release 1.3's figures,
-so no verdict is given here. The checks that had ended:
+with the lane's whole sign-off at SIGNOFF PASS (29 checks) beside it. It
+ends SIGNOFF FAIL on the record check alone, since release 1.3's figures
+differ from release 1.2's record and no run with ``--record`` has been made:
 
 ::
 
   PASS  frozen       7 of 7 items passed, 116 s
-  PASS  crossings    26 of 26 items passed, 127 s
-  PASS  electrical   25 of 25 items passed, 178 s
   PASS  slack        90 of 90 items passed, 179 s
-  PASS  corners      17 of 17 items passed, 181 s
   PASS  power        5 of 5 items passed, 447 s
   PASS  clocks       32 of 32 items passed, 466 s
-  PASS  routing      6 of 6 items passed, 522 s
   PASS  lvs          7 of 7 items passed, 551 s
   PASS  ir           3 of 3 items passed, 713 s
   PASS  mutants      2 of 2 items passed, 1196 s
+  PASS  drc          3 of 3 items passed, 1622 s
+  FAIL  record       19 of 23 items passed, 0 s
+          fail cell_area_um2: 4163.1, recorded as 3854.5 (within 77.1)
+          fail excepted_endpoints: 9584, recorded as 9572 (within 0.02)
+          fail synth_cells: 16341, recorded as 15945 (within 319)
+          fail wire_length_um: 7.7304e+05, recorded as 6.572e+05 (within 1.31e+04)
+  SIGNOFF FAIL ess_top (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
+The 12 more excepted endpoints have not been traced to their exception.
 Lock, design, bench, coverage, gatesim, equiv, rtl, structure, placement,
 macros, grid, parasitics, sdc, constrained, exceptions and size passed too.
 Worst slack by mode and corner from its timing reports, with release 1.2's
