@@ -13,6 +13,13 @@ POWER_MODES_SHIFT_FROM ?= 1920
 POWER_MODES_SHIFT_TO   ?= 2320
 POWER_MODES_TIME_LIMIT ?= 900
 
+# The sessions read the sign-off's own extraction at the power corner, so that
+# their shaped figures compare with the sign-off's like for like (the flow's
+# parasitics read the top's shaped power 2.0% over the sign-off's on release
+# 1.3's layout, and 1.7% on release 1.2's)
+POWER_MODES_TOP_SPEF  = $(POWER_MODES_SIGNOFF)/ess_top/parasitics/$(IR_PEAK_CORNER).spef
+POWER_MODES_LANE_SPEF = $(POWER_MODES_SIGNOFF)/ess_lane/parasitics/$(IR_PEAK_CORNER).spef
+
 POWER_MODES_NETLISTS = $(IR_PEAK_TOP_NETLIST) $(IR_PEAK_LANE_NETLIST) $(SIM_MEMORIES) $(SIM_GATE_CELLS)
 POWER_MODES_LANES    = u_lane0 u_lane1 u_lane2 u_lane3
 POWER_MODES_MAPS     = ess_top=$(POWER_MODES_DIR)/top_map.tsv ess_lane=$(POWER_MODES_DIR)/lane_map.tsv
@@ -37,8 +44,8 @@ define power_modes_activity
 endef
 
 # One level's power in one mode: $(call power_modes_power,lane or top,mode)
-power_modes_lane = $(call ir_peak_session,power,ess_lane,$(POWER_MODES_DIR)/power_lane_$(1).txt,$(IR_PEAK_LANE_NETLIST),$(IR_PEAK_LANE_LIBS),$(IR_PEAK_LANE_SPEF),$(LANE_SDC),$(POWER_MODES_DIR)/$(1)_ess_lane_saifs.txt,$(LANE_MACROS),,$(1))
-power_modes_top  = $(call ir_peak_session,power,ess_top,$(POWER_MODES_DIR)/power_top_$(1).txt,$(IR_PEAK_TOP_NETLIST),$(IR_PEAK_TOP_LIBS),$(IR_PEAK_TOP_SPEF),$(TOP_SDC),$(POWER_MODES_DIR)/$(1)_ess_top_saifs.txt,$(TOP_MACROS),ess_lane,$(1))
+power_modes_lane = $(call ir_peak_session,power,ess_lane,$(POWER_MODES_DIR)/power_lane_$(1).txt,$(IR_PEAK_LANE_NETLIST),$(IR_PEAK_LANE_LIBS),$(POWER_MODES_LANE_SPEF),$(LANE_SDC),$(POWER_MODES_DIR)/$(1)_ess_lane_saifs.txt,$(LANE_MACROS),,$(1))
+power_modes_top  = $(call ir_peak_session,power,ess_top,$(POWER_MODES_DIR)/power_top_$(1).txt,$(IR_PEAK_TOP_NETLIST),$(IR_PEAK_TOP_LIBS),$(POWER_MODES_TOP_SPEF),$(TOP_SDC),$(POWER_MODES_DIR)/$(1)_ess_top_saifs.txt,$(TOP_MACROS),ess_lane,$(1))
 define power_modes_power
 @$(call power_modes_$(1),$(2)) > $(POWER_MODES_DIR)/power_$(1)_$(2).log 2>&1 || \
   { grep -h "^ir-peak:" $(POWER_MODES_DIR)/power_$(1)_$(2).log || tail -5 $(POWER_MODES_DIR)/power_$(1)_$(2).log; exit 1; }
@@ -53,7 +60,7 @@ POWER_MODES_TABLE = python3 flow/power_modes.py table --limits $(IR_PEAK_LIMITS)
 # so that a missing one fails it instead of starting the flow.
 power-modes: $(SIM_GATE_CELLS)
 	$(call netlists_found,$(IR_PEAK_TOP_NETLIST) $(IR_PEAK_LANE_NETLIST),power-modes)
-	@for file in $(IR_PEAK_TOP_SPEF) $(IR_PEAK_LANE_SPEF) $(IR_PEAK_LANE_VIEW) \
+	@for file in $(POWER_MODES_TOP_SPEF) $(POWER_MODES_LANE_SPEF) $(IR_PEAK_LANE_VIEW) \
 	    $(foreach level,ess_lane ess_top,$(POWER_MODES_SIGNOFF)/$(level)/report.json $(POWER_MODES_SIGNOFF)/$(level)/power/instances.tsv); do \
 	  test -f $$file || { echo "power-modes: FAIL, no $$file"; exit 1; }; done
 	@rm -rf $(POWER_MODES_DIR)
@@ -105,7 +112,7 @@ power-modes-test:
 POWER_GROUPS_DIR   := $(BUILD)/power_groups
 POWER_GROUPS_LISTS  = $(POWER_MODES_DIR)/bypass_ess_top_saifs.txt $(POWER_MODES_DIR)/shaped_ess_top_saifs.txt
 POWER_GROUPS_POWER  = $(POWER_MODES_DIR)/power_top_bypass.txt $(POWER_MODES_DIR)/power_top_shaped.txt
-power_groups_top = $(call ir_peak_session,groups,ess_top,$(POWER_GROUPS_DIR)/groups_$(1).txt,$(IR_PEAK_TOP_NETLIST),$(IR_PEAK_TOP_LIBS),$(IR_PEAK_TOP_SPEF),$(TOP_SDC),$(POWER_MODES_DIR)/$(1)_ess_top_saifs.txt,$(TOP_MACROS),ess_lane,$(1))
+power_groups_top = $(call ir_peak_session,groups,ess_top,$(POWER_GROUPS_DIR)/groups_$(1).txt,$(IR_PEAK_TOP_NETLIST),$(IR_PEAK_TOP_LIBS),$(POWER_MODES_TOP_SPEF),$(TOP_SDC),$(POWER_MODES_DIR)/$(1)_ess_top_saifs.txt,$(TOP_MACROS),ess_lane,$(1))
 
 # Run one mode's session into its log: $(call power_groups_session,mode)
 define power_groups_session
@@ -117,7 +124,7 @@ endef
 # The power-modes run is an input, not a prerequisite, so that a missing one
 # fails instead of starting the simulations.
 power-groups:
-	@for file in $(IR_PEAK_TOP_NETLIST) $(IR_PEAK_TOP_SPEF) $(IR_PEAK_LANE_VIEW) $(POWER_GROUPS_LISTS) $(POWER_GROUPS_POWER); do \
+	@for file in $(IR_PEAK_TOP_NETLIST) $(POWER_MODES_TOP_SPEF) $(IR_PEAK_LANE_VIEW) $(POWER_GROUPS_LISTS) $(POWER_GROUPS_POWER); do \
 	  test -f $$file || { echo "power-groups: FAIL, no $$file"; exit 1; }; done
 	@for saif in $$(awk '{ print $$3 }' $(POWER_GROUPS_LISTS)); do \
 	  test -f $$saif || { echo "power-groups: FAIL, no $$saif"; exit 1; }; done
