@@ -434,6 +434,37 @@ check-slack: $(LANE_DIR)/final.odb $(TOP_DIR)/final.odb
 	sh flow/check_slack.sh ess_top groute $(TOP_GROUTE_REPORT) $(PENDING)
 	sh flow/check_slack.sh ess_top final $(TOP_DIR)/reports/final_worst_slack.txt $(PENDING)
 
+# The flow's final parasitics against the sign-off's own extraction, net by
+# net, at SS: the correlation of the router's extraction, by group of nets
+SPEF_COMPARE_DIR    := $(BUILD)/spef_compare
+SPEF_COMPARE_GROUPS := 'west_inputs=^west_' 'west_port_registers=u_west_port' 'east_port_registers=u_east_port' \
+                       'trunk_registers=u_trunk' 'east_outputs=^east_' 'clock_tree=^clk|^clknet|clkbuf|clkload' \
+                       'repair_buffers=^(load_slew|rebuffer|split|wire|max_)' 'hold_buffers=^hold'
+.PHONY: spef-compare spef-compare-test
+spef-compare:
+	@mkdir -p $(SPEF_COMPARE_DIR)
+	@python3 flow/spef_compare.py $(BUILD)/signoff/ess_lane/parasitics/SS.spef $(LANE_DIR)/final_ss.spef \
+	  > $(SPEF_COMPARE_DIR)/ess_lane.txt || { cat $(SPEF_COMPARE_DIR)/ess_lane.txt; exit 1; }
+	@python3 flow/spef_compare.py $(BUILD)/signoff/ess_top/parasitics/SS.spef $(TOP_DIR)/final_ss.spef \
+	  $(foreach group,$(SPEF_COMPARE_GROUPS),--group $(group)) \
+	  > $(SPEF_COMPARE_DIR)/ess_top.txt || { cat $(SPEF_COMPARE_DIR)/ess_top.txt; exit 1; }
+	@head -4 $(SPEF_COMPARE_DIR)/ess_lane.txt; head -12 $(SPEF_COMPARE_DIR)/ess_top.txt
+
+# The comparison must pass on two small files and stop on a resistor
+# without its value
+spef-compare-test:
+	@mkdir -p $(BUILD)
+	@python3 flow/spef_compare.py tests/cases/spef_compare/reference.spef tests/cases/spef_compare/other.spef \
+	  --heavy 1 --group 'port=^a$$' --group 'inverter=u_inv' > $(BUILD)/spef_compare_good.log || \
+	  { cat $(BUILD)/spef_compare_good.log; echo "spef-compare-test: the good case failed"; exit 1; }
+	@grep -q "^port  *1  *2.0  *3.0  *1.500" $(BUILD)/spef_compare_good.log || \
+	  { cat $(BUILD)/spef_compare_good.log; echo "spef-compare-test: the port net's ratio is not 1.500"; exit 1; }
+	@if python3 flow/spef_compare.py tests/cases/spef_compare/reference.spef tests/cases/spef_compare/bad.spef \
+	    > $(BUILD)/spef_compare_bad.log; then \
+	  cat $(BUILD)/spef_compare_bad.log; echo "spef-compare-test: bad.spef passed"; exit 1; fi
+	@grep -F "unparsed resistor line" $(BUILD)/spef_compare_bad.log
+	@echo "spef-compare-test: the good case passed and bad.spef was rejected"
+
 # The slack check must reject a negative slack that the pending list omits.
 check-slack-test:
 	@if sh flow/check_slack.sh ess_lane place tests/cases/slack_bad.txt /dev/null; then \
@@ -466,7 +497,7 @@ include flow/power_modes.mk
 # whose top part takes the top sign-off's extraction, and the project's own
 # checks on the final layouts. Every step runs; the target fails if any of
 # them failed, and names them.
-SIGNOFF_STEPS := eco-base lane-from-base final-lane gds-lane final-top gds-top signoff-lane signoff-top views views-check \
+SIGNOFF_STEPS := eco-base lane-from-base final-lane gds-lane final-top gds-top signoff-lane signoff-top spef-compare views views-check \
                  sims sims-netlist flat-timing equiv-lane-final equiv-top-final scan-independence-lane scan-independence-top \
                  check-floorplan check-slack vt-share ir-peak power-modes power-groups
 .PHONY: signoff signoff-lane signoff-top
@@ -483,7 +514,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # Everything that continuous integration runs, cheapest first
-ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test ir-peak-test power-modes-test power-groups-test scan-independence-test flat-reference-test \
+ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test spef-compare-test ir-peak-test power-modes-test power-groups-test scan-independence-test flat-reference-test \
     signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top eco-wrapper-test gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top
