@@ -625,9 +625,11 @@ worked through and found sound. Rows R35 to R37 are its findings.
      - medium
      - The sign field into the macros is ANDed with the gate's registered
        enable, and the index lines into the lanes with lanes_ready.
-     - make power-groups before and after (runs, Bypass power by group) and
-       make power-modes; the held-input probes of make sim-clock-gates and
-       make sim-power-netlist
+     - make power-groups before and after (run record Power of each mode,
+       sections Bypass power by group, release 1.2, and Release 1.3: the
+       nets into the lanes 4.2 mW before, 0.95 mW of leakage after) and make
+       power-modes (bypass 26.8 mW); the held-input probes of make
+       sim-clock-gates and make sim-power-netlist
    * - R37
      - A new register that holds the index lines, without a reset and
        behind a closed gate, leaves the lanes' inputs unknown while they

@@ -290,7 +290,9 @@ sign-off's power checks on the bench's steady shaped window, the others from
 buffer and the realignment outside shaped mode (Heaven-ESS specification,
 section Clock gating of the shaped path), and its figures come from the same
 runs on the top built again from its RTL. The lane is release 1.1's in both
-releases, so it has one column. Each macro counts at its kit
+releases, so it has one column; release 1.3's power sessions read each
+level's sign-off extraction where release 1.2's read the flow's parasitics,
+so its lane reads 10.2 mW in shift against 10.3 mW. Each macro counts at its kit
 model plus the sign-off's ``macro_mw``, or in the rows marked "estimates" at
 the specification's estimate, and in shift at the ``tck`` rate that it
 receives. Glitches are left out. In bypass the lanes' leakage is left out, as
@@ -321,41 +323,41 @@ themselves estimates, so every figure is one.
      - estimates
      - 88.0
      - 41.1
-     - not measured
+     - 47.5
      - 392.9
-     - not measured
+     - 399.3
      - the same, each macro at its estimate
    * - bypass
      - model + ``macro_mw``
      - off
      - 55.7
-     - not measured
+     - 26.8
      - 55.7
-     - not measured
+     - 26.8
      - ``make power-modes``
    * - bypass
      - estimates
      - off
      - 39.0
-     - not measured
+     - 26.4
      - 39.0
-     - not measured
+     - 26.4
      - ``make power-modes``
    * - shift
      - model + ``macro_mw``, at ``tck``
-     - 10.3
+     - 10.3 (1.3: 10.2)
      - 5.2
-     - not measured
+     - 5.8
      - 46.4
-     - not measured
+     - 46.7
      - ``make power-modes``
    * - shift
      - estimates, at ``tck``
      - 7.6
      - 3.7
-     - not measured
+     - 4.3
      - 34.3
-     - not measured
+     - 34.6
      - ``make power-modes``
 
 Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
@@ -366,8 +368,8 @@ buffer's macros and the top's cells, and its section Targets gives the limit
 of each mode.
 
 For the DSP's power budget in bypass, take the block's bypass figure at SS
-with the macros at their model (55.7 mW in release 1.2; release 1.3 aims at
-30 mW at most, and its figure on the final layout is not measured yet), and add the lanes' leakage, which that figure leaves out:
+with the macros at their model (26.8 mW in release 1.3, against 55.7 mW in
+release 1.2), and add the lanes' leakage, which that figure leaves out:
 2.6 mW a lane with VDD_S up, 10.4 mW for the four. VDD_S is up in bypass
 while the sequencer waits in DISCHARGE, where the lanes are in reset and
 unclocked for up to the board's 10 ms. Lanes left powered in bypass (for the

@@ -570,8 +570,8 @@ the shaped path). The lane is unchanged.
 Mode     Macros                              Release 1.2  Release 1.3
 =======  ==================================  ===========  ==================
 shaped   model + ``macro_mw``                452.1        458.6
-bypass   model + ``macro_mw``                55.7         not measured
-shift    model + ``macro_mw``, at ``tck``    46.4         not measured
+bypass   model + ``macro_mw``                55.7         26.8
+shift    model + ``macro_mw``, at ``tck``    46.4         46.7
 =======  ==================================  ===========  ==================
 
 Figures are in mW for the block with its four lanes at SS (0.63 V, 100 C).

@@ -299,3 +299,71 @@ tracing beyond the small top and the sums. A gate whose loads split between
 groups is counted whole in the larger one.
 
 The run took 18 s: each session 2 s, and the grouping about 7 s a mode.
+
+Release 1.3
+-----------
+
+Release 1.3 gates the clocks of the sign buffer and the four realignment
+groups outside shaped mode, and holds the sign macros' write data and the
+lanes' index lines at 0 (Heaven-ESS specification, section Clock gating of
+the shaped path). ``make power-modes`` and ``make power-groups`` ran on its
+final layout (commit a91b467) with the code of commit 0c882ae, which gives
+the sessions the sign-off's own extraction at SS (``parasitics/SS.spef`` of
+each level's sign-off) in place of the flow's parasitics. With the flow's
+parasitics, whose capacitance stands 8.3% above the sign-off's on this top
+(``make spef-compare``), the top's own shaped figure read 66.02 mW against the
+sign-off's 64.71 mW (+2.02%) and the run failed its check. Now::
+
+  power-modes: shaped, ess_lane: 98.59 mW in this run, 98.48 mW at the sign-off (+0.12%)
+  power-modes: shaped, ess_top without lanes: 64.80 mW in this run, 64.71 mW at the sign-off (+0.15%)
+
+=======  ======================  ========  =======  =======  ====================================
+Mode     Macros                  ess_lane  ess_top  Block    Run
+=======  ======================  ========  =======  =======  ====================================
+shaped   model + ``macro_mw``    98.5      64.7     458.6    sign-off power checks of both levels
+shaped   estimates               88.0      47.5     399.3    the same, each macro at its estimate
+bypass   model + ``macro_mw``    off       26.8     26.8     ``make power-modes``
+bypass   estimates               off       26.4     26.4     ``make power-modes``
+shift    model + ``macro_mw``,   10.2      5.8      46.7     ``make power-modes``
+         at ``tck``
+shift    estimates, at ``tck``   7.6       4.3      34.6     ``make power-modes``
+=======  ======================  ========  =======  =======  ====================================
+
+Bypass by group, before and after, in mW at SS, the macros at their model,
+lanes left out. "Before" is release 1.2's table above (flow parasitics);
+"after" is this run (the sign-off's extraction). The after run with the flow's
+parasitics read 27.77 mW in all, so the change of extraction accounts for
+0.95 mW of the difference and the design for the rest.
+
+==  =================================  ======  ======  =====  ======  ======
+#   Group                              Before  Cells   After  Cells   Shaped
+==  =================================  ======  ======  =====  ======  ======
+1   sign macros, clock pins            23.803  3       0.000  3       23.803
+2   sign macros, data pins             0.387   44      0.417  212     1.315
+3   sign buffer registers and logic    0.481   482     0.011  535     0.481
+4   sign BIST controller               0.076   437     0.079  443     0.086
+5   realignment and spine              1.380   3,370   0.016  3,430   3.173
+6   east port and mode mux             6.487   5,738   8.112  6,450   7.406
+7   trunk stages 1 and 2               8.806   6,413   6.633  5,846   6.638
+8   distributor control                0.055   125     0.054  125     0.070
+9   west port                          5.753   6,444   7.174  5,993   7.174
+10  control                            0.677   3,559   0.660  3,464   0.676
+11  clock tree                         3.664   416     2.711  395     3.651
+12  nets into the lanes                4.167   5,289   0.952  5,561   10.328
+13  other                              0.000   341     0.000  344     0.000
+\   sum                                55.735  32,658  26.821 32,798  64.802
+==  =================================  ======  ======  =====  ======  ======
+
+The groups add up to each session's total and to the ``power-modes`` figure
+within 0.0001%. The gates remove what the plan aimed at: the sign macros'
+clock pins (23.8 mW), the realignment registers' clocks (1.4 mW), the sign
+buffer's registers (0.5 mW) and the nets into the lanes, whose 0.95 mW left is
+leakage of the index lines' buffers and AND gates. The clock tree loses the
+gated branches' leaves (0.95 mW). The spine's own groups, west port, trunk
+stages and east port, draw 21.9 mW against 21.0 mW before: their nets are
+18% longer in the new placement (``runs/ess_top_release13.rst``, section
+Placement and power), which also moves cells between the trunk and the port
+groups. In the shaped mode the nets into the lanes draw 10.3 mW against
+5.9 mW in release 1.2 (10.5 mW with the flow's parasitics, against release
+1.2's 5.9 mW read the same way), which is most of the shaped miss of
+``signoff/pending`` (ess_top_shaped_power).

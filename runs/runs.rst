@@ -87,6 +87,7 @@ Run  Level     Change                                    Stage        WNS (ps)  
 71   ess_top   index hold gates hidden in placement      final        -28.8     -1,286.0   +15.3     4,099 tracks     --         ess_top_release13.rst
 72   ess_top   west port tree at the mean (a91b467)      final        +17.7     0          +15.9     601 tracks       --         ess_top_release13.rst
 73   ess_top   whole sign-off of a91b467, record fails   sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
+74   ess_top   whole sign-off of a91b467, --record       sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
