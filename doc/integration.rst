@@ -421,18 +421,19 @@ check of the top's whole sign-off (the mean that each port skew item reports).
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      564.3   430.0   353.4
-``cfg_clk``     shaped, bypass                      564.9   418.9   332.1
-``tck``         shaped, bypass (TAP only)           347.4   256.6   205.3
-``tck``         shift, capture (every register)     590.2   442.5   359.6
+``clk_core``    shaped, bypass                      560.4   423.8   346.4
+``cfg_clk``     shaped, bypass                      552.7   405.2   318.9
+``tck``         shaped, bypass (TAP only)           341.8   255.9   207.0
+``tck``         shift, capture (every register)     593.1   441.6   356.9
 ==============  ==================================  ======  ======  ======
 
-Release 1.2 moves the ``clk_core`` mean by +5.9 ps at SS (release 1.1:
-558.4, 425.7 and 350.2 ps) and the test modes' ``tck`` mean by +6.2 ps
-(584.0, 438.0 and 356.2 ps). The ECO keeps every clock-tree cell, but its
-incremental route rerouted the ``clk_core`` trunk from the clock select to
-the spine's root, whose extracted load rose. Balance to this table's
-figures.
+These are release 1.3's means, whose top is built again from its RTL with a
+new clock tree, and they replace release 1.2's (``clk_core`` 564.3, 430.0
+and 353.4 ps; ``cfg_clk`` 564.9, 418.9 and 332.1 ps; ``tck`` on the TAP
+347.4, 256.6 and 205.3 ps; ``tck`` in the test modes 590.2, 442.5 and
+359.6 ps). The ``clk_core`` mean moves by -3.9 ps at SS, -6.2 ps at TT and
+-7.0 ps at FF. The registers behind the shaped path's clock gates count in
+the ``clk_core`` mean like any other. Balance to this table's figures.
 
 The lane's own figure, for flat timing of the hierarchy, is 242.6 ps at SS,
 182.3 ps at TT and 149.0 ps at FF from its clock pin in every mode (clocks
