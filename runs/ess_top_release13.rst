@@ -76,6 +76,13 @@ The ungated spine registers (1,619) are at 554.7 ps at SS (548.3 to
 586.9 ps) and 339.8 ps at FF, and the port registers (1,775) at 566.7 ps at
 SS.
 
+The sign-off's clocks check (record run below) gives the means that the port
+budgets count from: ``clk_core`` 560.4 ps at SS, 423.8 ps at TT and
+346.4 ps at FF against release 1.2's 564.3, 430.0 and 353.4 ps; ``cfg_clk``
+552.7 ps at SS (564.9); ``tck`` in the test modes 593.1 ps at SS (590.2).
+The ``clk_core`` port window is 22.5 ps at SS of 33.9 ps (release 1.2:
+9.7 ps), the latest port register an east port register.
+
 Whole sign-off of commit a91b467's layout
 -----------------------------------------
 

@@ -88,6 +88,7 @@ Run  Level     Change                                    Stage        WNS (ps)  
 72   ess_top   west port tree at the mean (a91b467)      final        +17.7     0          +15.9     601 tracks       --         ess_top_release13.rst
 73   ess_top   whole sign-off of a91b467, record fails   sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
 74   ess_top   whole sign-off of a91b467, --record       sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
+75   both      make signoff, clean clone of 0c882ae      sign-off     +15.7     0          +5.1      0 DRC            61.9%      signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
