@@ -89,6 +89,7 @@ Run  Level     Change                                    Stage        WNS (ps)  
 73   ess_top   whole sign-off of a91b467, record fails   sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
 74   ess_top   whole sign-off of a91b467, --record       sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
 75   both      make signoff, clean clone of 0c882ae      sign-off     +15.7     0          +5.1      0 DRC            61.9%      signoff_runs.rst
+76   both      signoff run --release, commit 0c882ae     sign-off     pass      0          pass      0 DRC            --         signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
