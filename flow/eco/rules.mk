@@ -23,19 +23,25 @@ LANE_KEYS      := synth floorplan pdn place cts groute route final views
 eco-base:
 	@sh flow/eco/base.sh $(RELEASE_COMMIT) $(ECO_BASE_SRC) $(ECO_SUMS) THREADS=$(THREADS)
 
-# Take the base's lane as the main build's, which the unchanged lane RTL
-# allows. Every stamp of the lane is made again here and must not change, so
-# that a later make final-lane finds nothing to do.
+# Take the base's lane as the main build's, which an unchanged lane netlist
+# allows. The lane is synthesized from this RTL and must give the base's
+# netlist byte for byte, and every later stamp of the lane is made again here
+# and must not change, so that a later make final-lane finds nothing to do.
+LANE_LAYOUT_KEYS := $(filter-out synth,$(LANE_KEYS))
+
 lane-from-base:
 	@test -f $(ECO_BASE_LANE)/ess_lane.gds || { echo "lane-from-base: FAIL no $(ECO_BASE_LANE)/ess_lane.gds; make eco-base first"; exit 1; }
 	@if [ -d $(LANE_DIR) ]; then \
-	  for key in $(LANE_KEYS); do cmp -s $(LANE_DIR)/$$key.key $(ECO_BASE_LANE)/$$key.key || \
+	  for key in $(LANE_LAYOUT_KEYS); do cmp -s $(LANE_DIR)/$$key.key $(ECO_BASE_LANE)/$$key.key || \
 	    { echo "lane-from-base: FAIL $(LANE_DIR) holds a lane of its own ($$key.key differs from the base's); remove it to take the base's"; exit 1; }; \
 	  done; \
 	else \
 	  mkdir -p $(BUILD) && cp -a $(ECO_BASE_LANE) $(LANE_DIR) && echo "lane-from-base: copied $(ECO_BASE_LANE) to $(LANE_DIR)"; \
 	fi
-	@for key in $(LANE_KEYS); do \
+	@$(MAKE) --no-print-directory $(LANE_NETLIST) > $(BUILD)/lane_from_base.log 2>&1 || { tail -20 $(BUILD)/lane_from_base.log; exit 1; }
+	@cmp -s $(LANE_NETLIST) $(ECO_BASE_LANE)/synth.v || \
+	  { echo "lane-from-base: FAIL the lane's RTL gives a netlist other than the base's, and make final-lane builds it again from there"; exit 1; }
+	@for key in $(LANE_LAYOUT_KEYS); do \
 	  $(MAKE) --no-print-directory $(LANE_DIR)/$$key.key > $(BUILD)/lane_from_base.log 2>&1 || { tail -20 $(BUILD)/lane_from_base.log; exit 1; }; \
 	  if grep -q "^stamp: .* changed" $(BUILD)/lane_from_base.log; then \
 	    echo "lane-from-base: FAIL the lane's $$key stamp differs from the base's: its inputs changed, and make final-lane builds it again from there"; exit 1; \
@@ -45,7 +51,7 @@ lane-from-base:
 	@sum=$$(awk '$$2 == "build/ess_lane/ess_lane.gds" { print $$1 }' $(ECO_SUMS)); \
 	found=$$(sha256sum < $(LANE_GDS) | cut -c1-64); \
 	test -n "$$sum" && test "$$found" = "$$sum" || { echo "lane-from-base: FAIL $(LANE_GDS) has checksum $$found, not the release's $$sum"; exit 1; }
-	@echo "lane-from-base: PASS, $(LANE_DIR) is the base's lane: its $(words $(LANE_KEYS)) stamps hold and its stream is the release's"
+	@echo "lane-from-base: PASS, $(LANE_DIR) is the base's lane: this RTL gives its netlist, its $(words $(LANE_LAYOUT_KEYS)) layout stamps hold and its stream is the release's"
 
 # patch of the base's netlist from the new RTL's
 $(ECO_DIR)/patch.key: $(TOP_NETLIST) $(LANE_LIB) eco-base FORCE
