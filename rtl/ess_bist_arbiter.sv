@@ -1,6 +1,8 @@
 // Memory BIST arbiter
 
-module ess_bist_arbiter (
+module ess_bist_arbiter #(
+  parameter int ENGINES = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -37,6 +39,10 @@ module ess_bist_arbiter (
   output logic        all_done,
   output logic [3:0]  lane_aborted
 );
+
+  // done bits of the fitted engines' count and subsequence macros
+  localparam logic [7:0]  ENGINE_MASK = 8'((1 << ENGINES) - 1);
+  localparam logic [15:0] FITTED = {ENGINE_MASK, ENGINE_MASK};
 
   logic       tap_toggle_sync;
   logic       sync_scan_out;
@@ -94,12 +100,13 @@ module ess_bist_arbiter (
         fail_seen = 1'b1;
   end
 
-  // A lane's run has ended in full when its busy falls with every done bit set. The clamps
-  // show busy and done at 0 once the supply pin falls, so a run cut off there never counts.
+  // A lane's run has ended in full when its busy falls with the done bits of its fitted macros
+  // set. The clamps show busy and done at 0 once the supply pin falls, so a run cut off there
+  // never counts.
   always_comb
     for (int lane = 0; lane < 4; lane++)
       lane_finished[lane] = pending[lane] && seen_busy[lane] && !controller_busy[lane]
-                            && lane_done[16*lane +: 16] == 16'hFFFF;
+                            && lane_done[16*lane +: 16] == FITTED;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -164,8 +171,11 @@ module ess_bist_arbiter (
 
       reg_refused <= reg_start && !reg_accept;
       refused_event <= (reg_start && !reg_accept) || tap_refuse;
+      // Raise all done only once every masked lane has ended in full or been marked, and a cycle
+      // after any fail has settled, because the TAP takes the two through separate synchronizers
       any_fail <= fail_seen;
-      all_done <= last_mask != 5'd0 && pending == 5'd0;
+      all_done <= last_mask != 5'd0 && pending == 5'd0
+                  && (last_mask[3:0] & ~(lane_ended | lane_aborted)) == 4'd0 && any_fail == fail_seen;
     end
 
   assign scan_out = tap_toggle_last;

@@ -153,6 +153,7 @@ module ess_control #(
   ess_reg_cfg u_reg_cfg (
     .clk         (cfg_clk),
     .rst_n       (rst_cfg_n),
+    .core_rst_n  (rst_core_n),
     .scan_en     (scan_en),
     .scan_in     (cfg_scan_in),
     .scan_out    (cfg_scan_out),
@@ -262,7 +263,7 @@ module ess_control #(
   );
 
   // Memory BIST arbiter
-  ess_bist_arbiter u_bist_arbiter (
+  ess_bist_arbiter #(.ENGINES(ENGINES)) u_bist_arbiter (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),

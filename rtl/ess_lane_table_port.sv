@@ -39,6 +39,7 @@ module ess_lane_table_port
   localparam logic [1:0] OP_STAGE_WRITE = 2'd0;
   localparam logic [1:0] OP_STAGE_READ = 2'd1;
   localparam logic [1:0] OP_COMMIT = 2'd2;
+  localparam logic [1:0] OP_FETCH = 2'd3;
   localparam int SLICES = COUNT_WORD_BITS / SLICE_BITS;
 
   typedef enum logic [2:0] {
@@ -63,11 +64,12 @@ module ess_lane_table_port
   logic [ENGINES-1:0]         selected;
   logic [SLICE_BITS-1:0]      gathered;
 
-  // refuse while traffic or BIST may use the macros, or for a word or engine
-  // that does not exist
+  // Refuse while traffic or BIST may use the macros, or for a word or engine
+  // that does not exist. An engine beyond those fitted is refused for a fetch,
+  // and otherwise only without the all-engines bit.
   assign refused = blocked
                 || (!table_subseq && addr >= SUBSEQ_ADDR_BITS'(COUNT_WORDS))
-                || 32'(engine) >= ENGINES;
+                || (32'(engine) >= ENGINES && (op == OP_FETCH || !all_engines));
 
   // address the engines
   always_comb

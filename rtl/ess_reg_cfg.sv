@@ -3,6 +3,7 @@
 module ess_reg_cfg (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic [4:0]  scan_in,
   output logic [4:0]  scan_out,
@@ -41,6 +42,8 @@ module ess_reg_cfg (
   logic       lost;
   logic       accept;
   logic       refuse;
+  logic       core_reset_seen;
+  logic [31:0] answer;
 
   // Synchronize the core's handshake; start as if the core were still busy
   ess_sync #(.RESET_VALUE(1'b1)) u_ack_sync (
@@ -75,6 +78,17 @@ module ess_reg_cfg (
     .q        (lost_sync)
   );
 
+  // Flag a core reset at once, however short, from the edge that takes a request. The flag is
+  // read only at the answer, two or more cycles after that edge, so a release at the edge
+  // itself settles before it is read, and either value is an allowed outcome.
+  always_ff @(posedge clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_reset_seen <= 1'b1;
+    else if (scan_en)
+      core_reset_seen <= lost_scan_out;
+    else if (accept)
+      core_reset_seen <= 1'b0;
+
   assign accept = state == IDLE && reg_req && !lost_sync && !ack_sync && !active_sync;
   assign refuse = state == IDLE && reg_req && lost_sync && wait_count == 3'd7;
 
@@ -88,11 +102,9 @@ module ess_reg_cfg (
       state <= IDLE;
       wait_count <= 3'd0;
       req <= 1'b0;
-      we <= 1'b0;
-      addr <= 8'd0;
     end
     else if (scan_en) begin
-      {state, wait_count, req, we, addr} <= {state[0], wait_count, req, we, addr, lost_scan_out};
+      {state, wait_count, req} <= {state[0], wait_count, req, we};
     end
     else begin
       case (state)
@@ -100,8 +112,6 @@ module ess_reg_cfg (
           if (accept) begin
             state <= REQ;
             req <= 1'b1;
-            we <= reg_we;
-            addr <= reg_addr;
           end
           else if (refuse)
             state <= DONE;
@@ -123,42 +133,51 @@ module ess_reg_cfg (
         wait_count <= 3'd0;
     end
 
-  // Capture the write data with the request
+  // Capture the access with the request. These flops have no reset, because the core side may
+  // still read them after a cfg_rst_n.
   always_ff @(posedge clk)
     if (scan_en) begin
+      {we, addr} <= {addr, core_reset_seen};
       wdata[31:16] <= {wdata[30:16], scan_in[1]};
       wdata[15:0] <= {wdata[14:0], scan_in[4]};
     end
-    else if (accept)
+    else if (accept) begin
+      we <= reg_we;
+      addr <= reg_addr;
       wdata <= reg_wdata;
+    end
 
-  // Return the answer
+  // Return the answer. A core reset since the request was taken turns it into an error, and
+  // the read data are masked by reg_err at the port, so that a reset at the answer's own edge
+  // gives either whole answer.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
-      reg_rdata <= 32'd0;
+      answer <= 32'd0;
     end
     else if (scan_en) begin
-      {reg_ack, reg_err, reg_rdata[31:16]} <= {reg_err, reg_rdata[31:16], scan_in[2]};
-      reg_rdata[15:0] <= {reg_rdata[14:0], scan_in[3]};
+      {reg_ack, reg_err, answer[31:16]} <= {reg_err, answer[31:16], scan_in[2]};
+      answer[15:0] <= {answer[14:0], scan_in[3]};
     end
     else if (refuse || lost) begin
       reg_ack <= 1'b1;
       reg_err <= 1'b1;
-      reg_rdata <= 32'd0;
+      answer <= 32'd0;
     end
     else if (state == REQ && ack_sync) begin
       reg_ack <= 1'b1;
-      reg_err <= core_err;
-      reg_rdata <= core_err ? 32'd0 : core_rdata;
+      reg_err <= core_err || core_reset_seen;
+      answer <= core_err ? 32'd0 : core_rdata;
     end
     else if (state == DONE && !reg_req) begin
       reg_ack <= 1'b0;
       reg_err <= 1'b0;
-      reg_rdata <= 32'd0;
+      answer <= 32'd0;
     end
 
-  assign scan_out = {wdata[15], reg_rdata[15], reg_ack, wdata[31], state[1]};
+  assign reg_rdata = reg_err ? 32'd0 : answer;
+
+  assign scan_out = {wdata[15], answer[15], reg_ack, wdata[31], state[1]};
 
 endmodule

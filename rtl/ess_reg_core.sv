@@ -68,6 +68,10 @@ module ess_reg_core #(
 
   localparam logic [31:0] ID = 32'h4553_5301;
 
+  // done and fail bits of the fitted engines' macros in BIST_LANEk
+  localparam logic [7:0]  ENGINE_MASK = 8'((1 << ENGINES) - 1);
+  localparam logic [31:0] FITTED = {4{ENGINE_MASK}};
+
   // Time-outs after rst_n: RAMP 180 units of 2^14 cycles (2.0 ms), DISCHARGE 255 units of
   // 2^16 cycles (11.3 ms)
   localparam logic [7:0] RAMP_LIMIT_RESET = 8'd180;
@@ -221,13 +225,13 @@ module ess_reg_core #(
   assign bist_mask = wdata[4:0];
 
   // Select the read data
-  // A lane BIST ended by a supply loss reads every done and fail bit set
+  // A lane BIST ended by a supply loss reads the done and fail bits of every fitted macro set
   always_comb
     case (addr[1:0])
-      2'd0:    lane_status = {lane_fail[15:0], lane_done[15:0]} | {32{lane_aborted[0]}};
-      2'd1:    lane_status = {lane_fail[31:16], lane_done[31:16]} | {32{lane_aborted[1]}};
-      2'd2:    lane_status = {lane_fail[47:32], lane_done[47:32]} | {32{lane_aborted[2]}};
-      default: lane_status = {lane_fail[63:48], lane_done[63:48]} | {32{lane_aborted[3]}};
+      2'd0:    lane_status = {lane_fail[15:0], lane_done[15:0]} | (FITTED & {32{lane_aborted[0]}});
+      2'd1:    lane_status = {lane_fail[31:16], lane_done[31:16]} | (FITTED & {32{lane_aborted[1]}});
+      2'd2:    lane_status = {lane_fail[47:32], lane_done[47:32]} | (FITTED & {32{lane_aborted[2]}});
+      default: lane_status = {lane_fail[63:48], lane_done[63:48]} | (FITTED & {32{lane_aborted[3]}});
     endcase
 
   always_comb begin

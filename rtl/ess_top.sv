@@ -212,7 +212,7 @@ module ess_top #(
   end
 
   // Lane 0, north-west
-  ess_lane u_lane0 (
+  ess_lane #(.ENGINES(ENGINES)) u_lane0 (
     .clk_core       (lane_clk[0]),
     .lane_rst_n     (lane_rst_n[0]),
     .test_mode      (test_mode),
@@ -243,7 +243,7 @@ module ess_top #(
   );
 
   // Lane 1, north-east
-  ess_lane u_lane1 (
+  ess_lane #(.ENGINES(ENGINES)) u_lane1 (
     .clk_core       (lane_clk[1]),
     .lane_rst_n     (lane_rst_n[1]),
     .test_mode      (test_mode),
@@ -274,7 +274,7 @@ module ess_top #(
   );
 
   // Lane 2, south-west
-  ess_lane u_lane2 (
+  ess_lane #(.ENGINES(ENGINES)) u_lane2 (
     .clk_core       (lane_clk[2]),
     .lane_rst_n     (lane_rst_n[2]),
     .test_mode      (test_mode),
@@ -305,7 +305,7 @@ module ess_top #(
   );
 
   // Lane 3, south-east
-  ess_lane u_lane3 (
+  ess_lane #(.ENGINES(ENGINES)) u_lane3 (
     .clk_core       (lane_clk[3]),
     .lane_rst_n     (lane_rst_n[3]),
     .test_mode      (test_mode),

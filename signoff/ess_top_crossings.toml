@@ -72,16 +72,16 @@ reason = "Acknowledge, busy and reset-lost flags of the core side, each brought 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_reg_core.core_rdata", "u_control.u_reg_core.core_err"]
-to = ["u_control.u_reg_cfg.reg_rdata", "u_control.u_reg_cfg.reg_err"]
+to = ["u_control.u_reg_cfg.answer", "u_control.u_reg_cfg.reg_err"]
 modes = ["shaped", "bypass"]
-reason = "Read data and error are written with or before core_ack and held until the core sees the request low. u_reg_cfg loads reg_rdata and reg_err only in state REQ with the synchronized acknowledge (u_ack_sync)"
+reason = "Read data and error are written with or before core_ack and held until the core sees the request low. They have no reset, so a core reset leaves them as they are. u_reg_cfg loads answer and reg_err only in state REQ with the synchronized acknowledge (u_ack_sync)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_reg_cfg.addr", "u_control.u_reg_cfg.wdata"]
 to = ["u_control.u_reg_core.core_rdata", "u_control.u_reg_core.core_err", "u_control.u_reg_core.core_ack", "u_control.u_reg_core.state", "u_control.u_reg_core.pending", "u_control.u_reg_core.table_err", "u_control.u_reg_core.table_read", "u_control.u_reg_core.commit_after", "u_control.u_reg_core.step_after", "u_control.u_reg_core.tbl_req", "u_control.u_reg_core.tbl_slice", "u_control.u_reg_core.tbl_wdata", "u_control.u_reg_core.mode_shaped", "u_control.u_reg_core.power_on", "u_control.u_reg_core.tbl_open", "u_control.u_reg_core.status", "u_control.u_reg_core.ramp_limit", "u_control.u_reg_core.discharge_limit", "u_control.u_reg_core.window_addr", "u_control.u_reg_core.bound_err", "u_control.u_reg_core.parity_err", "u_control.u_bist_arbiter.*"]
 modes = ["shaped", "bypass"]
-reason = "u_reg_cfg loads addr and wdata with the request and changes them only at the next accepted request, once the core's busy flag has fallen. The core reads them only in state EXEC, which follows the synchronized request (u_req_sync), through the register writes, table operations and BIST start that EXEC enables"
+reason = "u_reg_cfg loads addr and wdata with the request and changes them only at the next accepted request, once the core's busy flag has fallen. Neither reset acts on them. The core reads them only in state EXEC, which follows the synchronized request (u_req_sync), through the register writes, table operations and BIST start that EXEC enables"
 
 # BIST start and status between tck and clk_core
 [[crossing]]
@@ -119,7 +119,15 @@ scheme = "qualified"
 from = ["u_control.u_reg_cfg.we", "u_control.u_reg_cfg.addr", "u_control.u_reg_cfg.wdata"]
 to = ["u_control.u_reg_core.sel_*", "u_control.u_reg_core.cmd_commit", "u_control.u_reg_core.cmd_fetch", "u_control.u_reg_core.write"]
 modes = ["shaped", "bypass"]
-reason = "The decode registers load only in state IDLE with the synchronized request (u_req_sync), when we, addr and wdata have been stable for at least one clk_core cycle, and hold through the access"
+reason = "The decode registers load only in state IDLE with the synchronized request (u_req_sync), when we, addr and wdata have been stable for at least one clk_core cycle, and hold through the access. u_reg_cfg loads we, addr and wdata only at an accepted request, and neither reset acts on them"
+
+# Core reset into the register port's cfg_clk side
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_rst_core_sync.second"]
+to = ["u_control.u_reg_cfg.core_reset_seen"]
+modes = ["shaped", "bypass"]
+reason = "Reset flag. The synchronized core reset sets u_reg_cfg.core_reset_seen asynchronously, however short the reset, and the flag clears only at the cfg_clk edge that accepts a request. It is read only by reg_err at the answer edge, two or more cfg_clk cycles after the acceptance, so a release of the set at the accepting edge settles long before it is read, and either value is an outcome that the interface allows for a reset that ends as the request is taken. A set at the answer edge itself may leave reg_err either way, and reg_rdata is masked by reg_err, so the port shows one whole answer"
 
 # Core reset into the TAP's MBIST register
 [[crossing]]
