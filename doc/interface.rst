@@ -10,7 +10,8 @@ units behind the ports are described in the Heaven-ESS specification.
 A cycle is one ``clk_core`` period. "Cycle n" is the period that ends with the
 rising edge that samples the inputs presented in it. A latency of L cycles
 means that a value sampled at the end of cycle n is driven on the outputs
-during cycle n + L.
+during cycle n + L. The cycle counts given for register accesses hold at the
+rated clocks. At other clock ratios an access may act a cycle earlier or later.
 
 Ports of ess_top
 ----------------
@@ -322,11 +323,19 @@ block raises ``reg_ack``, with ``reg_err`` and ``reg_rdata`` valid while
 ``reg_ack`` low. ``reg_rdata`` is 0 for a write and for a refused access, and
 0 whenever ``reg_ack`` is low.
 
-An access crosses to ``clk_core``, where every register lives, and takes about
-six ``cfg_clk`` cycles. A refused access changes nothing and ends with
-``reg_err`` = 1. Reads of an unlisted address are refused. Writes to an
-unlisted or read-only address are acknowledged and ignored. TBL_CMD values
-other than 1 and 2 are refused.
+An access crosses to ``clk_core``, where every register lives. It acts in the
+third ``clk_core`` cycle after the one that contains the ``cfg_clk`` edge that
+accepts it. A read samples the register in that cycle, and a write's value
+holds from the next cycle. A MODE write applies to the west beats from that
+next cycle on, at a frame boundary. For a register other than TBL_CMD and
+TBL_DATAi, ``reg_ack`` rises at the third ``cfg_clk`` edge after the edge that
+takes the request. The port is idle, and takes a request at the first edge,
+from eight ``cfg_clk`` cycles after the release of either reset.
+
+A refused access changes nothing and ends with ``reg_err`` = 1. Reads of an
+unlisted address are refused. Writes to an unlisted or read-only address are
+acknowledged and ignored. A TBL_CMD write whose 32-bit value is not exactly 1
+or 2 is refused.
 
 Registers
 ~~~~~~~~~
@@ -369,14 +378,19 @@ Addr     Name          Access  Fields
 0x11     TBL_ADDR      RW      [7:0] word, [8] table (0 count, 1 subsequence), [11:9] engine,
                                [12] all engines, [14:13] lane, [15] all lanes,
                                [16] auto: commit on the last slice and step the word.
+                               Reset 0.
 0x12     TBL_CMD       W       1 commit: write the staged word. 2 fetch: read the word into
-                               the staging register.
+                               the staging register. A read returns 0, or is refused by the
+                               rules for TBL_CMD.
 0x18+i   TBL_DATAi     RW      Slice i (0 to 7) of the staging register, bits [32i+31:32i].
 =======  ============  ======  ==================================================================
 
 A write sets every RW field of its register. A STATUS event in the same cycle
 as a write that clears its bit wins, and so does a supply loss or a RAMP
-time-out over a write of POWER.on.
+time-out over a write of POWER.on. A drop in the same cycle as a DROPS write
+counts after the clear. MODE.active, MODE.draining, STATUS.framing and DROPS
+follow the west beat that changes them within four cycles, so a read in that
+span may return either value.
 
 The rules below that admit work for the lanes read whether the lanes are
 ready: the sequencer is in ON (POWER.lanes_on is 1) and the synchronized

@@ -369,7 +369,8 @@ request and the acknowledge each pass a two-flop synchronizer, and address,
 write data and read data are held stable by the handshake while they are
 sampled on the other side. The core side decodes the address and write data
 only once it sees the synchronized request, so every sample of them follows
-a synchronizer. An access takes about six ``cfg_clk`` cycles.
+a synchronizer. The latency of an access is given in the Heaven-ESS
+interface (section Register port).
 
 Two hazards shape the crossing. The core side comes out of reset as if it had
 already seen the current request, so only a request that has gone low and
@@ -627,9 +628,11 @@ arbitration and the refusal rules are given in the Heaven-ESS interface
 (section Memory BIST). BIST overwrites the tables.
 
 A run takes a fixed number of ``clk_core`` cycles, counted from the cycle in
-which the BIST_CTRL write that starts it takes effect. A register read or
-write takes effect the same number of cycles after the ``cfg_clk`` edge that
-accepts it.
+which the BIST_CTRL write that starts it acts. An access acts in the third
+``clk_core`` cycle after the one that contains the ``cfg_clk`` edge that
+accepts it. A read samples the register in that cycle, and a write's value
+holds from the next cycle. A MODE write applies to the west beats from that
+next cycle on, at a frame boundary.
 
 =====================  ===================  ===========================
 Run                    Busy still reads 1   Busy reads 0 from
