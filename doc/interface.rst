@@ -619,11 +619,17 @@ Each reset is asserted asynchronously and released through a synchronizer.
 unlocks, ``east_valid`` is 0 from the first cycle of the reset, the sequencer
 goes to state 9 (lanes isolated, reset and unclocked, ``pwr_vdds_en`` 0), BIST
 stops with its done bits clear, and the table window closes. Table contents are
-lost with the power. An access in progress on the register port ends with
-``reg_err``, however short the reset, and a request raised while the core is in
-reset ends with ``reg_err``. A write that was in progress may or may not have
-taken effect before the reset cleared it. After the reset, the core starts an
-access only on a request that has gone low and risen again.
+lost with the power. After ``rst_n`` rises in cycle r, the first west beat
+sampled is that of cycle r+2 (r+3 if the rise is too close to the edge). An
+access whose request was taken by a ``cfg_clk`` edge before the reset began
+ends with ``reg_err``, however short the reset, unless ``reg_ack`` had already
+risen. A request that is high while the core is in reset, before the edge that
+takes it, ends with ``reg_err`` if ``rst_n`` is still low seven ``cfg_clk``
+cycles after the request rose. After a shorter reset it may instead be taken
+once the core is out of reset and complete normally. A write that was in
+progress may or may not have taken effect before the reset cleared it. After
+the reset, the core starts an access only on a request that has gone low and
+risen again.
 
 ``cfg_rst_n`` alone: ``reg_ack`` and ``reg_err`` go to 0, and a request is
 not taken until the reset has been released. An access in progress may or may
