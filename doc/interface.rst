@@ -242,14 +242,15 @@ MODE.shaped requests a mode. The distributor takes a new request at a frame
 boundary: at once when no frame is in progress, else after beat 4 of the frame
 in progress. MODE.active shows the mode in force at the west port.
 
-Shaped to bypass. Let beat 0 of the last shaped frame be sampled in cycle t.
-Every west beat sampled in cycles t+1 to t+29 that is not part of that frame
-is dropped (no ``east_valid``), because its east beat would leave before the
-last shaped beat. Shaped frames accepted after a return to shaped mode within
-that window are not dropped. Each dropped beat with ``west_valid`` and
-``west_frame`` adds one to DROPS. West beats from cycle t+30 on pass, so east
-beats never overlap and never leave out of order. MODE.draining is 1 from the
-change until cycle t+34, when the last shaped beat has left.
+Shaped to bypass. Let beat 0 of the last shaped frame accepted, complete or
+dropped by a framing error, be sampled in cycle t. Every west beat sampled in
+cycles t+1 to t+29 that is not part of that frame is dropped (no
+``east_valid``), because its east beat would leave before the last shaped beat.
+Shaped frames accepted after a return to shaped mode within that window are not
+dropped. Each dropped beat with ``west_valid`` and ``west_frame`` adds one to
+DROPS. West beats from cycle t+30 on pass, so east beats never overlap and
+never leave out of order. MODE.draining is 1 from the change until cycle t+34,
+when the last shaped beat has left.
 
 Bypass to shaped. Frames accepted from the change on are shaped. The last
 bypass beat leaves before the first shaped beat, and ``east_valid`` is 0 in
@@ -530,13 +531,13 @@ are not ready:
 
 The east port keeps its frame timing. ``east_valid`` and ``east_frame`` follow
 the rules of a change from shaped to bypass mode (section Mode changes).
-MODE.shaped reads 0 from cycle p+3 (p+4), and the distributor, which samples
-the request one cycle later, takes a frame whose beat 0 it samples in cycle
-p+4 (p+5) or later in bypass mode. Bypass frames dropped in the drain window
-add to DROPS as in any such change. Shaped frames already
-accepted leave in full, with their signs exact, but every label of lane k in
-an east beat from cycle p+6-k on carries amplitude code 0, because the clamps
-hold that lane's outputs at 0. ``east_data`` is known in every cycle.
+MODE.shaped reads 0 from cycle p+3 (p+4), and a frame whose beat 0 is sampled
+at the west port in cycle p+3 (p+4) or later is taken in bypass mode. Bypass
+frames dropped in the drain window add to DROPS as in any such change. Shaped
+frames already accepted leave in full, with their signs exact, but every label
+of lane k in an east beat from cycle p+6-k on carries amplitude code 0, because
+the clamps hold that lane's outputs at 0. ``east_data`` is known in every
+cycle.
 
 The board must lower ``pwr_vdds_good`` at least 5 ns before VDD_S leaves its
 range, so that the clamps have closed before any lane output becomes
