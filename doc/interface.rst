@@ -409,11 +409,12 @@ Rules that refuse an access (``reg_err``):
   is set as well.
 * TBL_CTRL: writing open = 1 unless MODE.shaped, MODE.active and MODE.draining
   are 0, the lanes are ready and no BIST runs.
-* TBL_CMD and TBL_DATAi: any access while BIST runs, TBL_CTRL.open is 0 or
-  the lanes are not ready; a count-table word above 63; an engine number at or
-  above the engines fitted, unless TBL_ADDR[12] is set. A table access that
-  waits for the lanes ends with ``reg_err`` and ``reg_rdata`` 0 when the lanes
-  stop being ready, and TBL_ADDR is not stepped.
+* TBL_CMD and TBL_DATAi: any access while BIST runs, TBL_CTRL.open is 0 or the
+  lanes are not ready; a count-table word above 63; an engine number at or
+  above the engines fitted, for a fetch always and otherwise unless
+  TBL_ADDR[12] is set. A table access that waits for the lanes ends with
+  ``reg_err`` and ``reg_rdata`` 0 when the lanes stop being ready, and TBL_ADDR
+  is not stepped.
 * Any access while the core is in reset (see Resets).
 
 While the lanes are not ready, MODE.shaped and TBL_CTRL.open are held at 0.

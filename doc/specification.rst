@@ -75,9 +75,11 @@ Bits               Content
                    (0 to 244) with j mod 11 = k.
 =================  ======================================================
 
-Only budgets 0 to 6 are ever addressed, and rows with b above 6 are unused. The
-reference model writes them as zeros, parity included. Segment 4 needs no
-read, because its prefix counts are 256c and its total is 256 min(b+1, 5).
+Only budgets 0 to 6 are addressed, except after a bound error with c > b,
+when a row above 6 may be read and the block may also flag a parity error.
+The reference model writes the rows above 6 as zeros, parity included.
+Segment 4 needs no read, because its prefix counts are 256c and its total is
+256 min(b+1, 5).
 
 Subsequence table
 ~~~~~~~~~~~~~~~~~
