@@ -526,8 +526,9 @@ IR          Name    DR bits  Data register
 0b0001      IDCODE  32       0x1E55_0001
 0b1000      MBIST   8        Update: [3:0] lane mask, [4] sign buffer, [5]
                              start. Capture: [0] busy, [1] owned by the TAP,
-                             [2] BIST refused, [3] any fail, [4] all masked
-                             done.
+                             [2] BIST refused, [3] any fail, [4] all done of
+                             the last accepted start's mask (0 until a start
+                             has been accepted after ``rst_n``).
 0b1111      BYPASS  1        captures 0; every other code selects BYPASS too
 ==========  ======  =======  ===================================================
 
@@ -586,8 +587,8 @@ the lanes on if any lane is in the mask. From the TAP:
 
 #. Power the lanes and leave MODE.shaped at 0.
 #. Load IR 0b1000 and update the data register with the mask and start = 1.
-#. Capture the data register until [4] all masked done is 1, then read [3]
-   any fail. The register port shows each macro's bits (BIST_SIGN and
+#. Capture the data register until [4] all done is 1, then read [3] any
+   fail. The register port shows each macro's bits (BIST_SIGN and
    BIST_LANEk).
 #. Reload the tables, which BIST overwrites, before shaped mode.
 

@@ -569,9 +569,12 @@ Memory BIST
 
 Each lane has a March C- controller for its 16 macros (0 to 7 the count
 tables of engines 0 to 7, 8 to 15 their subsequence tables), and the top has
-one for the three sign-buffer macros. A done bit and a fail bit per macro are
-cleared by a start and by ``rst_n`` and hold their value until then. BIST
-overwrites the tables.
+one for the three sign-buffer macros. Each controller keeps a done bit and a
+fail bit per macro, which hold their value until they are cleared. A start
+clears the done and fail bits of the controllers in its mask and the
+supply-loss marks of every lane (section Supply faults). ``rst_n`` clears them
+all. A controller sets the done bits of all its macros together when its run
+ends. BIST overwrites the tables.
 
 One arbiter takes starts from BIST_CTRL and from the TAP. A start is accepted
 only when no BIST runs, MODE.shaped, MODE.active and MODE.draining are 0,
@@ -594,7 +597,9 @@ IR          Name    DR bits  Data register
 0b0001      IDCODE  32       0x1E55_0001
 0b1000      MBIST   8        Update: [3:0] lane mask, [4] sign buffer, [5] start.
                              Capture: [0] busy, [1] owned by the TAP, [2]
-                             STATUS.bist_refused, [3] any fail, [4] all masked done.
+                             STATUS.bist_refused, [3] any fail, [4] all done of
+                             the last accepted start's mask (0 until a start has
+                             been accepted after ``rst_n``).
 0b1111      BYPASS  1        captures 0
 others      BYPASS  1        captures 0
 ==========  ======  =======  ==========================================================

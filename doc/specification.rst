@@ -645,6 +645,8 @@ Lanes (mask 0xF)       2,568 cycles later   2,569 cycles later
 
 The sign buffer's run is 640 March C- operations, a 3-cycle tail and the
 arbiter. The lanes' run is 2,560 operations, a 4-cycle drain and the arbiter.
+A mask with lanes and the sign buffer runs both at once, and busy falls as for
+the lanes.
 
 TAP
 ~~~
