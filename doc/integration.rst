@@ -539,9 +539,9 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs
 through flops of the top and then through chain i mod 8 of lanes 0 and 1
 (i < 8) or of lanes 2 and 3 (i >= 8). Lockup latches sit where a chain changes
 clock tree and at each chain's end, so ``scan_out`` comes from a latch. The
-SRAM macros are not in the chains. The lengths below are those that the scan
-runs on the RTL measure, and the netlist scan run holds both routed netlists
-to them (``tests/cases/scan_lengths.txt``).
+SRAM macros are not in the chains. The lengths below are those of the block
+with 8 engines, which the scan runs on the RTL measure, and the netlist scan
+run holds both routed netlists to them (``tests/cases/scan_lengths.txt``).
 
 =====  ======  =====  ======  =====  ======  =====  ======
 Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
@@ -549,7 +549,7 @@ Chain  Flops   Chain  Flops   Chain  Flops   Chain  Flops
 0      1,887   4      1,901   8      1,906   12     1,880
 1      1,894   5      1,878   9      1,901   13     1,911
 2      1,897   6      1,889   10     1,888   14     1,898
-3      1,888   7      1,888   11     1,882   15     1,880
+3      1,888   7      1,888   11     1,882   15     1,881
 =====  ======  =====  ======  =====  ======  =====  ======
 
 The longest chain takes 1,911 ``tck`` cycles, 19.11 us at 10 ns, to load.

@@ -373,8 +373,10 @@ Addr     Name          Access  Fields
                                Read: [0] busy, [1] owned by the register port,
                                [2] owned by the TAP.
 0x09     BIST_SIGN     RO      [2:0] done, [10:8] fail, for sign-buffer macros 0 to 2.
-0x0C+k   BIST_LANEk    RO      [15:0] done, [31:16] fail, for lane k's macros 0 to 15. All
-                               ones when a supply loss ended the lane's run.
+0x0C+k   BIST_LANEk    RO      [15:0] done, [31:16] fail, for lane k's macros 0 to 15. The
+                               macros of engines that are not fitted read done 0 and fail
+                               0. Every fitted macro reads done 1 and fail 1 when a supply
+                               loss ended the lane's run.
 0x10     TBL_CTRL      RW      [0] open: the table window is open, reset 0.
 0x11     TBL_ADDR      RW      [7:0] word, [8] table (0 count, 1 subsequence), [11:9] engine,
                                [12] all engines, [14:13] lane, [15] all lanes,
@@ -524,9 +526,10 @@ are not ready:
   distributor changes to bypass at the next frame boundary, as after a write
   of shaped = 0;
 * a table access in progress ends with ``reg_err``;
-* a lane BIST in progress ends: the lanes in its mask read all done and fail
-  bits set in BIST_LANEk, BIST_CTRL.busy falls once the sign buffer's run (if
-  in the mask) has ended, and the TAP's any-fail and all-done bits follow.
+* a lane BIST in progress ends: the lanes in its mask read the done and fail
+  bits of their fitted macros set in BIST_LANEk, BIST_CTRL.busy falls once the
+  sign buffer's run (if in the mask) has ended, and the TAP's any-fail and
+  all-done bits follow, any fail a cycle ahead of all done.
   A lane run that had ended in full before the fall is not marked, and its
   BIST_LANEk reads 0 while the lanes are off, as after any power-down.
 

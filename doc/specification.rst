@@ -369,7 +369,9 @@ Register port crossing
 The register port keeps the four-phase handshake across the crossing. The
 request and the acknowledge each pass a two-flop synchronizer, and address,
 write data and read data are held stable by the handshake while they are
-sampled on the other side. The core side decodes the address and write data
+sampled on the other side. Neither reset clears the address and write data,
+so a ``cfg_rst_n`` during an access leaves the core side the access that it
+decoded. The core side decodes the address and write data
 only once it sees the synchronized request, so every sample of them follows
 a synchronizer. The latency of an access is given in the Heaven-ESS
 interface (section Register port).
@@ -379,7 +381,10 @@ already seen the current request, so only a request that has gone low and
 risen again starts an access. A core reset also sets a flag in the
 ``cfg_clk`` domain asynchronously, however short the reset is, and that flag
 ends the pending access with ``reg_err``. Without both, a request held high
-across a short core reset would be replayed after it.
+across a short core reset would be replayed after it. The ``cfg_clk`` side
+clears the flag at the edge that takes a request and reads it at the edge that
+takes the answer. ``reg_rdata`` is 0 whenever ``reg_err`` is 1, so a reset at
+that edge gives one whole answer either way.
 
 Clocks and resets
 -----------------
