@@ -32,7 +32,7 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 gate_open:clock_gate_tb:clock-gates \
                 gate_closed:clock_gate_tb:clock-gates
 
-.PHONY: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
+.PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
 
 # Run testbench $(2) from source root $(3) on the files of list $(4), logging to $(5).log, with
@@ -87,6 +87,13 @@ SIM_LENGTHS_ARG = $(if $(SIM_SCAN_LENGTHS),lengths=$(SIM_SCAN_LENGTHS))
 
 sim-lanes-off:
 	$(call sim_bench,lanes_off,lanes_off_tb,lanes-off,$(SIM_RTL) tests/sim/lanes_off_tb.sv)
+
+# Core and register port resets cut into register accesses, each swept over the access.
+# SIM_REG_RESET_ARGS passes plusargs without the +, for example only=core_reset core_step_ps=500.
+SIM_REG_RESET_ARGS ?=
+
+sim-reg-resets:
+	$(call sim_bench,reg_resets,reg_reset_tb,reg-reset,$(SIM_RTL) tests/sim/reg_reset_tb.sv,$(SIM_REG_RESET_ARGS))
 
 sim-xcheck:
 	$(call sim_bench,xcheck,xcheck_tb,xcheck,$(SIM_RTL) tests/sim/xcheck_tb.sv)
@@ -147,7 +154,7 @@ sim-clock-gates: $(SIM_CLOCK_GATE_REFERENCE)
 
 check-sims-catch-faults: $(SIM_CLOCK_GATE_REFERENCE)
 
-sims: sim-lanes-off sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates
+sims: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates
 
 # Rewrite the stored scan responses from the testbench's scan run on the RTL
 SCAN_RESPONSE ?= tests/cases/scan_response.hex
