@@ -5,20 +5,30 @@ module reg_reset_tb;
   timeprecision 10fs;
 
   localparam logic [7:0] ID_ADDR        = 8'h00;
+  localparam logic [7:0] MODE_ADDR      = 8'h01;
   localparam logic [7:0] POWER_ADDR     = 8'h02;
+  localparam logic [7:0] STATUS_ADDR    = 8'h03;
+  localparam logic [7:0] BIST_CTRL_ADDR = 8'h08;
+  localparam logic [7:0] TBL_CTRL_ADDR  = 8'h10;
+  localparam logic [7:0] TBL_ADDR_ADDR  = 8'h11;
+  localparam logic [7:0] TBL_DATA_ADDR  = 8'h18;
+  localparam int         CUT_SLICE      = 4;
 
   localparam logic [31:0] CHIP_ID      = 32'h4553_5301;
   localparam logic [31:0] POWER_RESET  = 32'hFFB4_0000;
+  localparam logic [31:0] POWER_ON     = 32'hFFB4_0151;
 
   // Probe write of POWER: both time-out limits off their reset values, on = 0
   localparam logic [31:0] POWER_TEST   = 32'h2211_0000;
   localparam logic [31:0] POWER_FIELDS = 32'hFFFF_0001;
 
   localparam realtime CORE_HALF      = 338.95ps;
+  localparam realtime RAMP_TIME      = 100ns;
   localparam realtime EDGE_TOLERANCE = 30ps;
   localparam int      ACCESS_TIMEOUT = 64;
   localparam int      RECOVERY       = 10;
   localparam int      REFERENCE_RUNS = 8;
+  localparam int      CHECK_EVERY    = 8;
   localparam int      REPORT_LIMIT   = 40;
 
   logic         clk_core = 1'b0;
@@ -87,6 +97,17 @@ module reg_reset_tb;
     $display("reg-reset: %s (%s)", text, nanoseconds($realtime));
   endfunction
 
+  // VDD_S regulator: pwr_vdds_good follows pwr_vdds_en after RAMP_TIME either way
+  always begin
+    wait (pwr_vdds_en === 1'b1);
+    #(RAMP_TIME);
+    if (pwr_vdds_en === 1'b1)
+      pwr_vdds_good = 1'b1;
+    wait (pwr_vdds_en !== 1'b1);
+    #(RAMP_TIME);
+    pwr_vdds_good = 1'b0;
+  end
+
   // Check the port's outputs in the middle of every cfg_clk cycle
   always @(negedge cfg_clk)
     if (checking) begin
@@ -133,6 +154,15 @@ module reg_reset_tb;
       fail($sformatf("acknowledge for 0x%02h stays high", addr));
   endtask
 
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        err;
+
+    access(1'b1, addr, data, rdata, err);
+    if (err !== 1'b0)
+      fail($sformatf("write of 0x%08h to 0x%02h refused", data, addr));
+  endtask
+
   task automatic reg_read(input logic [7:0] addr, output logic [31:0] data, output logic err);
     access(1'b0, addr, '0, data, err);
   endtask
@@ -147,6 +177,22 @@ module reg_reset_tb;
     matched = err === 1'b0 && data === expected;
     if (!matched)
       fail($sformatf("%s: 0x%02h reads 0x%08h err %b, expected 0x%08h err 0", text, addr, data, err, expected));
+  endtask
+
+  task automatic reg_wait(input logic [7:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                          input int tries, input string text);
+    logic [31:0] data;
+    logic        err;
+    int          polls;
+
+    polls = 0;
+    do begin
+      reg_read(addr, data, err);
+      polls++;
+    end while ((err !== 1'b0 || (data & mask) !== (expected & mask)) && polls < tries);
+    if (err !== 1'b0 || (data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%02h reads 0x%08h err %b after %0d polls, expected 0x%08h (mask 0x%08h)", text,
+                     addr, data, err, polls, expected, mask));
   endtask
 
   // ------------------------------------------------------------------ cases
@@ -383,6 +429,266 @@ module reg_reset_tb;
                    $sformatf("FAIL (%0d errors)", errors - errors_before)));
   endtask
 
+  // ---------------------------------------------------------- cfg_rst_n during a table write
+
+  int          cfg_step_ps = 200;
+  int          cfg_positions = 0;
+  int          cfg_failures = 0;
+  logic [31:0] staging [4][8];
+  bit          watching = 1'b0;
+  int          ack_count = 0;
+  realtime     ack_first = -1;
+  logic        ack_first_err;
+
+  // Record every rise of reg_ack while a cut access is watched
+  always @(posedge reg_ack)
+    if (watching) begin
+      ack_count++;
+      if (ack_count == 1) begin
+        ack_first = $realtime;
+        #1ps;
+        ack_first_err = reg_err;
+      end
+    end
+
+  function automatic logic [31:0] table_window(input int lane, input int engine, input int word);
+    return {17'd0, 2'(lane), 1'b0, 3'(engine), 1'b0, 8'(word)};
+  endfunction
+
+  function automatic logic [31:0] slice_value(input int lane, input int slice);
+    return 32'h5000_0000 | (lane << 20) | (slice << 16) | (32'h0A5C ^ (lane * 8 + slice));
+  endfunction
+
+  // Give STATUS.framing a 1: a beat 0 followed by a beat without west_valid
+  task automatic framing_error();
+    @(negedge clk_core);
+    west_valid = 1'b1;
+    west_frame = 1'b1;
+    @(negedge clk_core);
+    west_valid = 1'b0;
+    west_frame = 1'b0;
+    repeat (20)
+      @(negedge clk_core);
+  endtask
+
+  // Write the staging register of a lane with its known slices
+  task automatic load_staging(input int lane);
+    reg_write(TBL_ADDR_ADDR, table_window(lane, 0, 0));
+    for (int slice = 0; slice < 8; slice++) begin
+      staging[lane][slice] = slice_value(lane, slice);
+      reg_write(TBL_DATA_ADDR + 8'(slice), staging[lane][slice]);
+    end
+  endtask
+
+  // Check the registers that the cut write must leave alone, and set them back if it did not
+  task automatic check_others(input string where);
+    bit matched;
+
+    reg_expect(TBL_CTRL_ADDR, 32'h1, where, matched);
+    if (!matched)
+      reg_write(TBL_CTRL_ADDR, 32'h1);
+    reg_expect(STATUS_ADDR, 32'h1, where, matched);
+    if (!matched) begin
+      reg_write(STATUS_ADDR, 32'h1E);
+      framing_error();
+    end
+    reg_expect(BIST_CTRL_ADDR, 32'h0, where, matched);
+    reg_expect(POWER_ADDR, POWER_ON, where, matched);
+    reg_expect(MODE_ADDR, 32'h0, where, matched);
+  endtask
+
+  // Power up, open the window and fill every lane's staging register
+  task automatic cfg_setup();
+    bit matched;
+
+    reg_write(POWER_ADDR, POWER_RESET | 32'h1);
+    reg_wait(POWER_ADDR, POWER_ON, '1, 200, "power-up");
+    reg_write(TBL_CTRL_ADDR, 32'h1);
+    framing_error();
+    check_others("after setup");
+    for (int lane = 0; lane < 4; lane++)
+      load_staging(lane);
+    for (int slice = 0; slice < 8; slice++)
+      reg_expect(TBL_DATA_ADDR + 8'(slice), staging[3][slice], "staging after setup", matched);
+    note("cfg_reset: lanes on, window open, STATUS.framing set, four staging registers written");
+  endtask
+
+  // Measure when a TBL_DATA4 write raised lead after a rising cfg_clk edge is acknowledged
+  task automatic cfg_reference(input realtime lead);
+    realtime     raised;
+    realtime     ack_at;
+    logic        err;
+
+    reg_write(TBL_ADDR_ADDR, table_window(0, 0, 0));
+    @(posedge cfg_clk);
+    #(lead);
+    reg_we = 1'b1;
+    reg_addr = TBL_DATA_ADDR + 8'(CUT_SLICE);
+    reg_wdata = staging[0][CUT_SLICE];
+    reg_req = 1'b1;
+    raised = $realtime;
+    wait_ack(ack_at);
+    @(negedge cfg_clk);
+    err = reg_err;
+    reg_req = 1'b0;
+    finish_handshake(reg_addr);
+    if (ack_at < 0 || err !== 1'b0)
+      fail($sformatf("reference TBL_DATA4 write: reg_ack at %s, reg_err %b",
+                     ack_at < 0 ? "never" : nanoseconds(ack_at - raised), err));
+    else
+      note($sformatf("cfg_reset: without a reset, reg_ack rises at reg_req + %s for a TBL_DATA4 write at cfg_clk + %s",
+                     nanoseconds(ack_at - raised), nanoseconds(lead)));
+  endtask
+
+  // One position: a write of value to TBL_DATA4, raised lead after a rising cfg_clk edge, cut by
+  // cfg_rst_n delay after reg_req rises
+  task automatic cfg_reset_position(input int position, input realtime lead, input realtime delay,
+                                    input realtime width);
+    int          lane;
+    int          engine;
+    int          word;
+    logic [31:0] window;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic        err;
+    realtime     raised;
+    realtime     reset_at;
+    bit          acknowledged;
+    bit          matched;
+    bit          window_lost;
+    int          errors_before;
+    string       where;
+
+    errors_before = errors;
+    lane = position % 4;
+    engine = (position / 4) % 8;
+    word = (position * 5) % 64;
+    window = table_window(lane, engine, word);
+    value = 32'h6B00_0000 + position * 32'h0001_0203;
+    old = staging[lane][CUT_SLICE];
+    where = $sformatf("reg_req at cfg_clk + %s, cfg_rst_n low %s from reg_req + %s (lane %0d engine %0d word %0d)",
+                      nanoseconds(lead), nanoseconds(width), nanoseconds(delay), lane, engine, word);
+    reg_write(TBL_ADDR_ADDR, window);
+
+    // Raise the write and cut it
+    @(posedge cfg_clk);
+    #(lead);
+    reg_we = 1'b1;
+    reg_addr = TBL_DATA_ADDR + 8'(CUT_SLICE);
+    reg_wdata = value;
+    ack_count = 0;
+    ack_first = -1;
+    watching = 1'b1;
+    reg_req = 1'b1;
+    raised = $realtime;
+    #(delay);
+    cfg_rst_n = 1'b0;
+    reset_at = $realtime;
+    fork
+      begin
+        #(width);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        @(negedge cfg_clk);
+        reg_req = 1'b0;
+      end
+    join
+
+    // Watch for a late acknowledge while the port restarts
+    repeat (RECOVERY)
+      @(negedge cfg_clk);
+    watching = 1'b0;
+    acknowledged = 1'b0;
+    if (ack_count > 0) begin
+      if (ack_first < reset_at - EDGE_TOLERANCE) begin
+        acknowledged = 1'b1;
+        if (ack_first_err !== 1'b0)
+          fail($sformatf("%s: write acknowledged before the reset with reg_err %b", where, ack_first_err));
+      end
+      else if (ack_first > reset_at + EDGE_TOLERANCE)
+        fail($sformatf("%s: acknowledge for the cut access at reg_req + %s", where,
+                       nanoseconds(ack_first - raised)));
+      if (ack_count > 1)
+        fail($sformatf("%s: reg_ack rose %0d times", where, ack_count));
+    end
+
+    // Read the window and the staging register back
+    reg_expect(TBL_ADDR_ADDR, window, where, matched);
+    window_lost = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      reg_read(TBL_DATA_ADDR + 8'(slice), data, err);
+      if (err !== 1'b0) begin
+        fail($sformatf("%s: TBL_DATA%0d read refused", where, slice));
+        window_lost = 1'b1;
+      end
+      else if (slice == CUT_SLICE) begin
+        if (data === value)
+          staging[lane][slice] = value;
+        else if (data !== old || acknowledged)
+          fail($sformatf("%s: TBL_DATA%0d reads 0x%08h, expected %s0x%08h", where, slice, data,
+                         acknowledged ? "" : $sformatf("0x%08h or ", old), value));
+      end
+      else if (data !== staging[lane][slice])
+        fail($sformatf("%s: TBL_DATA%0d reads 0x%08h, expected 0x%08h", where, slice, data,
+                       staging[lane][slice]));
+    end
+
+    // Check the other registers now and then, and after any fault
+    if (position % CHECK_EVERY == 0 || errors != errors_before || window_lost)
+      check_others(where);
+
+    // Put the window and the staging register back
+    if (errors != errors_before) begin
+      reg_write(TBL_ADDR_ADDR, window);
+      for (int slice = 0; slice < 8; slice++)
+        reg_write(TBL_DATA_ADDR + 8'(slice), staging[lane][slice]);
+    end
+
+    cfg_positions++;
+    if (errors != errors_before)
+      record_failure(delay);
+  endtask
+
+  task automatic case_cfg_reset();
+    realtime widths [4] = '{200ps, 1100ps, 3700ps, 10ns};
+    realtime leads [2] = '{100ps, 2.5ns};
+    int      delays_ps [$];
+    int      position;
+    int      errors_before;
+
+    start_case("cfg_reset", "cfg_rst_n during a write of TBL_DATA4 with the table window open");
+    errors_before = errors;
+    void'($value$plusargs("cfg_step_ps=%d", cfg_step_ps));
+    for (int delay_ps = 0; delay_ps <= 20000; delay_ps += cfg_step_ps)
+      delays_ps.push_back(delay_ps);
+    delays_ps.push_back(6600);
+    delays_ps.sort();
+    delays_ps = delays_ps.unique();
+    cfg_setup();
+    foreach (leads[lead_index])
+      cfg_reference(leads[lead_index]);
+
+    position = 0;
+    foreach (leads[lead_index])
+      foreach (widths[index]) begin
+        foreach (delays_ps[delay_index]) begin
+          cfg_reset_position(position, leads[lead_index], delays_ps[delay_index] * 1ps, widths[index]);
+          position++;
+        end
+        end_sweep($sformatf("cfg_reset: reg_req at cfg_clk + %s, cfg_rst_n low %s, delays reg_req + 0 to 20 ns",
+                            nanoseconds(leads[lead_index]), nanoseconds(widths[index])), delays_ps.size());
+      end
+    check_others("at the end");
+
+    cfg_failures = case_failures;
+    results.push_back($sformatf("cfg_reset %0d of %0d positions fail, delays %s after reg_req", cfg_failures,
+                                cfg_positions, span_text(case_first, case_last)));
+    note($sformatf("case cfg_reset: %s", errors == errors_before ? "PASS" :
+                   $sformatf("FAIL (%0d errors)", errors - errors_before)));
+  endtask
+
   // ------------------------------------------------------------------ run
 
   initial begin
@@ -400,6 +706,8 @@ module reg_reset_tb;
 
     if (selected("core_reset"))
       case_core_reset();
+    if (selected("cfg_reset"))
+      case_cfg_reset();
 
     checking = 1'b0;
     foreach (results[index])
@@ -407,7 +715,8 @@ module reg_reset_tb;
     if (errors == 0)
       $display("reg-reset: PASS");
     else begin
-      $display("reg-reset: FAIL (%0d errors: %0d core_reset positions)", errors, core_failures);
+      $display("reg-reset: FAIL (%0d errors: %0d core_reset and %0d cfg_reset positions)", errors, core_failures,
+               cfg_failures);
       $error("reg-reset failed");
     end
     $finish;
