@@ -32,7 +32,7 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 gate_open:clock_gate_tb:clock-gates \
                 gate_closed:clock_gate_tb:clock-gates
 
-.PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
+.PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
 
 # Run testbench $(2) from source root $(3) on the files of list $(4), logging to $(5).log, with
@@ -104,6 +104,13 @@ sim-scan:
 sim-scan-lane:
 	$(call sim_bench,scan_lane,scan_lane_tb,scan-lane,$(SIM_RTL) tests/sim/scan_lane_tb.sv,$(SIM_LENGTHS_ARG))
 
+# A block built with ENGINES = 4: labels, broadcast table loads and lane BIST. Plusargs such
+# as only=labels frames=8 go in SIM_ENGINES_ARGS.
+SIM_ENGINES_ARGS ?=
+
+sim-engines:
+	$(call sim_bench,engines,engines_tb,engines,$(SIM_RTL) tests/sim/engines_tb.sv,$(SIM_ENGINES_ARGS))
+
 # Supply faults on the RTL, with the lane wrapped by tests/sim/power_lane.sv and its macros
 # losing their words with VDD_S. $(call power_fault_lane,folder) writes the renamed lane and
 # the macro models into folder, and $(call power_fault_files,folder) lists the run's files.
@@ -154,7 +161,7 @@ sim-clock-gates: $(SIM_CLOCK_GATE_REFERENCE)
 
 check-sims-catch-faults: $(SIM_CLOCK_GATE_REFERENCE)
 
-sims: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-power-fault sim-clock-gates
+sims: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-clock-gates
 
 # Rewrite the stored scan responses from the testbench's scan run on the RTL
 SCAN_RESPONSE ?= tests/cases/scan_response.hex
