@@ -32,7 +32,7 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 gate_open:clock_gate_tb:clock-gates \
                 gate_closed:clock_gate_tb:clock-gates
 
-.PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
+.PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-bist-loss sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
 
 # Run testbench $(2) from source root $(3) on the files of list $(4), logging to $(5).log, with
@@ -131,6 +131,19 @@ sim-power-fault:
 	@$(call power_fault_lane,$(SIM_FAULT_DIR))
 	$(call sim_bench,power_fault,power_fault_tb,power-fault,$(call power_fault_files,$(SIM_FAULT_DIR)))
 
+# A lane BIST started from the TAP and cut off by a supply loss, with the supply-fault run's
+# lane and macro models. Plusargs such as first=40 cases=1 mask=3 go in SIM_BIST_LOSS_ARGS.
+SIM_BIST_LOSS_DIR  := $(SIM_DIR)/bist_loss
+SIM_BIST_LOSS_ARGS ?=
+
+sim-bist-loss:
+	$(sim_cells_found)
+	@python3 tests/sim/lane_supply.py --bench bist_loss_tb --out $(SIM_BIST_LOSS_DIR) --netlist rtl/ess_lane.sv \
+	  --memories $(SIM_FAULT_MACROS)
+	$(call sim_bench,bist_loss,bist_loss_tb,bist-loss,$(filter-out rtl/ess_lane.sv $(SIM_FAULT_MACROS),$(SIM_RTL)) \
+	  $(SIM_BIST_LOSS_DIR)/lane_core.v $(SIM_BIST_LOSS_DIR)/memories_vdds.sv tests/sim/power_lane.sv \
+	  tests/sim/bist_loss_tb.sv,$(SIM_BIST_LOSS_ARGS))
+
 # Clock gates of the shaped path, with the release 1.2 top run beside the working tree's as a
 # reference. The reference is built from git with its modules renamed, and keeps the bench's
 # lane, which both releases share. $(call clock_gate_lane,folder) writes the lane files, and
@@ -161,7 +174,7 @@ sim-clock-gates: $(SIM_CLOCK_GATE_REFERENCE)
 
 check-sims-catch-faults: $(SIM_CLOCK_GATE_REFERENCE)
 
-sims: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-clock-gates
+sims: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-bist-loss sim-clock-gates
 
 # Rewrite the stored scan responses from the testbench's scan run on the RTL
 SCAN_RESPONSE ?= tests/cases/scan_response.hex
