@@ -13,7 +13,9 @@ the derivation of the sizes.
 Figures below that come from a layout are from the release run of release
 1.2, ``make signoff`` in a clean clone of commit b5ccf38, which builds both
 levels from a clean checkout and signs off the final layouts (run record
-Whole sign-off runs, Release run of release 1.2). The lane's layout and
+Whole sign-off runs, Release run of release 1.2), unless they name another
+release. The clock means are release 1.4's, from the top's whole sign-off on
+the layout of commit fb26cd2 (run record Release 1.4). The lane's layout and
 figures are release 1.1's. A figure from another run names it.
 
 Placement
@@ -421,19 +423,15 @@ check of the top's whole sign-off (the mean that each port skew item reports).
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      560.4   423.8   346.4
-``cfg_clk``     shaped, bypass                      552.7   405.2   318.9
-``tck``         shaped, bypass (TAP only)           341.8   255.9   207.0
-``tck``         shift, capture (every register)     593.1   441.6   356.9
+``clk_core``    shaped, bypass                      578.6   440.7   362.4
+``cfg_clk``     shaped, bypass                      581.4   426.7   336.1
+``tck``         shaped, bypass (TAP only)           359.8   266.4   214.4
+``tck``         shift, capture (every register)     609.7   457.4   372.0
 ==============  ==================================  ======  ======  ======
 
-These are release 1.3's means, whose top is built again from its RTL with a
-new clock tree, and they replace release 1.2's (``clk_core`` 564.3, 430.0
-and 353.4 ps; ``cfg_clk`` 564.9, 418.9 and 332.1 ps; ``tck`` on the TAP
-347.4, 256.6 and 205.3 ps; ``tck`` in the test modes 590.2, 442.5 and
-359.6 ps). The ``clk_core`` mean moves by -3.9 ps at SS, -6.2 ps at TT and
--7.0 ps at FF. The registers behind the shaped path's clock gates count in
-the ``clk_core`` mean like any other. Balance to this table's figures.
+These are the means of release 1.4's top. The registers behind the shaped
+path's clock gates count in the ``clk_core`` mean like any other. Balance to
+this table's figures.
 
 The lane's own figure, for flat timing of the hierarchy, is 242.6 ps at SS,
 182.3 ps at TT and 149.0 ps at FF from its clock pin in every mode (clocks

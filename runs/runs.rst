@@ -90,6 +90,10 @@ Run  Level     Change                                    Stage        WNS (ps)  
 74   ess_top   whole sign-off of a91b467, --record       sign-off     +15.7     0          +13.8     0 markers        --         ess_top_release13.rst
 75   both      make signoff, clean clone of 0c882ae      sign-off     +15.7     0          +5.1      0 DRC            61.9%      signoff_runs.rst
 76   both      signoff run --release, commit 0c882ae     sign-off     pass      0          pass      0 DRC            --         signoff_runs.rst
+77   ess_top   whole flow, four port defects (fb26cd2)   final        +26.7     0          +15.1     262 tracks       --         ess_top_release14.rst
+78   ess_lane  whole sign-off, fb26cd2 RTL, lane of 1.1  sign-off     +15.0     0          +5.1      0 DRC            61.9%      ess_top_release14.rst
+79   ess_top   whole sign-off of fb26cd2, record fails   sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
+80   ess_top   whole sign-off of fb26cd2, --record       sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit

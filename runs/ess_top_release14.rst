@@ -1,0 +1,162 @@
+Release 1.4: four port defects
+==============================
+
+Release 1.4 mends four defects of release 1.3's RTL (commit f27dd02) that
+show at the block's ports. The top is built again from the mended RTL by the
+whole flow (``make final-top``) on release 1.3's floorplan, pins, bump map and
+grid. The lane's RTL changes in one line, and it synthesizes to release 1.1's
+lane netlist byte for byte (``make lane-from-base``), so the lane's layout is
+release 1.1's. Every figure below comes from one build at 8 threads, on the
+layout of commit fb26cd2 (top stream sha256 1b6edbb6afbe, lane stream
+318bc8c5c000, release 1.3's).
+
+The defects
+-----------
+
+========================  ==============================================  ===========================================
+Defect                    Mend (commit fb26cd2)                           Test (new bench, result on f27dd02)
+========================  ==============================================  ===========================================
+Core reset while an       A flag on the ``cfg_clk`` side, set at once     ``make sim-reg-resets``, case core_reset:
+acknowledge crosses       by the synchronized core reset and cleared at   240 of 366 reset positions end without
+back: ``reg_err`` 0       the edge that takes a request. An answer taken  ``reg_err``, all 5.00 to 14.75 ns after the
+                          with it set ends with ``reg_err``, and          accepting edge
+                          ``reg_rdata`` is masked by ``reg_err``
+ENGINES below 8 never     ``ess_top`` passes ENGINES to the lanes. The    ``make sim-engines`` (ENGINES = 4): 6,405
+reaches the lanes         lane table port refuses an engine beyond those  of 11,520 labels of engines 4 to 7 carry a
+                          fitted only for a fetch or without              nonzero amplitude code, and BIST_LANEk reads
+                          TBL_ADDR[12]. The BIST arbiter and BIST_LANEk   0x0000FFFF for 0x0F0F
+                          count the fitted macros' done bits only
+``cfg_rst_n`` under a     ``addr`` and ``we`` are taken at the accepting  ``make sim-reg-resets``, case cfg_reset:
+table write moves it to   edge without a reset, as ``wdata`` was          25 of 808 positions write TBL_DATA0 in
+slice 0                                                                   place of TBL_DATA4
+BIST ended by a supply    All done rises once every masked lane has       ``make sim-bist-loss``: 60 of 180 cases show
+loss reads done without   ended in full or been marked, a cycle after     a capture of 0x10 (all done, no fail),
+fail at the TAP           any fail has settled                            sampled in cycle p+2 or p+3
+========================  ==============================================  ===========================================
+
+Each bench drives and reads only the block's ports, and passes on the mended
+RTL: sim-reg-resets 366 and 808 positions with none failing, sim-engines its
+four cases, sim-bist-loss 1,731 captures judged with none done without fail.
+The other RTL runs (``make sims``) and the fault runs (``make
+check-sims-catch-faults``) pass again. The supply runs' lane wrapper
+(``tests/sim/power_lane.sv``) takes the new parameter and refuses any count
+but 8, the count of the lane it wraps.
+
+The new flag is in the scan chains, behind ``u_lost_sync``, so chain 15 grows
+from 1,880 to 1,881 flops. ``tests/cases/scan_lengths.txt`` and
+``tests/cases/scan_response.hex`` are written again from the RTL (``make
+scan-lengths``, ``make scan-response``).
+
+ENGINES and the sign-off
+------------------------
+
+The sign-off runs the lane where it stands, under the top's RTL, with the
+top's testbench. It admits no parameter override of a hardened block, and
+with ``ess_top`` passing ENGINES to the four lanes the lane's run ends
+SIGNOFF OPEN:
+
+* design fails ``bench/parameters``: "4 overrides of the design's
+  parameters: rtl/ess_top.sv:215 ess_lane #, ...". The value passed is 8,
+  the lane's default.
+* gatesim, mutants, power and IR do not start: "the bench does not build:
+  %Error-PINNOTFOUND: rtl/ess_top.sv:215:15: Parameter not found:
+  'ENGINES'". These runs put the lane's netlist, or a mutated lane built
+  without its parameter, under the top's RTL.
+* record: ``power_mw`` is recorded but not measured.
+
+Two other forms were tried in a scratch copy and judged by ``signoff run
+--only design,bench,gatesim``. With the lanes in a generate block that passes
+ENGINES only when it is below 8, the design check still counts the four
+overrides of the branch that is not built, and Verilator still stops on them
+(PINNOTFOUND at ``rtl/ess_top.sv:340``). The instance names also change to
+``g_lanes.u_laneN``. With the synthesized top in place of the top's RTL around
+the lane, design and bench pass, but the eleven runs take 978 s with the
+cells' 10 ps flop delays, against the bench's 40 s. With zero-delay cell
+models they take 152 s, and three runs fail on races in the netlist.
+
+The items stay open as ``tool:`` rows in ``signoff/pending``, each with the
+check of the project that stands in:
+
+* The top's synthesis stops unless every parameter given to a lane equals the
+  parameter the lane is built with (ENGINES = 8), and writes the instances
+  without it. A lane built with 4 engines stops it: "synth: ess_lane is given
+  ENGINES = 8, but is built with 4".
+* ``make sims-netlist`` runs the scan, power and supply-fault benches on the
+  top netlist with the four routed lane netlists, and the lane's rtl check
+  proves its final netlist equal to the mended RTL.
+* The top's mutants check draws over the lanes' modules as well.
+
+The top's own checks all pass, but its levels check fails on the lane's OPEN
+run (a ``tool:`` row). Without the lane run's power, the top's power and
+drop analysis take the lanes from their Liberty views, which carry no power.
+The top's power figure therefore leaves the lanes out, and its drop on VDD_S
+reads 0%. The project's ``make ir-peak`` refuses a top whose drop leaves out
+the lanes' current, and ``make power-modes`` needs the lane's power run.
+Both fail for that reason, and with them ``make power-groups``.
+
+Layout
+------
+
+==========================  ==============================  ==============================
+Figure                      Release 1.3 (commit a91b467)    Release 1.4 (commit fb26cd2)
+==========================  ==============================  ==============================
+Synthesized cells           16,348                          16,332
+Global route usage          19.14%                          19.19%
+Global route overflow       601 tracks                      262 tracks (M2 152, M4 106,
+                                                            M6 4)
+Setup SS, flow final        +17.7 ps                        +26.7 ps
+Hold SS / FF, flow final    +31.4 / +15.9 ps                +15.9 / +15.1 ps (capture)
+Router markers              0                               0
+SLVT share (make vt-share)  22.0%                           18.9%
+==========================  ==============================  ==============================
+
+The placement keeps release 1.3's shape, with the west third of the spine
+nearly empty (``runs/ess_top_placed.png``). The flow's routed repair took
+three rounds: 272 test-mode pads and 32 pads on the lanes' outputs in the
+first, then 538 and 82 nets routed again.
+
+Sign-off of the top
+-------------------
+
+``make signoff-top`` on this layout, run after the lane's OPEN run: 29 checks
+pass, frozen 7 of 7 against release 1.1's final DEF included. Levels fails as
+above. The record check failed on three figures of the new layout (cell area
+4,009.3 against 4,163.1 um2, excepted endpoints 9,548 against 9,584, power
+62.57 against 458.61 mW), and the record run (``--record``) writes them.
+
+Worst slack by mode and corner from the slack check, with release 1.3's in
+parentheses:
+
+========  ======  ====================  ================
+Mode      Corner  Setup (ps)            Hold (ps)
+========  ======  ====================  ================
+shaped    SS      +15.7 (+15.7)         +19.1 (+39.2)
+shaped    TT      +109.6 (+108.3)       +18.6 (+25.5)
+shaped    FF      +160.3 (+161.6)       +15.2 (+15.4)
+shift     SS      +1,754.6 (+1,802.9)   +36.1 (+32.1)
+shift     FF      +2,118.0 (+2,124.6)   +13.4 (+14.1)
+capture   SS      +1,754.4 (+1,802.7)   +11.1 (+13.8)
+capture   FF      +2,117.9 (+2,124.5)   +12.8 (+14.5)
+========  ======  ====================  ================
+
+The bypass mode equals the shaped mode, and the shift and capture setup
+figures are those of the output ports' paths (the register paths have over
+4.2 ns). The ``clk_core`` port window is 33.2 ps at SS of 33.9 ps (release
+1.3: 22.5 ps), as the tree's mean moved from 560.4 to 578.6 ps at SS and the
+west port registers sit at up to 611.8 ps. Coverage is 1,149 of 1,149 lines
+and 560 of 560 branches, mutants 30 of 30 and 19 of 20 (the survivor is in
+the lane table port, as in release 1.3).
+
+Power and drop at SS, from the power and IR checks: the top's cells and
+macros draw 62.57 mW in the shaped mode (release 1.3: 64.7 mW). VDD drops
+1.09% and VSS 1.43%, both without the lanes' current. Taking the lane at
+release 1.3's 98.48 mW, measured on the same lane netlist and layout with
+the same bench, the block would draw 456.5 mW, within release 1.3's shaped
+target of 456.6 mW. That sum is an estimate, not a sign-off figure.
+
+Not checked
+-----------
+
+* The lane's gatesim, mutants, power and drop on this RTL (above).
+* The top's drop on VDD_S and the lanes' share of VSS.
+* Power of the bypass and shift modes on this layout (``make power-modes``).
