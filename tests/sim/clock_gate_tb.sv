@@ -634,10 +634,26 @@ module clock_gate_tb;
 
   int  compared [3] = '{0, 0, 0};
   int  differences = 0;
+  int  reset_errors = 0;
+
+  // From a core reset until its cut access has ended, the answer follows the interface
+  // (reg_err 1, reg_rdata 0) where release 1.2 could still answer without an error
+  bit  core_reset_cut = 1'b0;
 
   task automatic compare_ports(input int where);
+    logic answer_differs;
+
     compared[where]++;
-    if ({reg_ack, reg_err, reg_rdata} !== {reference_reg_ack, reference_reg_err, reference_reg_rdata} ||
+    answer_differs = {reg_ack, reg_err, reg_rdata} !== {reference_reg_ack, reference_reg_err, reference_reg_rdata};
+    if (core_reset_cut && reg_ack === 1'b1 && reference_reg_ack === 1'b1) begin
+      if (reg_err !== 1'b1 || reg_rdata !== '0)
+        fail($sformatf("the access that rst_n cut ends with reg_err %b reg_rdata %h, not reg_err 1 and 0", reg_err,
+                       reg_rdata), "reset_answer");
+      else if (reference_reg_err !== 1'b1)
+        reset_errors++;
+      answer_differs = 1'b0;
+    end
+    if (answer_differs ||
         {east_valid, east_frame, east_data, pwr_vdds_en} !==
         {reference_east_valid, reference_east_frame, reference_east_data, reference_pwr_vdds_en} ||
         {tdo, scan_out} !== {reference_tdo, reference_scan_out}) begin
@@ -1400,12 +1416,14 @@ module clock_gate_tb;
           asserted = half;
           if (probe.draining !== 1'b1)
             fail($sformatf("%s in cycle %0d is not in the drain", reset_name(reset_which), asserted));
+          core_reset_cut = reset_which == 0;
           reset_pulse(reset_which, 20ns);
           abort_access = 1'b1;
         end
       end
     join
     abort_access = 1'b0;
+    core_reset_cut = 1'b0;
     `WAIT_FOR(probe.draining === 1'b0 && probe.mode_active === 1'b0, 100, drained)
     cycles(40);
     if (changed < 0 || drained < 0)
@@ -1781,6 +1799,8 @@ module clock_gate_tb;
                    window_checks));
     note($sformatf("ports against release 1.2: %0d clk_core, %0d cfg_clk and %0d tck samples, %0d differences; gated clocks unknown %0d times, %0d short pulses",
                    compared[0], compared[1], compared[2], differences, gate_unknown, short_pulses));
+    note($sformatf("%0d samples of an access cut by rst_n end with reg_err where release 1.2 ended without it",
+                   reset_errors));
 
     if (start_case("scan_gates", "scan shift passes every gated clock, capture follows the enables")) begin
       scan_gates();
