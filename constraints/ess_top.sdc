@@ -181,9 +181,11 @@ set_false_path -hold -from $async_inputs
 # Clock crossings
 # clk_core, cfg_clk and tck are asynchronous. Every crossing passes a
 # synchronizer or a handshake whose data is held stable while it is sampled,
-# so each path is bounded by the faster clock's period to keep the bits of a
-# word together, and its hold check, which has no meaning between unrelated
-# edges, is removed.
+# but for the core reset's flag on the cfg_clk side, which the synchronized
+# core reset sets asynchronously and the register port reads only at an
+# answer. Each path is bounded by the faster clock's period to keep the bits
+# of a word together, and its hold check, which has no meaning between
+# unrelated edges, is removed.
 if {!$test_clocks} {
     foreach {from to bound} [list \
         clk_core cfg_clk $core_period  cfg_clk clk_core $core_period \
