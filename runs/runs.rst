@@ -94,6 +94,7 @@ Run  Level     Change                                    Stage        WNS (ps)  
 78   ess_lane  whole sign-off, fb26cd2 RTL, lane of 1.1  sign-off     +15.0     0          +5.1      0 DRC            61.9%      ess_top_release14.rst
 79   ess_top   whole sign-off of fb26cd2, record fails   sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
 80   ess_top   whole sign-off of fb26cd2, --record       sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
+81   both      make signoff, clean clone of d17b898      sign-off     +15.7     0          +5.1      0 DRC            61.9%      signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
