@@ -30,7 +30,11 @@ SIM_FAULTS   := lanes_off_clamp:lanes_off_tb:lanes-off \
                 scan_lane_reset:scan_tb:scan \
                 power_fall_hold:power_fault_tb:power-fault:only=pulse_between,pulse_across \
                 gate_open:clock_gate_tb:clock-gates \
-                gate_closed:clock_gate_tb:clock-gates
+                gate_closed:clock_gate_tb:clock-gates \
+                reset_flag:reg_reset_tb:reg-reset:only=core_reset \
+                address_reset:reg_reset_tb:reg-reset:only=cfg_reset \
+                lane_engines:engines_tb:engines \
+                done_before_fail:bist_loss_tb:bist-loss
 
 .PHONY: sim-lanes-off sim-reg-resets sim-xcheck sim-scan sim-scan-lane sim-engines sim-power-fault sim-bist-loss sim-clock-gates sim-scan-netlist sim-scan-netlist-test \
         sim-power-netlist sim-power-netlist-test sims-netlist scan-lengths scan-response sims check-sims-catch-faults
@@ -136,13 +140,17 @@ sim-power-fault:
 SIM_BIST_LOSS_DIR  := $(SIM_DIR)/bist_loss
 SIM_BIST_LOSS_ARGS ?=
 
+define bist_loss_lane
+python3 tests/sim/lane_supply.py --bench bist_loss_tb --out $(1) --netlist rtl/ess_lane.sv --memories $(SIM_FAULT_MACROS)
+endef
+
+bist_loss_files = $(filter-out rtl/ess_lane.sv $(SIM_FAULT_MACROS),$(SIM_RTL)) $(1)/lane_core.v $(1)/memories_vdds.sv \
+                  tests/sim/power_lane.sv tests/sim/bist_loss_tb.sv
+
 sim-bist-loss:
 	$(sim_cells_found)
-	@python3 tests/sim/lane_supply.py --bench bist_loss_tb --out $(SIM_BIST_LOSS_DIR) --netlist rtl/ess_lane.sv \
-	  --memories $(SIM_FAULT_MACROS)
-	$(call sim_bench,bist_loss,bist_loss_tb,bist-loss,$(filter-out rtl/ess_lane.sv $(SIM_FAULT_MACROS),$(SIM_RTL)) \
-	  $(SIM_BIST_LOSS_DIR)/lane_core.v $(SIM_BIST_LOSS_DIR)/memories_vdds.sv tests/sim/power_lane.sv \
-	  tests/sim/bist_loss_tb.sv,$(SIM_BIST_LOSS_ARGS))
+	@$(call bist_loss_lane,$(SIM_BIST_LOSS_DIR))
+	$(call sim_bench,bist_loss,bist_loss_tb,bist-loss,$(call bist_loss_files,$(SIM_BIST_LOSS_DIR)),$(SIM_BIST_LOSS_ARGS))
 
 # Clock gates of the shaped path, with the release 1.2 top run beside the working tree's as a
 # reference. The reference is built from git with its modules renamed, and keeps the bench's
@@ -355,6 +363,9 @@ check-sims-catch-faults:
 	  elif [ $$bench = clock_gate_tb ]; then \
 	    (cd $$root && $(call clock_gate_lane,lane)) || exit 1; \
 	    printf '%s\n' $(call clock_gate_files,lane) > $$out.f; \
+	  elif [ $$bench = bist_loss_tb ]; then \
+	    (cd $$root && $(call bist_loss_lane,lane)) || exit 1; \
+	    printf '%s\n' $(call bist_loss_files,lane) > $$out.f; \
 	  else printf '%s\n' $(SIM_RTL) tests/sim/$$bench.sv > $$out.f; fi; \
 	  if [ -n "$$plusarg" ]; then echo "$$plusarg" >> $$out.f; fi; \
 	  $(call sim_run,$$prefix,$$bench,$$root,$$out.f,$$out); \
