@@ -34,8 +34,11 @@ loss reads done without   ended in full or been marked, a cycle after     a capt
 fail at the TAP           any fail has settled                            sampled in cycle p+2 or p+3
 ========================  ==============================================  ===========================================
 
-Each bench drives and reads only the block's ports, and passes on the mended
-RTL: sim-reg-resets 366 and 808 positions with none failing, sim-engines its
+Each bench drives and reads only the block's ports. ``make
+check-sims-catch-faults`` plants each defect back into a copy of the mended
+RTL (``tests/faults/reset_flag.patch``, ``address_reset``, ``lane_engines``
+and ``done_before_fail``), and each bench fails it by its own check with the
+defect's symptom above. The benches pass on the mended RTL: sim-reg-resets 366 and 808 positions with none failing, sim-engines its
 four cases, sim-bist-loss 1,731 captures judged with none done without fail.
 The other RTL runs (``make sims``) and the fault runs (``make
 check-sims-catch-faults``) pass again. ``make sim-clock-gates`` compares every
