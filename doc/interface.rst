@@ -250,7 +250,8 @@ Shaped frames accepted after a return to shaped mode within that window are not
 dropped. Each dropped beat with ``west_valid`` and ``west_frame`` adds one to
 DROPS. West beats from cycle t+30 on pass, so east beats never overlap and
 never leave out of order. MODE.draining is 1 from the change until cycle t+34,
-when the last shaped beat has left.
+when the last shaped beat has left. A return to shaped mode within the window
+ends MODE.draining.
 
 Bypass to shaped. Frames accepted from the change on are shaped. The last
 bypass beat leaves before the first shaped beat, and ``east_valid`` is 0 in
