@@ -192,8 +192,6 @@ TOP_SDC       ?= constraints/ess_top.sdc
 TOP_NETLIST   := $(TOP_DIR)/synth.v
 TOP_LOGS      := $(TOP_DIR)/logs
 TOP_SOURCES    = $(call file_list,$(TOP_FILE_LIST)) $(call file_list,$(LANE_FILE_LIST))
-# the parameters that the lane is hardened with, its defaults
-LANE_PARAMETERS := ENGINES=8
 
 # synthesis, with the lane as a black box
 $(TOP_DIR)/synth.list: $(TOP_FILE_LIST) $(LANE_FILE_LIST) Makefile
@@ -202,13 +200,13 @@ $(TOP_DIR)/synth.list: $(TOP_FILE_LIST) $(LANE_FILE_LIST) Makefile
 
 $(TOP_DIR)/synth.key: $(TOP_DIR)/synth.list FORCE
 	@$(stamp) $@ $(TOP_DIR)/synth.list $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_SCRIPT) $(CELL_LIBS) \
-	    $(call macro_libs,$(TOP_MACROS)) -- $(SYNTH_SETTINGS) lane $(LANE_PARAMETERS)
+	    $(call macro_libs,$(TOP_MACROS)) -- $(SYNTH_SETTINGS)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.key
 	@mkdir -p $(TOP_LOGS)
 	@echo "synth-top: $(TOP_FILE_LIST) -> $@ (log $(TOP_LOGS)/synth.log)"
 	@SYNTH_TOP=ess_top SYNTH_FILE_LIST=$(TOP_DIR)/synth.list SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ \
-	  SYNTH_REPORT_DIR=$(TOP_DIR)/synth SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_BLACKBOX=ess_lane SYNTH_BLACKBOX_PARAMETERS="$(LANE_PARAMETERS)" \
+	  SYNTH_REPORT_DIR=$(TOP_DIR)/synth SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_BLACKBOX=ess_lane \
 	  SYNTH_MACRO_LIBS="$(call macro_libs,$(TOP_MACROS))" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_ENV) \
 	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS))" \
 	  $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1 || { tail -30 $(TOP_LOGS)/synth.log; exit 1; }

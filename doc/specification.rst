@@ -1052,7 +1052,10 @@ to more than about 110,000 cells, the most that sign-off can run in one level
 on the sign-off machine. With fewer than 8 engines, the unused index fields are
 ignored, their label positions carry amplitude code 0 and the port widths stay
 the same. The first synthesis's cell count and the chosen value are recorded
-under runs/.
+under runs/. ENGINES is a constant of the package ``ess_pkg``
+(``rtl/ess_pkg.sv``), which the lane and the top both read, and no instance
+passes it as a parameter: a block with another count is built by changing that
+constant and synthesizing, hardening and signing off the lane and then the top.
 
 The cell ceilings are twice each level's estimate (130,000 for the lane and
 64,000 for the top), because synthesis settings alone move the count by half.

@@ -1,8 +1,8 @@
 // Memory BIST arbiter
 
-module ess_bist_arbiter #(
-  parameter int ENGINES = 8
-) (
+module ess_bist_arbiter
+  import ess_pkg::ENGINES;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,

@@ -1,8 +1,6 @@
 // Top control: register port, power sequencer, BIST arbiter, TAP and resets
 
-module ess_control #(
-  parameter int ENGINES = 8
-) (
+module ess_control (
   input  logic         clk_core,
   input  logic         cfg_clk,
   input  logic         tck,
@@ -176,7 +174,7 @@ module ess_control #(
   );
 
   // Register port, clk_core side
-  ess_reg_core #(.ENGINES(ENGINES)) u_reg_core (
+  ess_reg_core u_reg_core (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
@@ -263,7 +261,7 @@ module ess_control #(
   );
 
   // Memory BIST arbiter
-  ess_bist_arbiter #(.ENGINES(ENGINES)) u_bist_arbiter (
+  ess_bist_arbiter u_bist_arbiter (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),

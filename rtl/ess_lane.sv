@@ -2,9 +2,7 @@
 
 module ess_lane
   import ess_pkg::*;
-#(
-  parameter int ENGINES = 8
-) (
+(
   input  logic                              clk_core,
   input  logic                              lane_rst_n,
   input  logic                              test_mode,
@@ -93,9 +91,7 @@ module ess_lane
   assign blocked = running || start || job_count != '0 || bist_busy;
 
   // table port
-  ess_lane_table_port #(
-    .ENGINES (ENGINES)
-  ) u_table_port (
+  ess_lane_table_port u_table_port (
     .clk          (clk_core),
     .rst_n        (lane_reset_n),
     .scan_en      (scan_en),
@@ -124,9 +120,7 @@ module ess_lane
   );
 
   // memory BIST
-  ess_lane_bist #(
-    .ENGINES (ENGINES)
-  ) u_bist (
+  ess_lane_bist u_bist (
     .clk         (clk_core),
     .rst_n       (lane_reset_n),
     .scan_en     (scan_en),

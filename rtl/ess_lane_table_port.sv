@@ -2,9 +2,7 @@
 
 module ess_lane_table_port
   import ess_pkg::*;
-#(
-  parameter int ENGINES = 8
-) (
+(
   input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic                                     scan_en,

@@ -24,6 +24,10 @@ package ess_pkg;
   localparam int SUBSEQ_ADDR_BITS = 8;
 
   // lane
+  // The block's engine count (1 to MAX_ENGINES). Both levels read it from here,
+  // so a block with another count is synthesized, hardened and signed off with
+  // its own lane.
+  localparam int ENGINES = 8;
   localparam int MAX_ENGINES = 8;
   localparam int LANE_CHAINS = 8;
   localparam int LANE_MACROS = 16;

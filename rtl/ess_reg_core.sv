@@ -1,8 +1,8 @@
 // Register port, clk_core side, and register file
 
-module ess_reg_core #(
-  parameter int ENGINES = 8
-) (
+module ess_reg_core
+  import ess_pkg::ENGINES;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,

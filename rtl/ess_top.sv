@@ -1,8 +1,6 @@
 // Heaven-ESS top level
 
-module ess_top #(
-  parameter int ENGINES = 8
-) (
+module ess_top (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         cfg_clk,
@@ -102,7 +100,7 @@ module ess_top #(
   );
 
   // Register port, power sequencer, BIST arbiter, TAP and resets
-  ess_control #(.ENGINES(ENGINES)) u_control (
+  ess_control u_control (
     .clk_core        (clk_core_root),
     .cfg_clk         (cfg_clk_root),
     .tck             (tck),
@@ -212,7 +210,7 @@ module ess_top #(
   end
 
   // Lane 0, north-west
-  ess_lane #(.ENGINES(ENGINES)) u_lane0 (
+  ess_lane u_lane0 (
     .clk_core       (lane_clk[0]),
     .lane_rst_n     (lane_rst_n[0]),
     .test_mode      (test_mode),
@@ -243,7 +241,7 @@ module ess_top #(
   );
 
   // Lane 1, north-east
-  ess_lane #(.ENGINES(ENGINES)) u_lane1 (
+  ess_lane u_lane1 (
     .clk_core       (lane_clk[1]),
     .lane_rst_n     (lane_rst_n[1]),
     .test_mode      (test_mode),
@@ -274,7 +272,7 @@ module ess_top #(
   );
 
   // Lane 2, south-west
-  ess_lane #(.ENGINES(ENGINES)) u_lane2 (
+  ess_lane u_lane2 (
     .clk_core       (lane_clk[2]),
     .lane_rst_n     (lane_rst_n[2]),
     .test_mode      (test_mode),
@@ -305,7 +303,7 @@ module ess_top #(
   );
 
   // Lane 3, south-east
-  ess_lane #(.ENGINES(ENGINES)) u_lane3 (
+  ess_lane u_lane3 (
     .clk_core       (lane_clk[3]),
     .lane_rst_n     (lane_rst_n[3]),
     .test_mode      (test_mode),

@@ -1,10 +1,11 @@
-// Block with four engines a lane
+// Block with fewer engines a lane than MAX_ENGINES, built from a package whose ENGINES is
+// lowered (make sim-engines builds one with ENGINES = 4)
 
 module engines_tb;
   timeunit 1ns;
   timeprecision 10fs;
 
-  localparam int ENGINES = 4;
+  localparam int ENGINES = ess_pkg::ENGINES;
 
   localparam logic [7:0] ID_ADDR        = 8'h00;
   localparam logic [7:0] MODE_ADDR      = 8'h01;
@@ -62,7 +63,7 @@ module engines_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  ess_top #(.ENGINES(ENGINES)) dut (.*);
+  ess_top dut (.*);
 
   // clk_core 677.9 ps, cfg_clk 5 ns, tck 10 ns
   always #0.33895 clk_core = !clk_core;
@@ -619,6 +620,9 @@ module engines_tb;
     cut = FRAME_BEATS * frames;
     if (cut + SHAPED_LATENCY + FRAME_BEATS > length)
       fail($sformatf("%0d frames asked for, the stream has %0d beats", frames, length));
+    if (ENGINES < 1 || ENGINES >= ess_pkg::MAX_ENGINES)
+      fail($sformatf("the block has %0d engines a lane; this bench needs 1 to %0d", ENGINES,
+                     ess_pkg::MAX_ENGINES - 1));
     note($sformatf("ess_top with ENGINES = %0d, %0d frames of shaped_random", ENGINES, frames));
 
     // Release the resets

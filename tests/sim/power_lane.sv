@@ -2,9 +2,7 @@
 
 // The bench forces the core_ nets to take the lane off its supply. They are kept apart
 // from the top's nets by assignments, so that a force stays inside one lane.
-module ess_lane #(
-  parameter int ENGINES = 8
-) (
+module ess_lane (
   input  wire         clk_core,
   input  wire         lane_rst_n,
   input  wire         test_mode,
@@ -66,11 +64,6 @@ module ess_lane #(
   assign bist_done = core_bist_done;
   assign bist_fail = core_bist_fail;
   assign scan_out = core_scan_out;
-
-  // Refuse an engine count other than the wrapped lane's
-  initial
-    if (ENGINES != 8)
-      $fatal(1, "power lane: the wrapped lane has 8 engines, not %0d", ENGINES);
 
   ess_lane_core u_core (
     .clk_core       (core_clock),

@@ -108,12 +108,25 @@ sim-scan:
 sim-scan-lane:
 	$(call sim_bench,scan_lane,scan_lane_tb,scan-lane,$(SIM_RTL) tests/sim/scan_lane_tb.sv,$(SIM_LENGTHS_ARG))
 
-# A block built with ENGINES = 4: labels, broadcast table loads and lane BIST. Plusargs such
-# as only=labels frames=8 go in SIM_ENGINES_ARGS.
+# A block built with ENGINES = 4: labels, broadcast table loads and lane BIST. The block is
+# built from a copy of the package with its engine count set to SIM_ENGINES:
+# $(call engines_pkg,folder) writes the copy into folder, and $(call engines_files,folder)
+# lists the run's files. Plusargs such as only=labels frames=8 go in SIM_ENGINES_ARGS.
+SIM_ENGINES      ?= 4
+SIM_ENGINES_DIR  := $(SIM_DIR)/engines_pkg
 SIM_ENGINES_ARGS ?=
 
+define engines_pkg
+mkdir -p $(1) && sed -e 's/^  localparam int ENGINES = [0-9]*;/  localparam int ENGINES = $(SIM_ENGINES);/' rtl/ess_pkg.sv > $(1)/ess_pkg.sv && \
+test "$$(grep -c '^  localparam int ENGINES = $(SIM_ENGINES);' $(1)/ess_pkg.sv)" = 1 || \
+{ echo "engines: cannot set ENGINES = $(SIM_ENGINES) in a copy of rtl/ess_pkg.sv"; exit 1; }
+endef
+
+engines_files = $(1)/ess_pkg.sv $(filter-out rtl/ess_pkg.sv,$(SIM_RTL)) tests/sim/engines_tb.sv
+
 sim-engines:
-	$(call sim_bench,engines,engines_tb,engines,$(SIM_RTL) tests/sim/engines_tb.sv,$(SIM_ENGINES_ARGS))
+	@$(call engines_pkg,$(SIM_ENGINES_DIR))
+	$(call sim_bench,engines,engines_tb,engines,$(call engines_files,$(SIM_ENGINES_DIR)),$(SIM_ENGINES_ARGS))
 
 # Supply faults on the RTL, with the lane wrapped by tests/sim/power_lane.sv and its macros
 # losing their words with VDD_S. $(call power_fault_lane,folder) writes the renamed lane and
@@ -366,6 +379,9 @@ check-sims-catch-faults:
 	  elif [ $$bench = bist_loss_tb ]; then \
 	    (cd $$root && $(call bist_loss_lane,lane)) || exit 1; \
 	    printf '%s\n' $(call bist_loss_files,lane) > $$out.f; \
+	  elif [ $$bench = engines_tb ]; then \
+	    (cd $$root && $(call engines_pkg,engines_pkg)) || exit 1; \
+	    printf '%s\n' $(call engines_files,engines_pkg) > $$out.f; \
 	  else printf '%s\n' $(SIM_RTL) tests/sim/$$bench.sv > $$out.f; fi; \
 	  if [ -n "$$plusarg" ]; then echo "$$plusarg" >> $$out.f; fi; \
 	  $(call sim_run,$$prefix,$$bench,$$root,$$out.f,$$out); \
