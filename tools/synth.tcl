@@ -65,49 +65,6 @@ report_checks -path_count 20 > $report_dir/paths.txt
 report_design_area > $report_dir/area.txt
 write_netlist -flat -paths $netlist
 
-# Write each black box as the hardened block it stands for. The block is built
-# with the parameters of SYNTH_BLACKBOX_PARAMETERS (name=value), so an instance
-# that sets others is an error, and one that sets these is written without them.
-set box_values [dict create]
-foreach pair [setting SYNTH_BLACKBOX_PARAMETERS " "] {
-    lassign [split $pair =] name value
-    dict set box_values $name $value
-}
-set handle [open $netlist]
-set text [read $handle]
-close $handle
-set boxed 0
-foreach box $blackboxes {
-    set pattern [format {\m%s #\(([^;]*?)\) } $box]
-    foreach {whole values} [regexp -all -inline -- $pattern $text] {
-        foreach {- name literal} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $values] {
-            if {![regexp {^(?:\d*'s?([bodh]))?([0-9a-fA-F_]+)$} $literal - base digits]} {
-                puts stderr "synth: $box parameter $name has the value $literal, which is not a number"
-                exit 1
-            }
-            set digits [string map {_ ""} $digits]
-            switch -- [string tolower $base] {
-                b { set value [expr "0b$digits"] }
-                o { set value [expr "0o$digits"] }
-                h { set value [expr "0x$digits"] }
-                default { set value [scan $digits %d] }
-            }
-            if {![dict exists $box_values $name] || [dict get $box_values $name] != $value} {
-                puts stderr "synth: $box is given $name = $value, but is built with [expr {[dict exists $box_values $name] ? [dict get $box_values $name] : {its default}}]"
-                exit 1
-            }
-        }
-        incr boxed
-    }
-    regsub -all -- $pattern $text "$box " text
-}
-if {$boxed} {
-    set handle [open $netlist w]
-    puts -nonewline $handle $text
-    close $handle
-    puts "synth: $boxed black boxes written without the parameters they are built with"
-}
-
 # count instances by threshold voltage
 array set count {LVT 0 RVT 0 SLVT 0 SRAM 0 macro 0 other 0}
 set cells 0
