@@ -25,17 +25,17 @@ ess_top,bench_power_end_ns,28246
 ess_top,bench_power_start_ns,26916
 ess_top,bench_power_window_cycles,1964
 ess_top,bench_shaped_latency_cycles,34
-ess_top,cell_area_um2,4009.31
+ess_top,cell_area_um2,4010.2
 ess_top,core_area_um2,179118
 ess_top,die_area_um2,179118
 ess_top,die_aspect,1.4606
-ess_top,excepted_endpoints,9548
+ess_top,excepted_endpoints,9554
 ess_top,exceptions,14
-ess_top,hold_slack_ns,0.011061
+ess_top,hold_slack_ns,0.012282
 ess_top,max_delays_ns,5.6779
 ess_top,period_ns,0.6779
-ess_top,power_mw,62.5683
-ess_top,setup_slack_ns,0.015732
-ess_top,synth_cells,16325
-ess_top,timed_endpoints,33404
-ess_top,wire_length_um,779068
+ess_top,power_mw,455.94
+ess_top,setup_slack_ns,0.02002
+ess_top,synth_cells,16322
+ess_top,timed_endpoints,33408
+ess_top,wire_length_um,767690
