@@ -15,7 +15,7 @@ Figures below that come from a layout are from the release run of release
 levels from a clean checkout and signs off the final layouts (run record
 Whole sign-off runs, Release run of release 1.2), unless they name another
 release. The clock means are release 1.4's, from the top's whole sign-off on
-the layout of commit fb26cd2 (run record Release 1.4). The lane's layout and
+the layout of commit dfe1334 (run record Release 1.4). The lane's layout and
 figures are release 1.1's. A figure from another run names it.
 
 Placement
@@ -423,10 +423,10 @@ check of the top's whole sign-off (the mean that each port skew item reports).
 ==============  ==================================  ======  ======  ======
 Clock           Mode                                SS      TT      FF
 ==============  ==================================  ======  ======  ======
-``clk_core``    shaped, bypass                      578.6   440.7   362.4
-``cfg_clk``     shaped, bypass                      581.4   426.7   336.1
-``tck``         shaped, bypass (TAP only)           359.8   266.4   214.4
-``tck``         shift, capture (every register)     609.7   457.4   372.0
+``clk_core``    shaped, bypass                      554.9   419.2   342.5
+``cfg_clk``     shaped, bypass                      548.9   402.6   317.0
+``tck``         shaped, bypass (TAP only)           341.2   250.0   199.7
+``tck``         shift, capture (every register)     589.3   438.0   353.8
 ==============  ==================================  ======  ======  ======
 
 These are the means of release 1.4's top. The registers behind the shaped
