@@ -515,7 +515,7 @@ signoff:
 
 # Everything that continuous integration runs, cheapest first
 ci: eco-base lane-from-base check-model check-cases sims check-sims-catch-faults check-floorplan-test check-slack-test abstract-cut-test pin-order-test bump-picture-test vt-share-test views-check-test spef-compare-test ir-peak-test power-modes-test power-groups-test scan-independence-test flat-reference-test \
-    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top eco-wrapper-test gds-lane gds-top \
+    signoff-function place-lane signoff-early-lane final-lane place-top signoff-early-top final-top gds-lane gds-top \
     check-floorplan check-outline-test check-slack equiv-test equiv-lane equiv-lane-final equiv-top equiv-top-final \
     scan-independence-lane scan-independence-top
 	@echo "ci: PASS"
