@@ -288,13 +288,10 @@ The block's power at SS (0.63 V, 100 C) in each mode is given below for one
 lane, for the top's own cells and macros, and for the block with its four
 lanes (run record Power of each mode). The shaped rows come from the
 sign-off's power checks on the bench's steady shaped window, the others from
-``make power-modes`` on the same final netlists. Release 1.3 stops the sign
-buffer and the realignment outside shaped mode (Heaven-ESS specification,
-section Clock gating of the shaped path), and its figures come from the same
-runs on the top built again from its RTL. The lane is release 1.1's in both
-releases, so it has one column; release 1.3's power sessions read each
-level's sign-off extraction where release 1.2's read the flow's parasitics,
-so its lane reads 10.2 mW in shift against 10.3 mW. Each macro counts at its kit
+``make power-modes`` on the same final netlists, each reading the level's
+sign-off extraction. Release 1.4's figures come from the whole sign-off of the
+top built from commit dfe1334, and release 1.3's from its release run. The
+lane is release 1.1's in both releases, so it has one column. Each macro counts at its kit
 model plus the sign-off's ``macro_mw``, or in the rows marked "estimates" at
 the specification's estimate, and in shift at the ``tck`` rate that it
 receives. Glitches are left out. In bypass the lanes' leakage is left out, as
@@ -308,58 +305,58 @@ themselves estimates, so every figure is one.
    * - Mode
      - Macros
      - ``ess_lane``
-     - ``ess_top``, 1.2
      - ``ess_top``, 1.3
-     - Block, 1.2
+     - ``ess_top``, 1.4
      - Block, 1.3
+     - Block, 1.4
      - Run
    * - shaped
      - model + ``macro_mw``
      - 98.5
-     - 58.2
      - 64.7
-     - 452.1
+     - 62.0
      - 458.6
+     - 455.9
      - sign-off power checks of both levels
    * - shaped
      - estimates
      - 88.0
-     - 41.1
      - 47.5
-     - 392.9
+     - 44.9
      - 399.3
+     - 396.7
      - the same, each macro at its estimate
    * - bypass
      - model + ``macro_mw``
      - off
-     - 55.7
      - 26.8
-     - 55.7
+     - 25.4
      - 26.8
+     - 25.4
      - ``make power-modes``
    * - bypass
      - estimates
      - off
-     - 39.0
      - 26.4
-     - 39.0
+     - 25.0
      - 26.4
+     - 25.0
      - ``make power-modes``
    * - shift
      - model + ``macro_mw``, at ``tck``
-     - 10.3 (1.3: 10.2)
-     - 5.2
+     - 10.2
      - 5.8
-     - 46.4
+     - 5.4
      - 46.7
+     - 46.3
      - ``make power-modes``
    * - shift
      - estimates, at ``tck``
      - 7.6
-     - 3.7
      - 4.3
-     - 34.3
+     - 3.9
      - 34.6
+     - 34.2
      - ``make power-modes``
 
 Figures are in mW. ``ess_lane`` is one lane, ``ess_top`` the top without its
@@ -370,8 +367,8 @@ buffer's macros and the top's cells, and its section Targets gives the limit
 of each mode.
 
 For the DSP's power budget in bypass, take the block's bypass figure at SS
-with the macros at their model (26.8 mW in release 1.3, against 55.7 mW in
-release 1.2), and add the lanes' leakage, which that figure leaves out:
+with the macros at their model (25.4 mW in release 1.4, 26.8 mW in release
+1.3), and add the lanes' leakage, which that figure leaves out:
 2.6 mW a lane with VDD_S up, 10.4 mW for the four. VDD_S is up in bypass
 while the sequencer waits in DISCHARGE, where the lanes are in reset and
 unclocked for up to the board's 10 ms. Lanes left powered in bypass (for the

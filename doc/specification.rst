@@ -574,13 +574,13 @@ sign buffer and the realignment outside shaped mode and holds the sign
 macros' write data and the lanes' index lines at 0 (section Clock gating of
 the shaped path). The lane is unchanged.
 
-=======  ==================================  ===========  ==================
-Mode     Macros                              Release 1.2  Release 1.3
-=======  ==================================  ===========  ==================
-shaped   model + ``macro_mw``                452.1        458.6
-bypass   model + ``macro_mw``                55.7         26.8
-shift    model + ``macro_mw``, at ``tck``    46.4         46.7
-=======  ==================================  ===========  ==================
+=======  ==================================  ===========  ===========  ===========
+Mode     Macros                              Release 1.2  Release 1.3  Release 1.4
+=======  ==================================  ===========  ===========  ===========
+shaped   model + ``macro_mw``                452.1        458.6        455.9
+bypass   model + ``macro_mw``                55.7         26.8         25.4
+shift    model + ``macro_mw``, at ``tck``    46.4         46.7         46.3
+=======  ==================================  ===========  ===========  ===========
 
 Figures are in mW for the block with its four lanes at SS (0.63 V, 100 C).
 The shaped figures come from the sign-off's power checks on the bench's steady
