@@ -6,9 +6,11 @@ show at the block's ports. The top is built again from the mended RTL by the
 whole flow (``make final-top``) on release 1.3's floorplan, pins, bump map and
 grid. The lane's RTL changes in one line, and it synthesizes to release 1.1's
 lane netlist byte for byte (``make lane-from-base``), so the lane's layout is
-release 1.1's. Every figure below comes from one build at 8 threads, on the
-layout of commit fb26cd2 (top stream sha256 1b6edbb6afbe, lane stream
-318bc8c5c000, release 1.3's).
+release 1.1's. The sections up to Not checked come from one build at 8
+threads, on the layout of commit fb26cd2 (top stream sha256 1b6edbb6afbe, lane
+stream 318bc8c5c000, release 1.3's), in which ``ess_top`` passed ENGINES to
+the lanes. The section ENGINES from the package gives the released layout,
+commit dfe1334's, where no instance passes ENGINES.
 
 The defects
 -----------
@@ -168,3 +170,122 @@ Not checked
 * The lane's gatesim, mutants, power and drop on this RTL (above).
 * The top's drop on VDD_S and the lanes' share of VSS.
 * Power of the bypass and shift modes on this layout (``make power-modes``).
+
+ENGINES from the package
+------------------------
+
+Commit dfe1334 makes ENGINES a constant of the package ``ess_pkg``, which the
+lane and the top both read, and instantiates the lanes, the control, the
+register file, the BIST arbiter, the lane table port and the lane BIST with
+no parameter. Commit c746f16 drops the synthesis script's check of the
+lanes' parameters, which nothing passes any more. The function is unchanged:
+
+* ``make sim-engines`` builds its block from a copy of the package with
+  ENGINES = 4, and the bench fails a block of 8 engines ("the block has 8
+  engines a lane; this bench needs 1 to 7"). Tables, labels (11,520 labels
+  of engines 0 to 3 equal to the model, 11,520 of engines 4 to 7 with code
+  0 and the west sign), bist_off and bist_loss pass. A copy of the package
+  in which the constant is not found stops the run ("cannot set ENGINES =
+  4").
+* The fault ``tests/faults/lane_engines.patch`` now sizes the lanes by
+  MAX_ENGINES instead of the block's ENGINES. The bench fails it: 24 east
+  beats carry unknown data, and BOUND_ERR and PARITY_ERR read unknown.
+* ``make sims``, ``make check-sims-catch-faults`` and ``make sims-netlist``
+  pass.
+
+The lane synthesizes to release 1.1's netlist byte for byte, so ``make
+lane-from-base`` takes release 1.1's lane (stream 318bc8c5c000). The top's
+netlist is logically the same but mapped differently (16,322 cells against
+16,325), so the whole flow builds the top again, in 7 minutes at 8 threads:
+
+==========================  ==============================  ==============================
+Figure                      Commit fb26cd2                  Commit dfe1334 (released)
+==========================  ==============================  ==============================
+Global route usage          19.19%                          18.99%
+Global route overflow       262 tracks (M2 152, M4 106,     416 tracks (M2 89, M3 4, M4 90,
+                            M6 4)                           M6 233)
+Setup SS, global route      +0.2 ps                         -10.5 ps, TNS -339.7 ps
+Setup SS, flow final        +26.7 ps                        +21.9 ps
+Hold, flow final            +15.1 ps (FF)                   +15.4 ps (shift, FF)
+Router markers              0                               0
+SLVT share (make vt-share)  18.9%                           19.9%
+Top stream sha256           1b6edbb6afbe                    ea6bb52f12e8
+==========================  ==============================  ==============================
+
+The global route's worst ends after repair are index lines into the lanes:
+from the VDD_S good synchronizer through the ``lanes_ready`` gate (an OR, an
+AND and ten buffers across the spine) to ``idx_data[23]`` of lane 0, and from
+the trunk stage's index registers. The routed repair ends at +21.9 ps, and
+the stage slack is a project row (``signoff/pending``, ess_top_groute_slack),
+as is the overflow. The flow's routed repair took three rounds: 115
+test-mode pads, then 427 and 110 nets routed again.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/ess_lane.toml -j 6 --record``: SIGNOFF PASS, 28 checks.
+The design check passes bench/parameters with no pending row (14 of 14). The
+lane's gatesim (22 of 22: eleven tests on the synthesized and on the routed
+netlist), mutants (28 of 30 all, 20 of 20 control), power and IR run again
+and pass. Power (98.48 mW) and drop (VDD, the top's VDD_S, 0.243%; VSS
+0.257%; at most 0.5%) equal release 1.3's figures for this lane. The two surviving mutants are a
+lockup latch's clock held at 0 (``g_lockup[7]``), which a zero-delay run
+cannot tell from the latch, and the table port's ``pending`` held at 1 in
+the read data's logic.
+
+``signoff run signoff/ess_top.toml -j 12 --record``: SIGNOFF PASS, 30 checks,
+levels included (the lane's run says PASS), frozen 7 of 7, slack 90 of 90,
+clocks 32 of 32, crossings 27 of 27, coverage 1,149 of 1,149 lines and 560
+of 560 branches, mutants 30 of 30 and 19 of 20 (the survivor in the lane
+table port's request condition, as before). The record run wrote the new
+figures to ``runs/signoff.csv``.
+
+========  ======  ====================  ================
+Mode      Corner  Setup (ps)            Hold (ps)
+========  ======  ====================  ================
+shaped    SS      +20.0                 +17.4
+shaped    TT      +123.7                +19.3
+shaped    FF      +164.4                +16.0
+shift     SS      +1,753.2              +35.8
+shift     TT      +1,972.4              +25.8
+shift     FF      +2,097.4              +16.0
+capture   SS      +1,753.0              +12.3
+capture   TT      +1,972.2              +14.2
+capture   FF      +2,097.3              +13.2
+========  ======  ====================  ================
+
+The bypass mode equals the shaped mode; the shift and capture setup figures
+are the output ports' paths (the register paths have over 4.2 ns). The
+``clk_core`` port window is 18.8 ps of 33.9 ps at SS, around a mean of
+554.9 ps.
+
+Power and drop at SS, now with each lane counted at its own run's 98.48 mW:
+the block draws 455.94 mW in the shaped mode (the top's own cells and macros
+62.03 mW), within release 1.3's target of 456.6 mW. The drop at the workload
+is VDD 1.088%, VDD_S 0.326% and VSS 1.638% (at most 1.9%).
+
+The project's steps on this layout:
+
+============================  ==========================================================
+Step                          Result
+============================  ==========================================================
+make ir-peak                  PASS: VDD 1.382%, VDD_S 0.714%, VSS 2.376% at 1.25 times
+                              peak (at most 3%)
+make power-modes              shaped 455.9 mW (this run's own sessions 456.5 mW, lane
+                              +0.12% and top +0.13% on the sign-off's), bypass 25.4 mW,
+                              shift 46.3 mW; with the macros at their estimates 396.7,
+                              25.0 and 34.2 mW
+make power-groups             PASS, groups add up to the session's total; shaped top
+                              62.12 mW, bypass 25.39 mW
+make flat-timing              every mode passes; shaped setup +19.5 ps at SS, hold
+                              +12.6 ps (shift, FF)
+make views, views-check       PASS
+make spef-compare             top C +8.6% over all nets, R -1.0%
+make sims-netlist             PASS, each bad netlist caught
+equivalence, scan inputs      both levels' routed netlists equal to the RTL; scan
+                              independence PASS at both levels
+make check-floorplan          PASS, channel 11.23 um
+make check-slack              PASS, the top's global route listed
+make vt-share                 top SLVT 19.9% (at most 32%)
+============================  ==========================================================
+

@@ -95,6 +95,10 @@ Run  Level     Change                                    Stage        WNS (ps)  
 79   ess_top   whole sign-off of fb26cd2, record fails   sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
 80   ess_top   whole sign-off of fb26cd2, --record       sign-off     +15.7     0          +11.1     0 markers        --         ess_top_release14.rst
 81   both      make signoff, clean clone of d17b898      sign-off     +15.7     0          +5.1      0 DRC            61.9%      signoff_runs.rst
+82   ess_top   whole flow, ENGINES in ess_pkg (dfe1334)  final        +21.9     0          +15.4     416 tracks       --         ess_top_release14.rst
+83   ess_lane  whole sign-off, dfe1334 RTL, lane of 1.1  sign-off     +15.0     0          +5.1      0 DRC            61.9%      ess_top_release14.rst
+84   ess_top   whole sign-off of dfe1334, --record       sign-off     +20.0     0          +12.3     0 markers        --         ess_top_release14.rst
+85   both      make signoff --release, clone of 1e1cb2c  sign-off     +15.0     0          +5.1      0 DRC            61.9%      signoff_runs.rst
 ===  ========  ========================================  ===========  ========  =========  ========  ===============  =========  ====================
 
 Run 4 showed that the table port's fetch gathered all eight engines' 256-bit
