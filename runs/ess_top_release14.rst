@@ -229,8 +229,8 @@ lane's gatesim (22 of 22: eleven tests on the synthesized and on the routed
 netlist), mutants (28 of 30 all, 20 of 20 control), power and IR run again
 and pass. Power (98.48 mW) and drop (VDD, the top's VDD_S, 0.243%; VSS
 0.257%; at most 0.5%) equal release 1.3's figures for this lane. The two surviving mutants are a
-lockup latch's clock held at 0 (``g_lockup[7]``), which a zero-delay run
-cannot tell from the latch, and the table port's ``pending`` held at 1 in
+lockup latch's clock held at 0 (``g_lockup[7]``), which leaves the latch
+always open and, by reasoning, not proof, cannot show in a zero-delay run, and the table port's ``pending`` held at 1 in
 the read data's logic.
 
 ``signoff run signoff/ess_top.toml -j 12 --record``: SIGNOFF PASS, 30 checks,
